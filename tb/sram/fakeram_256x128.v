@@ -1,0 +1,23 @@
+// Behavioural model of the kit's fakeram_256x128 macro, under its pin names.
+module fakeram_256x128 (
+  input                clk,
+  input                ce_in,
+  input                we_in,
+  input  [7:0] addr_in,
+  input  [127:0] wd_in,
+  output reg [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  // A write replaces the word, and rd_out then shows the word as it was.
+  // With ce_in low, rd_out holds its value.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
