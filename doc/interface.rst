@@ -210,7 +210,8 @@ Cause       Condition
 FORMAT      A first write's copy, whose ``tuser`` format or length
             differs from its notice
 LENGTH      The bytes delivered (beats and ``tkeep`` through ``tlast``)
-            differ from ``tuser`` length, or a raw copy is not 4096 bytes
+            differ from ``tuser`` length, the length is 0 or above 4096,
+            or a raw copy is not 4096 bytes
 LZ4         The LZ4 block is malformed, decodes to other than exactly 4096
             bytes within its length, or does not decode in place (output
             overtaking unread input by more than the 64-byte window)

@@ -1,0 +1,339 @@
+Dedup byte-verify engine: specification
+=======================================
+
+The dedup byte-verify engine (``dve``) sits on one write path of an
+all-flash array controller. When the fingerprint front end reports that the
+256-bit fingerprint of an incoming 4 KB chunk hits the dedup index, firmware
+stages the stored copy from DRAM, and the engine proves the two chunks
+byte-identical before a reference to the stored copy is committed. A chunk
+that is not proved identical is stored as unique. The controller carries two
+engines, one per write path.
+
+The engine is built in ASAP7 for 1.0 GHz at the slow corner. It holds
+``LANES`` verify lanes (``dve_lane``, 4 planned, 3 to 5 accepted), each
+hardened once and placed ``LANES`` times, and a top level with the in-flight
+fingerprint table, steering, pass-through and output logic. At ``LANES`` = 4
+it has 16 SRAMs. What is seen at the ports and registers is given in
+*Interface of the dedup byte-verify engine*; this document gives how it is
+built.
+
+Normal operation
+----------------
+
+A write arrives as a notice on ``s_ntc_`` and, at least four cycles later,
+as a chunk of 256 beats on ``s_chk_`` with the same tag. The notice queue
+(``dve_ntc_q``, 4 entries) hands notices in order to the in-flight table
+(``dve_fpt``), which looks the fingerprint up and decides the write's route
+in one operation:
+
+- A miss whose fingerprint is not in flight gets a table entry and passes
+  straight through to ``m_out_``. Its UNIQUE record leaves on ``m_vrd_``.
+- A hit whose fingerprint is not in flight gets a table entry and a free
+  lane, and a STAGE record asks firmware for the stored copy.
+- A write, hit or miss, whose fingerprint is already in flight takes a lane
+  and joins the entry's waiter list. It is released at the owner's
+  acknowledge against the committed address, which the STAGE record then
+  gives.
+
+In a lane, the chunk fills the pending buffer while the copy loads into the
+history buffer. An LZ4 copy is decoded in place into the history buffer and
+compared with the pending buffer line by line; a raw copy is compared as it
+is. The lane's verdict becomes a MATCH or MISMATCH record, and a mismatched
+chunk is read out of the pending buffer to ``m_out_``. Firmware commits each
+write and acknowledges it on ``s_ack_``, which retires table entries and
+releases waiters.
+
+The table rules, the causes of a MISMATCH and the behaviour at every
+meeting point are given in *Interface of the dedup byte-verify engine*,
+sections Processing a write, Commit acknowledge and waiters, and Meeting on
+one resource.
+
+Units
+-----
+
+Top level (``dve``)
+~~~~~~~~~~~~~~~~~~~
+
+=================  ============================================================
+Unit               Function
+=================  ============================================================
+``dve_ntc_q``      Notice queue, 4 entries. Keeps a notice until its chunk's
+                   first beat has been matched, so that the chunk can be
+                   compared with the oldest accepted notice.
+``dve_fpt``        In-flight table: 64 sets by ``fp[5:0]``, 4 ways. Alone
+                   drives the 8 table SRAMs. One operation pipeline for
+                   routing, acknowledge, release and retire.
+``dve_fpt_way``    One way: a 64x256 fingerprint SRAM and a 64x28 meta SRAM,
+                   with the compare of its read data.
+``dve_steer``      Chunk routing by tag, per-lane tags, copy routing by
+                   ``s_cpy_tid``, drains.
+``dve_pass``       Pass-through: three register stages west to east and an
+                   east buffer.
+``dve_rdchain``    Readout bus past each lane's north edge, a register and a
+                   2:1 select per lane, with credits from the output FIFO.
+``dve_omux``       East output select; pass-through first.
+``dve_ord``        Record order: final records of one fingerprint in arrival
+                   order, STAGE records, record queue to ``m_vrd_``.
+``dve_ack_in``     Acknowledge intake; issues acknowledge operations into the
+                   table pipeline.
+``dve_cnt``        Event counters in the main domain.
+``dve_regs``       Register block on ``reg_clk``.
+``dve_cdc_snap``   Counter snapshot handshake between the two domains.
+=================  ============================================================
+
+Wrappers: ``dve_ram_256x128``, ``dve_ram_64x256``, ``dve_ram_64x28`` for the
+SRAMs, ``dve_icg`` for clock gates, ``dve_sync2`` and ``dve_rst_sync`` for
+synchronizers.
+
+Verify lane (``dve_lane``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ============================================================
+Unit               Function
+=================  ============================================================
+``dve_lane_ctl``   Lane state: idle, fill and load in parallel, decode from the
+                   end of the load, compare from the end of the fill,
+                   verdict, readout of a mismatched chunk.
+``dve_lane_fill``  Chunk beats into the pending buffer, 16 bytes a cycle.
+``dve_lane_load``  The copy into the history buffer, 16 bytes a cycle. An LZ4
+                   copy of ``len`` bytes is placed from byte 4096 - ``len``; a
+                   raw copy from byte 0.
+``dve_lz4_parse``  Token, literal length, offset and match length from an input
+                   window of at least 64 bytes in registers, refilled from the
+                   history buffer.
+``dve_lz4_copy``   Literals and matches, 8 output bytes a cycle, a 32-byte
+                   output window and 16-byte line writes to the history buffer.
+                   Matches with an offset below 8 use a byte replicator whose
+                   pattern is registered at the start of the match.
+``dve_lane_cmp``   Each output line against the pending buffer's line.
+``dve_lane_rd``    A mismatched chunk from the pending buffer to the readout
+                   chain.
+=================  ============================================================
+
+Every lane port has a flop at the pin. The lane's ports are:
+
+================  ====  ========================================================
+Port              Dir   Use
+================  ====  ========================================================
+rst_in            in    Main reset from the top, synchronous
+start_*           in    Start of a write, and whether its copy is checked
+                        against its notice (first write that is a hit)
+chk_*             in    Chunk beats, one every cycle, never held
+cpy_*             in    Copy beats, already matched to the lane's tag
+vrd_*             both  Verdict and cause, held until accepted
+rd_credit         in    One readout beat per credit
+rd_*              out   Readout beats
+done              out   The lane has finished its write
+scan_*            both  Scan, stitched by the flow
+================  ====  ========================================================
+
+In-place decoding
+~~~~~~~~~~~~~~~~~
+
+An LZ4 copy of ``len`` bytes occupies bytes 4096 - ``len`` to 4095 of the
+history buffer, and its output is written from byte 0 upward. Output can run
+ahead of the input that is still unread in memory only by what the parser
+already holds in registers. For a 4 KB block this overshoot is at most 48
+bytes, so a parse window of 64 bytes is enough. The model measures the
+overshoot on every test block and on a worst case built for it. A block that
+would overtake its unread input by more than the window is reported as an LZ4
+error.
+
+Match sources
+~~~~~~~~~~~~~
+
+A match source inside the 32-byte output window is read from registers.
+Older bytes are read from the history buffer, or, once the fill has ended,
+from the pending buffer when its port is free. The two buffers hold the same
+bytes up to the first mismatch, and the first mismatching byte is always
+decoded from correct sources, so the compare still finds it.
+
+Table pipeline
+--------------
+
+Every table operation enters one pipeline at L0, one per cycle:
+
+=====  =====================================================================
+Stage  Work
+=====  =====================================================================
+L0     Operation register, SRAM address
+L1     SRAM read of all four ways
+L2     Read data captured at the SRAM pins, XOR with the fingerprint and
+       first reduction in 16-bit groups
+L3     Final reduction, way select, decision
+L4     Write slot; blocks a read in the same cycle
+=====  =====================================================================
+
+An operation on the same set in L1 to L4 is compared with the new one and its
+result forwarded, whatever its kind. A notice's route is known 4 cycles after
+its acceptance, so a chunk 4 cycles behind its notice streams without a
+bubble. An acknowledge and a notice offered in the same cycle enter the
+pipeline with the acknowledge first.
+
+The meta word of an entry holds the owner's tag (8 bits), the state (3 bits:
+valid, owned, ownerless), the waiter list's head and tail as lane numbers with
+valid bits (3 bits each), and the count of writes not yet acknowledged (8
+bits): 25 of 28 bits. Each lane holds at most one write, so at most ``LANES``
+waiters exist, and their next links are lane-indexed registers.
+
+Memories
+--------
+
+===============  ================  =====  ===============  ===================
+Memory           Macro             Count  Size (um)        Contents
+===============  ================  =====  ===============  ===================
+Pending buffer   fakeram_256x128   LANES  16.72 x 84.00    The incoming chunk
+History buffer   fakeram_256x128   LANES  16.72 x 84.00    The copy, then its
+                                                           decoded output
+Fingerprint way  fakeram7_64x256   4      33.25 x 46.80    Fingerprints
+Meta way         fakeram7_64x28    4      14.63 x 6.00     Entry state
+===============  ================  =====  ===============  ===================
+
+All are single port, with read data the cycle after the address. Their views
+are typical only, so a 10% derate applies to them in timing. The kit ships no
+usable simulation model for the two table macros, so the project keeps
+behavioural models of all three under the kit's pin names in ``tb/sram/``.
+
+Throughput
+----------
+
+Ingest is bound at 16 bytes a cycle, one chunk per 256 cycles. A lane is busy
+for the fill (256 cycles on the pending port), the load (``c``/16 cycles on the
+history port for a copy of ``c`` bytes) and the decode and compare that
+follow. For the plan's worked case (3 literals and an 8-byte match at an
+offset of 64 or more, ``c`` = 2,234 bytes) each buffer sees about 600
+accesses after the fill, so a lane is busy for about 256 + 600 + 20 = 880
+cycles, and four lanes give one chunk per 220 cycles. A raw hit takes about
+512 cycles. The limit is stated as the ratio of the measured interval to the
+required one::
+
+    cycles_per_chunk * min(16, 5 * LANES) / 4096 <= 1
+
+The workload run of the testbench reads ``LANES`` from the capability
+register and prints both figures.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` enters at the centre of the north edge. Its tree feeds the top's
+registers and the 8 table SRAMs on one register tree, and the lanes' clock
+pins as early sinks, ahead by the lane's own insertion delay. Targets over all
+levels, measured by the project's own script: insertion delay at most 300 ps
+at SS, skew at most 40 ps. ``reg_clk`` enters at the north edge next to the
+register block and clocks only ``dve_regs`` and its synchronizers.
+
+Crossings:
+
+- Lane enables, register domain to main domain: one ``dve_sync2`` per bit.
+  A change takes effect at the next routing.
+- Counters: a four-phase request and acknowledge through ``dve_sync2`` in
+  each direction. The main domain copies the counters into snapshot registers
+  and holds them. The register domain loads its own copy with an enable that
+  follows from the synchronized acknowledge.
+- Resets: ``dve_rst_sync`` asserts asynchronously and releases synchronously,
+  and its output passes two plain flops before any use, so every register
+  but the synchronizer stages is a scan flop with a synchronous reset. In
+  ``test_mode`` the reset follows its pin.
+
+Scan is full, with mux-D scan flops, chains within one clock domain of at
+most about 1,000 flops, stitched by placement at each level. Each lane brings
+its own chains to top-level ports. Clock gates (``dve_icg``, with the test
+enable from ``scan_en`` or ``test_mode``) sit on each lane, the table
+pipeline, the pass-through stages and the counters. Each gate's enable
+includes its domain's synchronized reset.
+
+Partitions and budgets
+----------------------
+
+``dve_lane`` is hardened once and placed ``LANES`` times. A path across the
+lane boundary gets 250 ps inside the lane and 650 ps in the top, and 100 ps is
+kept for uncertainty, skew between the levels and clock OCV. The lane's own
+constraints therefore give its ports 750 ps of external delay.
+
+Static IR drop is shared out: 1.0% for the lane, fed at its own pins, and
+2.0% for the top from the bumps to the lane pins and cells, 3.0% in total.
+
+Vt: LVT for flops, clock buffers and most logic. SLVT only where repair needs
+it, at most 25% of the cells at each level and in total.
+
+Floorplan
+---------
+
+The base outline is a rectangle of width to height 1.4 to 1, sized at the
+first placed run for 50% utilization (all standard cells of all levels and all
+SRAMs over the top's core), and fixed at RTL freeze.
+
+- South row: the lanes, east-aligned and flush with the south edge. In each
+  lane the pending buffer sits at the west, mirrored so that its pins face
+  east, the history buffer at the east with its pins facing west, and the lane
+  logic in the channel between them. The lane's pins are on its north edge.
+- North row: the four fingerprint ways along the north edge in two pairs. Each
+  pair faces one channel that holds both ways' comparators, with each meta
+  SRAM at its way's end of the channel.
+- West strip of about 40 um: notice queue, chunk and copy input registers,
+  steering.
+- Band between the rows: chunk and copy buses eastward along the lanes' north
+  edges with a tap per lane, the readout chain and the pass-through stages.
+  Output select and verdict queue at the east edge, register block and
+  counters at the north-east.
+- Pins: west, from the north, ``s_ntc_``, ``s_chk_``, ``s_cpy_``; east
+  ``m_out_``, ``m_vrd_``, ``s_ack_``; north, scan and resets west of centre,
+  ``clk`` at the centre, ``reg_clk`` and ``reg_`` east of centre. The south
+  edge has no pins. Every west and east pin lies within 0.8 times the south
+  outline's height of the north edge, so one pin script, anchored at the
+  north-west corner, serves both outlines.
+
+The south outline keeps the width and takes a full-width strip from the south
+edge, so that its height is 50/55 of the base and utilization rises to 55%.
+Pins keep their offsets from the north-west corner. The lane row moves north
+by the strip's height, while the north row and the west strip stay. The
+netlist is frozen: only buffering, sizing, Vt swaps and scan reordering may
+change, proved equivalent.
+
+Power grid and IR
+-----------------
+
+- Lane: M1 and M2 rails, M5 and M6 straps (also over the SRAMs, whose supply
+  pins are on M4), and M7 straps that carry the lane's supply pins.
+- Top: M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8 and M9 mesh.
+  The top's M8 straps land on the lanes' M7 straps. Via arrays between M6 and
+  M7 and between M8 and M9 use cut pitches that meet the kit's via spacing.
+- Package model for IR: VDD and VSS bumps with 16 um pads, each net on a
+  50 um pitch in both directions. The feed points are the M9 straps under each
+  pad, not every strap.
+- Power for IR at TT: 6 mW per 256x128, 5 mW per 64x256 and 1 mW per 64x28
+  SRAM (72 mW at 4 lanes), plus the logic from the workload run's activity.
+
+Timing plan
+-----------
+
+Placed timing at SS, with scan flops, clock gates, 5% OCV and the uncertainty,
+must be within 5% of the period before the floorplan and RTL are accepted.
+The paths expected to bind, and the answer planned in the RTL for each:
+
+========================================  ===================================
+Path                                      Answer
+========================================  ===================================
+Short-offset match copy                   Replication pattern registered at
+                                          the start of the match
+LZ4 parse shifter                         Byte-granular, candidates computed
+                                          from the registered window
+Table read into the compare               Capture at the SRAM pins, two
+                                          reduction stages
+Chunk bus to the farthest lane            One registered hop of at most about
+                                          250 um
+Readout chain and pass-through            A register every 130 um at most
+Lane enable and reset fan-out             Registered per lane
+========================================  ===================================
+
+Verification
+------------
+
+The transaction model in ``model/`` (table, waiters, lanes, record order, with
+its own LZ4 block encoder and decoder) writes the testbench's vectors into
+``tests/cases/``. The testbench in ``tb/`` is written from the interface
+specification; each run is a group of scenarios checked against the model and
+against the bench's own scoreboard. The runs are ``workload``, ``misses``,
+``waiters``, ``mismatch``, ``raw``, ``copy_errors``, ``backpressure``,
+``reset_main``, ``reset_reg``, ``registers`` and ``random``. Each review
+finding is covered by a named run, as the design review table lists.
