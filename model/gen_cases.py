@@ -1,0 +1,735 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import os
+import random
+import sys
+
+import lz4block
+from dve_model import (Blob, Case, Write, Timing, Simulation, classify_blob, expect,
+                       COUNTERS, KIND_NAMES, CAUSE_NAMES, MATCH, UNIQUE, MISMATCH,
+                       CAUSE_DATA, CAUSE_LZ4, CAUSE_LENGTH, CAUSE_FORMAT, CAUSE_NONE)
+
+HEADER = "// written by model/gen_cases.py"
+CHUNK = lz4block.CHUNK_BYTES
+GROUPS = ["workload", "misses", "waiters", "mismatch", "raw", "copy_errors",
+          "backpressure", "reset_main", "reset_reg", "registers", "random"]
+
+# Engine latencies at the slow end of the drawn range, used to space scenarios apart
+SLOW = Timing(route=12, unique=400, chunk=420, copy_beat=1.6, copy_gap=3, decode_rate=2.5,
+              compare_tail=300, readout=1500, record=120, ack=30)
+
+
+# CHUNK DATA
+
+def random_bytes(rng, count):
+    return bytes(rng.getrandbits(8) for _ in range(count))
+
+
+def typical_block(rng, literals=(1, 5), matches=(8, 30), short_share=0.15, far=2048):
+    """An LZ4 block built sequence by sequence, and the chunk it decodes to."""
+    out = bytearray()
+    block = bytearray()
+    while True:
+        literal_count = rng.randint(*literals)
+        match_length = rng.randint(*matches)
+        match_start = len(out) + literal_count
+        if match_start > CHUNK - lz4block.MATCH_START_LIMIT:
+            break
+        if match_start + match_length > CHUNK - lz4block.LAST_LITERALS:
+            break
+        text = random_bytes(rng, literal_count)
+        if match_start < 8 or rng.random() < short_share:
+            offset = rng.randint(1, min(7, match_start))
+        else:
+            offset = rng.randint(8, min(match_start, far))
+        out += text
+        for _ in range(match_length):
+            out.append(out[-offset])
+        lz4block.put_sequence(block, text, offset, match_length)
+    tail = random_bytes(rng, CHUNK - len(out))
+    out += tail
+    lz4block.put_sequence(block, tail)
+    return bytes(out), bytes(block)
+
+
+def typical_mix(rng):
+    """A typical chunk whose block compresses by 1.5 to 3."""
+    while True:
+        most_literals = rng.randint(3, 9)
+        literals = (1, most_literals)
+        matches = (8, rng.randint(14, 30))
+        data, block = typical_block(rng, literals, matches)
+        if 1.5 <= CHUNK / len(block) <= 3.0:
+            return data, block
+
+
+def text_chunk(rng):
+    words = [random_bytes(rng, rng.randint(2, 9)) for _ in range(40)]
+    out = bytearray()
+    while len(out) < CHUNK:
+        out += rng.choice(words) + b" "
+    return bytes(out[:CHUNK])
+
+
+def pattern_chunk(rng):
+    period = rng.randint(1, 7)
+    unit = random_bytes(rng, period)
+    return (unit * (CHUNK // period + 1))[:CHUNK]
+
+
+def flip(data, position, mask=0x5A):
+    changed = bytearray(data)
+    changed[position] ^= mask
+    return bytes(changed)
+
+
+def in_place_block(literal_tail):
+    """One literal, one long match at offset 1, then a literal-only tail."""
+    rng = random.Random(literal_tail)
+    tail = random_bytes(rng, literal_tail)
+    match_length = CHUNK - 1 - literal_tail
+    block = bytearray()
+    lz4block.put_sequence(block, b"\x41", 1, match_length)
+    lz4block.put_sequence(block, tail)
+    return b"\x41" * (1 + match_length) + tail, bytes(block)
+
+
+def in_place_worst():
+    """The block of at most 4096 bytes whose output runs furthest over its unread input.
+
+    A literal-only tail is the only part of a block whose input outruns its
+    output, by its token and its length bytes, so the overshoot is largest
+    when the longest tail that still fits follows one long match.
+    """
+    best = None
+    for literal_tail in range(CHUNK - 1 - lz4block.MIN_MATCH, CHUNK - 400, -1):
+        data, block = in_place_block(literal_tail)
+        if len(block) > CHUNK:
+            continue
+        overshoot = lz4block.decode(block).overshoot
+        if best is None or overshoot > best[0]:
+            best = (overshoot, data, block)
+        if len(block) < CHUNK - 64:
+            break
+    return best[1], best[2]
+
+
+# GROUP BUILDER
+
+class Group:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.chunks = []
+        self.chunk_index = {}
+        self.blobs = {}
+        self.writes = []
+        self.tags = set()
+
+    def chunk(self, data):
+        assert len(data) == CHUNK
+        if data not in self.chunk_index:
+            self.chunk_index[data] = len(self.chunks)
+            self.chunks.append(data)
+        return self.chunk_index[data]
+
+    def address(self):
+        while True:
+            value = self.rng.getrandbits(36)
+            if value and value not in self.blobs:
+                return value
+
+    def blob(self, payload, lz4, length=None):
+        """Store bytes at a new address; the tuser length defaults to what is sent."""
+        address = self.address()
+        blob = Blob(address, lz4, len(payload) if length is None else length, bytes(payload))
+        classify_blob(blob, self.chunk)
+        decoded = lz4block.decode(blob.payload) if lz4 else None
+        if decoded is not None and decoded.ok and len(decoded.data) == CHUNK and decoded.end_rule:
+            raise ValueError("%s: block breaks the end rule (%s)" % (self.name, decoded.end_rule))
+        self.blobs[address] = blob
+        return address
+
+    def store(self, data, form="auto", block=None):
+        """Store a chunk as firmware does: LZ4 when the block fits in 4096 bytes."""
+        self.chunk(data)
+        if form != "raw":
+            block = block or lz4block.encode(data)
+            if form == "lz4" or len(block) <= CHUNK:
+                return self.blob(block, 1)
+        return self.blob(data, 0)
+
+    def fingerprint(self, data, set_index=None):
+        value = int.from_bytes(hashlib.sha256(data).digest(), "little")
+        if set_index is not None:
+            value = (value & ~63) | set_index
+        return value
+
+    def next_tag(self):
+        tag = (len(self.writes) * 37 + 11) & 0xFF
+        assert tag not in self.tags
+        self.tags.add(tag)
+        return tag
+
+    def add(self, data, name, hit_ref=None, fp=None, own="auto", expect=None, notice=None, **timing):
+        """A write of data; a hit when hit_ref names the stored copy in its notice."""
+        chunk = self.chunk(data)
+        own_blob = self.store(data, own) if isinstance(own, str) else own
+        hit = hit_ref is not None
+        lz4 = length = ref = 0
+        if hit:
+            stored = self.blobs[hit_ref]
+            lz4, length, ref = stored.lz4, stored.length, hit_ref
+        if notice:
+            lz4, length = notice
+        write = Write(tag=self.next_tag(), fp=fp if fp is not None else self.fingerprint(data),
+                      hit=int(hit), lz4=lz4, ref=ref, length=length, chunk=chunk, own_blob=own_blob,
+                      name=name, **timing)
+        if expect:
+            write.expect_kind, write.expect_cause = expect
+        self.writes.append(write)
+        return write
+
+    def case(self):
+        return Case(self.writes, self.blobs, self.chunks)
+
+    def quiet_after(self):
+        """Notice gap that lets everything so far finish, even at slow engine timing."""
+        if not self.writes:
+            return 0
+        simulation = Simulation(self.case(), SLOW).run()
+        last_ack = simulation.now
+        last_accept = simulation.states[-1].accepted
+        return min(0xFFFF, last_ack - last_accept + 200)
+
+
+# GROUPS
+
+def hit_of(group, data, form="auto", block=None):
+    return group.store(data, form, block)
+
+
+def group_workload(group):
+    rng = group.rng
+    for index in range(48):
+        data, block = typical_mix(rng)
+        stored = group.store(data, "lz4", block)
+        group.add(data, "typical %d" % index, hit_ref=stored, copy_delay=0, ack_delay=8,
+                  expect=(MATCH, CAUSE_NONE))
+
+
+def mixed_chunk(rng):
+    choice = rng.randrange(5)
+    if choice == 0:
+        return random_bytes(rng, CHUNK)
+    if choice == 1:
+        return text_chunk(rng)
+    if choice == 2:
+        return pattern_chunk(rng)
+    return typical_mix(rng)[0]
+
+
+def group_misses(group):
+    rng = group.rng
+    for index in range(32):
+        data = mixed_chunk(rng)
+        group.add(data, "miss %d" % index, ack_delay=rng.randint(0, 12),
+                  notice_gap=rng.choice([0, 0, 0, 1, 3]), expect=(UNIQUE, CAUSE_NONE))
+
+
+def group_mismatch(group):
+    rng = group.rng
+    positions = [0, 1, 15, 16, 255, 2047, 2048, 4079, 4080, 4095]
+    for position in positions:
+        data, block = typical_mix(rng)
+        other = flip(data, position)
+        stored = group.store(other, "lz4")
+        group.add(data, "lz4 copy differs at byte %d" % position, hit_ref=stored,
+                  expect=(MISMATCH, CAUSE_DATA))
+        if position in (0, 2048, 4095):
+            data, block = typical_mix(rng)
+            group.add(data, "match between mismatches", hit_ref=group.store(data, "lz4", block),
+                      expect=(MATCH, CAUSE_NONE))
+
+    data, block = typical_mix(rng)
+    changed = bytearray(block)
+    changed[1] ^= 0x01
+    stored = group.blob(changed, 1)
+    group.add(data, "lz4 copy with one literal changed", hit_ref=stored, expect=(MISMATCH, CAUSE_DATA))
+
+    data = pattern_chunk(rng)
+    stored = group.store(flip(data, 3000), "lz4")
+    group.add(data, "short-offset run broken at byte 3000", hit_ref=stored,
+              expect=(MISMATCH, CAUSE_DATA))
+
+    data = random_bytes(rng, CHUNK)
+    stored = group.store(text_chunk(rng), "lz4")
+    group.add(data, "copy of other data", hit_ref=stored, expect=(MISMATCH, CAUSE_DATA))
+
+    for position in (0, 4095):
+        data = random_bytes(rng, CHUNK)
+        stored = group.store(flip(data, position), "raw")
+        group.add(data, "raw copy differs at byte %d" % position, hit_ref=stored,
+                  expect=(MISMATCH, CAUSE_DATA))
+
+    data = text_chunk(rng)
+    first = group.add(data, "owner mismatched", hit_ref=group.store(flip(data, 100), "lz4"),
+                      ack_delay=600, expect=(MISMATCH, CAUSE_DATA))
+    group.add(data, "waiter behind a mismatched owner", hit_ref=first.ref,
+              expect=(MATCH, CAUSE_NONE))
+
+
+def group_raw(group):
+    rng = group.rng
+    for index in range(8):
+        data = random_bytes(rng, CHUNK) if index % 2 == 0 else typical_mix(rng)[0]
+        group.add(data, "raw copy %d" % index, hit_ref=group.store(data, "raw"),
+                  expect=(MATCH, CAUSE_NONE))
+    for position in (0, 17, 2049, 4095):
+        data = random_bytes(rng, CHUNK)
+        group.add(data, "raw copy differs at byte %d" % position,
+                  hit_ref=group.store(flip(data, position, 0x80), "raw"), expect=(MISMATCH, CAUSE_DATA))
+
+    data = random_bytes(rng, CHUNK)
+    group.add(data, "miss stored raw", own="raw", ack_delay=1500, expect=(UNIQUE, CAUSE_NONE))
+    group.add(data, "waiter released against a raw copy", expect=(MATCH, CAUSE_NONE))
+    group.add(data, "second waiter released against a raw copy", expect=(MATCH, CAUSE_NONE))
+
+    for index in range(3):
+        data = typical_mix(rng)[0]
+        group.add(data, "lz4 between raw %d" % index, hit_ref=group.store(data, "lz4"),
+                  expect=(MATCH, CAUSE_NONE))
+
+
+def bad_block(kind, rng):
+    """A block with one malformation, and the chunk it was meant to give."""
+    data, block = typical_mix(rng)
+    decoded = lz4block.decode(block)
+    sequences = decoded.sequences
+    middle = sequences[len(sequences) // 2]
+    changed = bytearray(block)
+    offset_at = middle.literals_at + middle.literal_count
+    if kind == "offset 0":
+        changed[offset_at:offset_at + 2] = b"\x00\x00"
+    elif kind == "offset before start":
+        first_match = sequences[0]
+        at = first_match.literals_at + first_match.literal_count
+        reach = first_match.output_at + first_match.literal_count + 1
+        changed[at:at + 2] = reach.to_bytes(2, "little")
+    elif kind == "cut in literals":
+        last = sequences[-1]
+        changed = changed[:last.literals_at + last.literal_count // 2]
+    elif kind == "cut in offset":
+        changed = changed[:offset_at + 1]
+    elif kind == "cut in literal length":
+        text = random_bytes(rng, 300)
+        changed = bytearray(block[:sequences[-1].token_at])
+        lz4block.put_sequence(changed, text)
+        changed = changed[:sequences[-1].token_at + 2]
+    elif kind == "longer than 4096":
+        extra = bytearray(block[:sequences[-1].token_at])
+        lz4block.put_sequence(extra, random_bytes(rng, sequences[-1].literal_count + 4))
+        changed = extra
+    elif kind == "shorter than 4096":
+        changed = bytearray(block[:sequences[-40].token_at])
+        lz4block.put_sequence(changed, random_bytes(rng, 8))
+    else:
+        raise ValueError(kind)
+    changed = bytes(changed)
+    result = lz4block.decode_chunk(changed)
+    assert not result.ok, kind
+    return data, changed
+
+
+def group_copy_errors(group):
+    rng = group.rng
+
+    def good(name):
+        data, block = typical_mix(rng)
+        group.add(data, name, hit_ref=group.store(data, "lz4", block), expect=(MATCH, CAUSE_NONE))
+
+    data, block = typical_mix(rng)
+    group.add(data, "notice lz4, copy raw", hit_ref=group.store(data, "raw"),
+              notice=(1, len(block)), expect=(MISMATCH, CAUSE_FORMAT))
+    data, block = typical_mix(rng)
+    group.add(data, "notice raw, copy lz4", hit_ref=group.store(data, "lz4", block),
+              notice=(0, CHUNK), expect=(MISMATCH, CAUSE_FORMAT))
+    data, block = typical_mix(rng)
+    group.add(data, "notice length one more than the copy", hit_ref=group.store(data, "lz4", block),
+              notice=(1, len(block) + 1), expect=(MISMATCH, CAUSE_FORMAT))
+    good("match after format errors")
+
+    data, block = typical_mix(rng)
+    short_raw = group.blob(data[:4000], 0)
+    group.add(data, "format and length both wrong", hit_ref=short_raw, notice=(1, len(block)),
+              expect=(MISMATCH, CAUSE_FORMAT))
+
+    data = random_bytes(rng, CHUNK)
+    group.add(data, "raw copy of 4000 bytes", hit_ref=group.blob(data[:4000], 0),
+              expect=(MISMATCH, CAUSE_LENGTH))
+    data = random_bytes(rng, CHUNK)
+    group.add(data, "raw copy sends 4080 of 4096 bytes", hit_ref=group.blob(data[:4080], 0, CHUNK),
+              expect=(MISMATCH, CAUSE_LENGTH))
+    data = random_bytes(rng, CHUNK)
+    group.add(data, "raw copy sends 4112 of 4096 bytes",
+              hit_ref=group.blob(data + random_bytes(rng, 16), 0, CHUNK), expect=(MISMATCH, CAUSE_LENGTH))
+    data = random_bytes(rng, CHUNK)
+    group.add(data, "raw copy of 4112 bytes", hit_ref=group.blob(data + random_bytes(rng, 16), 0),
+              expect=(MISMATCH, CAUSE_LENGTH))
+    good("match after raw length errors")
+
+    data, block = typical_mix(rng)
+    group.add(data, "lz4 copy sends 16 bytes less", hit_ref=group.blob(block[:-16], 1, len(block)),
+              expect=(MISMATCH, CAUSE_LENGTH))
+    data, block = typical_mix(rng)
+    group.add(data, "lz4 copy sends 5 bytes more",
+              hit_ref=group.blob(block + random_bytes(rng, 5), 1, len(block)), expect=(MISMATCH, CAUSE_LENGTH))
+    data = random_bytes(rng, CHUNK)
+    block = lz4block.encode(data)
+    group.add(data, "lz4 copy of %d bytes" % len(block), hit_ref=group.blob(block, 1),
+              expect=(MISMATCH, CAUSE_LENGTH))
+    data, bad = bad_block("offset 0", rng)
+    group.add(data, "malformed block sends one byte less",
+              hit_ref=group.blob(bad[:-1], 1, len(bad)), expect=(MISMATCH, CAUSE_LENGTH))
+    good("match after lz4 length errors")
+
+    for kind in ["offset 0", "offset before start", "cut in literals", "cut in offset",
+                 "cut in literal length", "longer than 4096", "shorter than 4096"]:
+        data, bad = bad_block(kind, rng)
+        group.add(data, "block %s" % kind, hit_ref=group.blob(bad, 1), expect=(MISMATCH, CAUSE_LZ4))
+    good("match after malformed blocks")
+
+    data, block = typical_mix(rng)
+    group.add(data, "miss stored as lz4", ack_delay=1500, own=group.store(data, "lz4", block),
+              expect=(UNIQUE, CAUSE_NONE))
+    group.add(data, "released hit whose notice says raw", hit_ref=group.store(data, "raw"),
+              expect=(MATCH, CAUSE_NONE))
+
+
+def group_waiters(group):
+    rng = group.rng
+
+    def gap():
+        return group.quiet_after()
+
+    # OWNER KINDS
+    data = typical_mix(rng)[0]
+    stored = group.store(data)
+    group.add(data, "hit owner", hit_ref=stored, notice_gap=gap(), ack_delay=400, expect=(MATCH, CAUSE_NONE))
+    group.add(data, "waiter (miss) behind a hit", expect=(MATCH, CAUSE_NONE))
+    group.add(data, "waiter (hit) behind a hit", hit_ref=stored, expect=(MATCH, CAUSE_NONE))
+
+    data = text_chunk(rng)
+    group.add(data, "miss owner", notice_gap=gap(), ack_delay=400, expect=(UNIQUE, CAUSE_NONE))
+    group.add(data, "waiter (miss) behind a miss", expect=(MATCH, CAUSE_NONE))
+    group.add(data, "waiter (hit) behind a miss", hit_ref=group.store(data, "raw"), expect=(MATCH, CAUSE_NONE))
+
+    data = typical_mix(rng)[0]
+    group.add(data, "mismatch owner", hit_ref=group.store(flip(data, 1234)), notice_gap=gap(),
+              ack_delay=400, expect=(MISMATCH, CAUSE_DATA))
+    group.add(data, "waiter (miss) behind a mismatch", expect=(MATCH, CAUSE_NONE))
+    group.add(data, "second waiter behind a mismatch", expect=(MATCH, CAUSE_NONE))
+
+    # R1: WAITERS FILL EVERY LANE, A HIT WAITS FOR ONE
+    data = typical_mix(rng)[0]
+    group.add(data, "R1 miss owner", notice_gap=gap(), ack_delay=3000, expect=(UNIQUE, CAUSE_NONE))
+    for index in range(4):
+        group.add(data, "R1 waiter %d" % index, expect=(MATCH, CAUSE_NONE))
+    other = typical_mix(rng)[0]
+    group.add(other, "R1 hit queued for a lane", hit_ref=group.store(other), expect=(MATCH, CAUSE_NONE))
+
+    # R2: OWNER ACKNOWLEDGED AFTER ITS LANE IS REUSED
+    data = typical_mix(rng)[0]
+    stored = group.store(data)
+    group.add(data, "R2 hit owner", hit_ref=stored, notice_gap=gap(), ack_delay=9000,
+              expect=(MATCH, CAUSE_NONE))
+    for index in range(3):
+        other = typical_mix(rng)[0]
+        group.add(other, "R2 hit reusing lanes %d" % index, hit_ref=group.store(other),
+                  notice_gap=4000 if index == 0 else 0, expect=(MATCH, CAUSE_NONE))
+    group.add(data, "R2 waiter", expect=(MATCH, CAUSE_NONE))
+
+    # R3: ACKNOWLEDGE AND NOTICE OF ONE FINGERPRINT IN THE SAME CYCLES
+    first_gap = gap()
+    for step in range(8):
+        data = typical_mix(rng)[0]
+        own = group.store(data, "lz4")
+        group.add(data, "R3 miss, acknowledged at once", own=own, ack_delay=0,
+                  notice_gap=first_gap if step == 0 else 1500)
+        group.add(data, "R3 hit %d cycles behind" % (2 * step), hit_ref=own, notice_gap=2 * step,
+                  expect=(MATCH, CAUSE_NONE))
+
+    # S1: OWNERLESS ENTRY
+    data = typical_mix(rng)[0]
+    other = flip(data, 77)
+    fp = group.fingerprint(data)
+    stored = group.store(data)
+    group.add(data, "S1 A hit owner", hit_ref=stored, notice_gap=gap(), ack_delay=4,
+              expect=(MATCH, CAUSE_NONE))
+    group.add(data, "S1 B waiter, new owner", hit_ref=stored, ack_delay=4, expect=(MATCH, CAUSE_NONE))
+    group.add(other, "S1 C waiter with other data", fp=fp, hit_ref=stored, ack_delay=24000,
+              expect=(MISMATCH, CAUSE_DATA))
+    group.add(other, "S1 D released against C's address", fp=fp, hit_ref=stored, notice_gap=12000,
+              expect=(MATCH, CAUSE_NONE))
+
+    # S2: A WRITE WAITS FOR A LANE WHILE ITS ENTRY RETIRES
+    first_gap = gap()
+    for index in range(4):
+        other = typical_mix(rng)[0]
+        group.add(other, "S2 lane holder %d" % index, hit_ref=group.store(other),
+                  notice_gap=first_gap if index == 0 else 0, copy_delay=12000,
+                  expect=(MATCH, CAUSE_NONE))
+    data_hit = typical_mix(rng)[0]
+    data_miss = text_chunk(rng)
+    group.add(data_hit, "S2 miss owner A", own=group.store(data_hit, "lz4"), ack_delay=3000,
+              expect=(UNIQUE, CAUSE_NONE))
+    group.add(data_miss, "S2 miss owner B", ack_delay=3000, expect=(UNIQUE, CAUSE_NONE))
+    group.add(data_hit, "S2 hit looked up afresh, notice disagrees with copy",
+              hit_ref=group.store(data_hit, "raw"), notice=(1, 2000), expect=(MISMATCH, CAUSE_FORMAT))
+    group.add(data_miss, "S2 miss looked up afresh", expect=(UNIQUE, CAUSE_NONE))
+
+    # S3 AND R10: RELEASED MISS WITH AN LZ4 COPY
+    data = typical_mix(rng)[0]
+    group.add(data, "S3 miss owner stored as lz4", own=group.store(data, "lz4"), notice_gap=gap(),
+              ack_delay=2500, expect=(UNIQUE, CAUSE_NONE))
+    group.add(data, "S3 released miss, notice lz4 0", expect=(MATCH, CAUSE_NONE))
+    group.add(data, "S3 released hit, notice raw", hit_ref=group.store(data, "raw"),
+              expect=(MATCH, CAUSE_NONE))
+
+
+def mixed_write(group, name_prefix, rng, fresh=True):
+    """One write of a random kind with data not seen before in the group."""
+    choice = rng.randrange(10)
+    data, block = typical_mix(rng)
+    if choice < 4:
+        return group.add(data, name_prefix + "lz4 hit", hit_ref=group.store(data, "lz4", block),
+                         expect=(MATCH, CAUSE_NONE))
+    if choice < 6:
+        return group.add(data, name_prefix + "miss", expect=(UNIQUE, CAUSE_NONE))
+    if choice < 7:
+        raw = random_bytes(rng, CHUNK)
+        return group.add(raw, name_prefix + "raw hit", hit_ref=group.store(raw, "raw"),
+                         expect=(MATCH, CAUSE_NONE))
+    if choice < 9:
+        position = rng.randrange(CHUNK)
+        return group.add(data, name_prefix + "mismatch at %d" % position,
+                         hit_ref=group.store(flip(data, position), "lz4"), expect=(MISMATCH, CAUSE_DATA))
+    data, bad = bad_block(rng.choice(["offset 0", "cut in literals", "shorter than 4096"]), rng)
+    return group.add(data, name_prefix + "malformed copy", hit_ref=group.blob(bad, 1),
+                     expect=(MISMATCH, CAUSE_LZ4))
+
+
+def group_distinct(group, count=40):
+    rng = group.rng
+    for index in range(count):
+        write = mixed_write(group, "%d " % index, rng)
+        write.notice_gap = rng.choice([0, 0, 0, 2, 8])
+        write.ack_delay = rng.randint(0, 20)
+
+
+def group_backpressure(group):
+    rng = group.rng
+    for index in range(36):
+        write = mixed_write(group, "%d " % index, rng)
+        write.notice_gap = rng.choice([0, 0, 1, 5])
+        write.ack_delay = rng.randint(0, 40)
+        if index % 6 == 5:
+            source = group.writes[-1]
+            if source.hit:
+                copy = group.add(group.chunks[source.chunk], "%d repeat" % index, hit_ref=source.ref,
+                                 fp=source.fp, expect=(source.expect_kind, source.expect_cause))
+                copy.ack_delay = rng.randint(0, 40)
+
+
+def group_random(group):
+    rng = group.rng
+    pool = []
+    for index in range(6):
+        data, block = typical_mix(rng)
+        pool.append((data, group.store(data, "lz4", block)))
+    for index in range(44):
+        if rng.random() < 0.35:
+            data, stored = rng.choice(pool)
+            kind = rng.randrange(3)
+            if kind == 0:
+                write = group.add(data, "%d pool hit" % index, hit_ref=stored)
+            elif kind == 1:
+                write = group.add(data, "%d pool miss" % index)
+            else:
+                write = group.add(flip(data, rng.randrange(CHUNK)), "%d pool collision" % index,
+                                  fp=group.fingerprint(data), hit_ref=stored)
+        else:
+            write = mixed_write(group, "%d " % index, rng)
+            write.expect_kind = None
+        write.notice_gap = rng.choice([0, 0, 0, 3, 20, 300])
+        write.ack_delay = rng.choice([0, 2, 10, 50, 400])
+        write.copy_delay = rng.choice([0, 0, 4, 60])
+        write.chunk_delay = rng.choice([4, 4, 6, 40])
+
+    # SET FULL: five misses of one set, the fifth waits for a way
+    set_index = 37
+    first = True
+    for index in range(5):
+        data = random_bytes(rng, CHUNK)
+        group.add(data, "set %d miss %d" % (set_index, index), fp=group.fingerprint(data, set_index),
+                  ack_delay=2000 if index < 4 else 0, notice_gap=group.quiet_after() if first else 0,
+                  expect=(UNIQUE, CAUSE_NONE))
+        first = False
+    data = typical_mix(rng)[0]
+    group.add(data, "set %d hit behind the full set" % set_index, fp=group.fingerprint(data, set_index),
+              hit_ref=group.store(data), expect=(MATCH, CAUSE_NONE))
+    zero = bytes(CHUNK)
+    group.add(zero, "edge: all-zero chunk hit", hit_ref=group.store(zero, "lz4"), expect=(MATCH, CAUSE_NONE))
+    worst, block = in_place_worst()
+    group.add(worst, "edge: worst in-place overshoot", hit_ref=group.store(worst, "lz4", block),
+              expect=(MATCH, CAUSE_NONE))
+    exact = exactly_full_block(rng)
+    group.add(exact[0], "edge: lz4 copy of 4096 bytes", hit_ref=group.store(exact[0], "lz4", exact[1]),
+              expect=(MATCH, CAUSE_NONE))
+
+
+def exactly_full_block(rng):
+    """Random data with one match, sized so that its block is exactly 4096 bytes."""
+    for repeat in range(4, 200):
+        data = bytearray(random_bytes(rng, CHUNK))
+        data[2000:2000 + repeat] = data[1000:1000 + repeat]
+        block = lz4block.encode(bytes(data))
+        if len(block) == CHUNK:
+            return bytes(data), block
+    raise RuntimeError("no block of exactly 4096 bytes")
+
+
+BUILDERS = {
+    "workload": group_workload,
+    "misses": group_misses,
+    "waiters": group_waiters,
+    "mismatch": group_mismatch,
+    "raw": group_raw,
+    "copy_errors": group_copy_errors,
+    "backpressure": group_backpressure,
+    "reset_main": group_distinct,
+    "reset_reg": group_distinct,
+    "registers": group_distinct,
+    "random": group_random,
+}
+
+
+# FILES
+
+def hex_lines(values, digits):
+    return "".join("%0*x\n" % (digits, value) for value in values)
+
+
+def write_group(group, folder, runs):
+    result = expect(group.case(), runs=runs, seed=hash_seed(group.name))
+    kinds, causes = result.kinds, result.causes
+
+    for index, write in enumerate(group.writes):
+        if write.expect_kind is not None and kinds[index] != write.expect_kind:
+            raise RuntimeError("%s: write %d (%s) built for %s, model gives %s" % (
+                group.name, index, write.name, KIND_NAMES[write.expect_kind], KIND_NAMES[kinds[index]]))
+        if write.expect_kind == MISMATCH and causes[index] != write.expect_cause:
+            raise RuntimeError("%s: write %d (%s) built for cause %s, model gives %s" % (
+                group.name, index, write.name, CAUSE_NAMES[write.expect_cause], CAUSE_NAMES[causes[index]]))
+
+    blob_list = list(group.blobs.values())
+    blob_index = {blob.address: index for index, blob in enumerate(blob_list)}
+
+    write_words = []
+    for index, write in enumerate(group.writes):
+        word = write.fp << 256
+        word |= write.tag << 248
+        word |= write.hit << 247
+        word |= write.lz4 << 246
+        word |= write.ref << 210
+        word |= write.length << 197
+        word |= write.chunk << 181
+        word |= blob_index[write.own_blob] << 165
+        word |= kinds[index] << 163
+        word |= causes[index] << 160
+        word |= write.notice_gap << 144
+        word |= write.chunk_delay << 128
+        word |= write.ack_delay << 112
+        word |= write.copy_delay << 96
+        write_words.append(word)
+
+    chunk_words = []
+    for data in group.chunks:
+        for beat in range(256):
+            chunk_words.append(int.from_bytes(data[beat * 16:beat * 16 + 16], "little"))
+
+    blob_words = []
+    data_words = []
+    payload_line = {}
+    for blob in blob_list:
+        if blob.payload not in payload_line:
+            payload_line[blob.payload] = len(data_words)
+            for start in range(0, len(blob.payload), 16):
+                data_words.append(int.from_bytes(blob.payload[start:start + 16], "little"))
+        first_line = payload_line[blob.payload]
+        chunk = 0xFFFF if blob.chunk is None else blob.chunk
+        word = blob.address << 92
+        word |= blob.lz4 << 91
+        word |= blob.length << 78
+        word |= len(blob.payload) << 65
+        word |= first_line << 49
+        word |= chunk << 33
+        blob_words.append(word)
+
+    counter_words = []
+    for number, name in enumerate(COUNTERS):
+        value = result.counters[name]
+        known = value is not None
+        counter_words.append(((0x40 + 4 * number) << 40) | (int(known) << 32) | (value or 0))
+
+    meta = (len(group.writes) << 64) | (len(group.chunks) << 32) | len(blob_list)
+    files = {
+        "meta.hex": hex_lines([meta], 24),
+        "writes.hex": hex_lines(write_words, 128),
+        "chunks.hex": hex_lines(chunk_words, 32),
+        "blobs.hex": hex_lines(blob_words, 32),
+        "blobdata.hex": hex_lines(data_words, 32),
+        "counters.hex": hex_lines(counter_words, 12),
+    }
+    os.makedirs(folder, exist_ok=True)
+    for name, text in files.items():
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write(HEADER + "\n" + text)
+
+    with open(os.path.join(folder, "scenarios.txt"), "w") as handle:
+        handle.write("index tag kind cause scenario\n")
+        for index, write in enumerate(group.writes):
+            handle.write("%d %d %s %s %s\n" % (index, write.tag, KIND_NAMES[kinds[index]],
+                                              CAUSE_NAMES[causes[index]], write.name))
+    return result
+
+
+def hash_seed(name):
+    return int.from_bytes(hashlib.sha256(name.encode()).digest()[:4], "little")
+
+
+def build(name):
+    group = Group(name, hash_seed("cases " + name))
+    BUILDERS[name](group)
+    return group
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vectors into tests/cases/.")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--runs", type=int, default=40, help="drawn timings per group")
+    parser.add_argument("groups", nargs="*", default=GROUPS)
+    arguments = parser.parse_args()
+
+    for name in arguments.groups:
+        group = build(name)
+        result = write_group(group, os.path.join(arguments.out, name), arguments.runs)
+        unknown = sum(1 for kind in result.kinds if kind == 0)
+        print("%-13s writes %3d  chunks %3d  blobs %3d  unknown kinds %2d  last ack at cycle %d" % (
+            name, len(group.writes), len(group.chunks), len(group.blobs), unknown, result.nominal.now))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
