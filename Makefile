@@ -1,0 +1,62 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+OPENROAD := openroad -exit -no_init -threads 8
+YOSYS := yosys
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+COMMON := $(wildcard flow/common/*.tcl)
+
+LANE := build/dve_lane
+TOP := build/dve
+
+# DEFAULT
+# Build the deepest level whose RTL is in the tree.
+ifneq ($(wildcard rtl/dve.v),)
+all: top-place
+else
+all: lane-place
+endif
+
+# SYNTHESIS
+build/%/synth.v: $(RTL_FILES) flow/synth.tcl flow/icg_map.v
+	mkdir -p $(@D)
+	LEVEL=$* OUT_DIR=$(@D) RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+	cat $(@D)/synth_stat.txt
+
+# FLOORPLAN, POWER GRID, PLACEMENT
+build/%/floorplan.odb: build/%/synth.v flow/%/floorplan.tcl flow/%/setup.tcl flow/scan_replace.tcl $(COMMON) constraints/%_func.sdc
+	$(OPENROAD) flow/$*/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+
+build/%/pdn.odb: build/%/floorplan.odb flow/%/pdn.tcl
+	$(OPENROAD) flow/$*/pdn.tcl 2>&1 | tee $(@D)/pdn.log
+
+build/%/place.odb: build/%/pdn.odb flow/%/place.tcl flow/scan_stitch.tcl
+	$(OPENROAD) flow/$*/place.tcl 2>&1 | tee $(@D)/place.log
+
+# LANE VIEWS FOR THE TOP
+$(LANE)/views/dve_lane.lef $(LANE)/views/dve_lane.lib &: $(LANE)/place.odb flow/dve_lane/views.tcl
+	mkdir -p $(@D)
+	$(OPENROAD) flow/dve_lane/views.tcl 2>&1 | tee $(LANE)/views.log
+
+$(TOP)/floorplan.odb: $(LANE)/views/dve_lane.lef $(LANE)/views/dve_lane.lib $(LANE)/place.odb
+
+# TARGETS
+.PHONY: all lane-synth lane-floorplan lane-pdn lane-place lane-views \
+  top-synth top-floorplan top-pdn top-place clean-lane clean-top
+lane-synth: $(LANE)/synth.v
+lane-floorplan: $(LANE)/floorplan.odb
+lane-pdn: $(LANE)/pdn.odb
+lane-place: $(LANE)/place.odb
+lane-views: $(LANE)/views/dve_lane.lef
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn: $(TOP)/pdn.odb
+top-place: $(TOP)/place.odb
+
+clean-lane:
+	rm -rf $(LANE)
+clean-top:
+	rm -rf $(TOP)
+
+.PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/place.odb

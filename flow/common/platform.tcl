@@ -1,0 +1,69 @@
+# PLATFORM FILES
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set build_dir [file normalize $flow_dir/../build]
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {L R SL} {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set ram_masters {fakeram_256x128 fakeram7_64x256 fakeram7_64x28}
+
+# SS LIBERTY
+# LVT comes first: it gives the flops, clock buffers and most logic. RVT and
+# SLVT are there for repair.
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend slow_libs [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*]
+  }
+}
+foreach ram $ram_masters {
+  lappend slow_libs $lib_dir/$ram.lib
+}
+
+# The platform keeps the tiny and fractional drives out because they congest
+# routing. DFFHQx4 has no scan twin, so no flop may map to it.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+
+proc read_platform_lef {} {
+  global tech_lef cell_lefs platform ram_masters
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach ram $ram_masters {
+    read_lef $platform/lef/$ram.lef
+  }
+}
+
+proc read_platform_liberty {} {
+  global slow_libs platform
+  source $platform/liberty_suppressions.tcl
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+}
+
+# Every stage after the floorplan restarts from the database of the stage
+# before it and reads the timing views and constraints again.
+proc load_stage {stage} {
+  global build_dir platform level level_libs sdc
+  read_platform_liberty
+  foreach lib $level_libs {
+    read_liberty $lib
+  }
+  read_db $build_dir/$level/$stage.odb
+  read_sdc $sdc
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+proc save_stage {stage} {
+  global build_dir level
+  write_db $build_dir/$level/$stage.odb
+}
