@@ -1,0 +1,68 @@
+CHECK_OPENROAD := openroad -exit -no_init -no_splash
+CHECK_BUILD := build/checks
+CHECK_CASES := tests/cases/checks
+
+TOP_PLACED ?= build/dve/place.odb
+LANE_PLACED ?= build/dve_lane/place.odb
+LANE_FINAL ?= build/dve_lane/final.odb
+BASE_FINAL ?= build/dve-base/final.odb
+SOUTH_FINAL ?= build/dve-south/final.odb
+
+# DESIGN CHECKS
+.PHONY: check-floorplan check-utilization check-slvt check-pins check-cases
+check-floorplan:
+	TOP_DB=$(TOP_PLACED) LANE_DB=$(LANE_PLACED) $(CHECK_OPENROAD) checks/floorplan_targets.tcl
+
+check-utilization:
+	TOP_DB=$(BASE_FINAL) LANE_DB=$(LANE_FINAL) TARGET_PCT=50 $(CHECK_OPENROAD) checks/utilization.tcl
+	TOP_DB=$(SOUTH_FINAL) LANE_DB=$(LANE_FINAL) TARGET_PCT=55 $(CHECK_OPENROAD) checks/utilization.tcl
+
+check-slvt:
+	TOP_DB=$(BASE_FINAL) LANE_DB=$(LANE_FINAL) $(CHECK_OPENROAD) checks/slvt_share.tcl
+	TOP_DB=$(SOUTH_FINAL) LANE_DB=$(LANE_FINAL) $(CHECK_OPENROAD) checks/slvt_share.tcl
+
+check-pins:
+	BASE_DB=$(BASE_FINAL) SOUTH_DB=$(SOUTH_FINAL) $(CHECK_OPENROAD) checks/pin_offsets.tcl
+
+# CHECKS ON THEIR OWN CASES
+# Each check runs on small placed designs: it must pass on the good ones,
+# and fail on each bad one with the fault that the case was made to show.
+$(CHECK_BUILD)/%.odb: $(CHECK_CASES)/%.def $(CHECK_CASES)/dve_lane.lef checks/def_to_odb.tcl
+	mkdir -p $(@D)
+	DEF=$< ODB=$@ EXTRA_LEF=$(CHECK_CASES)/dve_lane.lef $(CHECK_OPENROAD) checks/def_to_odb.tcl > $(@:.odb=.log) 2>&1
+
+$(CHECK_BUILD)/lane_m1.odb: $(CHECK_CASES)/lane_good.def $(CHECK_CASES)/dve_lane.lef checks/def_to_odb.tcl
+	mkdir -p $(@D)
+	DEF=$< ODB=$@ SIGNAL_LAYERS=M1-M7 $(CHECK_OPENROAD) checks/def_to_odb.tcl > $(@:.odb=.log) 2>&1
+
+CHECK_CASE_DBS := $(patsubst $(CHECK_CASES)/%.def,$(CHECK_BUILD)/%.odb,$(wildcard $(CHECK_CASES)/*.def)) $(CHECK_BUILD)/lane_m1.odb
+
+# expect_pass: check, environment
+# expect_fail: check, environment, text that the failure must print
+expect_pass = env $(2) $(CHECK_OPENROAD) checks/$(1).tcl > $(CHECK_BUILD)/out.txt 2>&1 \
+  && grep -q "^PASS $(1)" $(CHECK_BUILD)/out.txt \
+  && echo "ok: $(1) passes on $(2)" \
+  || { cat $(CHECK_BUILD)/out.txt; echo "FAIL: $(1) does not pass on $(2)"; exit 1; }
+expect_fail = if env $(2) $(CHECK_OPENROAD) checks/$(1).tcl > $(CHECK_BUILD)/out.txt 2>&1; then \
+    cat $(CHECK_BUILD)/out.txt; echo "FAIL: $(1) passes on $(2)"; exit 1; \
+  elif ! grep -q "$(3)" $(CHECK_BUILD)/out.txt; then \
+    cat $(CHECK_BUILD)/out.txt; echo "FAIL: $(1) fails on $(2) without printing: $(3)"; exit 1; \
+  else echo "ok: $(1) fails on $(2): $(3)"; fi
+
+check-cases: $(CHECK_CASE_DBS)
+	@$(call expect_pass,utilization,TOP_DB=$(CHECK_BUILD)/top_base.odb LANE_DB=$(CHECK_BUILD)/lane_good.odb TARGET_PCT=50)
+	@$(call expect_pass,utilization,TOP_DB=$(CHECK_BUILD)/top_south.odb LANE_DB=$(CHECK_BUILD)/lane_good.odb TARGET_PCT=55)
+	@$(call expect_fail,utilization,TOP_DB=$(CHECK_BUILD)/top_sparse.odb LANE_DB=$(CHECK_BUILD)/lane_good.odb TARGET_PCT=50,more than 3 points from 50%)
+	@$(call expect_fail,utilization,TOP_DB=$(CHECK_BUILD)/top_base.odb LANE_DB=$(CHECK_BUILD)/missing.odb TARGET_PCT=50,no database)
+	@$(call expect_fail,utilization,TOP_DB=$(CHECK_BUILD)/top_base.odb LANE_DB=$(CHECK_BUILD)/lane_good.odb,TARGET_PCT is not set)
+	@$(call expect_pass,slvt_share,TOP_DB=$(CHECK_BUILD)/top_base.odb LANE_DB=$(CHECK_BUILD)/lane_good.odb)
+	@$(call expect_fail,slvt_share,TOP_DB=$(CHECK_BUILD)/top_base.odb LANE_DB=$(CHECK_BUILD)/lane_slvt.odb,dve_lane has 60.0% SLVT cells)
+	@$(call expect_fail,slvt_share,TOP_DB=$(CHECK_BUILD)/lane_good.odb LANE_DB=$(CHECK_BUILD)/lane_good.odb,no dve_lane instance)
+	@$(call expect_pass,pin_offsets,BASE_DB=$(CHECK_BUILD)/top_base.odb SOUTH_DB=$(CHECK_BUILD)/top_south.odb)
+	@$(call expect_fail,pin_offsets,BASE_DB=$(CHECK_BUILD)/top_base.odb SOUTH_DB=$(CHECK_BUILD)/top_south_moved.odb,s_cpy_tvalid is at)
+	@$(call expect_fail,pin_offsets,BASE_DB=$(CHECK_BUILD)/top_base.odb SOUTH_DB=$(CHECK_BUILD)/missing.odb,no database)
+	@$(call expect_pass,floorplan_targets,TOP_DB=$(CHECK_BUILD)/top_base.odb LANE_DB=$(CHECK_BUILD)/lane_good.odb)
+	@$(call expect_fail,floorplan_targets,TOP_DB=$(CHECK_BUILD)/top_base.odb LANE_DB=$(CHECK_BUILD)/lane_unmirrored.odb,u_pend.u_mem (R0) has its pins facing west)
+	@$(call expect_fail,floorplan_targets,TOP_DB=$(CHECK_BUILD)/top_mixed_chain.odb LANE_DB=$(CHECK_BUILD)/lane_good.odb,mixes clock domains)
+	@$(call expect_fail,floorplan_targets,TOP_DB=$(CHECK_BUILD)/top_sparse.odb LANE_DB=$(CHECK_BUILD)/lane_good.odb,utilization is 40.0%)
+	@$(call expect_fail,floorplan_targets,TOP_DB=$(CHECK_BUILD)/top_base.odb LANE_DB=$(CHECK_BUILD)/lane_m1.odb,dve_lane routes signals on M1 to M7)
