@@ -8,6 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
+# Functional mode holds the scan muxes on their functional inputs, and the
+# clock gates follow their own enables.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

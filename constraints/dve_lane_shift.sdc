@@ -9,6 +9,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
+# Shift mode selects the scan inputs of every flop and opens every clock
+# gate.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
