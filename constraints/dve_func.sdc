@@ -104,11 +104,15 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # CLOCK CROSSINGS
-# clk and reg_clk are asynchronous. Every path between them ends on a
-# synchronizer or on a word held stable through a handshake, so each is
+# clk and reg_clk are asynchronous. Every register path between them ends on
+# a synchronizer or on a word held stable through a handshake, so each is
 # bounded to one main clock period, which keeps the bits of a snapshot word
-# within one cycle of each other, and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# within one cycle of each other, and has no hold check. The bounds name
+# registers rather than clocks so that they leave the scan ports, which are
+# timed against clk, to their port budgets.
+set main_registers [all_registers -clock clk]
+set register_registers [all_registers -clock reg_clk]
+set_max_delay 1000 -ignore_clock_latency -from $register_registers -to $main_registers
+set_false_path -hold -from $register_registers -to $main_registers
+set_max_delay 1000 -ignore_clock_latency -from $main_registers -to $register_registers
+set_false_path -hold -from $main_registers -to $register_registers

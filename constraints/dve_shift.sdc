@@ -69,9 +69,11 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # CLOCK CROSSINGS
 # The two clocks come from separate tester channels and are taken as
-# asynchronous. Paths between them carry no scan data, which stays within one
-# domain, and are bounded as in functional mode with no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# asynchronous. Register paths between them carry no scan data, which stays
+# within one domain, and are bounded as in functional mode with no hold check.
+set main_registers [all_registers -clock clk]
+set register_registers [all_registers -clock reg_clk]
+set_max_delay 1000 -ignore_clock_latency -from $register_registers -to $main_registers
+set_false_path -hold -from $register_registers -to $main_registers
+set_max_delay 1000 -ignore_clock_latency -from $main_registers -to $register_registers
+set_false_path -hold -from $main_registers -to $register_registers
