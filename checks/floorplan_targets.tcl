@@ -43,6 +43,43 @@ foreach block [list $top $lane] {
 
 # PIN SIDES
 lappend faults {*}[pin_side_faults $top]
+# West and east groups follow each other from the north. On the north edge,
+# scan and resets lie west of the centre, clk at the centre and the register
+# port east of it.
+set top_places [pin_places $top]
+set die_width [microns $top [[$top getDieArea] dx]]
+foreach groups {{s_ntc_ s_chk_ s_cpy_} {m_out_ m_vrd_ s_ack_}} {
+  set previous ""
+  set previous_south -1
+  foreach prefix $groups {
+    set souths {}
+    dict for {name place} $top_places {
+      if {[string match $prefix* $name]} {
+        lappend souths [lindex $place 2]
+      }
+    }
+    if {[llength $souths] == 0} {
+      lappend faults "no $prefix pins"
+      continue
+    }
+    if {[tcl::mathfunc::min {*}$souths] < $previous_south} {
+      lappend faults "the $prefix pins do not all lie south of the $previous pins"
+    }
+    set previous $prefix
+    set previous_south [tcl::mathfunc::max {*}$souths]
+  }
+}
+dict for {name place} $top_places {
+  set east [lindex $place 1]
+  if {$name eq "clk" && abs($east - $die_width / 2) > 5.0} {
+    lappend faults [format "clk lies %.2f um from the centre of the north edge" [expr {abs($east - $die_width / 2)}]]
+  } elseif {[regexp {^(scan_|test_mode|rst_n|reg_rst_n)} $name] && $east > $die_width / 2} {
+    lappend faults "$name lies east of the centre of the north edge"
+  } elseif {[regexp {^reg_(clk|req|we|addr|wdata|ack|rdata)} $name] && $east < $die_width / 2} {
+    lappend faults "$name lies west of the centre of the north edge"
+  }
+}
+
 dict for {name place} [pin_places $lane] {
   if {[lindex $place 0] ne "north"} {
     lappend faults "lane pin $name is on the [lindex $place 0] edge, not the north edge"

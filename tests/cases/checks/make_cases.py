@@ -123,9 +123,13 @@ def top(name, height, moved=None, mixed=False):
     nets["clk"].insert(0, ("PIN", "clk"))
     nets.setdefault("reg_clk", []).insert(0, ("PIN", "reg_clk"))
     nets["scan_en"].insert(0, ("PIN", "scan_en"))
-    north = [("scan_en", "INPUT")] + [(f"scan_in[{i}]", "INPUT") for i in range(4)] + [(f"scan_out[{i}]", "OUTPUT") for i in range(4)] + \
-            [("clk", "INPUT"), ("reg_clk", "INPUT")]
+    north = [("scan_en", "INPUT"), ("rst_n", "INPUT"), ("reg_rst_n", "INPUT")] + [(f"scan_in[{i}]", "INPUT") for i in range(4)] + \
+            [(f"scan_out[{i}]", "OUTPUT") for i in range(4)]
     pins = [pin(n, d, 60.0 + 0.96 * i, height, "north") for i, (n, d) in enumerate(north)]
+    pins += [pin("clk", "INPUT", width / 2, height, "north"), pin("reg_clk", "INPUT", width / 2 + 10.0, height, "north"),
+             pin("reg_req", "INPUT", width / 2 + 10.96, height, "north")]
+    for n in ("rst_n", "reg_rst_n", "reg_req"):
+        nets[n] = [("PIN", n)]
     sides = [("s_ntc_valid", "INPUT", "west"), ("s_chk_tvalid", "INPUT", "west"), ("s_cpy_tvalid", "INPUT", "west"),
              ("m_out_tvalid", "OUTPUT", "east"), ("m_vrd_valid", "OUTPUT", "east"), ("s_ack_valid", "INPUT", "east")]
     for i, (n, d, edge) in enumerate(sides):

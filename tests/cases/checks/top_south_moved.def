@@ -294,18 +294,21 @@ COMPONENTS 13 ;
 - t1 SDFHx1_ASAP7_75t_L + PLACED ( 102160 95040 ) N ;
 - r0 SDFHx1_ASAP7_75t_L + PLACED ( 150000 95040 ) N ;
 END COMPONENTS
-PINS 17 ;
+PINS 20 ;
 - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 60000 130410 ) N ;
-- scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 60960 130410 ) N ;
-- scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 61920 130410 ) N ;
-- scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 62880 130410 ) N ;
-- scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 63840 130410 ) N ;
-- scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 64800 130410 ) N ;
-- scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 65760 130410 ) N ;
-- scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 66720 130410 ) N ;
-- scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 67680 130410 ) N ;
-- clk + NET clk + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 68640 130410 ) N ;
-- reg_clk + NET reg_clk + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 69600 130410 ) N ;
+- rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 60960 130410 ) N ;
+- reg_rst_n + NET reg_rst_n + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 61920 130410 ) N ;
+- scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 62880 130410 ) N ;
+- scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 63840 130410 ) N ;
+- scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 64800 130410 ) N ;
+- scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 65760 130410 ) N ;
+- scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 66720 130410 ) N ;
+- scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 67680 130410 ) N ;
+- scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 68640 130410 ) N ;
+- scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 69600 130410 ) N ;
+- clk + NET clk + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 85000 130410 ) N ;
+- reg_clk + NET reg_clk + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 95000 130410 ) N ;
+- reg_req + NET reg_req + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 -120 ) ( 12 120 ) + PLACED ( 95960 130410 ) N ;
 - s_ntc_valid + NET s_ntc_valid + DIRECTION INPUT + USE SIGNAL + LAYER M4 ( -120 -12 ) ( 120 12 ) + PLACED ( 0 120410 ) N ;
 - s_chk_tvalid + NET s_chk_tvalid + DIRECTION INPUT + USE SIGNAL + LAYER M4 ( -120 -12 ) ( 120 12 ) + PLACED ( 0 112410 ) N ;
 - s_cpy_tvalid + NET s_cpy_tvalid + DIRECTION INPUT + USE SIGNAL + LAYER M4 ( -120 -12 ) ( 120 12 ) + PLACED ( 0 102250 ) N ;
@@ -313,7 +316,7 @@ PINS 17 ;
 - m_vrd_valid + NET m_vrd_valid + DIRECTION OUTPUT + USE SIGNAL + LAYER M4 ( -120 -12 ) ( 120 12 ) + PLACED ( 170000 112410 ) N ;
 - s_ack_valid + NET s_ack_valid + DIRECTION INPUT + USE SIGNAL + LAYER M4 ( -120 -12 ) ( 120 12 ) + PLACED ( 170000 104410 ) N ;
 END PINS
-NETS 18 ;
+NETS 21 ;
 - scan_in[0] ( PIN scan_in[0] ) ( t0 SI ) ;
 - clk ( PIN clk ) ( t0 CLK ) ( t1 CLK ) ( g_lane[0].u_lane clk ) ( g_lane[1].u_lane clk ) ;
 - scan_en ( PIN scan_en ) ( t0 SE ) ( t1 SE ) ( r0 SE ) ;
@@ -326,6 +329,9 @@ NETS 18 ;
 - scan_out[2] ( g_lane[0].u_lane scan_out[0] ) ( PIN scan_out[2] ) ;
 - scan_in[3] ( PIN scan_in[3] ) ( g_lane[1].u_lane scan_in[0] ) ;
 - scan_out[3] ( g_lane[1].u_lane scan_out[0] ) ( PIN scan_out[3] ) ;
+- rst_n ( PIN rst_n ) ;
+- reg_rst_n ( PIN reg_rst_n ) ;
+- reg_req ( PIN reg_req ) ;
 - s_ntc_valid ( PIN s_ntc_valid ) ;
 - s_chk_tvalid ( PIN s_chk_tvalid ) ;
 - s_cpy_tvalid ( PIN s_cpy_tvalid ) ;
