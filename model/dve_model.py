@@ -53,6 +53,7 @@ class Write:
     name: str = ""
     expect_kind: int = None  # what the scenario was built to give, checked by the generator
     expect_cause: int = None
+    planned_lanes_only: bool = False  # the scenario needs exactly LANES lanes to fill them
 
 
 @dataclass
@@ -397,6 +398,7 @@ class Simulation:
             if not earlier.final_ready:
                 break
             earlier.emitted = True
+            self.log("final tag %d" % earlier.write.tag)
             self.count_final(earlier)
             self.at(self.record_slot(), self.final_accepted, earlier)
 
@@ -455,17 +457,24 @@ class Expectation:
     nominal: Simulation
 
 
-def expect(case, runs=40, seed=1, lanes=LANES):
-    """Run the case at nominal timing and at drawn timings; keep what never changes."""
-    nominal = Simulation(case, Timing(), lanes).run()
-    outcomes = [[(state.kind, state.cause)] for state in nominal.states]
-    counters = [dict(nominal.counters)]
+def expect(case, runs=40, seed=1, lane_counts=(3, 4, 5)):
+    """Run the case at nominal and drawn timings for each lane count; keep what never changes.
+
+    A write built for the planned lane count alone is judged on runs with
+    LANES lanes.
+    """
+    nominal = Simulation(case, Timing(), LANES).run()
+    outcomes = [[] for _ in case.writes]
+    counters = []
     rng = random.Random(seed)
-    for _ in range(runs):
-        simulation = Simulation(case, Timing.drawn(rng), lanes).run()
-        for index, state in enumerate(simulation.states):
-            outcomes[index].append((state.kind, state.cause))
-        counters.append(dict(simulation.counters))
+    for lanes in lane_counts:
+        for run in range(runs + 1):
+            timing = Timing() if run == 0 else Timing.drawn(rng)
+            simulation = Simulation(case, timing, lanes).run()
+            for index, state in enumerate(simulation.states):
+                if lanes == LANES or not state.write.planned_lanes_only:
+                    outcomes[index].append((state.kind, state.cause))
+            counters.append(dict(simulation.counters))
 
     kinds = []
     causes = []
@@ -480,4 +489,4 @@ def expect(case, runs=40, seed=1, lanes=LANES):
     for name in COUNTERS:
         values = {run[name] for run in counters}
         agreed[name] = values.pop() if len(values) == 1 and name not in CYCLE_COUNTERS else None
-    return Expectation(kinds, causes, agreed, runs + 1, nominal)
+    return Expectation(kinds, causes, agreed, (runs + 1) * len(lane_counts), nominal)

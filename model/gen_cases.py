@@ -54,13 +54,14 @@ def typical_block(rng, literals=(1, 5), matches=(8, 30), short_share=0.15, far=2
 
 
 def typical_mix(rng):
-    """A typical chunk whose block compresses by 1.5 to 3."""
+    """A typical chunk whose block compresses by a ratio drawn from 1.5 to 3."""
+    target = rng.uniform(1.5, 3.0)
     while True:
-        most_literals = rng.randint(3, 9)
-        literals = (1, most_literals)
-        matches = (8, rng.randint(14, 30))
+        literals = (1, rng.randint(3, 22))
+        matches = (8, rng.randint(12, 30))
         data, block = typical_block(rng, literals, matches)
-        if 1.5 <= CHUNK / len(block) <= 3.0:
+        ratio = CHUNK / len(block)
+        if 1.5 <= ratio <= 3.0 and abs(ratio - target) < 0.1:
             return data, block
 
 
@@ -126,6 +127,7 @@ class Group:
         self.blobs = {}
         self.writes = []
         self.tags = set()
+        self.counters_known = True
 
     def chunk(self, data):
         assert len(data) == CHUNK
@@ -253,8 +255,9 @@ def group_mismatch(group):
                       expect=(MATCH, CAUSE_NONE))
 
     data, block = typical_mix(rng)
+    literal_at = lz4block.decode(block).sequences[10].literals_at
     changed = bytearray(block)
-    changed[1] ^= 0x01
+    changed[literal_at] ^= 0x01
     stored = group.blob(changed, 1)
     group.add(data, "lz4 copy with one literal changed", hit_ref=stored, expect=(MISMATCH, CAUSE_DATA))
 
@@ -485,9 +488,12 @@ def group_waiters(group):
     group.add(data_hit, "S2 miss owner A", own=group.store(data_hit, "lz4"), ack_delay=3000,
               expect=(UNIQUE, CAUSE_NONE))
     group.add(data_miss, "S2 miss owner B", ack_delay=3000, expect=(UNIQUE, CAUSE_NONE))
-    group.add(data_hit, "S2 hit looked up afresh, notice disagrees with copy",
-              hit_ref=group.store(data_hit, "raw"), notice=(1, 2000), expect=(MISMATCH, CAUSE_FORMAT))
-    group.add(data_miss, "S2 miss looked up afresh", expect=(UNIQUE, CAUSE_NONE))
+    fresh_hit = group.add(data_hit, "S2 hit looked up afresh, notice disagrees with copy",
+                          hit_ref=group.store(data_hit, "raw"), notice=(1, 2000),
+                          expect=(MISMATCH, CAUSE_FORMAT))
+    fresh_miss = group.add(data_miss, "S2 miss looked up afresh", expect=(UNIQUE, CAUSE_NONE))
+    fresh_hit.planned_lanes_only = True
+    fresh_miss.planned_lanes_only = True
 
     # S3 AND R10: RELEASED MISS WITH AN LZ4 COPY
     data = typical_mix(rng)[0]
@@ -528,6 +534,12 @@ def group_distinct(group, count=40):
         write.ack_delay = rng.randint(0, 20)
 
 
+def group_reset_main(group):
+    # The bench resets the main domain in mid-traffic, which clears the counters.
+    group_distinct(group)
+    group.counters_known = False
+
+
 def group_backpressure(group):
     rng = group.rng
     for index in range(36):
@@ -536,7 +548,7 @@ def group_backpressure(group):
         write.ack_delay = rng.randint(0, 40)
         if index % 6 == 5:
             source = group.writes[-1]
-            if source.hit:
+            if source.hit and source.expect_kind == MATCH:
                 copy = group.add(group.chunks[source.chunk], "%d repeat" % index, hit_ref=source.ref,
                                  fp=source.fp, expect=(source.expect_kind, source.expect_cause))
                 copy.ack_delay = rng.randint(0, 40)
@@ -608,7 +620,7 @@ BUILDERS = {
     "raw": group_raw,
     "copy_errors": group_copy_errors,
     "backpressure": group_backpressure,
-    "reset_main": group_distinct,
+    "reset_main": group_reset_main,
     "reset_reg": group_distinct,
     "registers": group_distinct,
     "random": group_random,
@@ -679,7 +691,7 @@ def write_group(group, folder, runs):
 
     counter_words = []
     for number, name in enumerate(COUNTERS):
-        value = result.counters[name]
+        value = result.counters[name] if group.counters_known else None
         known = value is not None
         counter_words.append(((0x40 + 4 * number) << 40) | (int(known) << 32) | (value or 0))
 
