@@ -1,0 +1,96 @@
+include = ["signoff/dve.limits.toml"]
+name = "dve-$outline"
+design = "designs/dve.json"
+
+[vars]
+outline = "base"
+
+# The netlist is frozen at the base outline's synthesis and serves both outlines.
+[files]
+synth = "build/dve/synth.v"
+odb = "build/dve-$outline/final.odb"
+gds = "build/dve-$outline/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dve_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dve_shift.sdc"]
+
+# SRAMs
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/sram/fakeram7_64x28.v"]
+
+# Inside the lanes only, but named at both levels.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.v"]
+
+# HARDENED LANE
+[[macro]]
+name = "dve_lane"
+lef = "build/dve_lane/dve_lane.lef"
+gds = "build/dve_lane/final.gds"
+lib = { slow = "build/dve_lane/dve_lane_SS.lib", typical = "build/dve_lane/dve_lane_TT.lib", fast = "build/dve_lane/dve_lane_FF.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# CROSSINGS
+# rst_n is asserted at the first two stages of u_rst_sync and released on clk.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin into the clear of the main reset synchronizer"
+
+# The request registers of the register port take the raw pin as their
+# synchronous clear, so that a request in the first cycle after reg_rst_n
+# rises is kept. No synchronizer stands in that path, so a release that falls
+# close to a reg_clk edge is resolved by these registers alone.
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+to = ["u_regs.port_*", "u_regs.held_*"]
+modes = ["func"]
+reason = "register port request registers cleared by the pin, specified to follow the pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register domain reset, two stages in u_reg_rst_sync"
+
+# In test mode both resets bypass their synchronizers and are driven by the
+# tester, which holds them high through the shift.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode reset bypass, held inactive by the tester while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.lane_en_q"]
+reason = "lane enables, one dve_sync2 per bit, taking effect at the next routing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_snap.request", "u_cdc_snap.acknowledge"]
+reason = "four-phase snapshot request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_snap.hold"]
+reason = "counter snapshot held stable by the main domain while the synchronized acknowledge enables its copy"
