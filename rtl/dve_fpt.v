@@ -1,0 +1,325 @@
+// In-flight fingerprint table: four ways and the one operation pipeline that reads and writes them.
+module dve_fpt #(
+  parameter LANES = 4
+) (
+  input                clk,
+  input                rst,
+  input                test_en,
+  output               clearing,
+
+  // OLDEST UNROUTED NOTICE
+  input                ntc_valid,
+  input                ntc_hold,
+  input  [7:0]         ntc_tag,
+  input  [255:0]       ntc_fp,
+  input                ntc_hit,
+
+  // OLDEST ACKNOWLEDGE
+  input                ack_valid,
+  input  [7:0]         ack_tag,
+  input  [7:0]         ack_entry,
+
+  // LANES
+  input  [LANES-1:0]   lane_free,
+  input  [8*LANES-1:0] lane_tag,
+  output [8*LANES-1:0] lane_entry,
+
+  // DECISION, IN THE CYCLE OF L3
+  output               dec_route,
+  output               dec_pass,
+  output [2:0]         dec_lane,
+  output               dec_alloc,
+  output               dec_stage,
+  output               dec_unique,
+  output               dec_waiter,
+  output [7:0]         dec_entry,
+  output               dec_ack,
+  output               dec_stale,
+  output [LANES-1:0]   dec_release,
+  output               wait_lane,
+  output               wait_way
+);
+
+  localparam [1:0] EMPTY     = 2'd0;
+  localparam [1:0] OWNED     = 2'd1;
+  localparam [1:0] OWNERLESS = 2'd2;
+
+  // TABLE CLEAR
+  reg       clear_q;
+  reg [5:0] clear_index;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      clear_q <= 1'b1;
+      clear_index <= 6'd0;
+    end else if (clear_q) begin
+      clear_index <= clear_index + 6'd1;
+      if (clear_index == 6'd63)
+        clear_q <= 1'b0;
+    end
+  end
+
+  assign clearing = clear_q;
+  wire clear_write = clear_q & ~rst;
+
+  // PIPELINE STAGE FLAGS
+  reg       s1_valid;
+  reg       s1_ack;
+  reg       s2_valid;
+  reg       s2_ack;
+  reg       s3_valid;
+  reg       s3_ack;
+  reg       s4_valid;
+  reg       s4_ack;
+  reg [5:0] ack_set_q;                 // set of the acknowledge in flight
+
+  // L4 write slot, loaded at the end of L3
+  reg       s4_write;
+  reg       s4_fp_write;
+  reg [1:0] s4_way;
+  reg [5:0] s4_set;
+  reg [21:0] s4_meta;
+  reg [255:0] op_fp;                   // fingerprint of the notice in flight
+
+  wire l4_write = s4_valid & s4_write;
+
+  wire ntc_busy = (s1_valid & ~s1_ack) | (s2_valid & ~s2_ack) | (s3_valid & ~s3_ack) | (s4_valid & ~s4_ack);
+  wire ack_busy = (s1_valid & s1_ack) | (s2_valid & s2_ack) | (s3_valid & s3_ack) | (s4_valid & s4_ack);
+
+  // ISSUE AT L0
+  // At most one notice and one acknowledge are in flight, and never two on one set, so an
+  // operation always reads a set that no operation ahead of it will still write.
+  wire [5:0] ntc_set = ntc_fp[5:0];
+  wire [5:0] ack_set = ack_entry[7:2];
+  wire slot_free = ~clear_q & ~l4_write;
+  wire ack_go = slot_free & ack_valid & ~ack_busy & ~(ntc_busy & (op_fp[5:0] == ack_set));
+  wire ntc_go = slot_free & ~ack_go & ntc_valid & ~ntc_hold & ~ntc_busy & ~(ack_busy & (ack_set_q == ntc_set));
+  wire read_go = ack_go | ntc_go;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+      s1_ack <= 1'b0;
+      s2_valid <= 1'b0;
+      s2_ack <= 1'b0;
+      s3_valid <= 1'b0;
+      s3_ack <= 1'b0;
+      s4_valid <= 1'b0;
+      s4_ack <= 1'b0;
+      ack_set_q <= 6'd0;
+    end else begin
+      s1_valid <= read_go;
+      s1_ack <= ack_go;
+      s2_valid <= s1_valid;
+      s2_ack <= s1_ack;
+      s3_valid <= s2_valid;
+      s3_ack <= s2_ack;
+      s4_valid <= s3_valid;
+      s4_ack <= s3_ack;
+      if (ack_go)
+        ack_set_q <= ack_set;
+    end
+  end
+
+  // CLOCK GATE
+  wire gclk;
+
+  dve_icg u_icg (
+    .clk     (clk),
+    .en      (read_go | s1_valid | s2_valid | s3_valid | rst),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
+  // WAYS
+  wire [5:0]  ram_addr = clear_q ? clear_index : l4_write ? s4_set : ack_go ? ack_set : ntc_set;
+  wire [27:0] meta_wdata = clear_q ? 28'd0 : {6'd0, s4_meta};
+  wire [63:0] diff_all;
+  wire [87:0] meta_all;
+
+  genvar w;
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : g_way
+      wire write_here = l4_write & (s4_way == w);
+
+      dve_fpt_way u_way (
+        .clk          (clk),
+        .gclk         (gclk),
+        .rst          (rst),
+        .addr         (ram_addr),
+        .fp_ce        (ntc_go | (write_here & s4_fp_write)),
+        .fp_we        (write_here & s4_fp_write),
+        .fp_wdata     (op_fp),
+        .meta_ce      (read_go | write_here | clear_write),
+        .meta_we      (write_here | clear_write),
+        .meta_wdata   (meta_wdata),
+        .capture_fp   (s1_valid & ~s1_ack),
+        .capture_meta (s1_valid),
+        .load_diff    (s2_valid & ~s2_ack),
+        .load_meta    (s2_valid),
+        .op_fp        (op_fp),
+        .diff         (diff_all[w*16 +: 16]),
+        .meta         (meta_all[w*22 +: 22])
+      );
+    end
+  endgenerate
+
+  // META FIELDS AT L3
+  // Meta word: [7:0] owner tag, [9:8] state, [17:10] writes not yet acknowledged,
+  // [20:18] oldest waiter's lane, [21] waiter list not empty.
+  wire [3:0] way_empty;
+  wire [3:0] way_match;
+
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : g_field
+      assign way_empty[w] = meta_all[w*22 + 8 +: 2] == EMPTY;
+      assign way_match[w] = ~way_empty[w] & ~|diff_all[w*16 +: 16];
+    end
+  endgenerate
+
+  // LANE WAITER STATE
+  reg [LANES-1:0]   waiting;
+  reg [8*LANES-1:0] entry_q;
+
+  // NOTICE DECISION
+  wire       in_flight = |way_match;
+  wire [1:0] match_way = way_match[1] ? 2'd1 : way_match[2] ? 2'd2 : way_match[3] ? 2'd3 : 2'd0;
+  wire       has_way = |way_empty;
+  wire [1:0] empty_way = way_empty[0] ? 2'd0 : way_empty[1] ? 2'd1 : way_empty[2] ? 2'd2 : 2'd3;
+  wire       has_lane = |lane_free;
+  reg  [2:0] free_lane;
+  integer    i;
+
+  always @* begin
+    free_lane = 3'd0;
+    for (i = LANES - 1; i >= 0; i = i - 1) begin
+      if (lane_free[i])
+        free_lane = i[2:0];
+    end
+  end
+
+  wire need_lane = in_flight | ntc_hit;
+  wire no_way = ~in_flight & ~has_way;
+  wire no_lane = need_lane & ~has_lane;
+  wire ntc_ok = ~no_way & ~no_lane;
+  wire [1:0] ntc_way = in_flight ? match_way : empty_way;
+
+  wire [21:0] hit_meta = meta_all[match_way*22 +: 22];
+  wire        hit_head_valid = hit_meta[21];
+  wire [21:0] join_meta = {1'b1, hit_head_valid ? hit_meta[20:18] : free_lane, hit_meta[17:10] + 8'd1, hit_meta[9:0]};
+  wire [21:0] first_meta = {1'b0, 3'd0, 8'd1, OWNED, ntc_tag};
+  wire [21:0] ntc_meta = in_flight ? join_meta : first_meta;
+
+  // ACKNOWLEDGE DECISION
+  wire [1:0]  ack_way = ack_entry[1:0];
+  wire [21:0] ack_meta = meta_all[ack_way*22 +: 22];
+  wire [7:0]  ack_owner = ack_meta[7:0];
+  wire [1:0]  ack_state = ack_meta[9:8];
+  wire [7:0]  ack_count = ack_meta[17:10] - 8'd1;
+  wire [2:0]  ack_head = ack_meta[20:18];
+  wire        ack_head_valid = ack_meta[21];
+  wire        ack_empty = ack_state == EMPTY;
+  wire        owner_ack = ((ack_state == OWNED) & (ack_owner == ack_tag)) | (ack_state == OWNERLESS);
+  wire        release_all = ~ack_empty & owner_ack & ack_head_valid;
+  wire        retire = ~ack_empty & ~release_all & (ack_count == 8'd0);
+  wire [7:0]  head_tag = lane_tag[ack_head*8 +: 8];
+
+  reg [21:0] ack_meta_new;
+
+  always @* begin
+    if (release_all)
+      ack_meta_new = {1'b0, 3'd0, ack_count, OWNED, head_tag};
+    else if (retire)
+      ack_meta_new = 22'd0;
+    else if (owner_ack)
+      ack_meta_new = {ack_head_valid, ack_head, ack_count, OWNERLESS, ack_owner};
+    else
+      ack_meta_new = {ack_head_valid, ack_head, ack_count, ack_state, ack_owner};
+  end
+
+  wire [LANES-1:0] ack_waiters;
+
+  genvar j;
+  generate
+    for (j = 0; j < LANES; j = j + 1) begin : g_waiter
+      assign ack_waiters[j] = waiting[j] & (entry_q[j*8 +: 8] == ack_entry);
+    end
+  endgenerate
+
+  // DECISION OUTPUTS
+  wire is_ntc = s3_valid & ~s3_ack;
+  wire is_ack = s3_valid & s3_ack;
+
+  assign dec_route = is_ntc & ntc_ok;
+  assign dec_pass = ~need_lane;
+  assign dec_lane = free_lane;
+  assign dec_alloc = is_ntc & ntc_ok & need_lane;
+  assign dec_stage = is_ntc & ntc_ok & ~in_flight & ntc_hit;
+  assign dec_unique = is_ntc & ntc_ok & ~in_flight & ~ntc_hit;
+  assign dec_waiter = is_ntc & ntc_ok & in_flight;
+  assign dec_entry = is_ntc ? {op_fp[5:0], ntc_way} : ack_entry;
+  assign dec_ack = is_ack;
+  assign dec_stale = is_ack & ack_empty;
+  assign dec_release = (is_ack & release_all) ? ack_waiters : {LANES{1'b0}};
+
+  // L4 WRITE SLOT
+  always @(posedge gclk) begin
+    if (rst) begin
+      op_fp <= 256'd0;
+      s4_write <= 1'b0;
+      s4_fp_write <= 1'b0;
+      s4_way <= 2'd0;
+      s4_set <= 6'd0;
+      s4_meta <= 22'd0;
+    end else begin
+      if (ntc_go)
+        op_fp <= ntc_fp;
+      if (s3_valid) begin
+        s4_write <= (is_ntc & ntc_ok) | (is_ack & ~ack_empty);
+        s4_fp_write <= is_ntc & ntc_ok & ~in_flight;
+        s4_way <= is_ntc ? ntc_way : ack_way;
+        s4_set <= is_ntc ? op_fp[5:0] : ack_set_q;
+        s4_meta <= is_ntc ? ntc_meta : ack_meta_new;
+      end
+    end
+  end
+
+  // WAITERS AND LANE ENTRIES
+  generate
+    for (j = 0; j < LANES; j = j + 1) begin : g_lane
+      always @(posedge clk) begin
+        if (rst) begin
+          waiting[j] <= 1'b0;
+          entry_q[j*8 +: 8] <= 8'd0;
+        end else begin
+          if (dec_alloc & (dec_lane == j)) begin
+            waiting[j] <= dec_waiter;
+            entry_q[j*8 +: 8] <= dec_entry;
+          end else if (dec_release[j]) begin
+            waiting[j] <= 1'b0;
+          end
+        end
+      end
+    end
+  endgenerate
+
+  assign lane_entry = entry_q;
+
+  // WAIT REASON OF THE OLDEST NOTICE
+  reg wait_lane_q;
+  reg wait_way_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      wait_lane_q <= 1'b0;
+      wait_way_q <= 1'b0;
+    end else if (is_ntc) begin
+      wait_lane_q <= ~ntc_ok & ~no_way;
+      wait_way_q <= no_way;
+    end
+  end
+
+  assign wait_lane = wait_lane_q;
+  assign wait_way = wait_way_q;
+
+endmodule

@@ -1,0 +1,168 @@
+// Notice queue: keeps each accepted notice until its route is decided and its chunk has started.
+module dve_ntc_q (
+  input          clk,
+  input          rst,
+  input          clearing,
+
+  // WEST PORT
+  input          s_ntc_valid,
+  output         s_ntc_ready,
+  input  [7:0]   s_ntc_tag,
+  input  [255:0] s_ntc_fp,
+  input          s_ntc_hit,
+  input          s_ntc_lz4,
+  input  [35:0]  s_ntc_ref,
+  input  [12:0]  s_ntc_len,
+
+  // OLDEST UNROUTED NOTICE
+  output         route_valid,
+  output [7:0]   route_tag,
+  output [255:0] route_fp,
+  output         route_hit,
+  output         route_lz4,
+  output [35:0]  route_ref,
+  output [12:0]  route_len,
+  input          route_done,
+  input          route_pass,
+  input  [2:0]   route_lane,
+
+  // OLDEST NOTICE WHOSE CHUNK HAS NOT STARTED
+  output         chunk_valid,
+  output [7:0]   chunk_tag,
+  output         chunk_routed,
+  output         chunk_pass,
+  output [2:0]   chunk_lane,
+  input          chunk_start,
+
+  output         ev_notice,
+  output         ev_hit
+);
+
+  reg        ready_q;
+  reg [2:0]  count;
+  reg [1:0]  wr_ptr;
+  reg [1:0]  rt_ptr;
+  reg [1:0]  ck_ptr;
+
+  wire accept = s_ntc_valid & s_ntc_ready;
+  wire [2:0] count_next = count + {2'b00, accept} - {2'b00, chunk_start};
+
+  // POINTERS AND READY
+  always @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+      count <= 3'd0;
+      wr_ptr <= 2'd0;
+      rt_ptr <= 2'd0;
+      ck_ptr <= 2'd0;
+    end else begin
+      ready_q <= ~clearing & (count_next != 3'd4);
+      count <= count_next;
+      if (accept)
+        wr_ptr <= wr_ptr + 2'd1;
+      if (route_done)
+        rt_ptr <= rt_ptr + 2'd1;
+      if (chunk_start)
+        ck_ptr <= ck_ptr + 2'd1;
+    end
+  end
+
+  // The ready register falls one cycle late when the main reset arrives, so it is masked here.
+  assign s_ntc_ready = ready_q & ~rst;
+
+  // ENTRIES
+  wire [3:0]     used_all;
+  wire [3:0]     routed_all;
+  wire [3:0]     pass_all;
+  wire [11:0]    lane_all;
+  wire [31:0]    tag_all;
+  wire [1023:0]  fp_all;
+  wire [3:0]     hit_all;
+  wire [3:0]     lz4_all;
+  wire [143:0]   ref_all;
+  wire [51:0]    len_all;
+
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_entry
+      reg         used;
+      reg         routed;
+      reg         pass;
+      reg [2:0]   lane;
+      reg [7:0]   tag;
+      reg [255:0] fp;
+      reg         hit;
+      reg         lz4;
+      reg [35:0]  ref_addr;
+      reg [12:0]  len;
+
+      wire load = accept & (wr_ptr == k);
+      wire free = chunk_start & (ck_ptr == k);
+      wire decide = route_done & (rt_ptr == k);
+
+      always @(posedge clk) begin
+        if (rst) begin
+          used <= 1'b0;
+          routed <= 1'b0;
+          pass <= 1'b0;
+          lane <= 3'd0;
+          tag <= 8'd0;
+          fp <= 256'd0;
+          hit <= 1'b0;
+          lz4 <= 1'b0;
+          ref_addr <= 36'd0;
+          len <= 13'd0;
+        end else begin
+          if (load) begin
+            used <= 1'b1;
+            routed <= 1'b0;
+            tag <= s_ntc_tag;
+            fp <= s_ntc_fp;
+            hit <= s_ntc_hit;
+            lz4 <= s_ntc_lz4;
+            ref_addr <= s_ntc_ref;
+            len <= s_ntc_len;
+          end else if (free) begin
+            used <= 1'b0;
+          end
+          if (decide) begin
+            routed <= 1'b1;
+            pass <= route_pass;
+            lane <= route_lane;
+          end
+        end
+      end
+
+      assign used_all[k] = used;
+      assign routed_all[k] = routed;
+      assign pass_all[k] = pass;
+      assign lane_all[k*3 +: 3] = lane;
+      assign tag_all[k*8 +: 8] = tag;
+      assign fp_all[k*256 +: 256] = fp;
+      assign hit_all[k] = hit;
+      assign lz4_all[k] = lz4;
+      assign ref_all[k*36 +: 36] = ref_addr;
+      assign len_all[k*13 +: 13] = len;
+    end
+  endgenerate
+
+  // ROUTING SIDE
+  assign route_valid = used_all[rt_ptr] & ~routed_all[rt_ptr];
+  assign route_tag = tag_all[rt_ptr*8 +: 8];
+  assign route_fp = fp_all[rt_ptr*256 +: 256];
+  assign route_hit = hit_all[rt_ptr];
+  assign route_lz4 = lz4_all[rt_ptr];
+  assign route_ref = ref_all[rt_ptr*36 +: 36];
+  assign route_len = len_all[rt_ptr*13 +: 13];
+
+  // CHUNK SIDE
+  assign chunk_valid = used_all[ck_ptr];
+  assign chunk_tag = tag_all[ck_ptr*8 +: 8];
+  assign chunk_routed = routed_all[ck_ptr];
+  assign chunk_pass = pass_all[ck_ptr];
+  assign chunk_lane = lane_all[ck_ptr*3 +: 3];
+
+  assign ev_notice = accept;
+  assign ev_hit = accept & s_ntc_hit;
+
+endmodule

@@ -1,0 +1,403 @@
+// Steering: sends each chunk to its lane, to pass-through or to the drain, and each copy to its lane.
+module dve_steer #(
+  parameter LANES = 4,
+  parameter PASS_CREDITS = 6
+) (
+  input                   clk,
+  input                   rst,
+  input                   clearing,
+
+  // CHUNK PORT
+  input                   s_chk_tvalid,
+  output                  s_chk_tready,
+  input  [127:0]          s_chk_tdata,
+  input                   s_chk_tlast,
+  input  [7:0]            s_chk_tid,
+
+  // COPY PORT
+  input                   s_cpy_tvalid,
+  output                  s_cpy_tready,
+  input  [127:0]          s_cpy_tdata,
+  input  [15:0]           s_cpy_tkeep,
+  input                   s_cpy_tlast,
+  input  [7:0]            s_cpy_tid,
+  input  [13:0]           s_cpy_tuser,
+
+  // NOTICE OF THE NEXT CHUNK
+  input                   chunk_valid,
+  input  [7:0]            chunk_tag,
+  input                   chunk_routed,
+  input                   chunk_pass,
+  input  [2:0]            chunk_lane,
+  output                  chunk_start,
+
+  // PASS-THROUGH
+  output                  pass_valid,
+  output [127:0]          pass_data,
+  output                  pass_last,
+  output [7:0]            pass_tid,
+  input                   pass_credit,
+
+  // LANE ALLOCATION
+  input                   dec_alloc,
+  input  [2:0]            dec_lane,
+  input  [7:0]            dec_tag,
+  input                   dec_check,
+  input                   dec_lz4,
+  input  [12:0]           dec_len,
+  input  [LANES-1:0]      lane_en,
+  output [LANES-1:0]      lane_free,
+  output [8*LANES-1:0]    lane_tag,
+
+  // LANE PINS
+  input  [LANES-1:0]      lane_done,
+  output [LANES-1:0]      start_valid,
+  output                  start_check,
+  output                  start_lz4,
+  output [12:0]           start_len,
+  output [LANES-1:0]      chk_valid,
+  output [128*LANES-1:0]  chk_data,
+  output [LANES-1:0]      chk_last,
+  output [LANES-1:0]      cpy_valid,
+  output [128*LANES-1:0]  cpy_data,
+  output [16*LANES-1:0]   cpy_keep,
+  output [LANES-1:0]      cpy_last,
+  output [14*LANES-1:0]   cpy_user,
+
+  output                  ev_chunk_drain,
+  output                  ev_copy_drain
+);
+
+  localparam [1:0] TO_LANE  = 2'd0;
+  localparam [1:0] TO_PASS  = 2'd1;
+  localparam [1:0] TO_DRAIN = 2'd2;
+
+  // CHUNK SKID BUFFER
+  reg         chk_ready_q;
+  reg         main_valid;
+  reg [136:0] main_beat;                // {tid, last, data}
+  reg         skid_valid;
+  reg [136:0] skid_beat;
+
+  wire        chk_accept = s_chk_tvalid & s_chk_tready;
+  wire [136:0] port_beat = {s_chk_tid, s_chk_tlast, s_chk_tdata};
+  wire        chk_pop;
+  wire        main_free = ~main_valid | chk_pop;
+  wire        skid_next = main_free ? 1'b0 : (skid_valid | chk_accept);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      chk_ready_q <= 1'b0;
+      main_valid <= 1'b0;
+      main_beat <= 137'd0;
+      skid_valid <= 1'b0;
+      skid_beat <= 137'd0;
+    end else begin
+      chk_ready_q <= ~clearing & ~skid_next;
+      skid_valid <= skid_next;
+      if (main_free) begin
+        main_valid <= skid_valid | chk_accept;
+        main_beat <= skid_valid ? skid_beat : port_beat;
+      end else if (chk_accept) begin
+        skid_beat <= port_beat;
+      end
+    end
+  end
+
+  assign s_chk_tready = chk_ready_q & ~rst;
+
+  wire [127:0] main_data = main_beat[127:0];
+  wire         main_last = main_beat[128];
+  wire [7:0]   main_tid = main_beat[136:129];
+
+  // CHUNK ROUTING
+  // A first beat goes when its tag is that of the oldest notice whose chunk has not started and
+  // that notice is routed, waits while that notice is not yet routed, and drains otherwise.
+  reg        in_chunk;
+  reg [1:0]  mode;
+  reg [2:0]  dest;
+  reg [3:0]  credits;
+
+  wire       first = ~in_chunk;
+  wire       tag_equal = chunk_valid & (chunk_tag == main_tid);
+  wire       go = first & tag_equal & chunk_routed;
+  wire       drain_new = first & ~tag_equal;
+  wire       to_pass = first ? (go & chunk_pass) : (mode == TO_PASS);
+  wire       to_lane = first ? (go & ~chunk_pass) : (mode == TO_LANE);
+  wire       to_drain = first ? drain_new : (mode == TO_DRAIN);
+  wire [2:0] lane_sel = first ? chunk_lane : dest;
+  wire       has_credit = credits != 4'd0;
+
+  assign chk_pop = main_valid & (to_lane | to_drain | (to_pass & has_credit));
+  assign chunk_start = main_valid & go & (~chunk_pass | has_credit);
+  assign ev_chunk_drain = main_valid & drain_new;
+
+  wire pass_send = chk_pop & to_pass;
+  wire lane_send = chk_pop & to_lane;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      in_chunk <= 1'b0;
+      mode <= TO_DRAIN;
+      dest <= 3'd0;
+      credits <= PASS_CREDITS[3:0];
+    end else begin
+      credits <= credits - {3'd0, pass_send} + {3'd0, pass_credit};
+      if (chk_pop) begin
+        in_chunk <= ~main_last;
+        if (first) begin
+          mode <= to_pass ? TO_PASS : to_lane ? TO_LANE : TO_DRAIN;
+          dest <= chunk_lane;
+        end
+      end
+    end
+  end
+
+  assign pass_valid = pass_send;
+  assign pass_data = main_data;
+  assign pass_last = main_last;
+  assign pass_tid = main_tid;
+
+  // CHUNK BUS
+  // One register per lane along the lanes' north edges; a beat stops at the lane it is for.
+  reg [LANES-1:0]   hop_valid;
+  reg [3*LANES-1:0] hop_dest;
+  reg [LANES-1:0]   hop_last;
+  reg [128*LANES-1:0] hop_data;
+
+  genvar k;
+  generate
+    for (k = 0; k < LANES; k = k + 1) begin : g_chk_hop
+      wire       feed_valid;
+      wire [2:0] feed_dest;
+      wire       feed_last;
+      wire [127:0] feed_data;
+
+      if (k == 0) begin : g_head
+        assign feed_valid = lane_send;
+        assign feed_dest = lane_sel;
+        assign feed_last = main_last;
+        assign feed_data = main_data;
+      end else begin : g_next
+        assign feed_valid = hop_valid[k-1] & (hop_dest[(k-1)*3 +: 3] != k - 1);
+        assign feed_dest = hop_dest[(k-1)*3 +: 3];
+        assign feed_last = hop_last[k-1];
+        assign feed_data = hop_data[(k-1)*128 +: 128];
+      end
+
+      always @(posedge clk) begin
+        if (rst) begin
+          hop_valid[k] <= 1'b0;
+          hop_dest[k*3 +: 3] <= 3'd0;
+          hop_last[k] <= 1'b0;
+          hop_data[k*128 +: 128] <= 128'd0;
+        end else begin
+          hop_valid[k] <= feed_valid;
+          if (feed_valid) begin
+            hop_dest[k*3 +: 3] <= feed_dest;
+            hop_last[k] <= feed_last;
+            hop_data[k*128 +: 128] <= feed_data;
+          end
+        end
+      end
+
+      assign chk_valid[k] = hop_valid[k] & (hop_dest[k*3 +: 3] == k);
+      assign chk_last[k] = hop_last[k];
+      assign chk_data[k*128 +: 128] = hop_data[k*128 +: 128];
+    end
+  endgenerate
+
+  // LANE STATE
+  reg [LANES-1:0]   busy;
+  reg [LANES-1:0]   expect_copy;
+  reg [LANES-1:0]   done_q;
+  reg [8*LANES-1:0] tag_q;
+  reg [LANES-1:0]   start_q;
+  reg               start_check_q;
+  reg               start_lz4_q;
+  reg [12:0]        start_len_q;
+
+  // COPY PORT REGISTER
+  // The copy stream is never held, so a single register at the port is enough.
+  reg         cpy_ready_q;
+  reg         cpy_valid_q;
+  reg [166:0] cpy_beat;                 // {user, tid, last, keep, data}
+
+  always @(posedge clk) begin
+    if (rst) begin
+      cpy_ready_q <= 1'b0;
+      cpy_valid_q <= 1'b0;
+      cpy_beat <= 167'd0;
+    end else begin
+      cpy_ready_q <= ~clearing;
+      cpy_valid_q <= s_cpy_tvalid & s_cpy_tready;
+      if (s_cpy_tvalid & s_cpy_tready)
+        cpy_beat <= {s_cpy_tuser, s_cpy_tid, s_cpy_tlast, s_cpy_tkeep, s_cpy_tdata};
+    end
+  end
+
+  assign s_cpy_tready = cpy_ready_q & ~rst;
+
+  wire [127:0] cpy_data_q = cpy_beat[127:0];
+  wire [15:0]  cpy_keep_q = cpy_beat[143:128];
+  wire         cpy_last_q = cpy_beat[144];
+  wire [7:0]   cpy_tid_q = cpy_beat[152:145];
+  wire [13:0]  cpy_user_q = cpy_beat[166:153];
+
+  // COPY ROUTING
+  reg        in_copy;
+  reg        copy_drain;
+  reg [2:0]  copy_dest;
+
+  wire [LANES-1:0] copy_match;
+  reg  [2:0]       match_lane;
+  integer          i;
+
+  generate
+    for (k = 0; k < LANES; k = k + 1) begin : g_copy_match
+      assign copy_match[k] = expect_copy[k] & (tag_q[k*8 +: 8] == cpy_tid_q);
+    end
+  endgenerate
+
+  always @* begin
+    match_lane = 3'd0;
+    for (i = LANES - 1; i >= 0; i = i - 1) begin
+      if (copy_match[i])
+        match_lane = i[2:0];
+    end
+  end
+
+  wire       copy_first = ~in_copy;
+  wire       copy_found = |copy_match;
+  wire       copy_to_lane = cpy_valid_q & (copy_first ? copy_found : ~copy_drain);
+  wire [2:0] copy_lane = copy_first ? match_lane : copy_dest;
+  wire       copy_claim = cpy_valid_q & copy_first & copy_found;
+
+  assign ev_copy_drain = cpy_valid_q & copy_first & ~copy_found;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      in_copy <= 1'b0;
+      copy_drain <= 1'b0;
+      copy_dest <= 3'd0;
+    end else if (cpy_valid_q) begin
+      in_copy <= ~cpy_last_q;
+      if (copy_first) begin
+        copy_drain <= ~copy_found;
+        copy_dest <= match_lane;
+      end
+    end
+  end
+
+  // COPY BUS
+  reg [LANES-1:0]     chop_valid;
+  reg [3*LANES-1:0]   chop_dest;
+  reg [LANES-1:0]     chop_last;
+  reg [128*LANES-1:0] chop_data;
+  reg [16*LANES-1:0]  chop_keep;
+  reg [14*LANES-1:0]  chop_user;
+
+  generate
+    for (k = 0; k < LANES; k = k + 1) begin : g_cpy_hop
+      wire         feed_valid;
+      wire [2:0]   feed_dest;
+      wire         feed_last;
+      wire [127:0] feed_data;
+      wire [15:0]  feed_keep;
+      wire [13:0]  feed_user;
+
+      if (k == 0) begin : g_head
+        assign feed_valid = copy_to_lane;
+        assign feed_dest = copy_lane;
+        assign feed_last = cpy_last_q;
+        assign feed_data = cpy_data_q;
+        assign feed_keep = cpy_keep_q;
+        assign feed_user = cpy_user_q;
+      end else begin : g_next
+        assign feed_valid = chop_valid[k-1] & (chop_dest[(k-1)*3 +: 3] != k - 1);
+        assign feed_dest = chop_dest[(k-1)*3 +: 3];
+        assign feed_last = chop_last[k-1];
+        assign feed_data = chop_data[(k-1)*128 +: 128];
+        assign feed_keep = chop_keep[(k-1)*16 +: 16];
+        assign feed_user = chop_user[(k-1)*14 +: 14];
+      end
+
+      always @(posedge clk) begin
+        if (rst) begin
+          chop_valid[k] <= 1'b0;
+          chop_dest[k*3 +: 3] <= 3'd0;
+          chop_last[k] <= 1'b0;
+          chop_data[k*128 +: 128] <= 128'd0;
+          chop_keep[k*16 +: 16] <= 16'd0;
+          chop_user[k*14 +: 14] <= 14'd0;
+        end else begin
+          chop_valid[k] <= feed_valid;
+          if (feed_valid) begin
+            chop_dest[k*3 +: 3] <= feed_dest;
+            chop_last[k] <= feed_last;
+            chop_data[k*128 +: 128] <= feed_data;
+            chop_keep[k*16 +: 16] <= feed_keep;
+            chop_user[k*14 +: 14] <= feed_user;
+          end
+        end
+      end
+
+      assign cpy_valid[k] = chop_valid[k] & (chop_dest[k*3 +: 3] == k);
+      assign cpy_last[k] = chop_last[k];
+      assign cpy_data[k*128 +: 128] = chop_data[k*128 +: 128];
+      assign cpy_keep[k*16 +: 16] = chop_keep[k*16 +: 16];
+      assign cpy_user[k*14 +: 14] = chop_user[k*14 +: 14];
+    end
+  endgenerate
+
+  // LANE OCCUPANCY, TAGS AND STARTS
+  // The start pulse reaches a lane a cycle before the first chunk beat can.
+  generate
+    for (k = 0; k < LANES; k = k + 1) begin : g_lane
+      wire take = dec_alloc & (dec_lane == k);
+
+      always @(posedge clk) begin
+        if (rst) begin
+          busy[k] <= 1'b0;
+          expect_copy[k] <= 1'b0;
+          done_q[k] <= 1'b0;
+          tag_q[k*8 +: 8] <= 8'd0;
+          start_q[k] <= 1'b0;
+        end else begin
+          done_q[k] <= lane_done[k];
+          start_q[k] <= take;
+          if (take) begin
+            busy[k] <= 1'b1;
+            expect_copy[k] <= 1'b1;
+            tag_q[k*8 +: 8] <= dec_tag;
+          end else begin
+            if (done_q[k])
+              busy[k] <= 1'b0;
+            if (done_q[k] | (copy_claim & (match_lane == k)))
+              expect_copy[k] <= 1'b0;
+          end
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (rst) begin
+      start_check_q <= 1'b0;
+      start_lz4_q <= 1'b0;
+      start_len_q <= 13'd0;
+    end else if (dec_alloc) begin
+      start_check_q <= dec_check;
+      start_lz4_q <= dec_lz4;
+      start_len_q <= dec_len;
+    end
+  end
+
+  assign lane_free = lane_en & ~busy;
+  assign lane_tag = tag_q;
+  assign start_valid = start_q;
+  assign start_check = start_check_q;
+  assign start_lz4 = start_lz4_q;
+  assign start_len = start_len_q;
+
+endmodule
