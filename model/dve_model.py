@@ -392,6 +392,7 @@ class Simulation:
 
     def final_ready(self, state):
         state.final_ready = True
+        self.log("ready tag %d" % state.write.tag)
         for earlier in self.by_fp[state.write.fp]:
             if earlier.emitted:
                 continue

@@ -101,14 +101,16 @@ def in_place_worst():
 
     A literal-only tail is the only part of a block whose input outruns its
     output, by its token and its length bytes, so the overshoot is largest
-    when the longest tail that still fits follows one long match.
+    when the longest tail that still fits follows one long match. Among
+    those, the tail is chosen whose match ends furthest into its line.
     """
     best = None
     for literal_tail in range(CHUNK - 1 - lz4block.MIN_MATCH, CHUNK - 400, -1):
         data, block = in_place_block(literal_tail)
         if len(block) > CHUNK:
             continue
-        overshoot = lz4block.decode(block).overshoot
+        decoded = lz4block.decode(block)
+        overshoot = (decoded.overshoot, decoded.line_overshoot)
         if best is None or overshoot > best[0]:
             best = (overshoot, data, block)
         if len(block) < CHUNK - 64:

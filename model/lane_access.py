@@ -287,20 +287,22 @@ def main():
     print("cycles per chunk at %d lanes: %.0f (ingest bound 256)" % (
         arguments.lanes, max(256, occupancy / arguments.lanes)))
 
+    built_data, built_block = in_place_worst()
     worst = None
     for group in GROUPS:
         for lz4, payload in read_blobs(os.path.join(arguments.cases, group))[0]:
-            if not lz4:
+            if not lz4 or payload == built_block:
                 continue
             decoded = lz4block.decode(payload)
             if decoded.ok and (worst is None or decoded.overshoot > worst[0]):
                 worst = (decoded.overshoot, decoded.line_overshoot, group, len(payload))
-    print("largest in-place overshoot over the vector blocks: %d bytes (%d to the line end), "
+    print("largest in-place overshoot over the other vector blocks: %d bytes (%d to the line end), "
           "group %s, block of %d bytes" % worst)
-    data, block = in_place_worst()
-    decoded = lz4block.decode(block)
-    print("block built for the largest overshoot: %d bytes (%d to the line end), block of %d bytes, "
-          "parse window %d" % (decoded.overshoot, decoded.line_overshoot, len(block), PARSE_WINDOW))
+    decoded = lz4block.decode(built_block)
+    tail = decoded.sequences[-1].literal_count
+    print("block built for the largest overshoot: %d bytes (%d to the line end), block of %d bytes "
+          "ending in %d literals, parse window %d" % (decoded.overshoot, decoded.line_overshoot,
+                                                     len(built_block), tail, PARSE_WINDOW))
     return 0
 
 

@@ -213,6 +213,8 @@ class VerdictTest(unittest.TestCase):
         self.assertEqual(self.verdict(bad, first=False), (MISMATCH, CAUSE_LZ4))
         other = self.group.store(flip(self.data, 9), "lz4")
         self.assertEqual(self.verdict(other, first=False), (MISMATCH, CAUSE_DATA))
+        raw_cut = self.group.blob(self.data[:4000], 0, CHUNK)
+        self.assertEqual(self.verdict(raw_cut), (MISMATCH, CAUSE_FORMAT))
         raw = self.group.store(self.data, "raw")
         self.assertEqual(self.verdict(raw, first=False), (MATCH, CAUSE_NONE))
         self.assertEqual(self.verdict(raw, first=True), (MISMATCH, CAUSE_FORMAT))
@@ -315,17 +317,20 @@ class TableTest(unittest.TestCase):
             self.assertTrue(state_of(simulation, other).first)
 
     def test_final_records_in_arrival_order(self):
-        def build(group):
-            data = random_bytes(group.rng, CHUNK)
-            owner = group.add(data, "owner", own="raw", ack_delay=500)
-            slow = group.add(data, "slow")
-            fast = group.add(data, "fast")
-            return owner, slow, fast
-        group, (owner, slow, fast), simulation = run_group(build)
-        emitted = [time for time, text in simulation.trace if text.startswith("final")]
-        order = [text for time, text in simulation.trace if text.startswith("final")]
-        self.assertEqual(order, ["final tag %d" % write.tag for write in (owner, slow, fast)])
-        self.assertEqual(emitted, sorted(emitted))
+        group = Group("order", 42)
+        data = pattern_chunk(group.rng)
+        writes = [group.add(data, "owner", own="lz4", ack_delay=500)]
+        writes += [group.add(data, "waiter %d" % index) for index in range(3)]
+        tags = [write.tag for write in writes]
+        rng = random.Random(43)
+        overtaken = 0
+        for _ in range(30):
+            simulation = Simulation(group.case(), Timing.drawn(rng)).run()
+            ready = [int(text.split()[-1]) for time, text in simulation.trace if text.startswith("ready")]
+            final = [int(text.split()[-1]) for time, text in simulation.trace if text.startswith("final")]
+            self.assertEqual(final, tags)
+            overtaken += ready != tags
+        self.assertGreater(overtaken, 0)
 
     def test_set_full_waits_for_a_way(self):
         def build(group):
@@ -336,7 +341,8 @@ class TableTest(unittest.TestCase):
                                         ack_delay=2000 if index < 4 else 0))
             return writes
         group, writes, simulation = run_group(build)
-        first_ack = min(time for time, text in simulation.trace if "retired" in text)
+        first_ack = min(time for time, text in simulation.trace
+                        if any(text.endswith("retired by tag %d" % write.tag) for write in writes[:4]))
         fifth = state_of(simulation, writes[4])
         self.assertGreaterEqual(fifth.chunk_end - 256, first_ack)
 
@@ -409,6 +415,55 @@ class VectorTest(unittest.TestCase):
                 self.assertNotEqual(result.kinds[index], 0, write.name)
 
 
+class WaitersGroupTest(unittest.TestCase):
+    """The review scenarios as written to the vectors do what they are named for."""
+
+    @classmethod
+    def setUpClass(cls):
+        cls.group = gen_cases.build("waiters")
+        cls.simulation = Simulation(cls.group.case(), Timing()).run()
+
+    def state(self, name):
+        matches = [state for state in self.simulation.states if state.write.name == name]
+        self.assertEqual(len(matches), 1, name)
+        return matches[0]
+
+    def test_s1_released_against_c(self):
+        c = self.state("S1 C waiter with other data")
+        d = self.state("S1 D released against C's address")
+        self.assertTrue(d.waited)
+        self.assertEqual(d.stage_ref, c.write.own_blob)
+
+    def test_s2_waits_while_entry_in_flight(self):
+        owner = self.state("S2 miss owner A")
+        fresh = self.state("S2 hit looked up afresh, notice disagrees with copy")
+        retired = [time for time, text in self.simulation.trace
+                   if text.endswith("retired by tag %d" % owner.write.tag)][0]
+        self.assertLess(fresh.accepted + 12, retired)
+        self.assertTrue(fresh.first)
+        self.assertEqual(fresh.stage_ref, fresh.write.ref)
+
+    def test_s3_and_r10(self):
+        owner = self.state("S3 miss owner stored as lz4")
+        for name in ("S3 released miss, notice lz4 0", "S3 released hit, notice raw"):
+            state = self.state(name)
+            self.assertTrue(state.waited)
+            self.assertEqual(state.stage_ref, owner.write.own_blob)
+
+    def test_r1_hit_waits_for_waiters(self):
+        hit = self.state("R1 hit queued for a lane")
+        waiters = [self.state("R1 waiter %d" % index) for index in range(4)]
+        self.assertTrue(all(state.waited for state in waiters))
+        self.assertGreater(hit.copy_end, max(state.copy_end for state in waiters))
+
+    def test_r2_lane_reused(self):
+        owner = self.state("R2 hit owner")
+        reuse = self.state("R2 hit reusing lanes 0")
+        waiter = self.state("R2 waiter")
+        self.assertEqual(reuse.lane, owner.lane)
+        self.assertEqual(waiter.stage_ref, owner.write.ref)
+
+
 class AccessTest(unittest.TestCase):
     def test_raw_and_worked_case(self):
         raw = lane_access.run_raw()
@@ -417,7 +472,12 @@ class AccessTest(unittest.TestCase):
         self.assertEqual(worked.ports.line_write, 256)
         self.assertEqual(worked.ports.compare, 256)
         self.assertEqual(worked.ports.fill, 256)
-        self.assertGreater(worked.ports.history_match + worked.ports.pending_match, 4096 // 11)
+        source_lines = 0
+        for sequence in lz4block.decode(lane_access.worked_case()).sequences:
+            if sequence.offset:
+                source = sequence.output_at + sequence.literal_count - sequence.offset
+                source_lines += len(lane_access.lines_between(source, source + sequence.match_length))
+        self.assertEqual(worked.ports.history_match + worked.ports.pending_match, source_lines)
         self.assertLess(worked.occupancy, 1100)
 
     def test_decoder_copies_every_line(self):
