@@ -61,6 +61,10 @@ foreach cell {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*} {
 abc -D 1000 {*}$abc_args
 
 # NETLIST
+# The lane's views have no parameters, so the instances lose theirs.
+if {$level ne "dve_lane"} {
+  setparam -unset LANE_CHAINS t:dve_lane
+}
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L

@@ -1,8 +1,9 @@
 # Placed timing and size report, written to build/LEVEL/reports/STAGE_*.txt.
-# Each of the worst paths is summarised by its start, end, logic depth and the
+# A hardened block counts at the area of its own cells and SRAMs (used_area),
+# so that utilization covers every level. Each of the worst paths is summarised by its start, end, logic depth and the
 # largest single delay on it, so that a failing path can go back to the RTL.
 proc report_stage {stage} {
-  global build_dir level
+  global build_dir level used_area
   set reports $build_dir/$level/reports
   file mkdir $reports
 
@@ -55,6 +56,9 @@ proc report_stage {stage} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[dict exists $used_area [$master getName]]} {
+      set area [dict get $used_area [$master getName]]
+    }
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
       continue

@@ -3,3 +3,4 @@ source [file dirname [file dirname [file normalize [info script]]]]/common/platf
 
 set sdc [file normalize $flow_dir/../constraints/dve_lane_func.sdc]
 set level_libs {}
+set used_area {}

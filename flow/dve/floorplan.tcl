@@ -1,0 +1,124 @@
+source [file dirname [info script]]/setup.tcl
+
+# NETLIST
+read_platform_lef
+read_lef $lane_lef
+read_platform_liberty
+foreach lib $level_libs {
+  read_liberty $lib
+}
+read_verilog $build_dir/dve/synth.v
+link_design dve
+read_sdc $sdc
+
+source $flow_dir/scan_replace.tcl
+
+# OUTLINE
+# The core holds every standard cell and SRAM of both levels at 50%, in a
+# width to height of 1.4.
+set block [ord::get_db_block]
+set top_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $used_area [$master getName]]} {
+    set area [dict get $used_area [$master getName]]
+  } else {
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set top_area [expr {$top_area + $area}]
+}
+set core_area [expr {$top_area / 0.50}]
+
+# Heights are whole multiples of 2.16 um (8 rows and 45 M4 tracks) and widths
+# of 0.432 um (8 sites and 9 M5 tracks), so that a pin at a fixed offset from
+# the north-west corner lies on a track in either outline. The south outline
+# gives up a strip along the south edge that raises utilization to 55%.
+set die_height [expr {round(sqrt($core_area / 1.4) / 2.16) * 2.16}]
+set die_width [expr {round(1.4 * $die_height / 0.432) * 0.432}]
+set south_height [expr {round($die_height * 50.0 / 55.0 / 2.16) * 2.16}]
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "south"} {
+  set die_height $south_height
+}
+puts "floorplan: cells and SRAMs [format %.0f $top_area] um2, outline $die_width x $die_height um, south outline height $south_height um"
+
+# The rows start one row above the south edge and stop two rows short of the
+# north edge, as in the lane, and 8 sites in from the west and east edges.
+set core_left 0.432
+set core_right [expr {$die_width - 0.432}]
+set core_bottom 0.27
+set core_top [expr {$core_bottom + floor(($die_height - 0.81) / 0.27) * 0.27}]
+initialize_floorplan -site $site \
+  -die_area "0 0 $die_width $die_height" \
+  -core_area "$core_left $core_bottom $core_right $core_top"
+source $platform/openRoad/make_tracks.tcl
+
+# LANES
+# The lanes stand side by side on the south edge, flush with the east edge,
+# lane 0 to the west nearest the steering logic. Their pins face north into
+# the band that carries the chunk and copy buses.
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+proc master_size {inst_name} {
+  set master [[[ord::get_db_block] findInst $inst_name] getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+set lanes [instances_of dve_lane]
+lassign [master_size [lindex $lanes 0]] lane_width lane_height
+set lane_x [expr {floor(($core_right - [llength $lanes] * $lane_width) / 0.048) * 0.048}]
+foreach name $lanes {
+  place_macro -macro_name $name -location "$lane_x $core_bottom" -orientation R0
+  set lane_x [expr {$lane_x + $lane_width}]
+}
+
+# TABLE SRAMS
+# The four fingerprint ways stand on the north edge in two pairs, starting
+# 40 um from the west edge. In each pair the first way is mirrored, so that
+# both face a channel between them that holds their comparators. Each meta
+# SRAM sits under its way at the channel side, facing the same channel.
+set ways [instances_of fakeram7_64x256]
+set metas [instances_of fakeram7_64x28]
+if {[llength $ways] != 4 || [llength $metas] != 4} {
+  error "floorplan: expected 4 fingerprint and 4 meta SRAMs, found [llength $ways] and [llength $metas]"
+}
+lassign [master_size [lindex $ways 0]] way_width way_height
+lassign [master_size [lindex $metas 0]] meta_width meta_height
+
+set channel 24.0
+set pair_gap 16.0
+set row_start [expr {$core_left + 40.0}]
+set east_room [expr {$core_right - $row_start - 4 * $way_width - 2 * $channel - $pair_gap}]
+if {$east_room < 14.0} {
+  error "floorplan: only $east_room um left east of the fingerprint ways"
+}
+set way_y [expr {floor(($core_top - $way_height) / 0.048) * 0.048}]
+set meta_y [expr {floor(($way_y - $meta_height) / 0.048) * 0.048}]
+
+set x $row_start
+foreach pair {0 1} {
+  set first [expr {2 * $pair}]
+  set second [expr {$first + 1}]
+  set west_x [expr {round($x / 0.048) * 0.048}]
+  set east_x [expr {round(($x + $way_width + $channel) / 0.048) * 0.048}]
+  place_macro -macro_name [lindex $ways $first] -location "$west_x $way_y" -orientation MY
+  place_macro -macro_name [lindex $metas $first] -location "[expr {$west_x + $way_width - $meta_width}] $meta_y" -orientation MY
+  place_macro -macro_name [lindex $ways $second] -location "$east_x $way_y" -orientation R0
+  place_macro -macro_name [lindex $metas $second] -location "$east_x $meta_y" -orientation R0
+  set x [expr {$east_x + $way_width + $pair_gap}]
+}
+
+# TAPS
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance 25 \
+  -halo_width_x 1.0 -halo_width_y 1.08
+
+# PINS
+source $flow_dir/dve/pins.tcl
+
+save_stage floorplan
