@@ -1,0 +1,2179 @@
+// Self-checking top-level testbench of the dedup byte-verify engine.
+module dve_tb;
+
+  // LIMITS AND CODES
+  localparam int MAX_WRITES = 2048;
+  localparam int MAX_CHUNK_LINES = 131072;
+  localparam int MAX_BLOBS = 2048;
+  localparam int MAX_BLOB_LINES = 262144;
+  localparam int MAX_ERRORS = 20;
+  localparam int STALL_CYCLES = 20000;
+  localparam int UNBOUNDED = 32'h7fffffff;
+  localparam logic [127:0] UNLOADED = {4{32'hdeadbeef}};
+
+  localparam int STAGE = 0;
+  localparam int MATCH = 1;
+  localparam int UNIQUE = 2;
+  localparam int MISMATCH = 3;
+
+  localparam int FIRST = 0;
+  localparam int WAITER = 1;
+  localparam int EITHER = 2;
+
+  localparam int CAUSE_NONE = 7;         // vector cause codes: 0 DATA, 1 LZ4, 2 LENGTH, 3 FORMAT
+
+  localparam int NOTICES = 0;
+  localparam int HITS = 1;
+  localparam int WAITERS = 2;
+  localparam int MATCHES = 3;
+  localparam int UNIQUES = 4;
+  localparam int MISMATCHES = 5;
+  localparam int CAUSE_FORMAT = 6;
+  localparam int CAUSE_LENGTH = 7;
+  localparam int CAUSE_LZ4 = 8;
+  localparam int CAUSE_DATA = 9;
+  localparam int CHUNK_DRAIN = 10;
+  localparam int COPY_DRAIN = 11;
+  localparam int ACKS = 12;
+  localparam int ACK_STALE = 13;
+  localparam int NO_LANE = 14;
+  localparam int SET_FULL = 15;
+
+  localparam logic [7:0] REG_CAP = 8'h00;
+  localparam logic [7:0] REG_LANE_EN = 8'h04;
+  localparam logic [7:0] REG_SNAP = 8'h08;
+  localparam logic [7:0] REG_COUNTERS = 8'h40;
+
+  // CLOCKS
+  real  clk_period;
+  logic clk;
+  logic reg_clk;
+
+  initial begin
+    clk_period = 1.0;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.0;
+    clk = 1'b0;
+    forever #(clk_period * 0.5 * 1ns) clk = ~clk;
+  end
+
+  // A period of 5.002 ns keeps the register clock from lining up with the main clock.
+  initial begin
+    reg_clk = 1'b0;
+    #(1.3ns);
+    forever #(2.501ns) reg_clk = ~reg_clk;
+  end
+
+  // DESIGN PORTS
+  logic         rst_n;
+  logic         reg_rst_n;
+
+  logic         s_ntc_valid;
+  wire          s_ntc_ready;
+  logic [7:0]   s_ntc_tag;
+  logic [255:0] s_ntc_fp;
+  logic         s_ntc_hit;
+  logic         s_ntc_lz4;
+  logic [35:0]  s_ntc_ref;
+  logic [12:0]  s_ntc_len;
+
+  logic         s_chk_tvalid;
+  wire          s_chk_tready;
+  logic [127:0] s_chk_tdata;
+  logic         s_chk_tlast;
+  logic [7:0]   s_chk_tid;
+
+  logic         s_cpy_tvalid;
+  wire          s_cpy_tready;
+  logic [127:0] s_cpy_tdata;
+  logic [15:0]  s_cpy_tkeep;
+  logic         s_cpy_tlast;
+  logic [7:0]   s_cpy_tid;
+  logic [13:0]  s_cpy_tuser;
+
+  wire          m_out_tvalid;
+  logic         m_out_tready;
+  wire  [127:0] m_out_tdata;
+  wire          m_out_tlast;
+  wire  [7:0]   m_out_tid;
+  wire          m_out_tuser;
+
+  wire          m_vrd_valid;
+  logic         m_vrd_ready;
+  wire  [7:0]   m_vrd_tag;
+  wire  [1:0]   m_vrd_kind;
+  wire  [7:0]   m_vrd_entry;
+  wire  [35:0]  m_vrd_ref;
+
+  logic         s_ack_valid;
+  wire          s_ack_ready;
+  logic [7:0]   s_ack_tag;
+  logic [7:0]   s_ack_entry;
+  logic [35:0]  s_ack_ref;
+
+  logic         reg_req;
+  logic         reg_we;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+
+  dve dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      ('0),
+    .scan_out     (),
+    .s_ntc_valid  (s_ntc_valid),
+    .s_ntc_ready  (s_ntc_ready),
+    .s_ntc_tag    (s_ntc_tag),
+    .s_ntc_fp     (s_ntc_fp),
+    .s_ntc_hit    (s_ntc_hit),
+    .s_ntc_lz4    (s_ntc_lz4),
+    .s_ntc_ref    (s_ntc_ref),
+    .s_ntc_len    (s_ntc_len),
+    .s_chk_tvalid (s_chk_tvalid),
+    .s_chk_tready (s_chk_tready),
+    .s_chk_tdata  (s_chk_tdata),
+    .s_chk_tlast  (s_chk_tlast),
+    .s_chk_tid    (s_chk_tid),
+    .s_cpy_tvalid (s_cpy_tvalid),
+    .s_cpy_tready (s_cpy_tready),
+    .s_cpy_tdata  (s_cpy_tdata),
+    .s_cpy_tkeep  (s_cpy_tkeep),
+    .s_cpy_tlast  (s_cpy_tlast),
+    .s_cpy_tid    (s_cpy_tid),
+    .s_cpy_tuser  (s_cpy_tuser),
+    .m_out_tvalid (m_out_tvalid),
+    .m_out_tready (m_out_tready),
+    .m_out_tdata  (m_out_tdata),
+    .m_out_tlast  (m_out_tlast),
+    .m_out_tid    (m_out_tid),
+    .m_out_tuser  (m_out_tuser),
+    .m_vrd_valid  (m_vrd_valid),
+    .m_vrd_ready  (m_vrd_ready),
+    .m_vrd_tag    (m_vrd_tag),
+    .m_vrd_kind   (m_vrd_kind),
+    .m_vrd_entry  (m_vrd_entry),
+    .m_vrd_ref    (m_vrd_ref),
+    .s_ack_valid  (s_ack_valid),
+    .s_ack_ready  (s_ack_ready),
+    .s_ack_tag    (s_ack_tag),
+    .s_ack_entry  (s_ack_entry),
+    .s_ack_ref    (s_ack_ref),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata)
+  );
+
+  // OUTPUT STREAM RULES
+  logic judge;                           // outputs are judged: reset has acted and no reset is under way
+  int   out_rule_errors;
+  int   vrd_rule_errors;
+
+  dve_tb_stream_check #(.NAME("m_out"), .WIDTH(138)) u_out_rule (
+    .clk     (clk),
+    .judge   (judge),
+    .valid   (m_out_tvalid),
+    .ready   (m_out_tready),
+    .payload ({m_out_tdata, m_out_tlast, m_out_tid, m_out_tuser}),
+    .errors  (out_rule_errors)
+  );
+
+  dve_tb_stream_check #(.NAME("m_vrd"), .WIDTH(54)) u_vrd_rule (
+    .clk     (clk),
+    .judge   (judge),
+    .valid   (m_vrd_valid),
+    .ready   (m_vrd_ready),
+    .payload ({m_vrd_tag, m_vrd_kind, m_vrd_entry, m_vrd_ref}),
+    .errors  (vrd_rule_errors)
+  );
+
+  // RUN SETTINGS
+  string       test_name;
+  int unsigned seed;
+  int unsigned random_state;
+  bit          out_backpressure;       // random low periods on m_out_tready
+  bit          vrd_backpressure;       // random low periods on m_vrd_ready
+  bit          slow_acks;              // extra random acknowledge delay
+  bit          jitter;                 // idle cycles inside chunks and copies, longer notice gaps
+  bit          align_acks;             // offer an acknowledge together with a notice of its fingerprint
+  bit          check_latency;          // pass-through latency is checked on every beat
+
+  // VECTORS
+  logic [95:0]  meta [0:0];
+  logic [511:0] write_word [0:MAX_WRITES-1];
+  logic [127:0] chunk_data [0:MAX_CHUNK_LINES-1];
+  logic [127:0] blob_word [0:MAX_BLOBS-1];
+  logic [127:0] blob_data [0:MAX_BLOB_LINES-1];
+  int           file_writes;
+  int           chunk_count;
+  int           blob_count;
+
+  logic [35:0]  blob_addr [0:MAX_BLOBS-1];
+  logic         blob_lz4 [0:MAX_BLOBS-1];
+  int           blob_len [0:MAX_BLOBS-1];
+  int           blob_sent [0:MAX_BLOBS-1];
+  int           blob_first [0:MAX_BLOBS-1];
+  int           blob_chunk [0:MAX_BLOBS-1];  // -1: decodes to no chunk
+
+  // WRITES, AS GIVEN
+  int           write_count;
+  logic [255:0] write_fp [0:MAX_WRITES-1];
+  logic [7:0]   write_file_tag [0:MAX_WRITES-1];
+  logic         write_hit [0:MAX_WRITES-1];
+  logic         write_lz4 [0:MAX_WRITES-1];
+  logic [35:0]  write_ref [0:MAX_WRITES-1];
+  logic [12:0]  write_len [0:MAX_WRITES-1];
+  int           write_chunk [0:MAX_WRITES-1];
+  logic [35:0]  write_own_addr [0:MAX_WRITES-1];
+  int           write_kind [0:MAX_WRITES-1];
+  int           write_cause [0:MAX_WRITES-1];
+  int           write_gap [0:MAX_WRITES-1];
+  int           write_chunk_delay [0:MAX_WRITES-1];
+  int           write_ack_delay [0:MAX_WRITES-1];
+  int           write_copy_delay [0:MAX_WRITES-1];
+  int           write_class [0:MAX_WRITES-1];     // writes of one fingerprint share a class
+  bit           write_unjudged [0:MAX_WRITES-1];  // the model's kind does not apply (after a main reset)
+
+  // WRITES, AS SEEN
+  logic [7:0]   write_tag [0:MAX_WRITES-1];
+  bit           write_offered [0:MAX_WRITES-1];
+  int           write_accept_cycle [0:MAX_WRITES-1];
+  int           write_accept_order [0:MAX_WRITES-1];
+  int           write_epoch [0:MAX_WRITES-1];
+  bit           write_prior [0:MAX_WRITES-1];     // an earlier write of its fingerprint was unacknowledged
+  bit           write_lost [0:MAX_WRITES-1];
+  bit           write_staged [0:MAX_WRITES-1];
+  logic [35:0]  write_stage_ref [0:MAX_WRITES-1];
+  int           write_stage_cycle [0:MAX_WRITES-1];
+  int           write_status [0:MAX_WRITES-1];
+  int           write_blob [0:MAX_WRITES-1];
+  int           write_entry [0:MAX_WRITES-1];
+  int           write_final [0:MAX_WRITES-1];
+  logic [35:0]  write_final_ref [0:MAX_WRITES-1];
+  int           write_final_cycle [0:MAX_WRITES-1];
+  int           write_chunk_beats [0:MAX_WRITES-1];
+  int           write_copy_beats [0:MAX_WRITES-1];
+  bit           write_copy_done [0:MAX_WRITES-1];
+  int           write_out_beats [0:MAX_WRITES-1];
+  logic         write_out_tuser [0:MAX_WRITES-1];
+  bit           write_acked [0:MAX_WRITES-1];
+  logic [35:0]  write_ack_ref [0:MAX_WRITES-1];
+  bit           write_ack_queued [0:MAX_WRITES-1];
+  int           write_ack_due [0:MAX_WRITES-1];   // -1 until the acknowledge may be scheduled
+  bit           write_ack_hold [0:MAX_WRITES-1];
+  bit           write_stale [0:MAX_WRITES-1];
+  int           beat_accept_cycle [0:MAX_WRITES*256-1];
+
+  // FINGERPRINT CLASSES
+  int           class_count;
+  logic [255:0] class_fp [0:MAX_WRITES-1];
+  int           class_unacked [0:MAX_WRITES-1];
+  int           set_classes [0:63];
+  bit           set_full_possible;
+
+  // TABLE ENTRIES SEEN IN RECORDS
+  int           entry_class [0:255];
+  int           entry_live [0:255];
+
+  // TAGS
+  int           tag_write [0:255];
+  bit           tag_hold [0:255];
+
+  // QUEUES
+  int           order [0:MAX_WRITES-1];
+  int           order_count;
+  int           order_next;
+  int           accepted [0:MAX_WRITES-1];
+  int           accepted_count;
+  int           chunk_next;
+  int           stage_list [0:MAX_WRITES-1];
+  int           stage_count;
+  int           copy_next;
+  int           ack_list [0:MAX_WRITES-1];
+  int           ack_count;
+  int           final_cycles [0:MAX_WRITES-1];
+  int           final_count;
+
+  // SOURCES
+  bit           traffic_on;
+  bit           pause_notices;
+  int           cycle;
+  int           last_progress;
+  int           max_cycles;
+
+  bit           notice_active;
+  int           notice_write;
+  int           last_notice_accept;
+  int           notice_extra;
+
+  bit           chunk_active;
+  bit           chunk_valid;
+  bit           chunk_tail;
+  int           chunk_write;
+  int           chunk_beat;
+
+  bit           copy_active;
+  bit           copy_valid;
+  int           copy_write;          // -1 for a copy that no lane may take
+  int           copy_blob;
+  int           copy_beat;
+  int           copy_beats;
+  logic [7:0]   copy_tag;
+  bit           copy_tail;
+  int           last_copy_end;
+  int           inject_tag;          // -1, or the tag of a copy to send that no lane holds
+  int           inject_write;        // the write whose tag it borrows, or -1
+  int           injected_copies;
+
+  bit           ack_active;
+  int           ack_write;
+  int           ack_class_now;
+
+  bit           out_ready;
+  bit           vrd_ready;
+
+  // MAIN RESET
+  int           rst_phase;           // 0 running, 1 asserted and not yet acted, 2 reset or table clear
+  bit           reset_request;
+  bit           rst_level;
+  int           reset_assert_cycle;
+  int           reset_release_cycle;
+  int           reset_hold;
+  int           epoch;
+  int           stale_count;
+  bit           hold_after_first;     // after a main reset, notices wait for the stale acknowledges
+  bit           first_offered;
+  int           chunk_tails;
+  int           copy_tails;
+  int           clear_cycles;
+  bit           copy_ready_seen;     // s_cpy_tready has risen since the last reset
+  bit           hold_next_ack;       // keep the next final record's acknowledge back until a reset
+
+  // LANE ENABLE CHECK
+  int           open_stages;           // writes with a STAGE record and no final record yet
+  int           lane_limit;            // -1, or the enabled lane count once older writes are done
+  int           lane_limit_order;
+  int           lane_limit_pending;
+
+  // TALLIES
+  int           tally_low [0:15];
+  int           tally_high [0:15];
+  int           no_lane_least;
+  logic [31:0]  counter_value [0:15];
+  string        counter_name [0:15];
+
+  // FIGURES AND COVERAGE
+  int           errors;
+  bit           finished;
+  int           latency_checked;
+  int           latency_worst;
+  int           together_offered;
+  int           together_accepted;
+  int           lanes;
+  logic [31:0]  lane_mask;
+
+  // REGISTER PORT
+  int           reg_cycle;
+  logic         reg_expect;
+  bit           reg_judge;
+
+  // HELPERS
+  function automatic void fail(input string message);
+    errors = errors + 1;
+    $display("BENCH FAIL %s: %s (clk edge %0d)", test_name, message, cycle);
+  endfunction
+
+  function automatic int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_next() % limit);
+  endfunction
+
+  function automatic void count_exact(input int index);
+    tally_low[index] = tally_low[index] + 1;
+    tally_high[index] = tally_high[index] + 1;
+  endfunction
+
+  function automatic void count_maybe(input int index);
+    tally_high[index] = tally_high[index] + 1;
+  endfunction
+
+  function automatic int at_least(input int value, input int floor);
+    return (value < floor) ? floor : value;
+  endfunction
+
+  function automatic int find_blob(input logic [35:0] address);
+    for (int b = 0; b < blob_count; b++)
+      if (blob_addr[b] == address)
+        return b;
+    return -1;
+  endfunction
+
+  function automatic int class_of(input logic [255:0] fp);
+    for (int c = 0; c < class_count; c++)
+      if (class_fp[c] == fp)
+        return c;
+    class_fp[class_count] = fp;
+    class_unacked[class_count] = 0;
+    class_count = class_count + 1;
+    return class_count - 1;
+  endfunction
+
+  function automatic logic [127:0] chunk_line(input int w, input int beat);
+    return chunk_data[write_chunk[w] * 256 + beat];
+  endfunction
+
+  function automatic bit same_epoch_earlier(input int v, input int w);
+    return v != w && write_class[v] == write_class[w] && write_epoch[v] == write_epoch[w]
+           && write_accept_order[v] < write_accept_order[w] && !write_lost[v];
+  endfunction
+
+  // An earlier write of the same fingerprint whose acknowledge has not been accepted.
+  function automatic bit earlier_unacked(input int w);
+    for (int i = 0; i < write_accept_order[w]; i++) begin
+      int v;
+      v = accepted[i];
+      if (same_epoch_earlier(v, w) && !write_acked[v] && !write_stale[v])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The address matches an acknowledge of an earlier write of the same fingerprint.
+  function automatic bit released_by_ack(input int w, input logic [35:0] address);
+    for (int i = 0; i < accepted_count; i++) begin
+      int v;
+      v = accepted[i];
+      if (v != w && write_class[v] == write_class[w] && write_epoch[v] == write_epoch[w]
+          && !write_lost[v] && write_acked[v] && write_ack_ref[v] == address)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit tag_free(input int tag);
+    return tag_write[tag] < 0 && !tag_hold[tag];
+  endfunction
+
+  function automatic int pick_tag(input int w);
+    if (tag_free(write_file_tag[w]))
+      return write_file_tag[w];
+    for (int t = 0; t < 256; t++)
+      if (tag_free(t))
+        return t;
+    return -1;
+  endfunction
+
+  // WRITE TABLE
+  function automatic void clear_write_state(input int w);
+    write_tag[w] = 8'd0;
+    write_offered[w] = 1'b0;
+    write_accept_cycle[w] = -1;
+    write_accept_order[w] = -1;
+    write_epoch[w] = -1;
+    write_prior[w] = 1'b0;
+    write_lost[w] = 1'b0;
+    write_staged[w] = 1'b0;
+    write_stage_ref[w] = '0;
+    write_stage_cycle[w] = -1;
+    write_status[w] = FIRST;
+    write_blob[w] = -1;
+    write_entry[w] = -1;
+    write_final[w] = 0;
+    write_final_ref[w] = '0;
+    write_final_cycle[w] = -1;
+    write_chunk_beats[w] = 0;
+    write_copy_beats[w] = 0;
+    write_copy_done[w] = 1'b0;
+    write_out_beats[w] = 0;
+    write_out_tuser[w] = 1'b0;
+    write_acked[w] = 1'b0;
+    write_ack_ref[w] = '0;
+    write_ack_queued[w] = 1'b0;
+    write_ack_due[w] = -1;
+    write_ack_hold[w] = 1'b0;
+    write_stale[w] = 1'b0;
+    write_unjudged[w] = 1'b0;
+    for (int k = 0; k < 256; k++)
+      beat_accept_cycle[w * 256 + k] = -1;
+  endfunction
+
+  function automatic int copy_write_entry(input int from);
+    int w;
+    w = write_count;
+    write_count = write_count + 1;
+    write_fp[w] = write_fp[from];
+    write_file_tag[w] = write_file_tag[from];
+    write_hit[w] = write_hit[from];
+    write_lz4[w] = write_lz4[from];
+    write_ref[w] = write_ref[from];
+    write_len[w] = write_len[from];
+    write_chunk[w] = write_chunk[from];
+    write_own_addr[w] = write_own_addr[from];
+    write_kind[w] = write_kind[from];
+    write_cause[w] = write_cause[from];
+    write_gap[w] = write_gap[from];
+    write_chunk_delay[w] = write_chunk_delay[from];
+    write_ack_delay[w] = write_ack_delay[from];
+    write_copy_delay[w] = write_copy_delay[from];
+    write_class[w] = write_class[from];
+    clear_write_state(w);
+    return w;
+  endfunction
+
+  // A fingerprint in the given set that no write has used.
+  function automatic logic [255:0] fresh_fp(input int set);
+    logic [255:0] fp;
+    bit           used;
+    do begin
+      for (int i = 0; i < 8; i++)
+        fp[i * 32 +: 32] = random_next();
+      fp[5:0] = set[5:0];
+      used = 1'b0;
+      for (int c = 0; c < class_count; c++)
+        if (class_fp[c] == fp)
+          used = 1'b1;
+    end while (used);
+    return fp;
+  endfunction
+
+  // A miss of a new fingerprint, stored as new at an address that nothing else uses.
+  function automatic int make_miss(input int set);
+    int w;
+    w = write_count;
+    write_count = write_count + 1;
+    write_fp[w] = fresh_fp(set);
+    write_file_tag[w] = 8'd0;
+    write_hit[w] = 1'b0;
+    write_lz4[w] = 1'b0;
+    write_ref[w] = '0;
+    write_len[w] = '0;
+    write_chunk[w] = w % chunk_count;
+    write_own_addr[w] = 36'hf_f000_0000 + 36'(w);
+    write_kind[w] = UNIQUE;
+    write_cause[w] = CAUSE_NONE;
+    write_gap[w] = 0;
+    write_chunk_delay[w] = 4;
+    write_ack_delay[w] = 8;
+    write_copy_delay[w] = 0;
+    write_class[w] = class_of(write_fp[w]);
+    clear_write_state(w);
+    return w;
+  endfunction
+
+  // A hit of a new fingerprint on a stored copy that decodes cleanly.
+  function automatic int make_hit();
+    int w;
+    int b;
+    b = -1;
+    for (int i = 0; i < blob_count && b < 0; i++)
+      if (blob_chunk[i] >= 0 && blob_sent[i] == blob_len[i] && (blob_lz4[i] || blob_len[i] == 4096))
+        b = i;
+    if (b < 0) begin
+      fail("the vectors hold no stored copy that decodes cleanly");
+      b = 0;
+    end
+    w = make_miss(random_below(64));
+    write_hit[w] = 1'b1;
+    write_lz4[w] = blob_lz4[b];
+    write_ref[w] = blob_addr[b];
+    write_len[w] = 13'(blob_len[b]);
+    write_chunk[w] = (blob_chunk[b] >= 0) ? blob_chunk[b] : 0;
+    write_kind[w] = MATCH;
+    return w;
+  endfunction
+
+  // Place a write ahead of the remaining notices.
+  function automatic void offer_next(input int w);
+    for (int i = order_count; i > order_next; i--)
+      order[i] = order[i - 1];
+    order[order_next] = w;
+    order_count = order_count + 1;
+  endfunction
+
+  // VECTOR FILES
+  function automatic bit file_present(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_vectors();
+    string folder;
+    int    needed;
+    folder = {"tests/cases/", test_name, "/"};
+
+    foreach (meta[i])
+      meta[i] = '0;
+    for (int i = 0; i < MAX_CHUNK_LINES; i++)
+      chunk_data[i] = UNLOADED;
+    for (int i = 0; i < MAX_BLOB_LINES; i++)
+      blob_data[i] = UNLOADED;
+
+    if (!file_present({folder, "meta.hex"}) || !file_present({folder, "writes.hex"}) || !file_present({folder, "chunks.hex"})
+        || !file_present({folder, "blobs.hex"}) || !file_present({folder, "blobdata.hex"})) begin
+      fail({"vector files missing in ", folder});
+      return;
+    end
+
+    $readmemh({folder, "meta.hex"}, meta);
+    file_writes = int'(meta[0][95:64]);
+    chunk_count = int'(meta[0][63:32]);
+    blob_count = int'(meta[0][31:0]);
+    if (file_writes < 1 || file_writes > MAX_WRITES / 2 || chunk_count < 1 || chunk_count * 256 > MAX_CHUNK_LINES
+        || blob_count > MAX_BLOBS) begin
+      fail($sformatf("meta.hex gives %0d writes, %0d chunks, %0d blobs, outside what the bench holds",
+                     file_writes, chunk_count, blob_count));
+      return;
+    end
+
+    $readmemh({folder, "writes.hex"}, write_word, 0, file_writes - 1);
+    $readmemh({folder, "chunks.hex"}, chunk_data, 0, chunk_count * 256 - 1);
+    if (blob_count > 0)
+      $readmemh({folder, "blobs.hex"}, blob_word, 0, blob_count - 1);
+    $readmemh({folder, "blobdata.hex"}, blob_data);
+
+    if (chunk_data[chunk_count * 256 - 1] === UNLOADED)
+      fail("chunks.hex is shorter than meta.hex says");
+
+    // STORED COPIES
+    for (int b = 0; b < blob_count; b++) begin
+      blob_addr[b] = blob_word[b][127:92];
+      blob_lz4[b] = blob_word[b][91];
+      blob_len[b] = int'(blob_word[b][90:78]);
+      blob_sent[b] = int'(blob_word[b][77:65]);
+      blob_first[b] = int'(blob_word[b][64:49]);
+      blob_chunk[b] = (blob_word[b][48:33] == 16'hffff) ? -1 : int'(blob_word[b][48:33]);
+      needed = blob_first[b] + (blob_sent[b] + 15) / 16;
+      if (blob_sent[b] < 1 || needed > MAX_BLOB_LINES || blob_chunk[b] >= chunk_count)
+        fail($sformatf("blob %0d has fields the bench cannot use", b));
+      else if (blob_data[needed - 1] === UNLOADED)
+        fail($sformatf("blobdata.hex ends before blob %0d does", b));
+    end
+
+    // WRITES
+    class_count = 0;
+    for (int w = 0; w < file_writes; w++) begin
+      logic [511:0] word;
+      int           own;
+      word = write_word[w];
+      write_fp[w] = word[511:256];
+      write_file_tag[w] = word[255:248];
+      write_hit[w] = word[247];
+      write_lz4[w] = word[246];
+      write_ref[w] = word[245:210];
+      write_len[w] = word[209:197];
+      write_chunk[w] = int'(word[196:181]);
+      own = int'(word[180:165]);
+      write_kind[w] = int'(word[164:163]);
+      write_cause[w] = int'(word[162:160]);
+      write_gap[w] = int'(word[159:144]);
+      write_chunk_delay[w] = int'(word[143:128]);
+      write_ack_delay[w] = int'(word[127:112]);
+      write_copy_delay[w] = int'(word[111:96]);
+      if (write_chunk[w] >= chunk_count)
+        fail($sformatf("write %0d names chunk %0d of %0d", w, write_chunk[w], chunk_count));
+      if (own < blob_count) begin
+        write_own_addr[w] = blob_addr[own];
+      end else begin
+        fail($sformatf("write %0d names own blob %0d of %0d", w, own, blob_count));
+        write_own_addr[w] = '0;
+      end
+      write_class[w] = class_of(write_fp[w]);
+      clear_write_state(w);
+    end
+    write_count = file_writes;
+    for (int w = 0; w < file_writes; w++)
+      order[w] = w;
+    order_count = file_writes;
+  endtask
+
+  // BENCH STATE AT TIME ZERO
+  task automatic init_state();
+    errors = 0;
+    finished = 1'b0;
+    cycle = 0;
+    last_progress = 0;
+    max_cycles = 400000;
+    traffic_on = 1'b0;
+    pause_notices = 1'b0;
+    write_count = 0;
+    file_writes = 0;
+    chunk_count = 0;
+    blob_count = 0;
+    class_count = 0;
+    order_count = 0;
+    order_next = 0;
+    accepted_count = 0;
+    chunk_next = 0;
+    stage_count = 0;
+    copy_next = 0;
+    ack_count = 0;
+    final_count = 0;
+    set_full_possible = 1'b0;
+    for (int i = 0; i < 64; i++)
+      set_classes[i] = 0;
+    for (int i = 0; i < 256; i++) begin
+      entry_class[i] = -1;
+      entry_live[i] = 0;
+      tag_write[i] = -1;
+      tag_hold[i] = 1'b0;
+    end
+
+    notice_active = 1'b0;
+    notice_write = -1;
+    last_notice_accept = 0;
+    notice_extra = 0;
+    chunk_active = 1'b0;
+    chunk_valid = 1'b0;
+    chunk_tail = 1'b0;
+    chunk_write = -1;
+    chunk_beat = 0;
+    copy_active = 1'b0;
+    copy_valid = 1'b0;
+    copy_write = -1;
+    copy_blob = -1;
+    copy_beat = 0;
+    copy_beats = 0;
+    copy_tag = 8'd0;
+    copy_tail = 1'b0;
+    last_copy_end = 0;
+    inject_tag = -1;
+    inject_write = -1;
+    injected_copies = 0;
+    ack_active = 1'b0;
+    ack_write = -1;
+    ack_class_now = -1;
+    out_ready = 1'b0;
+    vrd_ready = 1'b0;
+
+    rst_phase = 1;
+    reset_request = 1'b0;
+    rst_level = 1'b0;
+    reset_assert_cycle = 0;
+    reset_release_cycle = -1;
+    reset_hold = 20;
+    epoch = 0;
+    stale_count = 0;
+    hold_after_first = 1'b0;
+    first_offered = 1'b0;
+    chunk_tails = 0;
+    copy_tails = 0;
+    clear_cycles = 0;
+    copy_ready_seen = 1'b0;
+    hold_next_ack = 1'b0;
+    judge = 1'b0;
+
+    open_stages = 0;
+    lane_limit = -1;
+    lane_limit_order = 0;
+    lane_limit_pending = 0;
+
+    for (int i = 0; i < 16; i++) begin
+      tally_low[i] = 0;
+      tally_high[i] = 0;
+      counter_value[i] = '0;
+    end
+    no_lane_least = 0;
+    latency_checked = 0;
+    latency_worst = 0;
+    together_offered = 0;
+    together_accepted = 0;
+    lanes = 0;
+    lane_mask = '0;
+    reg_cycle = 0;
+    reg_judge = 1'b0;
+
+    counter_name[NOTICES] = "NOTICES";
+    counter_name[HITS] = "HITS";
+    counter_name[WAITERS] = "WAITERS";
+    counter_name[MATCHES] = "MATCHES";
+    counter_name[UNIQUES] = "UNIQUES";
+    counter_name[MISMATCHES] = "MISMATCHES";
+    counter_name[CAUSE_FORMAT] = "CAUSE_FORMAT";
+    counter_name[CAUSE_LENGTH] = "CAUSE_LENGTH";
+    counter_name[CAUSE_LZ4] = "CAUSE_LZ4";
+    counter_name[CAUSE_DATA] = "CAUSE_DATA";
+    counter_name[CHUNK_DRAIN] = "CHUNK_DRAIN";
+    counter_name[COPY_DRAIN] = "COPY_DRAIN";
+    counter_name[ACKS] = "ACKS";
+    counter_name[ACK_STALE] = "ACK_STALE";
+    counter_name[NO_LANE] = "NO_LANE";
+    counter_name[SET_FULL] = "SET_FULL";
+  endtask
+
+  // ACKNOWLEDGE SCHEDULE
+  // The write path acknowledges a stored chunk only once all of it has left on m_out_, and only once its copy has
+  // been sent in full, so that the tag is never reused while beats of the old write are still moving.
+  function automatic void arm_ack(input int w);
+    int ready_at;
+    if (!write_ack_queued[w] || write_ack_due[w] >= 0 || write_ack_hold[w])
+      return;
+    if (write_final[w] != MATCH && write_out_beats[w] < 256)
+      return;
+    if (write_staged[w] && write_blob[w] >= 0 && !write_copy_done[w])
+      return;
+    ready_at = write_final_cycle[w];
+    if (write_out_beats[w] == 256 && beat_accept_cycle[w * 256 + 255] > ready_at)
+      ready_at = cycle;
+    if (cycle > ready_at)
+      ready_at = cycle;
+    write_ack_due[w] = ready_at + at_least(write_ack_delay[w], 1) - 1;
+    if (slow_acks)
+      write_ack_due[w] = write_ack_due[w] + random_below(300);
+  endfunction
+
+  function automatic void remove_ack(input int w);
+    for (int i = 0; i < ack_count; i++)
+      if (ack_list[i] == w) begin
+        ack_list[i] = ack_list[ack_count - 1];
+        ack_count = ack_count - 1;
+        return;
+      end
+  endfunction
+
+  // TRANSFERS
+  task automatic take_output_beat();
+    int w;
+    int k;
+    int accepted_at;
+    w = tag_write[m_out_tid];
+    if (w < 0 || write_lost[w] || write_stale[w]) begin
+      fail($sformatf("m_out beat with tid %0d, which no write in flight holds", m_out_tid));
+      return;
+    end
+    k = write_out_beats[w];
+    if (k >= 256) begin
+      fail($sformatf("m_out beat 257 for tag %0d", m_out_tid));
+      return;
+    end
+    if (k == 0)
+      write_out_tuser[w] = m_out_tuser;
+    else if (m_out_tuser != write_out_tuser[w])
+      fail($sformatf("m_out_tuser changed within the chunk of tag %0d", m_out_tid));
+    if (write_final[w] == MATCH)
+      fail($sformatf("m_out beat for tag %0d, which had a MATCH", m_out_tid));
+
+    accepted_at = beat_accept_cycle[w * 256 + k];
+    if (accepted_at < 0)
+      fail($sformatf("m_out beat %0d of tag %0d left before the engine accepted it", k, m_out_tid));
+
+    if (m_out_tuser == 1'b0) begin
+      if (write_staged[w] || write_hit[w])
+        fail($sformatf("pass-through beat for tag %0d, a write that holds a lane", m_out_tid));
+      if (check_latency && accepted_at >= 0) begin
+        latency_checked = latency_checked + 1;
+        if (cycle - accepted_at > latency_worst)
+          latency_worst = cycle - accepted_at;
+        if (cycle - accepted_at > 4)
+          fail($sformatf("pass-through beat %0d of tag %0d left %0d cycles after acceptance",
+                         k, m_out_tid, cycle - accepted_at));
+      end
+    end else if (!write_staged[w]) begin
+      fail($sformatf("mismatched-chunk beat for tag %0d, which had no STAGE record", m_out_tid));
+    end
+
+    if (m_out_tdata !== chunk_line(w, k))
+      fail($sformatf("m_out beat %0d of tag %0d carries other data than the chunk", k, m_out_tid));
+    if (m_out_tlast != (k == 255))
+      fail($sformatf("m_out_tlast is %0d on beat %0d of tag %0d", m_out_tlast, k, m_out_tid));
+
+    write_out_beats[w] = k + 1;
+    if (k == 255)
+      arm_ack(w);
+  endtask
+
+  // Whether the write found its fingerprint in flight when it was routed.
+  function automatic int routing_status(input int w, input logic [35:0] stage_ref);
+    if (!write_hit[w] || stage_ref != write_ref[w])
+      return WAITER;
+    if (!write_prior[w])
+      return FIRST;
+    if (earlier_unacked(w))
+      return WAITER;
+    return EITHER;
+  endfunction
+
+  // Counter index of a mismatch cause, for a first write when first is set.
+  function automatic int mismatch_cause(input int w, input bit first);
+    int b;
+    b = write_blob[w];
+    if (first && write_hit[w] && (blob_lz4[b] != write_lz4[w] || blob_len[b] != int'(write_len[w])))
+      return CAUSE_FORMAT;
+    if (blob_sent[b] != blob_len[b] || blob_len[b] == 0 || blob_len[b] > 4096 || (!blob_lz4[b] && blob_len[b] != 4096))
+      return CAUSE_LENGTH;
+    if (blob_lz4[b] && blob_chunk[b] < 0)
+      return CAUSE_LZ4;
+    return CAUSE_DATA;
+  endfunction
+
+  function automatic void take_stage(input int w, input logic [35:0] stage_ref);
+    if (write_staged[w]) begin
+      fail($sformatf("second STAGE record for tag %0d", write_tag[w]));
+      return;
+    end
+    if (!((write_hit[w] && stage_ref == write_ref[w]) || released_by_ack(w, stage_ref)))
+      fail($sformatf("STAGE for tag %0d names %h, neither its notice's reference nor an acknowledged address of its fingerprint",
+                     write_tag[w], stage_ref));
+    if (write_out_beats[w] > 0)
+      fail($sformatf("STAGE for tag %0d, whose chunk passed through", write_tag[w]));
+    write_staged[w] = 1'b1;
+    write_stage_ref[w] = stage_ref;
+    write_stage_cycle[w] = cycle;
+    write_status[w] = routing_status(w, stage_ref);
+    write_blob[w] = find_blob(stage_ref);
+    if (write_blob[w] < 0)
+      fail($sformatf("STAGE for tag %0d names %h, where no copy is stored", write_tag[w], stage_ref));
+    else begin
+      stage_list[stage_count] = w;
+      stage_count = stage_count + 1;
+    end
+    open_stages = open_stages + 1;
+    if (write_status[w] == WAITER)
+      count_exact(WAITERS);
+    else if (write_status[w] == EITHER)
+      count_maybe(WAITERS);
+  endfunction
+
+  function automatic void take_final(input int w, input int kind, input logic [35:0] final_ref);
+    write_final[w] = kind;
+    write_final_ref[w] = final_ref;
+    write_final_cycle[w] = cycle;
+    final_cycles[final_count] = cycle;
+    final_count = final_count + 1;
+    if (lane_limit >= 0 && write_accept_order[w] < lane_limit_order)
+      lane_limit_pending = lane_limit_pending - 1;
+    if (hold_next_ack && kind == MATCH) begin
+      write_ack_hold[w] = 1'b1;
+      hold_next_ack = 1'b0;
+    end
+
+    // order within one fingerprint
+    for (int i = 0; i < write_accept_order[w]; i++) begin
+      int v;
+      v = accepted[i];
+      if (same_epoch_earlier(v, w) && write_final[v] == 0)
+        fail($sformatf("final record of tag %0d leaves ahead of tag %0d, an earlier write of its fingerprint",
+                       write_tag[w], write_tag[v]));
+    end
+
+    if (kind == UNIQUE) begin
+      if (write_staged[w] || write_hit[w])
+        fail($sformatf("UNIQUE for tag %0d, a write that holds a lane", write_tag[w]));
+      else if (earlier_unacked(w))
+        fail($sformatf("UNIQUE for tag %0d while its fingerprint was in flight", write_tag[w]));
+      if (final_ref != 0)
+        fail($sformatf("UNIQUE for tag %0d carries reference %h", write_tag[w], final_ref));
+      count_exact(UNIQUES);
+    end else if (!write_staged[w]) begin
+      fail($sformatf("final record %0d for tag %0d without a STAGE record", kind, write_tag[w]));
+    end else begin
+      open_stages = open_stages - 1;
+      if (write_blob[w] >= 0)
+        judge_verdict(w, kind, final_ref);
+    end
+
+    if (!write_unjudged[w] && write_kind[w] != 0 && write_kind[w] != kind)
+      fail($sformatf("final record %0d for tag %0d (write %0d), the model expects %0d",
+                     kind, write_tag[w], w, write_kind[w]));
+
+    write_ack_queued[w] = 1'b1;
+    ack_list[ack_count] = w;
+    ack_count = ack_count + 1;
+    arm_ack(w);
+  endfunction
+
+  // MATCH if and only if the copy sent decodes to exactly this write's chunk, with the format check of a first write.
+  function automatic void judge_verdict(input int w, input int kind, input logic [35:0] final_ref);
+    int b;
+    bit decodes;
+    bit format_differs;
+    bit may_first;
+    bit may_waiter;
+    bit match_first;
+    bit match_waiter;
+    int cause_first;
+    int cause_waiter;
+    b = write_blob[w];
+    decodes = blob_chunk[b] >= 0 && blob_sent[b] == blob_len[b] && blob_len[b] >= 1 && blob_len[b] <= 4096
+              && (blob_lz4[b] || blob_len[b] == 4096) && blob_chunk[b] == write_chunk[w];
+    format_differs = write_hit[w] && (blob_lz4[b] != write_lz4[w] || blob_len[b] != int'(write_len[w]));
+    may_first = write_status[w] != WAITER;
+    may_waiter = write_status[w] != FIRST;
+    match_first = decodes && !format_differs;
+    match_waiter = decodes;
+
+    if (kind == MATCH) begin
+      if (!((may_first && match_first) || (may_waiter && match_waiter)))
+        fail($sformatf("MATCH for tag %0d (write %0d), whose copy at %h does not decode to its chunk",
+                       write_tag[w], w, write_stage_ref[w]));
+      if (final_ref != write_stage_ref[w])
+        fail($sformatf("MATCH for tag %0d carries %h, its STAGE named %h", write_tag[w], final_ref, write_stage_ref[w]));
+      if (!write_copy_done[w])
+        fail($sformatf("MATCH for tag %0d before its copy was sent in full", write_tag[w]));
+      if (write_chunk_beats[w] < 256)
+        fail($sformatf("MATCH for tag %0d before its chunk was accepted in full", write_tag[w]));
+      count_exact(MATCHES);
+      return;
+    end
+
+    if (!((may_first && !match_first) || (may_waiter && !match_waiter)))
+      fail($sformatf("MISMATCH for tag %0d (write %0d), whose copy at %h decodes to its chunk",
+                     write_tag[w], w, write_stage_ref[w]));
+    if (final_ref != 0)
+      fail($sformatf("MISMATCH for tag %0d carries reference %h", write_tag[w], final_ref));
+    if (write_copy_beats[w] == 0)
+      fail($sformatf("MISMATCH for tag %0d before any beat of its copy", write_tag[w]));
+    if (write_out_beats[w] > 0 && write_out_tuser[w] != 1'b1)
+      fail($sformatf("MISMATCH for tag %0d, whose chunk left as passed through", write_tag[w]));
+    count_exact(MISMATCHES);
+
+    cause_first = (may_first && !match_first) ? mismatch_cause(w, 1'b1) : -1;
+    cause_waiter = (may_waiter && !match_waiter) ? mismatch_cause(w, 1'b0) : -1;
+    if (!write_unjudged[w] && write_cause[w] != CAUSE_NONE) begin
+      if (9 - write_cause[w] != cause_first && 9 - write_cause[w] != cause_waiter)
+        fail($sformatf("the model's cause %0d for write %0d differs from the bench's reading of its copy",
+                       write_cause[w], w));
+      count_exact(9 - write_cause[w]);
+    end else if (cause_first < 0 && cause_waiter < 0) begin
+      for (int i = CAUSE_FORMAT; i <= CAUSE_DATA; i++)
+        count_maybe(i);
+    end else if (cause_first < 0 || cause_waiter < 0 || cause_first == cause_waiter) begin
+      count_exact((cause_first >= 0) ? cause_first : cause_waiter);
+    end else begin
+      count_maybe(cause_first);
+      count_maybe(cause_waiter);
+    end
+  endfunction
+
+  task automatic take_record();
+    int w;
+    int entry;
+    w = tag_write[m_vrd_tag];
+    entry = int'(m_vrd_entry);
+    if (w < 0 || write_lost[w] || write_stale[w]) begin
+      fail($sformatf("record of kind %0d with tag %0d, which no write in flight holds", m_vrd_kind, m_vrd_tag));
+      return;
+    end
+    if (write_accept_cycle[w] < 0) begin
+      fail($sformatf("record for tag %0d before its notice was accepted", m_vrd_tag));
+      return;
+    end
+    if (write_final[w] != 0) begin
+      fail($sformatf("record of kind %0d for tag %0d after its final record", m_vrd_kind, m_vrd_tag));
+      return;
+    end
+
+    // entry echo
+    if (m_vrd_entry[7:2] != write_fp[w][5:0])
+      fail($sformatf("entry %0d of tag %0d is not in set fp[5:0] = %0d", entry, m_vrd_tag, write_fp[w][5:0]));
+    if (write_entry[w] < 0) begin
+      if (entry_live[entry] > 0 && entry_class[entry] != write_class[w])
+        fail($sformatf("entry %0d given to tag %0d while another fingerprint holds it", entry, m_vrd_tag));
+      write_entry[w] = entry;
+      entry_class[entry] = write_class[w];
+      entry_live[entry] = entry_live[entry] + 1;
+    end else if (write_entry[w] != entry) begin
+      fail($sformatf("entry %0d of tag %0d differs from its STAGE record's %0d", entry, m_vrd_tag, write_entry[w]));
+    end
+
+    if (m_vrd_kind == 2'd0)
+      take_stage(w, m_vrd_ref);
+    else
+      take_final(w, int'(m_vrd_kind), m_vrd_ref);
+  endtask
+
+  task automatic take_ack();
+    int w;
+    w = ack_write;
+    ack_active = 1'b0;
+    remove_ack(w);
+    write_ack_queued[w] = 1'b0;
+    if (write_stale[w]) begin
+      write_stale[w] = 1'b0;
+      write_acked[w] = 1'b1;
+      write_ack_ref[w] = s_ack_ref;
+      stale_count = stale_count - 1;
+      count_exact(ACK_STALE);
+      count_maybe(ACKS);
+    end else begin
+      write_acked[w] = 1'b1;
+      write_ack_ref[w] = s_ack_ref;
+      count_exact(ACKS);
+      class_unacked[write_class[w]] = class_unacked[write_class[w]] - 1;
+      if (class_unacked[write_class[w]] == 0)
+        set_classes[write_fp[w][5:0]] = set_classes[write_fp[w][5:0]] - 1;
+      if (write_entry[w] >= 0)
+        entry_live[write_entry[w]] = entry_live[write_entry[w]] - 1;
+      ack_class_now = write_class[w];
+    end
+    tag_write[write_tag[w]] = -1;
+  endtask
+
+  task automatic take_notice();
+    int w;
+    int set;
+    w = notice_write;
+    notice_active = 1'b0;
+    set = int'(write_fp[w][5:0]);
+    write_accept_cycle[w] = cycle;
+    write_accept_order[w] = accepted_count;
+    write_epoch[w] = epoch;
+    accepted[accepted_count] = w;
+    accepted_count = accepted_count + 1;
+    last_notice_accept = cycle;
+    notice_extra = (jitter && random_below(4) == 0) ? random_below(64) : 0;
+
+    write_prior[w] = class_unacked[write_class[w]] > 0;
+    if (class_unacked[write_class[w]] == 0) begin
+      set_classes[set] = set_classes[set] + 1;
+      if (set_classes[set] > 4)
+        set_full_possible = 1'b1;
+    end
+    class_unacked[write_class[w]] = class_unacked[write_class[w]] + 1;
+
+    count_exact(NOTICES);
+    if (write_hit[w])
+      count_exact(HITS);
+    if (ack_class_now == write_class[w])
+      together_accepted = together_accepted + 1;
+  endtask
+
+  task automatic take_chunk_beat();
+    if (chunk_tail) begin
+      if (chunk_beat == 255) begin
+        count_exact(CHUNK_DRAIN);
+        tag_hold[write_tag[chunk_write]] = 1'b0;
+      end
+    end else begin
+      beat_accept_cycle[chunk_write * 256 + chunk_beat] = cycle;
+      write_chunk_beats[chunk_write] = chunk_beat + 1;
+    end
+    chunk_beat = chunk_beat + 1;
+    chunk_valid = 1'b0;
+    if (chunk_beat == 256)
+      chunk_active = 1'b0;
+  endtask
+
+  task automatic take_copy_beat();
+    copy_beat = copy_beat + 1;
+    copy_valid = 1'b0;
+    if (copy_write >= 0 && !copy_tail)
+      write_copy_beats[copy_write] = copy_beat;
+    if (copy_beat < copy_beats)
+      return;
+
+    copy_active = 1'b0;
+    last_copy_end = cycle;
+    if (copy_write < 0 || copy_tail) begin
+      count_exact(COPY_DRAIN);
+      tag_hold[copy_tag] = 1'b0;
+      if (inject_write >= 0) begin
+        write_ack_hold[inject_write] = 1'b0;
+        arm_ack(inject_write);
+        inject_write = -1;
+      end
+    end else begin
+      write_copy_done[copy_write] = 1'b1;
+      // A lane that gave its MISMATCH early may leave the rest of its copy to be drained.
+      if (write_final[copy_write] == MISMATCH)
+        count_maybe(COPY_DRAIN);
+      arm_ack(copy_write);
+    end
+  endtask
+
+  // MAIN RESET
+  // Writes without a final record, or whose chunk has not left in full, are lost and sent again under new tags. Writes
+  // whose final record arrived keep their acknowledge, which the cleared table must drop.
+  task automatic assert_main_reset();
+    int lost [0:MAX_WRITES-1];
+    int lost_count;
+    int rest [0:MAX_WRITES-1];
+    int rest_count;
+    int fresh;
+    bit stale_set [0:63];
+    int set;
+
+    reset_assert_cycle = cycle;
+    reset_release_cycle = -1;
+    reset_hold = 12;
+    rst_level = 1'b0;
+    rst_phase = 1;
+    judge = 1'b0;
+    copy_ready_seen = 1'b0;
+    epoch = epoch + 1;
+
+    lost_count = 0;
+    for (int i = 0; i < 64; i++)
+      stale_set[i] = 1'b0;
+    for (int i = 0; i < accepted_count; i++) begin
+      int w;
+      bit complete;
+      w = accepted[i];
+      if (write_epoch[w] != epoch - 1 || write_lost[w] || write_acked[w])
+        continue;
+      complete = write_final[w] != 0 && (write_final[w] == MATCH || write_out_beats[w] == 256);
+      if (complete) begin
+        if (!write_stale[w]) begin
+          write_stale[w] = 1'b1;
+          stale_count = stale_count + 1;
+          if (!write_ack_queued[w]) begin
+            write_ack_queued[w] = 1'b1;
+            ack_list[ack_count] = w;
+            ack_count = ack_count + 1;
+          end
+          if (write_entry[w] >= 0)
+            stale_set[write_entry[w] >> 2] = 1'b1;
+        end
+      end else begin
+        write_lost[w] = 1'b1;
+        tag_write[write_tag[w]] = -1;
+        remove_ack(w);
+        lost[lost_count] = w;
+        lost_count = lost_count + 1;
+      end
+    end
+    if (notice_active) begin
+      write_lost[notice_write] = 1'b1;
+      tag_write[write_tag[notice_write]] = -1;
+      lost[lost_count] = notice_write;
+      lost_count = lost_count + 1;
+    end
+    notice_active = 1'b0;
+    ack_active = 1'b0;
+
+    // tails of a chunk and a copy that had started
+    chunk_valid = 1'b0;
+    if (chunk_active && chunk_beat > 0 && !chunk_tail) begin
+      chunk_tail = 1'b1;
+      chunk_tails = chunk_tails + 1;
+      tag_hold[write_tag[chunk_write]] = 1'b1;
+    end else if (!chunk_tail) begin
+      chunk_active = 1'b0;
+    end
+    chunk_next = accepted_count;
+    copy_valid = 1'b0;
+    if (copy_active && copy_beat > 0 && copy_write >= 0 && !copy_tail) begin
+      copy_tail = 1'b1;
+      copy_tails = copy_tails + 1;
+      tag_hold[copy_tag] = 1'b1;
+    end else if (!copy_tail && copy_write >= 0) begin
+      copy_active = 1'b0;
+    end
+    copy_next = stage_count;
+
+    // the table and the counters start again
+    for (int c = 0; c < class_count; c++)
+      class_unacked[c] = 0;
+    for (int i = 0; i < 64; i++)
+      set_classes[i] = 0;
+    for (int i = 0; i < 256; i++)
+      entry_live[i] = 0;
+    for (int i = 0; i < 16; i++) begin
+      tally_low[i] = 0;
+      tally_high[i] = 0;
+    end
+    open_stages = 0;
+
+    // a miss in a set that no stale acknowledge names goes first, then the lost writes, then the rest
+    set = random_below(64);
+    while (stale_set[set])
+      set = (set + 1) % 64;
+    fresh = make_miss(set);
+    write_unjudged[fresh] = 1'b1;
+    rest_count = 0;
+    for (int i = order_next; i < order_count; i++) begin
+      rest[rest_count] = order[i];
+      rest_count = rest_count + 1;
+    end
+    order_count = 0;
+    order_next = 0;
+    order[order_count] = fresh;
+    order_count = order_count + 1;
+    for (int i = 0; i < lost_count; i++) begin
+      int w;
+      w = copy_write_entry(lost[i]);
+      write_gap[w] = 2;
+      order[order_count] = w;
+      order_count = order_count + 1;
+    end
+    for (int i = 0; i < rest_count; i++) begin
+      order[order_count] = rest[i];
+      order_count = order_count + 1;
+    end
+    for (int i = 0; i < order_count; i++)
+      write_unjudged[order[i]] = 1'b1;
+    hold_after_first = stale_count > 0;
+    first_offered = 1'b0;
+    $display("NOTE %s: rst_n asserted at clk edge %0d, %0d writes lost, %0d stale acknowledges, chunk tail %0d, copy tail %0d",
+             test_name, cycle, lost_count, stale_count, chunk_tail, copy_tail);
+  endtask
+
+  // Readies low from the fifth edge after rst_n falls until at least 64 cycles after it rises, and both output valids low.
+  task automatic watch_reset_window();
+    bit any_ready;
+    any_ready = s_ntc_ready || s_chk_tready || s_cpy_tready || s_ack_ready;
+    if (rst_phase == 1 && cycle >= reset_assert_cycle + 5)
+      rst_phase = 2;
+    if (rst_phase != 2)
+      return;
+    if (m_out_tvalid || m_vrd_valid)
+      fail("m_out_tvalid or m_vrd_valid high during reset or table clear");
+    if (!any_ready)
+      return;
+    if (reset_release_cycle < 0) begin
+      fail("a ready is high while rst_n is low");
+    end else if (cycle <= reset_release_cycle + 64) begin
+      fail($sformatf("a ready rose %0d cycles after rst_n, before the 64-cycle table clear could end",
+                     cycle - reset_release_cycle));
+      rst_phase = 0;
+      judge = 1'b1;
+    end else begin
+      rst_phase = 0;
+      judge = 1'b1;
+      clear_cycles = cycle - reset_release_cycle;
+    end
+  endtask
+
+  // SOURCES
+  function automatic bit notice_waits_for_ack(input int w);
+    for (int i = 0; i < ack_count; i++) begin
+      int v;
+      v = ack_list[i];
+      if (!write_stale[v] && !write_ack_hold[v] && write_class[v] == write_class[w] && write_ack_due[v] > cycle
+          && write_ack_due[v] <= cycle + 64)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic drive_notice();
+    int w;
+    int tag;
+    if (notice_active || !rst_level || !traffic_on || pause_notices || order_next >= order_count)
+      return;
+    if (hold_after_first && first_offered && stale_count > 0)
+      return;
+    w = order[order_next];
+    if (cycle < last_notice_accept + write_gap[w] + notice_extra)
+      return;
+    if (align_acks && notice_waits_for_ack(w))
+      return;
+    tag = pick_tag(w);
+    if (tag < 0)
+      return;
+    write_tag[w] = 8'(tag);
+    write_offered[w] = 1'b1;
+    tag_write[tag] = w;
+    order_next = order_next + 1;
+    notice_active = 1'b1;
+    notice_write = w;
+    first_offered = 1'b1;
+  endtask
+
+  task automatic drive_ack();
+    int best;
+    int candidate;
+    if (ack_active || !rst_level)
+      return;
+    best = -1;
+    for (int i = 0; i < ack_count; i++) begin
+      int v;
+      v = ack_list[i];
+      if (write_stale[v]) begin
+        if (rst_phase != 1)
+          best = v;
+      end else if (stale_count == 0 && write_ack_due[v] >= 0 && write_ack_due[v] <= cycle
+               && (best < 0 || write_ack_due[v] < write_ack_due[best])) begin
+        best = v;
+      end
+      if (best >= 0 && write_stale[best])
+        break;
+    end
+    if (best < 0)
+      return;
+
+    // an acknowledge waits up to 64 cycles for a notice of its fingerprint, to meet it in the same cycle
+    if (align_acks && !write_stale[best]) begin
+      candidate = (order_next < order_count) ? order[order_next] : -1;
+      if (notice_active && write_accept_cycle[notice_write] < 0 && write_class[notice_write] == write_class[best]) begin
+        together_offered = together_offered + 1;
+      end else if (candidate >= 0 && write_class[candidate] == write_class[best] && !pause_notices
+                   && cycle <= write_ack_due[best] + 64
+                   && last_notice_accept + write_gap[candidate] + notice_extra <= cycle + 64) begin
+        return;
+      end
+    end
+
+    ack_active = 1'b1;
+    ack_write = best;
+  endtask
+
+  task automatic drive_chunk();
+    int w;
+    if (chunk_valid || !rst_level)
+      return;
+    if (!chunk_active) begin
+      if (!traffic_on)
+        return;
+      while (chunk_next < accepted_count && write_lost[accepted[chunk_next]])
+        chunk_next = chunk_next + 1;
+      if (chunk_next >= accepted_count)
+        return;
+      w = accepted[chunk_next];
+      if (cycle < write_accept_cycle[w] + at_least(write_chunk_delay[w], 4) - 1)
+        return;
+      chunk_active = 1'b1;
+      chunk_tail = 1'b0;
+      chunk_write = w;
+      chunk_beat = 0;
+      chunk_next = chunk_next + 1;
+    end
+    if (jitter && random_below(8) == 0)
+      return;
+    chunk_valid = 1'b1;
+  endtask
+
+  task automatic start_copy(input int w, input int b, input logic [7:0] tag);
+    copy_active = 1'b1;
+    copy_tail = 1'b0;
+    copy_write = w;
+    copy_blob = b;
+    copy_beat = 0;
+    copy_beats = (blob_sent[b] + 15) / 16;
+    copy_tag = tag;
+  endtask
+
+  task automatic drive_copy();
+    int w;
+    if (copy_valid || !rst_level)
+      return;
+    if (!copy_active) begin
+      if (inject_tag >= 0) begin
+        start_copy(-1, 0, 8'(inject_tag));
+        inject_tag = -1;
+        injected_copies = injected_copies + 1;
+      end else begin
+        while (copy_next < stage_count && write_lost[stage_list[copy_next]])
+          copy_next = copy_next + 1;
+        if (copy_next >= stage_count)
+          return;
+        w = stage_list[copy_next];
+        if (cycle < write_stage_cycle[w] + at_least(write_copy_delay[w], 1) - 1)
+          return;
+        start_copy(w, write_blob[w], write_tag[w]);
+        copy_next = copy_next + 1;
+      end
+    end
+    if (jitter && random_below(8) == 0)
+      return;
+    copy_valid = 1'b1;
+  endtask
+
+  task automatic drive_readies();
+    if (!rst_level) begin
+      out_ready = 1'b0;
+      vrd_ready = 1'b0;
+      return;
+    end
+    if (!out_backpressure)
+      out_ready = 1'b1;
+    else if (out_ready)
+      out_ready = random_below(16) != 0;
+    else
+      out_ready = random_below(4) == 0;
+    if (!vrd_backpressure)
+      vrd_ready = 1'b1;
+    else if (vrd_ready)
+      vrd_ready = random_below(12) != 0;
+    else
+      vrd_ready = random_below(4) == 0;
+  endtask
+
+  // MAIN CLOCK PROCESS
+  always @(posedge clk) begin
+    bit beat_done;
+    bit record_done;
+    bit ack_done;
+    bit notice_done;
+    bit chunk_done;
+    bit copy_done;
+    int copy_keep;
+
+    cycle = cycle + 1;
+
+    // TRANSFERS
+    beat_done = judge && m_out_tvalid && m_out_tready;
+    record_done = judge && m_vrd_valid && m_vrd_ready;
+    ack_done = s_ack_valid && s_ack_ready;
+    notice_done = s_ntc_valid && s_ntc_ready;
+    chunk_done = s_chk_tvalid && s_chk_tready;
+    copy_done = s_cpy_tvalid && s_cpy_tready;
+    ack_class_now = -1;
+    if (beat_done)
+      take_output_beat();
+    if (record_done)
+      take_record();
+    if (ack_done)
+      take_ack();
+    if (notice_done)
+      take_notice();
+    if (chunk_done)
+      take_chunk_beat();
+    if (copy_done)
+      take_copy_beat();
+    if (beat_done || record_done || ack_done || notice_done || chunk_done || copy_done)
+      last_progress = cycle;
+
+    // LANE ENABLE LIMIT
+    if (lane_limit >= 0 && lane_limit_pending <= 0 && open_stages > lane_limit)
+      fail($sformatf("%0d writes hold lanes while only %0d lanes are enabled", open_stages, lane_limit));
+
+    // RESET
+    if (reset_request) begin
+      reset_request = 1'b0;
+      assert_main_reset();
+    end else if (!rst_level && cycle >= reset_assert_cycle + reset_hold) begin
+      rst_level = 1'b1;
+      reset_release_cycle = cycle;
+    end
+    watch_reset_window();
+    if (judge && s_cpy_tready)
+      copy_ready_seen = 1'b1;
+    if (judge && copy_ready_seen && !s_cpy_tready && cycle > last_copy_end + 2)
+      fail("s_cpy_tready low outside reset and the 2 cycles after a copy's last beat");
+
+    // SOURCES
+    drive_notice();
+    drive_ack();
+    drive_chunk();
+    drive_copy();
+    drive_readies();
+
+    rst_n <= rst_level;
+    m_out_tready <= out_ready;
+    m_vrd_ready <= vrd_ready;
+
+    s_ntc_valid <= notice_active;
+    if (notice_active) begin
+      s_ntc_tag <= write_tag[notice_write];
+      s_ntc_fp <= write_fp[notice_write];
+      s_ntc_hit <= write_hit[notice_write];
+      s_ntc_lz4 <= write_lz4[notice_write];
+      s_ntc_ref <= write_ref[notice_write];
+      s_ntc_len <= write_len[notice_write];
+    end
+
+    s_chk_tvalid <= chunk_valid;
+    if (chunk_valid) begin
+      s_chk_tdata <= chunk_line(chunk_write, chunk_beat);
+      s_chk_tlast <= chunk_beat == 255;
+      s_chk_tid <= write_tag[chunk_write];
+    end
+
+    s_cpy_tvalid <= copy_valid;
+    if (copy_valid) begin
+      copy_keep = blob_sent[copy_blob] - copy_beat * 16;
+      s_cpy_tdata <= blob_data[blob_first[copy_blob] + copy_beat];
+      s_cpy_tkeep <= (copy_keep >= 16) ? 16'hffff : 16'((1 << copy_keep) - 1);
+      s_cpy_tlast <= copy_beat == copy_beats - 1;
+      s_cpy_tid <= copy_tag;
+      s_cpy_tuser <= {blob_lz4[copy_blob], 13'(blob_len[copy_blob])};
+    end
+
+    s_ack_valid <= ack_active;
+    if (ack_active) begin
+      s_ack_tag <= write_tag[ack_write];
+      s_ack_entry <= 8'(write_entry[ack_write]);
+      s_ack_ref <= (write_final[ack_write] == MATCH) ? write_final_ref[ack_write] : write_own_addr[ack_write];
+    end
+
+    // WATCHDOG
+    if (!finished && traffic_on && cycle - last_progress > STALL_CYCLES) begin
+      fail($sformatf("no transfer on any port for %0d cycles", STALL_CYCLES));
+      report_stall();
+      finish_run();
+    end
+    if (!finished && cycle > max_cycles) begin
+      fail($sformatf("run exceeded %0d cycles", max_cycles));
+      report_stall();
+      finish_run();
+    end
+    if (!finished && errors + out_rule_errors + vrd_rule_errors >= MAX_ERRORS)
+      finish_run();
+  end
+
+  // REGISTER CLOCK PROCESS
+  logic reg_ack_before;
+
+  always @(posedge reg_clk) begin
+    reg_cycle = reg_cycle + 1;
+    if (reg_judge && reg_ack && !reg_expect)
+      fail("reg_ack without an outstanding request");
+    if (reg_judge && reg_ack && reg_ack_before)
+      fail("reg_ack high for more than one cycle");
+    reg_ack_before = reg_judge && reg_ack;
+  end
+
+  // REGISTER ACCESS
+  // Register inputs change a little after the reg_clk edge, and reg_ack must rise 1 to 3 cycles after the cycle in
+  // which reg_req is high.
+  task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    int waited;
+    @(posedge reg_clk);
+    #(0.1ns);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_expect = 1'b1;
+    @(posedge reg_clk);
+    if (reg_ack)
+      fail($sformatf("reg_ack in the same cycle as its request to %h", address));
+    #(0.1ns);
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited = waited + 1;
+    end while (!reg_ack && waited < 3);
+    read_data = reg_rdata;
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack within 3 cycles of a request to %h", address));
+      read_data = '0;
+    end
+    #(0.1ns);
+    reg_expect = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] read_data);
+    reg_access(1'b0, address, '0, read_data);
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic expect_reg(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // SNAP reads 0 within 16 reg_clk cycles of the write that starts it.
+  task automatic take_snapshot();
+    logic [31:0] value;
+    int          started;
+    int          asked;
+    started = reg_cycle;
+    reg_write(REG_SNAP, 32'h1);
+    for (int poll = 0; poll < 12; poll++) begin
+      asked = reg_cycle + 1;
+      reg_read(REG_SNAP, value);
+      if (value[0] == 1'b0)
+        return;
+      if (asked - started > 17) begin
+        fail("SNAP still in progress 16 reg_clk cycles after it was written");
+        return;
+      end
+    end
+    fail("SNAP never completed");
+  endtask
+
+  task automatic read_counters();
+    for (int i = 0; i < 16; i++)
+      reg_read(REG_COUNTERS + 8'(4 * i), counter_value[i]);
+  endtask
+
+  // Counters against the bench's tally, at a point where no traffic is moving.
+  task automatic check_counters(input string when);
+    int low;
+    int high;
+    string line;
+    take_snapshot();
+    read_counters();
+    line = "";
+    for (int i = 0; i < 16; i++)
+      line = {line, $sformatf(" %s=%0d", counter_name[i], counter_value[i])};
+    $display("NOTE %s: %s:%s", test_name, when, line);
+    for (int i = 0; i < 16; i++) begin
+      low = tally_low[i];
+      high = tally_high[i];
+      if (i == NO_LANE) begin
+        low = no_lane_least;
+        high = UNBOUNDED;
+      end else if (i == SET_FULL) begin
+        high = set_full_possible ? UNBOUNDED : 0;
+      end
+      if (counter_value[i] < 32'(low) || counter_value[i] > 32'(high))
+        fail($sformatf("%s: counter %s reads %0d, the bench counted %0d to %0d", when, counter_name[i],
+                       counter_value[i], low, high));
+    end
+  endtask
+
+  // WAITING ON TRAFFIC
+  function automatic bit traffic_quiet();
+    if (order_next < order_count && !pause_notices)
+      return 1'b0;
+    if (notice_active || chunk_active || copy_active || ack_active || inject_tag >= 0 || stale_count > 0)
+      return 1'b0;
+    if (ack_count > 0 || chunk_next < accepted_count || copy_next < stage_count)
+      return 1'b0;
+    for (int i = 0; i < accepted_count; i++) begin
+      int w;
+      w = accepted[i];
+      if (!write_lost[w] && !write_acked[w])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_quiet();
+    do
+      repeat (16) @(negedge clk);
+    while (!traffic_quiet() && !finished);
+    repeat (200) @(negedge clk);
+    if (m_out_tvalid || m_vrd_valid)
+      fail("an output is valid after every write was acknowledged");
+  endtask
+
+  task automatic wait_accepted(input int count);
+    while (accepted_count < count && order_next < order_count && !finished)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Lane enables change 8 cycles after reg_ack at the latest. Writes accepted before then may still hold or take lanes
+  // under the old enables, so the limit applies once all of them have their final records.
+  task automatic set_lane_enable(input logic [31:0] mask);
+    int count;
+    @(negedge clk);
+    lane_limit = -1;
+    reg_write(REG_LANE_EN, mask);
+    repeat (9) @(negedge clk);
+    count = 0;
+    for (int i = 0; i < lanes; i++)
+      count = count + int'(mask[i]);
+    if (mask == lane_mask)
+      return;
+    lane_limit_order = accepted_count;
+    lane_limit_pending = 0;
+    for (int i = 0; i < accepted_count; i++)
+      if (!write_lost[accepted[i]] && write_final[accepted[i]] == 0)
+        lane_limit_pending = lane_limit_pending + 1;
+    lane_limit = count;
+  endtask
+
+  task automatic report_stall();
+    int shown;
+    $display("NOTE %s: %0d of %0d notices offered, %0d accepted, %0d final records, %0d acknowledges pending",
+             test_name, order_next, order_count, accepted_count, final_count, ack_count);
+    shown = 0;
+    for (int i = 0; i < accepted_count && shown < 8; i++) begin
+      int w;
+      w = accepted[i];
+      if (!write_lost[w] && !write_acked[w]) begin
+        $display("NOTE %s: write %0d tag %0d hit %0d staged %0d final %0d chunk beats %0d copy beats %0d out beats %0d",
+                 test_name, w, write_tag[w], write_hit[w], write_staged[w], write_final[w], write_chunk_beats[w],
+                 write_copy_beats[w], write_out_beats[w]);
+        shown = shown + 1;
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    int total;
+    if (finished)
+      return;
+    finished = 1'b1;
+    total = errors + out_rule_errors + vrd_rule_errors;
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, total);
+    $finish;
+  endtask
+
+  // RUN SCENARIOS
+  task automatic scenario_plain();
+    traffic_on = 1'b1;
+    wait_quiet();
+  endtask
+
+  task automatic scenario_workload();
+    int first;
+    int span;
+    real interval;
+    traffic_on = 1'b1;
+    wait_quiet();
+    for (int i = 0; i < accepted_count; i++)
+      if (write_final[accepted[i]] != MATCH)
+        fail($sformatf("workload write %0d ended with kind %0d, not MATCH", accepted[i], write_final[accepted[i]]));
+    first = 8;
+    span = final_count - 1 - first;
+    if (span < 32) begin
+      fail($sformatf("the workload gives %0d final records, too few for 32 intervals after the first 8", final_count));
+      return;
+    end
+    interval = real'(final_cycles[final_count - 1] - final_cycles[first]) / real'(span);
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE cycles_per_chunk %0.1f", interval);
+  endtask
+
+  task automatic scenario_misses();
+    traffic_on = 1'b1;
+    wait_quiet();
+    if (latency_checked == 0)
+      fail("no pass-through beat was checked for latency");
+    $display("NOTE %s: %0d pass-through beats checked, worst latency %0d cycles", test_name, latency_checked, latency_worst);
+  endtask
+
+  task automatic scenario_waiters();
+    traffic_on = 1'b1;
+    wait_quiet();
+    $display("NOTE %s: %0d acknowledges offered with a notice of their fingerprint, %0d accepted in the same cycle",
+             test_name, together_offered, together_accepted);
+    if (together_offered == 0)
+      fail("no acknowledge met a notice of its fingerprint");
+  endtask
+
+  // A copy that no lane holds, once with the tag of a passed-through write and once with an unused tag.
+  task automatic inject_copy(input bit borrow);
+    int chosen;
+    @(negedge clk);
+    chosen = -1;
+    for (int i = 0; i < ack_count && borrow && chosen < 0; i++)
+      if (write_final[ack_list[i]] == UNIQUE && write_ack_due[ack_list[i]] > cycle + 4 && !write_stale[ack_list[i]])
+        chosen = ack_list[i];
+    if (chosen >= 0) begin
+      write_ack_hold[chosen] = 1'b1;
+      write_ack_due[chosen] = -1;
+      inject_write = chosen;
+      inject_tag = write_tag[chosen];
+    end else begin
+      for (int t = 255; t >= 0 && inject_tag < 0; t--)
+        if (tag_free(t))
+          inject_tag = t;
+    end
+    if (inject_tag >= 0)
+      tag_hold[inject_tag] = 1'b1;
+    else
+      fail("no tag free for a copy that no lane holds");
+  endtask
+
+  task automatic scenario_copy_errors();
+    traffic_on = 1'b1;
+    wait_accepted(file_writes / 2);
+    inject_copy(1'b1);
+    wait_quiet();
+    inject_copy(1'b0);
+    wait_quiet();
+    if (injected_copies != 2)
+      fail($sformatf("%0d copies without a lane were sent, not 2", injected_copies));
+  endtask
+
+  task automatic scenario_reset_main();
+    logic [31:0] kept;
+    int          waited;
+    kept = lane_mask & ~(32'h1 << (lanes - 1));
+    set_lane_enable(kept);
+    traffic_on = 1'b1;
+    wait_accepted(file_writes / 3);
+
+    // one acknowledge kept back, then a chunk and a copy both part way through
+    @(negedge clk);
+    hold_next_ack = 1'b1;
+    waited = 0;
+    while (!(chunk_active && !chunk_tail && chunk_beat >= 8 && chunk_beat < 240 && !hold_next_ack
+             && copy_active && copy_write >= 0 && copy_beat >= 2 && copy_beat < copy_beats - 1) && waited < 100000) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (waited >= 100000)
+      fail("no cycle with a chunk and a copy both in flight");
+    reset_request = 1'b1;
+    while ((reset_request || rst_phase != 0) && !finished)
+      @(negedge clk);
+    $display("NOTE %s: readies rose %0d cycles after rst_n", test_name, clear_cycles);
+    wait_quiet();
+    if (chunk_tails != 1 || copy_tails != 1)
+      fail($sformatf("%0d chunk tails and %0d copy tails were drained, not one each", chunk_tails, copy_tails));
+    if (tally_low[ACK_STALE] == 0)
+      fail("no acknowledge was left over from before the reset");
+    expect_reg(REG_LANE_EN, kept, "LANE_EN after rst_n");
+    set_lane_enable(lane_mask);
+  endtask
+
+  task automatic scenario_reset_reg();
+    logic [31:0] value;
+    int          waited;
+    int          released;
+    int          asked;
+    set_lane_enable(lane_mask & ~32'h1);
+    traffic_on = 1'b1;
+    wait_accepted(file_writes / 3);
+
+    // snapshot under way when the reset comes
+    reg_write(REG_SNAP, 32'h1);
+    reg_judge = 1'b0;
+    #(0.1ns);
+    reg_rst_n = 1'b0;
+    lane_limit = -1;
+    repeat (5) @(posedge reg_clk);
+
+    // a request during reset is ignored
+    #(0.1ns);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = REG_CAP;
+    @(posedge reg_clk);
+    #(0.1ns);
+    reg_req = 1'b0;
+    repeat (4) begin
+      @(posedge reg_clk);
+      if (reg_ack)
+        fail("reg_ack for a request made during reg_rst_n");
+    end
+    repeat (3) @(posedge reg_clk);
+
+    // a read in the first cycle after the reset ends
+    #(0.1ns);
+    reg_rst_n = 1'b1;
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = REG_LANE_EN;
+    reg_expect = 1'b1;
+    released = reg_cycle;
+    @(posedge reg_clk);
+    reg_judge = 1'b1;
+    #(0.1ns);
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited = waited + 1;
+    end while (!reg_ack && waited < 3);
+    if (!reg_ack)
+      fail("no reg_ack for a request in the first cycle after reg_rst_n rose");
+    else if (reg_rdata !== lane_mask)
+      fail($sformatf("LANE_EN reads %h after reg_rst_n, expected %h", reg_rdata, lane_mask));
+    #(0.1ns);
+    reg_expect = 1'b0;
+
+    // the snapshot cut by the reset ends
+    waited = 0;
+    do begin
+      asked = reg_cycle + 1;
+      reg_read(REG_SNAP, value);
+      waited = waited + 1;
+    end while (value[0] && asked - released <= 16 && waited < 8);
+    if (value[0])
+      fail("SNAP still in progress 16 reg_clk cycles after reg_rst_n rose");
+    wait_quiet();
+  endtask
+
+  task automatic scenario_registers();
+    logic [31:0] value;
+    logic [31:0] snapped;
+    int          hit_write;
+    int          behind_write;
+    int          misses [0:1];
+
+    // map at rest
+    expect_reg(8'h0c, 32'h0, "unlisted address");
+    expect_reg(8'h3c, 32'h0, "unlisted address");
+    expect_reg(8'h80, 32'h0, "unlisted address");
+    expect_reg(8'hfc, 32'h0, "unlisted address");
+    reg_write(8'h0c, 32'hffff_ffff);
+    expect_reg(8'h0c, 32'h0, "unlisted address after a write");
+    reg_write(REG_CAP, 32'hffff_ffff);
+    expect_reg(REG_CAP, {8'h00, 8'd64, 8'd4, 8'(lanes)}, "CAP after a write");
+    reg_write(REG_COUNTERS, 32'h1234_5678);
+    expect_reg(REG_LANE_EN, lane_mask, "LANE_EN at reset");
+    reg_write(REG_LANE_EN, 32'h0);
+    expect_reg(REG_LANE_EN, 32'h0, "LANE_EN written 0");
+    reg_write(REG_LANE_EN, 32'hffff_ffff);
+    expect_reg(REG_LANE_EN, lane_mask, "LANE_EN written all ones");
+    check_counters("counters at rest");
+
+    // one lane, mid-traffic
+    traffic_on = 1'b1;
+    wait_accepted(file_writes / 4);
+    set_lane_enable(32'h1);
+    wait_accepted(file_writes / 2);
+
+    // quiet point: exact counters
+    @(negedge clk);
+    pause_notices = 1'b1;
+    wait_quiet();
+    check_counters("counters at the quiet point");
+    snapped = counter_value[NOTICES];
+
+    // no lanes: misses of new fingerprints pass, a hit waits and holds back the notice behind it
+    set_lane_enable(32'h0);
+    @(negedge clk);
+    misses[0] = make_miss(random_below(64));
+    misses[1] = make_miss(random_below(64));
+    hit_write = make_hit();
+    behind_write = make_miss(random_below(64));
+    offer_next(behind_write);
+    offer_next(hit_write);
+    offer_next(misses[1]);
+    offer_next(misses[0]);
+    pause_notices = 1'b0;
+    while (!(write_acked[misses[0]] && write_acked[misses[1]]) && !finished)
+      @(negedge clk);
+    wait_cycles(1500);
+    if (write_staged[hit_write] || write_final[hit_write] != 0)
+      fail("a hit took a lane while every lane was disabled");
+    if (write_final[behind_write] != 0)
+      fail("a notice behind a hit waiting for a lane was routed");
+    take_snapshot();
+    reg_read(REG_COUNTERS + 8'(4 * NO_LANE), value);
+    if (value == 0)
+      fail("NO_LANE did not count while a hit waited with every lane disabled");
+    no_lane_least = int'(value);
+    reg_read(REG_COUNTERS + 8'(4 * NOTICES), snapped);
+
+    // lanes back
+    set_lane_enable(lane_mask);
+    while (!(write_acked[hit_write] && write_acked[behind_write]) && !finished)
+      @(negedge clk);
+    wait_accepted(accepted_count + 3);
+    reg_read(REG_COUNTERS + 8'(4 * NOTICES), value);
+    if (value != snapped)
+      fail($sformatf("NOTICES reads %0d without a new snapshot, the last snapshot held %0d", value, snapped));
+    wait_quiet();
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    logic [31:0] cap;
+
+    init_state();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    reg_expect = 1'b0;
+    reg_ack_before = 1'b0;
+    m_out_tready = 1'b0;
+    m_vrd_ready = 1'b0;
+    s_ntc_valid = 1'b0;
+    s_ntc_tag = '0;
+    s_ntc_fp = '0;
+    s_ntc_hit = 1'b0;
+    s_ntc_lz4 = 1'b0;
+    s_ntc_ref = '0;
+    s_ntc_len = '0;
+    s_chk_tvalid = 1'b0;
+    s_chk_tdata = '0;
+    s_chk_tlast = 1'b0;
+    s_chk_tid = '0;
+    s_cpy_tvalid = 1'b0;
+    s_cpy_tdata = '0;
+    s_cpy_tkeep = '0;
+    s_cpy_tlast = 1'b0;
+    s_cpy_tid = '0;
+    s_cpy_tuser = '0;
+    s_ack_valid = 1'b0;
+    s_ack_tag = '0;
+    s_ack_entry = '0;
+    s_ack_ref = '0;
+
+    // run settings
+    test_name = "workload";
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b) ^ test_name.len();
+    if (random_state == 0)
+      random_state = 1;
+    out_backpressure = test_name == "mismatch" || test_name == "backpressure" || test_name == "random";
+    vrd_backpressure = test_name == "backpressure" || test_name == "random";
+    slow_acks = test_name == "backpressure" || test_name == "random";
+    jitter = test_name == "random";
+    align_acks = test_name == "waiters" || test_name == "random";
+    check_latency = !out_backpressure;
+    if (test_name != "workload" && test_name != "misses" && test_name != "waiters" && test_name != "mismatch"
+        && test_name != "raw" && test_name != "copy_errors" && test_name != "backpressure" && test_name != "reset_main"
+        && test_name != "reset_reg" && test_name != "registers" && test_name != "random") begin
+      fail({"unknown test ", test_name});
+      finish_run();
+    end
+
+    load_vectors();
+    if (errors > 0)
+      finish_run();
+    max_cycles = 100000 + 4000 * file_writes;
+
+    // both resets, register reset released first
+    repeat (10) @(posedge reg_clk);
+    #(0.1ns);
+    reg_rst_n = 1'b1;
+    @(posedge reg_clk);
+    reg_judge = 1'b1;
+    while (rst_phase != 0 && !finished)
+      @(negedge clk);
+
+    // capability
+    reg_read(REG_CAP, cap);
+    lanes = int'(cap[7:0]);
+    if (lanes < 3 || lanes > 5 || cap[15:8] != 8'd4 || cap[23:16] != 8'd64 || cap[31:24] != 8'd0)
+      fail($sformatf("CAP reads %h: expected 3 to 5 lanes, 4 ways, 64 sets", cap));
+    if (lanes < 1 || lanes > 32)
+      lanes = 4;
+    lane_mask = (lanes == 32) ? 32'hffff_ffff : ((32'h1 << lanes) - 1);
+    expect_reg(REG_LANE_EN, lane_mask, "LANE_EN after reset");
+
+    case (test_name)
+      "workload": scenario_workload();
+      "misses": scenario_misses();
+      "waiters": scenario_waiters();
+      "copy_errors": scenario_copy_errors();
+      "reset_main": scenario_reset_main();
+      "reset_reg": scenario_reset_reg();
+      "registers": scenario_registers();
+      default: scenario_plain();
+    endcase
+
+    // every write accounted for
+    for (int i = 0; i < accepted_count; i++) begin
+      int w;
+      w = accepted[i];
+      if (!write_lost[w] && (write_final[w] == 0 || !write_acked[w]))
+        fail($sformatf("write %0d (tag %0d) has no final record or was not acknowledged", w, write_tag[w]));
+    end
+    if (order_next < order_count)
+      fail($sformatf("%0d notices were never offered", order_count - order_next));
+    check_counters("counters at the end");
+    finish_run();
+  end
+
+endmodule
