@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 
 import lz4block
 
-STAGE, MATCH, UNIQUE, MISMATCH = 0, 1, 2, 3
+MATCH, UNIQUE, MISMATCH = 1, 2, 3  # record kinds; STAGE is 0
 KIND_NAMES = {0: "unknown", MATCH: "MATCH", UNIQUE: "UNIQUE", MISMATCH: "MISMATCH"}
 
 CAUSE_DATA, CAUSE_LZ4, CAUSE_LENGTH, CAUSE_FORMAT, CAUSE_NONE = 0, 1, 2, 3, 7
@@ -14,7 +14,6 @@ CAUSE_NAMES = {CAUSE_DATA: "DATA", CAUSE_LZ4: "LZ4", CAUSE_LENGTH: "LENGTH",
 SETS = 64
 WAYS = 4
 NOTICE_QUEUE = 4
-CHUNK_BEATS = 256
 LANES = 4
 
 # Counters in register map order, from address 0x40

@@ -210,10 +210,6 @@ class Group:
 
 # GROUPS
 
-def hit_of(group, data, form="auto", block=None):
-    return group.store(data, form, block)
-
-
 def group_workload(group):
     rng = group.rng
     for index in range(48):

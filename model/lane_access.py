@@ -3,7 +3,7 @@ import argparse
 import os
 import random
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 import lz4block
 from gen_cases import GROUPS, in_place_worst

@@ -8,7 +8,7 @@ import unittest
 import lz4block
 import gen_cases
 import lane_access
-from dve_model import (Simulation, Timing, copy_verdict, expect, MATCH, UNIQUE, MISMATCH,
+from dve_model import (Simulation, Timing, copy_verdict, MATCH, MISMATCH,
                        CAUSE_DATA, CAUSE_LZ4, CAUSE_LENGTH, CAUSE_FORMAT, CAUSE_NONE)
 from gen_cases import Group, CHUNK, random_bytes, typical_mix, text_chunk, pattern_chunk, flip
 
