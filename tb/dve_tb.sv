@@ -6,7 +6,6 @@ module dve_tb;
   localparam int MAX_CHUNK_LINES = 131072;
   localparam int MAX_BLOBS = 2048;
   localparam int MAX_BLOB_LINES = 262144;
-  localparam int MAX_ERRORS = 20;
   localparam int STALL_CYCLES = 20000;
   localparam int UNBOUNDED = 32'h7fffffff;
   localparam logic [127:0] UNLOADED = {4{32'hdeadbeef}};
@@ -362,6 +361,7 @@ module dve_tb;
   int           lane_limit;            // -1, or the enabled lane count once older writes are done
   int           lane_limit_order;
   int           lane_limit_pending;
+  int           lane_limit_cycles;     // cycles in which the limit was checked
 
   // TALLIES
   int           tally_low [0:15];
@@ -372,6 +372,7 @@ module dve_tb;
 
   // FIGURES AND COVERAGE
   int           errors;
+  int           max_errors;            // the run stops after this many failures (+max_errors=N)
   bit           finished;
   int           latency_checked;
   int           latency_worst;
@@ -707,6 +708,7 @@ module dve_tb;
   // BENCH STATE AT TIME ZERO
   task automatic init_state();
     errors = 0;
+    max_errors = 20;
     finished = 1'b0;
     cycle = 0;
     last_progress = 0;
@@ -784,6 +786,7 @@ module dve_tb;
     lane_limit = -1;
     lane_limit_order = 0;
     lane_limit_pending = 0;
+    lane_limit_cycles = 0;
 
     for (int i = 0; i < 16; i++) begin
       tally_low[i] = 0;
@@ -819,24 +822,27 @@ module dve_tb;
   endtask
 
   // ACKNOWLEDGE SCHEDULE
-  // The write path acknowledges a stored chunk only once all of it has left on m_out_, and only once its copy has
-  // been sent in full, so that the tag is never reused while beats of the old write are still moving.
   function automatic void arm_ack(input int w);
-    int ready_at;
     if (!write_ack_queued[w] || write_ack_due[w] >= 0 || write_ack_hold[w])
+      return;
+    write_ack_due[w] = write_final_cycle[w] + at_least(write_ack_delay[w], 1) - 1;
+    if (write_ack_due[w] < cycle)
+      write_ack_due[w] = cycle;
+    if (slow_acks)
+      write_ack_due[w] = write_ack_due[w] + random_below(300);
+  endfunction
+
+  // A tag is free again once its write is acknowledged and its chunk and copy have moved in full, so that beats of
+  // the old write are never confused with a new write under the same tag.
+  function automatic void release_tag(input int w);
+    if (!write_acked[w])
       return;
     if (write_final[w] != MATCH && write_out_beats[w] < 256)
       return;
     if (write_staged[w] && write_blob[w] >= 0 && !write_copy_done[w])
       return;
-    ready_at = write_final_cycle[w];
-    if (write_out_beats[w] == 256 && beat_accept_cycle[w * 256 + 255] > ready_at)
-      ready_at = cycle;
-    if (cycle > ready_at)
-      ready_at = cycle;
-    write_ack_due[w] = ready_at + at_least(write_ack_delay[w], 1) - 1;
-    if (slow_acks)
-      write_ack_due[w] = write_ack_due[w] + random_below(300);
+    if (tag_write[write_tag[w]] == w)
+      tag_write[write_tag[w]] = -1;
   endfunction
 
   function automatic void remove_ack(input int w);
@@ -896,7 +902,7 @@ module dve_tb;
 
     write_out_beats[w] = k + 1;
     if (k == 255)
-      arm_ack(w);
+      release_tag(w);
   endtask
 
   // Whether the write found its fingerprint in flight when it was routed.
@@ -908,6 +914,14 @@ module dve_tb;
     if (earlier_unacked(w))
       return WAITER;
     return EITHER;
+  endfunction
+
+  function automatic string status_name(input int w);
+    if (write_status[w] == WAITER)
+      return "released waiter";
+    if (write_status[w] == FIRST)
+      return "first write";
+    return "first write or released waiter";
   endfunction
 
   // Counter index of a mismatch cause, for a first write when first is set.
@@ -1021,8 +1035,8 @@ module dve_tb;
 
     if (kind == MATCH) begin
       if (!((may_first && match_first) || (may_waiter && match_waiter)))
-        fail($sformatf("MATCH for tag %0d (write %0d), whose copy at %h does not decode to its chunk",
-                       write_tag[w], w, write_stage_ref[w]));
+        fail($sformatf("MATCH for tag %0d (write %0d, %s), whose copy at %h does not decode to its chunk",
+                       write_tag[w], w, status_name(w), write_stage_ref[w]));
       if (final_ref != write_stage_ref[w])
         fail($sformatf("MATCH for tag %0d carries %h, its STAGE named %h", write_tag[w], final_ref, write_stage_ref[w]));
       if (!write_copy_done[w])
@@ -1034,8 +1048,8 @@ module dve_tb;
     end
 
     if (!((may_first && !match_first) || (may_waiter && !match_waiter)))
-      fail($sformatf("MISMATCH for tag %0d (write %0d), whose copy at %h decodes to its chunk",
-                     write_tag[w], w, write_stage_ref[w]));
+      fail($sformatf("MISMATCH for tag %0d (write %0d, %s), whose copy at %h decodes to its chunk",
+                     write_tag[w], w, status_name(w), write_stage_ref[w]));
     if (final_ref != 0)
       fail($sformatf("MISMATCH for tag %0d carries reference %h", write_tag[w], final_ref));
     if (write_copy_beats[w] == 0)
@@ -1067,7 +1081,7 @@ module dve_tb;
     int entry;
     w = tag_write[m_vrd_tag];
     entry = int'(m_vrd_entry);
-    if (w < 0 || write_lost[w] || write_stale[w]) begin
+    if (w < 0 || write_lost[w] || write_stale[w] || write_acked[w]) begin
       fail($sformatf("record of kind %0d with tag %0d, which no write in flight holds", m_vrd_kind, m_vrd_tag));
       return;
     end
@@ -1101,7 +1115,9 @@ module dve_tb;
 
   task automatic take_ack();
     int w;
+    bit stale_ack;
     w = ack_write;
+    stale_ack = write_stale[w];
     ack_active = 1'b0;
     remove_ack(w);
     write_ack_queued[w] = 1'b0;
@@ -1123,7 +1139,10 @@ module dve_tb;
         entry_live[write_entry[w]] = entry_live[write_entry[w]] - 1;
       ack_class_now = write_class[w];
     end
-    tag_write[write_tag[w]] = -1;
+    if (stale_ack)
+      tag_write[write_tag[w]] = -1;
+    else
+      release_tag(w);
   endtask
 
   task automatic take_notice();
@@ -1194,7 +1213,7 @@ module dve_tb;
       // A lane that gave its MISMATCH early may leave the rest of its copy to be drained.
       if (write_final[copy_write] == MISMATCH)
         count_maybe(COPY_DRAIN);
-      arm_ack(copy_write);
+      release_tag(copy_write);
     end
   endtask
 
@@ -1226,10 +1245,13 @@ module dve_tb;
       int w;
       bit complete;
       w = accepted[i];
-      if (write_epoch[w] != epoch - 1 || write_lost[w] || write_acked[w])
+      if (write_epoch[w] != epoch - 1 || write_lost[w])
         continue;
       complete = write_final[w] != 0 && (write_final[w] == MATCH || write_out_beats[w] == 256);
-      if (complete) begin
+      if (write_acked[w] && complete) begin
+        if (tag_write[write_tag[w]] == w)
+          tag_write[write_tag[w]] = -1;
+      end else if (complete) begin
         if (!write_stale[w]) begin
           write_stale[w] = 1'b1;
           stale_count = stale_count + 1;
@@ -1243,7 +1265,8 @@ module dve_tb;
         end
       end else begin
         write_lost[w] = 1'b1;
-        tag_write[write_tag[w]] = -1;
+        if (tag_write[write_tag[w]] == w)
+          tag_write[write_tag[w]] = -1;
         remove_ack(w);
         lost[lost_count] = w;
         lost_count = lost_count + 1;
@@ -1542,8 +1565,11 @@ module dve_tb;
       last_progress = cycle;
 
     // LANE ENABLE LIMIT
-    if (lane_limit >= 0 && lane_limit_pending <= 0 && open_stages > lane_limit)
-      fail($sformatf("%0d writes hold lanes while only %0d lanes are enabled", open_stages, lane_limit));
+    if (lane_limit >= 0 && lane_limit_pending <= 0) begin
+      lane_limit_cycles = lane_limit_cycles + 1;
+      if (open_stages > lane_limit)
+        fail($sformatf("%0d writes hold lanes while only %0d lanes are enabled", open_stages, lane_limit));
+    end
 
     // RESET
     if (reset_request) begin
@@ -1615,7 +1641,7 @@ module dve_tb;
       report_stall();
       finish_run();
     end
-    if (!finished && errors + out_rule_errors + vrd_rule_errors >= MAX_ERRORS)
+    if (!finished && errors + out_rule_errors + vrd_rule_errors >= max_errors)
       finish_run();
   end
 
@@ -1741,7 +1767,7 @@ module dve_tb;
     for (int i = 0; i < accepted_count; i++) begin
       int w;
       w = accepted[i];
-      if (!write_lost[w] && !write_acked[w])
+      if (!write_lost[w] && (!write_acked[w] || (write_final[w] != MATCH && write_out_beats[w] < 256)))
         return 1'b0;
     end
     return 1'b1;
@@ -2066,6 +2092,9 @@ module dve_tb;
     if (value != snapped)
       fail($sformatf("NOTICES reads %0d without a new snapshot, the last snapshot held %0d", value, snapped));
     wait_quiet();
+    $display("NOTE %s: lane limit checked in %0d cycles", test_name, lane_limit_cycles);
+    if (lane_limit_cycles == 0)
+      fail("the limit of enabled lanes was never in force");
   endtask
 
   // MAIN SEQUENCE
@@ -2112,6 +2141,9 @@ module dve_tb;
     seed = 1;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    max_errors = 20;
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 20;
     random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b) ^ test_name.len();
     if (random_state == 0)
       random_state = 1;
@@ -2169,6 +2201,8 @@ module dve_tb;
       w = accepted[i];
       if (!write_lost[w] && (write_final[w] == 0 || !write_acked[w]))
         fail($sformatf("write %0d (tag %0d) has no final record or was not acknowledged", w, write_tag[w]));
+      else if (!write_lost[w] && write_final[w] != MATCH && write_out_beats[w] != 256)
+        fail($sformatf("write %0d (tag %0d) left %0d of its 256 beats on m_out", w, write_tag[w], write_out_beats[w]));
     end
     if (order_next < order_count)
       fail($sformatf("%0d notices were never offered", order_count - order_next));
