@@ -68,32 +68,44 @@ module dve_steer #(
   output                  ev_copy_drain
 );
 
-  localparam [1:0] TO_LANE  = 2'd0;
-  localparam [1:0] TO_PASS  = 2'd1;
-  localparam [1:0] TO_DRAIN = 2'd2;
-
   // CHUNK SKID BUFFER
+  // Each beat carries a flag that marks the first beat of a chunk.
   reg         chk_ready_q;
+  reg         in_chunk;                 // the last beat accepted was not a chunk's last
   reg         main_valid;
-  reg [136:0] main_beat;                // {tid, last, data}
+  reg [137:0] main_beat;                // {first, tid, last, data}
   reg         skid_valid;
-  reg [136:0] skid_beat;
+  reg [137:0] skid_beat;
 
-  wire        chk_accept = s_chk_tvalid & s_chk_tready;
-  wire [136:0] port_beat = {s_chk_tid, s_chk_tlast, s_chk_tdata};
-  wire        chk_pop;
-  wire        main_free = ~main_valid | chk_pop;
-  wire        skid_next = main_free ? 1'b0 : (skid_valid | chk_accept);
+  wire         chk_accept = s_chk_tvalid & s_chk_tready;
+  wire [137:0] port_beat = {~in_chunk, s_chk_tid, s_chk_tlast, s_chk_tdata};
+  wire         chk_pop;
+  wire         main_free = ~main_valid | chk_pop;
+  wire         skid_next = main_free ? 1'b0 : (skid_valid | chk_accept);
+
+  wire [127:0] main_data = main_beat[127:0];
+  wire         main_last = main_beat[128];
+  wire [7:0]   main_tid = main_beat[136:129];
+  wire         main_first = main_beat[137];
+
+  // A first beat is accepted only once the notice it will meet is routed, or when there is no
+  // notice to meet, so that it never waits inside the engine and pass-through keeps its bound.
+  wire next_first = chk_accept ? s_chk_tlast : ~in_chunk;
+  wire first_open = (main_valid & main_first) | (skid_valid & skid_beat[137]) | (chk_accept & ~in_chunk);
+  wire first_ok = ~first_open & ~chunk_start & (~chunk_valid | chunk_routed);
 
   always @(posedge clk) begin
     if (rst) begin
       chk_ready_q <= 1'b0;
+      in_chunk <= 1'b0;
       main_valid <= 1'b0;
-      main_beat <= 137'd0;
+      main_beat <= 138'd0;
       skid_valid <= 1'b0;
-      skid_beat <= 137'd0;
+      skid_beat <= 138'd0;
     end else begin
-      chk_ready_q <= ~clearing & ~skid_next;
+      chk_ready_q <= ~clearing & ~skid_next & (~next_first | first_ok);
+      if (chk_accept)
+        in_chunk <= ~s_chk_tlast;
       skid_valid <= skid_next;
       if (main_free) begin
         main_valid <= skid_valid | chk_accept;
@@ -106,26 +118,21 @@ module dve_steer #(
 
   assign s_chk_tready = chk_ready_q & ~rst;
 
-  wire [127:0] main_data = main_beat[127:0];
-  wire         main_last = main_beat[128];
-  wire [7:0]   main_tid = main_beat[136:129];
-
   // CHUNK ROUTING
   // A first beat goes when its tag is that of the oldest notice whose chunk has not started and
   // that notice is routed, waits while that notice is not yet routed, and drains otherwise.
-  reg        in_chunk;
-  reg [1:0]  mode;
+  reg        mode_pass;
+  reg        mode_drain;
   reg [2:0]  dest;
   reg [3:0]  credits;
 
-  wire       first = ~in_chunk;
   wire       tag_equal = chunk_valid & (chunk_tag == main_tid);
-  wire       go = first & tag_equal & chunk_routed;
-  wire       drain_new = first & ~tag_equal;
-  wire       to_pass = first ? (go & chunk_pass) : (mode == TO_PASS);
-  wire       to_lane = first ? (go & ~chunk_pass) : (mode == TO_LANE);
-  wire       to_drain = first ? drain_new : (mode == TO_DRAIN);
-  wire [2:0] lane_sel = first ? chunk_lane : dest;
+  wire       go = main_first & tag_equal & chunk_routed;
+  wire       drain_new = main_first & ~tag_equal;
+  wire       to_pass = main_first ? (go & chunk_pass) : mode_pass;
+  wire       to_drain = main_first ? drain_new : mode_drain;
+  wire       to_lane = main_first ? (go & ~chunk_pass) : (~mode_pass & ~mode_drain);
+  wire [2:0] lane_sel = main_first ? chunk_lane : dest;
   wire       has_credit = credits != 4'd0;
 
   assign chk_pop = main_valid & (to_lane | to_drain | (to_pass & has_credit));
@@ -137,18 +144,16 @@ module dve_steer #(
 
   always @(posedge clk) begin
     if (rst) begin
-      in_chunk <= 1'b0;
-      mode <= TO_DRAIN;
+      mode_pass <= 1'b0;
+      mode_drain <= 1'b1;
       dest <= 3'd0;
       credits <= PASS_CREDITS[3:0];
     end else begin
       credits <= credits - {3'd0, pass_send} + {3'd0, pass_credit};
-      if (chk_pop) begin
-        in_chunk <= ~main_last;
-        if (first) begin
-          mode <= to_pass ? TO_PASS : to_lane ? TO_LANE : TO_DRAIN;
-          dest <= chunk_lane;
-        end
+      if (chk_pop & main_first) begin
+        mode_pass <= to_pass;
+        mode_drain <= to_drain;
+        dest <= chunk_lane;
       end
     end
   end
