@@ -10,13 +10,32 @@ read_sdc $sdc
 source $flow_dir/scan_replace.tcl
 
 # OUTLINE
-# The lane is two 16.72 um buffers with the logic between them, and a strip
-# above them for the port registers. The rows start one row above the south
-# edge, so that the lowest rail and its vias lie inside the outline, and stop
-# two rows short of the north edge, so that the straps end clear of the pins.
-set lane_width 56.16
+# The lane is two 16.72 um buffers side by side, with the logic in a channel
+# of about 31 um between them and in a strip across the top of them for the
+# port registers. The width is fixed, and the height gives the standard cells
+# 60% of the rows that remain beside and above the buffers and their halos.
+set block [ord::get_db_block]
+set cell_area 0
+set ram_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  if {[$master isBlock]} {
+    set ram_area [expr {$ram_area + ($width + 1.0) * ($height + 0.288 + 1.08)}]
+  } else {
+    set cell_area [expr {$cell_area + $width * $height}]
+  }
+}
+set lane_width 64.8
+set row_count [expr {int(ceil(($cell_area / 0.60 + $ram_area) / $lane_width / 0.27))}]
+puts "floorplan: standard cells [format %.0f $cell_area] um2, $row_count rows"
+
+# The rows start one row above the south edge, so that the lowest rail and
+# its vias lie inside the outline, and stop two rows short of the north edge,
+# so that the straps end clear of the pins.
 set core_bottom 0.27
-set core_top [expr {$core_bottom + 340 * 0.27}]
+set core_top [expr {$core_bottom + $row_count * 0.27}]
 set lane_height [expr {$core_top + 0.54}]
 initialize_floorplan -site $site \
   -die_area "0 0 $lane_width $lane_height" \
@@ -28,7 +47,6 @@ source $platform/openRoad/make_tracks.tcl
 # the left edge of the macro, on M4) face the channel. The history buffer sits
 # at the east edge unmirrored, pins also facing the channel. Both stand on the
 # lowest M4 track pitch inside the core, so that their pins fall on M4 tracks.
-set block [ord::get_db_block]
 set ram_bottom [expr {ceil($core_bottom / 0.048) * 0.048}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
