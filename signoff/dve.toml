@@ -4,12 +4,21 @@ design = "designs/dve.json"
 
 [vars]
 outline = "base"
+lane_views = "build/dve_lane/views"
 
 # The netlist is frozen at the base outline's synthesis and serves both outlines.
 [files]
 synth = "build/dve/synth.v"
 odb = "build/dve-$outline/final.odb"
 gds = "build/dve-$outline/final.gds"
+
+# The locked budgets leave the scan ports free in functional mode, where they
+# carry nothing. The SDC gives them half a main clock period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[mode]]
 name = "func"
@@ -36,9 +45,9 @@ model = ["tb/sram/fakeram_256x128.v"]
 # HARDENED LANE
 [[macro]]
 name = "dve_lane"
-lef = "build/dve_lane/dve_lane.lef"
+lef = "$lane_views/dve_lane.lef"
 gds = "build/dve_lane/final.gds"
-lib = { slow = "build/dve_lane/dve_lane_SS.lib", typical = "build/dve_lane/dve_lane_TT.lib", fast = "build/dve_lane/dve_lane_FF.lib" }
+lib = { slow = "$lane_views/dve_lane_ss.lib", typical = "$lane_views/dve_lane_tt.lib", fast = "$lane_views/dve_lane_ff.lib" }
 
 # SCAN
 [[inserted]]
@@ -80,17 +89,21 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test mode reset bypass, held inactive by the tester while shifting"
 
+# Synthesis names these registers after the nets that they drive: the lane
+# enables (lane_en_q of u_regs) after the synchronizers' inputs, and the
+# register domain's snapshot copy after the port that it feeds.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.lane_en_q"]
+from = ["g_lane_en[*].u_sync.d_reg"]
 reason = "lane enables, one dve_sync2 per bit, taking effect at the next routing"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_snap.request", "u_cdc_snap.acknowledge"]
+from = ["u_cdc_snap.request_reg", "u_cdc_snap.acknowledge_reg"]
 reason = "four-phase snapshot request and acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc_snap.hold"]
+from = ["u_cdc_snap.hold[*]_reg"]
+to = ["snapshot[*]_reg"]
 reason = "counter snapshot held stable by the main domain while the synchronized acknowledge enables its copy"
