@@ -1,5 +1,7 @@
 // Self-checking top-level testbench of the dedup byte-verify engine.
 module dve_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   // LIMITS AND CODES
   localparam int MAX_WRITES = 2048;

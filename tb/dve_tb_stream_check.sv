@@ -10,6 +10,8 @@ module dve_tb_stream_check #(
   input  [WIDTH-1:0] payload,
   output int         errors
 );
+  timeunit 1ns;
+  timeprecision 1ps;
 
   logic             waiting;
   logic [WIDTH-1:0] held;
