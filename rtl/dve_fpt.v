@@ -24,7 +24,7 @@ module dve_fpt #(
   input  [8*LANES-1:0] lane_tag,
   output [8*LANES-1:0] lane_entry,
 
-  // DECISION, IN THE CYCLE OF L3
+  // DECISION, REGISTERED AT L4
   output               dec_route,
   output               dec_pass,
   output [2:0]         dec_lane,
@@ -153,10 +153,6 @@ module dve_fpt #(
         .meta_ce      (read_go | write_here | clear_write),
         .meta_we      (write_here | clear_write),
         .meta_wdata   (meta_wdata),
-        .capture_fp   (s1_valid & ~s1_ack),
-        .capture_meta (s1_valid),
-        .load_diff    (s2_valid & ~s2_ack),
-        .load_meta    (s2_valid),
         .op_fp        (op_fp),
         .diff         (diff_all[w*16 +: 16]),
         .meta         (meta_all[w*22 +: 22])
@@ -246,21 +242,63 @@ module dve_fpt #(
     end
   endgenerate
 
-  // DECISION OUTPUTS
+  // DECISION AT L3, REGISTERED INTO L4
+  // The rest of the engine acts on the registered decision, which keeps the way compare off
+  // the paths into the queue, steering and record state.
   wire is_ntc = s3_valid & ~s3_ack;
   wire is_ack = s3_valid & s3_ack;
 
-  assign dec_route = is_ntc & ntc_ok;
-  assign dec_pass = ~need_lane;
-  assign dec_lane = free_lane;
-  assign dec_alloc = is_ntc & ntc_ok & need_lane;
-  assign dec_stage = is_ntc & ntc_ok & ~in_flight & ntc_hit;
-  assign dec_unique = is_ntc & ntc_ok & ~in_flight & ~ntc_hit;
-  assign dec_waiter = is_ntc & ntc_ok & in_flight;
-  assign dec_entry = is_ntc ? {op_fp[5:0], ntc_way} : ack_entry;
-  assign dec_ack = is_ack;
-  assign dec_stale = is_ack & ack_empty;
-  assign dec_release = (is_ack & release_all) ? ack_waiters : {LANES{1'b0}};
+  reg             route_q;
+  reg             pass_q;
+  reg [2:0]       lane_q;
+  reg             alloc_q;
+  reg             stage_q;
+  reg             unique_q;
+  reg             waiter_q;
+  reg [7:0]       entry_out_q;
+  reg             ack_q;
+  reg             stale_q;
+  reg [LANES-1:0] release_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      route_q <= 1'b0;
+      pass_q <= 1'b0;
+      lane_q <= 3'd0;
+      alloc_q <= 1'b0;
+      stage_q <= 1'b0;
+      unique_q <= 1'b0;
+      waiter_q <= 1'b0;
+      entry_out_q <= 8'd0;
+      ack_q <= 1'b0;
+      stale_q <= 1'b0;
+      release_q <= {LANES{1'b0}};
+    end else begin
+      route_q <= is_ntc & ntc_ok;
+      pass_q <= ~need_lane;
+      lane_q <= free_lane;
+      alloc_q <= is_ntc & ntc_ok & need_lane;
+      stage_q <= is_ntc & ntc_ok & ~in_flight & ntc_hit;
+      unique_q <= is_ntc & ntc_ok & ~in_flight & ~ntc_hit;
+      waiter_q <= is_ntc & ntc_ok & in_flight;
+      entry_out_q <= is_ntc ? {op_fp[5:0], ntc_way} : ack_entry;
+      ack_q <= is_ack;
+      stale_q <= is_ack & ack_empty;
+      release_q <= (is_ack & release_all) ? ack_waiters : {LANES{1'b0}};
+    end
+  end
+
+  assign dec_route = route_q;
+  assign dec_pass = pass_q;
+  assign dec_lane = lane_q;
+  assign dec_alloc = alloc_q;
+  assign dec_stage = stage_q;
+  assign dec_unique = unique_q;
+  assign dec_waiter = waiter_q;
+  assign dec_entry = entry_out_q;
+  assign dec_ack = ack_q;
+  assign dec_stale = stale_q;
+  assign dec_release = release_q;
 
   // L4 WRITE SLOT
   always @(posedge gclk) begin

@@ -14,10 +14,6 @@ module dve_fpt_way (
   input  [27:0]  meta_wdata,
 
   // PIPELINE
-  input          capture_fp,     // L1 to L2, a lookup
-  input          capture_meta,   // L1 to L2, every operation
-  input          load_diff,      // L2 to L3, a lookup
-  input          load_meta,      // L2 to L3, every operation
   input  [255:0] op_fp,
   output [15:0]  diff,           // L3: one bit per 16-bit group that differs
   output [21:0]  meta            // L3
@@ -47,6 +43,8 @@ module dve_fpt_way (
   );
 
   // L2 CAPTURE AT THE SRAM PINS
+  // Operations move one stage a cycle without stalls, and the gated clock runs while any is in
+  // flight, so the stage registers load on every edge it gives.
   reg [255:0] fp_l2;
   reg [21:0]  meta_l2;
 
@@ -55,10 +53,8 @@ module dve_fpt_way (
       fp_l2 <= 256'd0;
       meta_l2 <= 22'd0;
     end else begin
-      if (capture_fp)
-        fp_l2 <= fp_rdata;
-      if (capture_meta)
-        meta_l2 <= meta_rdata[21:0];
+      fp_l2 <= fp_rdata;
+      meta_l2 <= meta_rdata[21:0];
     end
   end
 
@@ -82,10 +78,8 @@ module dve_fpt_way (
       diff_l3 <= 16'd0;
       meta_l3 <= 22'd0;
     end else begin
-      if (load_diff)
-        diff_l3 <= group_diff;
-      if (load_meta)
-        meta_l3 <= meta_l2;
+      diff_l3 <= group_diff;
+      meta_l3 <= meta_l2;
     end
   end
 

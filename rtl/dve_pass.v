@@ -53,10 +53,8 @@ module dve_pass #(
       stage1_beat <= 137'd0;
       stage2_beat <= 137'd0;
     end else begin
-      if (in_valid)
-        stage1_beat <= {in_tid, in_last, in_data};
-      if (stage1_valid)
-        stage2_beat <= stage1_beat;
+      stage1_beat <= {in_tid, in_last, in_data};
+      stage2_beat <= stage1_beat;
     end
   end
 

@@ -58,10 +58,8 @@ module dve_rdchain #(
           chain_data[k*128 +: 128] <= 128'd0;
         end else begin
           chain_valid[k] <= feed_valid;
-          if (feed_valid) begin
-            chain_last[k] <= feed_last;
-            chain_data[k*128 +: 128] <= feed_data;
-          end
+          chain_last[k] <= feed_last;
+          chain_data[k*128 +: 128] <= feed_data;
         end
       end
     end

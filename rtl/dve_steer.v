@@ -165,6 +165,7 @@ module dve_steer #(
 
   // CHUNK BUS
   // One register per lane along the lanes' north edges; a beat stops at the lane it is for.
+  // Payload registers load every cycle, since only the valid bit gives them meaning.
   reg [LANES-1:0]   hop_valid;
   reg [3*LANES-1:0] hop_dest;
   reg [LANES-1:0]   hop_last;
@@ -198,11 +199,9 @@ module dve_steer #(
           hop_data[k*128 +: 128] <= 128'd0;
         end else begin
           hop_valid[k] <= feed_valid;
-          if (feed_valid) begin
-            hop_dest[k*3 +: 3] <= feed_dest;
-            hop_last[k] <= feed_last;
-            hop_data[k*128 +: 128] <= feed_data;
-          end
+          hop_dest[k*3 +: 3] <= feed_dest;
+          hop_last[k] <= feed_last;
+          hop_data[k*128 +: 128] <= feed_data;
         end
       end
 
@@ -236,8 +235,7 @@ module dve_steer #(
     end else begin
       cpy_ready_q <= ~clearing;
       cpy_valid_q <= s_cpy_tvalid & s_cpy_tready;
-      if (s_cpy_tvalid & s_cpy_tready)
-        cpy_beat <= {s_cpy_tuser, s_cpy_tid, s_cpy_tlast, s_cpy_tkeep, s_cpy_tdata};
+      cpy_beat <= {s_cpy_tuser, s_cpy_tid, s_cpy_tlast, s_cpy_tkeep, s_cpy_tdata};
     end
   end
 
@@ -337,13 +335,11 @@ module dve_steer #(
           chop_user[k*14 +: 14] <= 14'd0;
         end else begin
           chop_valid[k] <= feed_valid;
-          if (feed_valid) begin
-            chop_dest[k*3 +: 3] <= feed_dest;
-            chop_last[k] <= feed_last;
-            chop_data[k*128 +: 128] <= feed_data;
-            chop_keep[k*16 +: 16] <= feed_keep;
-            chop_user[k*14 +: 14] <= feed_user;
-          end
+          chop_dest[k*3 +: 3] <= feed_dest;
+          chop_last[k] <= feed_last;
+          chop_data[k*128 +: 128] <= feed_data;
+          chop_keep[k*16 +: 16] <= feed_keep;
+          chop_user[k*14 +: 14] <= feed_user;
         end
       end
 
