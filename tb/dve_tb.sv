@@ -355,6 +355,7 @@ module dve_tb;
   int           chunk_tails;
   int           copy_tails;
   int           clear_cycles;
+  int           first_notice_cycle;  // acceptance of the first notice after the last reset
   bit           copy_ready_seen;     // s_cpy_tready has risen since the last reset
   bit           hold_next_ack;       // keep the next final record's acknowledge back until a reset
 
@@ -780,6 +781,7 @@ module dve_tb;
     chunk_tails = 0;
     copy_tails = 0;
     clear_cycles = 0;
+    first_notice_cycle = -1;
     copy_ready_seen = 1'b0;
     hold_next_ack = 1'b0;
     judge = 1'b0;
@@ -1159,6 +1161,8 @@ module dve_tb;
     accepted[accepted_count] = w;
     accepted_count = accepted_count + 1;
     last_notice_accept = cycle;
+    if (first_notice_cycle < 0)
+      first_notice_cycle = cycle;
     notice_extra = (jitter && random_below(4) == 0) ? random_below(64) : 0;
 
     write_prior[w] = class_unacked[write_class[w]] > 0;
@@ -1238,6 +1242,7 @@ module dve_tb;
     rst_phase = 1;
     judge = 1'b0;
     copy_ready_seen = 1'b0;
+    first_notice_cycle = -1;
     epoch = epoch + 1;
 
     lost_count = 0;
@@ -1663,10 +1668,12 @@ module dve_tb;
   // Register inputs change a little after the reg_clk edge, and reg_ack must rise 1 to 3 cycles after the cycle in
   // which reg_req is high.
   task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data);
+                            input bit at_once, output logic [31:0] read_data);
     int waited;
-    @(posedge reg_clk);
-    #(0.1ns);
+    if (!at_once) begin
+      @(posedge reg_clk);
+      #(0.1ns);
+    end
     reg_req = 1'b1;
     reg_we = write;
     reg_addr = address;
@@ -1692,12 +1699,12 @@ module dve_tb;
   endtask
 
   task automatic reg_read(input logic [7:0] address, output logic [31:0] read_data);
-    reg_access(1'b0, address, '0, read_data);
+    reg_access(1'b0, address, '0, 1'b0, read_data);
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
     logic [31:0] ignored;
-    reg_access(1'b1, address, data, ignored);
+    reg_access(1'b1, address, data, 1'b0, ignored);
   endtask
 
   task automatic expect_reg(input logic [7:0] address, input logic [31:0] expected, input string what);
@@ -1924,7 +1931,10 @@ module dve_tb;
 
   task automatic scenario_reset_main();
     logic [31:0] kept;
+    logic [31:0] value;
     int          waited;
+    int          released;
+    int          asked;
     kept = lane_mask & ~(32'h1 << (lanes - 1));
     set_lane_enable(kept);
     traffic_on = 1'b1;
@@ -1934,17 +1944,34 @@ module dve_tb;
     @(negedge clk);
     hold_next_ack = 1'b1;
     waited = 0;
-    while (!(chunk_active && !chunk_tail && chunk_beat >= 8 && chunk_beat < 240 && !hold_next_ack
-             && copy_active && copy_write >= 0 && copy_beat >= 2 && copy_beat < copy_beats - 1) && waited < 100000) begin
+    while (!(chunk_active && !chunk_tail && chunk_beat >= 8 && chunk_beat < 200 && !hold_next_ack
+             && copy_active && copy_write >= 0 && copy_beat >= 2 && copy_beat < copy_beats - 40) && waited < 100000) begin
       @(negedge clk);
       waited = waited + 1;
     end
     if (waited >= 100000)
       fail("no cycle with a chunk and a copy both in flight");
+
+    // a snapshot under way when rst_n falls
+    reg_write(REG_SNAP, 32'h1);
+    @(negedge clk);
     reset_request = 1'b1;
-    while ((reset_request || rst_phase != 0) && !finished)
+    while ((reset_request || !rst_level) && !finished)
       @(negedge clk);
-    $display("NOTE %s: readies rose %0d cycles after rst_n", test_name, clear_cycles);
+    released = reg_cycle;
+    waited = 0;
+    do begin
+      asked = reg_cycle + 1;
+      reg_read(REG_SNAP, value);
+      waited = waited + 1;
+    end while (value[0] && asked - released <= 16 && waited < 8);
+    if (value[0])
+      fail("SNAP still in progress 16 reg_clk cycles after rst_n rose");
+
+    while (rst_phase != 0 && !finished)
+      @(negedge clk);
+    $display("NOTE %s: readies rose %0d cycles after rst_n, first notice accepted %0d cycles after rst_n", test_name,
+             clear_cycles, first_notice_cycle - reset_release_cycle);
     wait_quiet();
     if (chunk_tails != 1 || copy_tails != 1)
       fail($sformatf("%0d chunk tails and %0d copy tails were drained, not one each", chunk_tails, copy_tails));
@@ -2040,6 +2067,12 @@ module dve_tb;
     expect_reg(REG_CAP, {8'h00, 8'd64, 8'd4, 8'(lanes)}, "CAP after a write");
     reg_write(REG_COUNTERS, 32'h1234_5678);
     expect_reg(REG_LANE_EN, lane_mask, "LANE_EN at reset");
+
+    // a request in the cycle after reg_ack
+    reg_read(REG_CAP, value);
+    reg_access(1'b0, REG_LANE_EN, '0, 1'b1, value);
+    if (value !== lane_mask)
+      fail($sformatf("LANE_EN read in the cycle after reg_ack gives %h", value));
     reg_write(REG_LANE_EN, 32'h0);
     expect_reg(REG_LANE_EN, 32'h0, "LANE_EN written 0");
     reg_write(REG_LANE_EN, 32'hffff_ffff);
