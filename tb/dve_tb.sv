@@ -2085,14 +2085,14 @@ module dve_tb;
     set_lane_enable(32'h1);
     wait_accepted(file_writes / 2);
 
-    // quiet point: exact counters
+    // exact counters at a quiet point
     @(negedge clk);
     pause_notices = 1'b1;
     wait_quiet();
     check_counters("counters at the quiet point");
     snapped = counter_value[NOTICES];
 
-    // no lanes: misses of new fingerprints pass, a hit waits and holds back the notice behind it
+    // no lanes enabled, so misses of new fingerprints pass and a hit waits, holding back the notice behind it
     set_lane_enable(32'h0);
     @(negedge clk);
     misses[0] = make_miss(random_below(64));
