@@ -1,0 +1,109 @@
+// Stored copy into the history buffer, an LZ4 block placed to end at byte 4095.
+module dve_lane_load (
+  input              clk,
+  input              rst,
+  input              start,
+  input              beat_valid,
+  input      [127:0] beat_data,
+  input      [15:0]  beat_keep,
+  input              beat_last,
+  input      [13:0]  beat_user,
+
+  output reg         seen,           // first beat taken, user is valid
+  output reg [13:0]  user,           // {lz4, len} from the first beat
+  output             wr_en,
+  output     [7:0]   wr_line,
+  output     [127:0] wr_data,
+  output reg         done,
+  output reg         length_bad
+);
+
+  reg          taking;
+  reg  [3:0]   shift;                 // byte position of the copy within its first line
+  reg  [8:0]   line;
+  reg          placeable;
+  reg  [13:0]  delivered;
+  reg  [127:0] carry;                 // previous beat, rotated
+
+  // PLACEMENT
+  wire         first = start || !seen;
+  wire         lz4_now = first ? beat_user[13] : user[13];
+  wire [12:0]  len_now = first ? beat_user[12:0] : user[12:0];
+  wire         len_legal = (len_now != 13'd0) && (len_now <= 13'd4096);
+  wire [12:0]  place_now = lz4_now ? (13'd4096 - len_now) : 13'd0;
+  wire [3:0]   shift_now = first ? place_now[3:0] : shift;
+  wire [8:0]   line_now = first ? {1'b0, place_now[11:4]} : line;
+  wire         placeable_now = first ? len_legal : placeable;
+
+  // BEAT ROTATION
+  // A block whose length matches its beats ends exactly at byte 4095, so the
+  // bytes carried out of the last beat never need a line of their own.
+  reg  [127:0] rotated;
+  reg  [127:0] merged;
+  integer j;
+
+  always @* begin
+    rotated = {beat_data, beat_data} >> ((5'd16 - {1'b0, shift_now}) * 8);
+    for (j = 0; j < 16; j = j + 1)
+      merged[j*8 +: 8] = (j < shift_now) ? carry[j*8 +: 8] : rotated[j*8 +: 8];
+  end
+
+  // BYTE COUNT
+  wire         beat_take = (taking || start) && beat_valid;
+  reg  [4:0]   kept;
+
+  always @* begin
+    kept = 5'd0;
+    for (j = 0; j < 16; j = j + 1)
+      kept = kept + {4'd0, beat_keep[j]};
+  end
+
+  wire [13:0]  delivered_now = (first ? 14'd0 : delivered) + {9'd0, kept};
+  wire         length_wrong = !len_legal || (delivered_now != {1'b0, len_now}) || (!lz4_now && (len_now != 13'd4096));
+
+  assign wr_en = beat_take && placeable_now && !line_now[8];
+  assign wr_line = line_now[7:0];
+  assign wr_data = merged;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      taking <= 1'b0;
+      seen <= 1'b0;
+      done <= 1'b0;
+      length_bad <= 1'b0;
+      delivered <= 14'd0;
+      user <= 14'd0;
+      shift <= 4'd0;
+      line <= 9'd0;
+      placeable <= 1'b0;
+    end else begin
+      if (start) begin
+        taking <= 1'b1;
+        seen <= 1'b0;
+        done <= 1'b0;
+        length_bad <= 1'b0;
+        delivered <= 14'd0;
+      end
+      if (beat_take) begin
+        seen <= 1'b1;
+        shift <= shift_now;
+        line <= line_now + 9'd1;
+        placeable <= placeable_now;
+        delivered <= delivered_now[13] ? 14'h1fff : delivered_now;
+        if (first)
+          user <= beat_user;
+        if (beat_last) begin
+          taking <= 1'b0;
+          done <= 1'b1;
+          length_bad <= length_wrong;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (beat_take)
+      carry <= rotated;
+  end
+
+endmodule

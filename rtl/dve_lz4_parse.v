@@ -1,0 +1,354 @@
+// LZ4 sequence parser over a five-line input window refilled from the history buffer.
+module dve_lz4_parse (
+  input              clk,
+  input              rst,
+  input              clear,          // a new write begins
+  input              start,          // decode begins, base is valid
+  input      [12:0]  base,           // history byte address of the first input byte
+  input              stop,           // decode abandoned or finished
+
+  output             refill_req,
+  output     [7:0]   refill_line,
+  input              refill_gnt,
+  input      [127:0] hist_rdata,
+
+  input      [13:0]  keep_addr,      // oldest input byte the copy still needs
+  input      [13:0]  lit_addr,       // first of eight literal bytes, may be up to 7 below the window
+  output     [63:0]  lit_bytes,
+  output     [8:0]   loaded_line,    // input lines below this one have been read into the window
+
+  output             op_valid,
+  output             op_match,       // 0 literal run, 1 match
+  output             op_last,        // literal run that ends the block
+  output     [15:0]  op_arg,         // literal source address or match offset
+  output     [12:0]  op_len,
+  output     [13:0]  op_end,         // input address after the match header
+  input              op_pop,
+
+  output reg         error
+);
+
+  localparam S_IDLE   = 3'd0;
+  localparam S_TOKEN  = 3'd1;
+  localparam S_LITEXT = 3'd2;
+  localparam S_LITEND = 3'd3;
+  localparam S_OFFSET = 3'd4;
+  localparam S_MEXT   = 3'd5;
+  localparam S_DONE   = 3'd6;
+
+  // LINE SLOT
+  // Line L sits in window slot L mod 5. Since 16 = 1 mod 5, L mod 5 is the
+  // sum of its two nibbles mod 5. Line -1 (a literal address below byte 0)
+  // maps to slot 4, the slot before line 0.
+  function [2:0] slot_of;
+    input [9:0] line;
+    reg   [4:0] sum;
+    begin
+      sum = {3'd0, line[7:4]} + {1'b0, line[3:0]} + {4'd0, line[8]};
+      if (line[9])
+        slot_of = 3'd4;
+      else if (sum >= 5'd30)
+        slot_of = sum - 5'd30;
+      else if (sum >= 5'd25)
+        slot_of = sum - 5'd25;
+      else if (sum >= 5'd20)
+        slot_of = sum - 5'd20;
+      else if (sum >= 5'd15)
+        slot_of = sum - 5'd15;
+      else if (sum >= 5'd10)
+        slot_of = sum - 5'd10;
+      else if (sum >= 5'd5)
+        slot_of = sum - 5'd5;
+      else
+        slot_of = sum[2:0];
+    end
+  endfunction
+
+  function [2:0] slot_after;
+    input [2:0] slot;
+    begin
+      slot_after = (slot == 3'd4) ? 3'd0 : slot + 3'd1;
+    end
+  endfunction
+
+  reg  [127:0] window [0:4];
+  reg  [8:0]   loaded;
+  reg          refill_wait;
+  reg  [2:0]   refill_slot;
+  reg          running;
+
+  reg  [2:0]   state;
+  reg  [13:0]  pp;
+  reg  [12:0]  lit_len;
+  reg  [3:0]   match_nibble;
+  reg  [12:0]  match_len;
+  reg  [15:0]  offset;
+
+  // WINDOW REFILL
+  wire [8:0] keep_line = keep_addr[12:4];
+  wire [8:0] held_lines = loaded - keep_line;
+
+  assign refill_req = running && !stop && !refill_wait && !loaded[8] && (held_lines < 9'd5);
+  assign refill_line = loaded[7:0];
+  assign loaded_line = loaded;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      loaded <= 9'd0;
+      refill_wait <= 1'b0;
+      refill_slot <= 3'd0;
+    end else if (start) begin
+      loaded <= {1'b0, base[11:4]};
+      refill_wait <= 1'b0;
+    end else begin
+      if (refill_req && refill_gnt) begin
+        refill_wait <= 1'b1;
+        refill_slot <= slot_of({1'b0, loaded});
+      end
+      if (refill_wait) begin
+        refill_wait <= 1'b0;
+        loaded <= loaded + 9'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (refill_wait)
+      window[refill_slot] <= hist_rdata;
+  end
+
+  // LITERAL BYTES FOR THE COPY
+  wire [2:0]   lit_slot = slot_of(lit_addr[13:4]);
+  wire [255:0] lit_pair = {window[slot_after(lit_slot)], window[lit_slot]};
+  wire [127:0] lit_span = lit_pair[lit_addr[3:0]*8 +: 128];
+
+  assign lit_bytes = lit_span[63:0];
+
+  // PARSE BYTES
+  wire [2:0]   pp_slot = slot_of(pp[13:4]);
+  wire [255:0] pp_pair = {window[slot_after(pp_slot)], window[pp_slot]};
+  wire [15:0]  pp_bytes = pp_pair[pp[3:0]*8 +: 16];
+  wire [7:0]   byte0 = pp_bytes[7:0];
+  wire [7:0]   byte1 = pp_bytes[15:8];
+  wire [13:0]  pp_next = pp + 14'd1;
+  wire         have0 = (pp[12:4] < loaded);
+  wire         have1 = (pp_next[12:4] < loaded);
+  wire         at_end = (pp >= 14'd4096);
+
+  // TOKEN DECODE
+  wire [3:0]   token_lit = byte0[7:4];
+  wire [13:0]  token_end = pp_next + {10'd0, token_lit};
+  wire         token_last = (token_end == 14'd4096);
+  wire         token_over = (token_end > 14'd4096);
+
+  wire [13:0]  ext_end = pp + {1'b0, lit_len};
+  wire         ext_last = (ext_end == 14'd4096);
+  wire         ext_over = (ext_end > 14'd4096);
+
+  wire [13:0]  lit_sum = {1'b0, lit_len} + {6'd0, byte0};
+  wire [12:0]  lit_grow = lit_sum[13] ? 13'h1fff : lit_sum[12:0];
+  wire [13:0]  match_sum = {1'b0, match_len} + {6'd0, byte0};
+  wire [12:0]  match_grow = match_sum[13] ? 13'h1fff : match_sum[12:0];
+  wire [15:0]  offset_now = {byte1, byte0};
+
+  // OPERATION QUEUE
+  reg  [1:0]   count;
+  reg          head;
+  reg          q_match [0:1];
+  reg          q_last  [0:1];
+  reg  [15:0]  q_arg   [0:1];
+  reg  [12:0]  q_len   [0:1];
+  reg  [13:0]  q_end   [0:1];
+
+  wire space = (count != 2'd2) || op_pop;
+  reg          push;
+  reg          push_match;
+  reg          push_last;
+  reg  [15:0]  push_arg;
+  reg  [12:0]  push_len;
+  reg  [13:0]  push_end;
+
+  assign op_valid = (count != 2'd0);
+  assign op_match = q_match[head];
+  assign op_last = q_last[head];
+  assign op_arg = q_arg[head];
+  assign op_len = q_len[head];
+  assign op_end = q_end[head];
+
+  // SEQUENCE STATE MACHINE
+  reg  [2:0]   state_next;
+  reg  [13:0]  pp_new;
+  reg          fail;
+
+  always @* begin
+    state_next = state;
+    pp_new = pp;
+    fail = 1'b0;
+    push = 1'b0;
+    push_match = 1'b0;
+    push_last = 1'b0;
+    push_arg = {2'd0, pp_next};
+    push_len = {9'd0, token_lit};
+    push_end = pp;
+
+    case (state)
+      S_TOKEN: begin
+        if (at_end) begin
+          fail = 1'b1;
+        end else if (have0) begin
+          if (token_lit == 4'd15) begin
+            pp_new = pp_next;
+            state_next = S_LITEXT;
+          end else if (token_over) begin
+            fail = 1'b1;
+          end else if ((token_lit == 4'd0) && !token_last) begin
+            pp_new = pp_next;
+            state_next = S_OFFSET;
+          end else if (space) begin
+            push = 1'b1;
+            push_last = token_last;
+            pp_new = token_end;
+            state_next = token_last ? S_DONE : S_OFFSET;
+          end
+        end
+      end
+
+      S_LITEXT: begin
+        if (at_end) begin
+          fail = 1'b1;
+        end else if (have0) begin
+          pp_new = pp_next;
+          if (byte0 != 8'd255)
+            state_next = S_LITEND;
+        end
+      end
+
+      S_LITEND: begin
+        push_arg = {2'd0, pp};
+        push_len = lit_len;
+        push_last = ext_last;
+        if (ext_over) begin
+          fail = 1'b1;
+        end else if (space) begin
+          push = 1'b1;
+          pp_new = ext_end;
+          state_next = ext_last ? S_DONE : S_OFFSET;
+        end
+      end
+
+      S_OFFSET: begin
+        push_match = 1'b1;
+        push_arg = offset_now;
+        push_len = {9'd0, match_nibble} + 13'd4;
+        push_end = pp + 14'd2;
+        if (pp >= 14'd4095) begin
+          fail = 1'b1;
+        end else if (have1) begin
+          if (offset_now == 16'd0) begin
+            fail = 1'b1;
+          end else if (match_nibble == 4'd15) begin
+            pp_new = pp + 14'd2;
+            state_next = S_MEXT;
+          end else if (space) begin
+            push = 1'b1;
+            pp_new = pp + 14'd2;
+            state_next = S_TOKEN;
+          end
+        end
+      end
+
+      S_MEXT: begin
+        push_match = 1'b1;
+        push_arg = offset;
+        push_len = match_grow;
+        push_end = pp_next;
+        if (at_end) begin
+          fail = 1'b1;
+        end else if (have0) begin
+          if (byte0 != 8'd255) begin
+            if (space) begin
+              push = 1'b1;
+              pp_new = pp_next;
+              state_next = S_TOKEN;
+            end
+          end else begin
+            pp_new = pp_next;
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  always @(posedge clk) begin
+    if (rst || clear) begin
+      state <= S_IDLE;
+      running <= 1'b0;
+      error <= 1'b0;
+      pp <= 14'd0;
+      lit_len <= 13'd0;
+      match_nibble <= 4'd0;
+      match_len <= 13'd0;
+      offset <= 16'd0;
+    end else if (start) begin
+      state <= S_TOKEN;
+      running <= 1'b1;
+      error <= 1'b0;
+      pp <= {1'b0, base};
+    end else if (stop) begin
+      running <= 1'b0;
+      state <= S_IDLE;
+    end else begin
+      state <= state_next;
+      pp <= pp_new;
+      if (fail) begin
+        error <= 1'b1;
+        state <= S_IDLE;
+      end
+
+      if ((state == S_TOKEN) && have0 && !at_end) begin
+        match_nibble <= byte0[3:0];
+        lit_len <= 13'd15;
+      end
+      if ((state == S_LITEXT) && have0 && !at_end)
+        lit_len <= lit_grow;
+      if ((state == S_OFFSET) && have1) begin
+        offset <= offset_now;
+        match_len <= 13'd19;
+      end
+      if ((state == S_MEXT) && have0 && !at_end && (byte0 == 8'd255))
+        match_len <= match_grow;
+    end
+  end
+
+  // QUEUE UPDATE
+  always @(posedge clk) begin
+    if (rst || start || stop) begin
+      count <= 2'd0;
+      head <= 1'b0;
+    end else begin
+      if (op_pop && op_valid)
+        head <= ~head;
+      case ({push && !fail, op_pop && op_valid})
+        2'b10: count <= count + 2'd1;
+        2'b01: count <= count - 2'd1;
+        default: count <= count;
+      endcase
+    end
+  end
+
+  wire tail = head ^ count[0];
+
+  always @(posedge clk) begin
+    if (push && !fail) begin
+      q_match[tail] <= push_match;
+      q_last[tail] <= push_last;
+      q_arg[tail] <= push_arg;
+      q_len[tail] <= push_len;
+      q_end[tail] <= push_end;
+    end
+  end
+
+endmodule
