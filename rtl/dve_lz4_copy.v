@@ -62,29 +62,38 @@ module dve_lz4_copy (
   function [2:0] mod_small;
     input [3:0] x;
     input [2:0] d;
+    reg   [3:0] wide;
     begin
-      mod_small = x % {1'b0, d};
+      wide = x % {1'b0, d};
+      mod_small = wide[2:0];
     end
   endfunction
+
+  integer k;
 
   reg          running;
   reg  [12:0]  o;                     // next output byte
   reg  [13:0]  plan;                  // output byte where the next queued operation starts
   reg  [63:0]  group [0:3];           // output window, four groups of eight bytes
   reg          ops_done;
+  reg  [1:0]   sb_next;               // source buffer for the next far match
 
-  // PREPARED OPERATION
+  // PREPARED OPERATION, RUNS ITS FIRST CYCLE FROM HERE
   reg          pv;
   reg          p_match;
   reg          p_last;
   reg          p_far;
   reg          p_short;
+  reg  [1:0]   p_sb;
   reg  [12:0]  p_len;
   reg  [13:0]  p_end;                 // literal source, or input address after the match header
   reg  [13:0]  p_x;                   // literal source less the output lane
   reg  [13:0]  p_s;                   // match source start
   reg  [2:0]   p_d;
   reg  [2:0]   p_r;
+  reg  [4:0]   p_idx [0:7];
+  reg  [8:0]   p_fetch;
+  reg  [8:0]   p_fetch_last;
 
   // OPERATION IN EXECUTION
   reg          ev;
@@ -92,6 +101,7 @@ module dve_lz4_copy (
   reg          e_last;
   reg          e_far;
   reg          e_short;
+  reg  [1:0]   e_sb;
   reg  [12:0]  rem;
   reg  [13:0]  lp;
   reg  [13:0]  lx;
@@ -101,66 +111,104 @@ module dve_lz4_copy (
   reg  [2:0]   er;
   reg  [2:0]   ed;
   reg  [13:0]  sp;
-  reg  [8:0]   fetch_line;
-  reg  [8:0]   fetch_last;
+  reg  [8:0]   e_fetch;
+  reg  [8:0]   e_fetch_last;
 
-  // SOURCE BUFFER
-  reg  [127:0] sb_data [0:1];
-  reg  [8:0]   sb_tag  [0:1];
-  reg          sb_valid [0:1];
+  // SOURCE BUFFERS, TWO LINES EACH
+  reg  [127:0] sb_data  [0:5];
+  reg  [8:0]   sb_tag   [0:5];
+  reg  [5:0]   sb_valid;
   reg          fetch_wait;
-  reg          fetch_slot;
+  reg  [2:0]   fetch_slot;
   reg  [8:0]   fetch_tag;
   reg          fetch_pend;
 
   wire active = running && !error && !stop && !finished;
 
-  // CYCLE SIZE
+  function here;
+    input [1:0] valid;
+    input [8:0] tag0;
+    input [8:0] tag1;
+    input [8:0] line;
+    begin
+      here = line[0] ? (valid[1] && (tag1 == line)) : (valid[0] && (tag0 == line));
+    end
+  endfunction
+
+  // EXECUTING OPERATION, THIS CYCLE
   wire [2:0]  lane0 = o[2:0];
   wire [3:0]  room = 4'd8 - {1'b0, lane0};
-  wire [3:0]  cnt = (rem < {9'd0, room}) ? rem[3:0] : room;
-  wire [12:0] rem_left = rem - {9'd0, cnt};
-  wire        last_cycle = (rem_left == 13'd0);
+  wire [3:0]  cnt_a = !ev ? 4'd0 : ((rem < {9'd0, room}) ? rem[3:0] : room);
+  wire [12:0] rem_a = rem - {9'd0, cnt_a};
 
-  // LITERAL AVAILABILITY
-  wire [13:0] lit_top = lp + {10'd0, cnt} - 14'd1;
-  wire        lit_ready = (cnt == 4'd0) || (lit_top[12:4] < loaded_line);
+  wire [13:0] lit_top_a = lp + {10'd0, cnt_a} - 14'd1;
+  wire        lit_ready_a = lit_top_a[12:4] < loaded_line;
 
-  // SOURCE AVAILABILITY
-  wire [13:0] src_top = sp + {10'd0, cnt} - 14'd1;
-  wire [8:0]  src_first = sp[12:4];
-  wire [8:0]  src_second = src_top[12:4];
-  wire        first_here = sb_valid[src_first[0]] && (sb_tag[src_first[0]] == src_first);
-  wire        second_here = sb_valid[src_second[0]] && (sb_tag[src_second[0]] == src_second);
-  wire        far_ready = !e_far || (first_here && second_here);
+  wire [13:0] src_top_a = sp + {10'd0, cnt_a} - 14'd1;
+  wire [1:0]  sb_valid_a = sb_valid[{e_sb, 1'b0} +: 2];
+  wire [8:0]  sb_tag_a0 = sb_tag[{e_sb, 1'b0}];
+  wire [8:0]  sb_tag_a1 = sb_tag[{e_sb, 1'b1}];
+  wire        far_ready_a = here(sb_valid_a, sb_tag_a0, sb_tag_a1, sp[12:4]) &&
+                            here(sb_valid_a, sb_tag_a0, sb_tag_a1, src_top_a[12:4]);
 
   // The line two ahead of the oldest unwritten line shares its window slots.
   wire        window_full = (o[12:4] >= written + 9'd2);
 
-  wire        op_ready = e_match ? far_ready : lit_ready;
-  wire        go = ev && active && op_ready && !window_full;
-  wire        ex_finish = go && last_cycle;
+  wire        ready_a = e_match ? (!e_far || far_ready_a) : lit_ready_a;
+  wire        go_a = ev && active && ready_a && !window_full;
+  wire        end_a = go_a && (rem_a == 13'd0);
 
-  wire        exec_take = pv && active && (!ev || ex_finish);
-  wire        prep_take = op_valid && active && (!pv || exec_take);
+  // PREPARED OPERATION, IN THE LANES THE EXECUTING ONE LEAVES
+  wire [3:0]  lane_b = {1'b0, lane0} + cnt_a;
+  wire [3:0]  room_b = 4'd8 - lane_b;
+  wire [3:0]  cnt_b = (p_len < {9'd0, room_b}) ? p_len[3:0] : room_b;
+  wire [12:0] rem_b = p_len - {9'd0, cnt_b};
+
+  wire [13:0] lit_top_b = p_end + {10'd0, cnt_b} - 14'd1;
+  wire        lit_ready_b = (cnt_b == 4'd0) || (lit_top_b[12:4] < loaded_line);
+
+  wire [13:0] src_top_b = p_s + {10'd0, cnt_b} - 14'd1;
+  wire [1:0]  sb_valid_b = sb_valid[{p_sb, 1'b0} +: 2];
+  wire [8:0]  sb_tag_b0 = sb_tag[{p_sb, 1'b0}];
+  wire [8:0]  sb_tag_b1 = sb_tag[{p_sb, 1'b1}];
+  wire        far_ready_b = here(sb_valid_b, sb_tag_b0, sb_tag_b1, p_s[12:4]) &&
+                            here(sb_valid_b, sb_tag_b0, sb_tag_b1, src_top_b[12:4]);
+
+  // Only one literal run and one match share a cycle, and a short-offset
+  // match never follows other bytes of its own cycle.
+  wire        mix_ok = !ev || (e_match != p_match);
+  wire        short_ok = !ev || !p_short;
+  wire        ready_b = p_match ? (!p_far || far_ready_b) : lit_ready_b;
+  wire        go_b = pv && active && (!ev || end_a) && mix_ok && short_ok && ready_b && !window_full &&
+                     ((cnt_b != 4'd0) || (p_len == 13'd0));
+  wire        end_b = go_b && (rem_b == 13'd0);
+
+  wire        prep_take = op_valid && active && (!pv || go_b);
 
   assign op_pop = prep_take;
-  assign lit_addr = lx;
+  assign lit_addr = (ev && !e_match) ? lx : p_x;
 
   // OUTPUT LANES
+  wire         match_a = ev && e_match;
+  wire         use_far = match_a ? e_far : p_far;
+  wire [1:0]   use_sb = match_a ? e_sb : p_sb;
   wire [255:0] win_flat = {group[3], group[2], group[1], group[0]};
-  wire [255:0] src_flat = e_far ? {sb_data[1], sb_data[0]} : win_flat;
+  wire [255:0] sb_flat = {sb_data[{use_sb, 1'b1}], sb_data[{use_sb, 1'b0}]};
+  wire [255:0] src_flat = use_far ? sb_flat : win_flat;
   reg  [63:0]  lanes;
   reg  [7:0]   lane_on;
-  integer k;
+  reg          lane_match;
+  reg  [4:0]   lane_idx;
 
   always @* begin
     for (k = 0; k < 8; k = k + 1) begin
-      if (e_match)
-        lanes[k*8 +: 8] = src_flat[idx[k]*8 +: 8];
+      lane_match = (k < lane_b) ? e_match : p_match;
+      lane_idx = match_a ? idx[k] : p_idx[k];
+      if (lane_match)
+        lanes[k*8 +: 8] = src_flat[lane_idx*8 +: 8];
       else
         lanes[k*8 +: 8] = lit_bytes[k*8 +: 8];
-      lane_on[k] = (k >= lane0) && (k < lane0 + cnt);
+      lane_on[k] = (k >= lane0) && ((go_a && (k < lane_b)) || (go_b && (k >= lane_b) && (k < lane_b + cnt_b)));
     end
   end
 
@@ -168,7 +216,7 @@ module dve_lz4_copy (
 
   always @(posedge clk) begin
     for (k = 0; k < 8; k = k + 1) begin
-      if (go && lane_on[k])
+      if (lane_on[k])
         group[o[4:3]][k*8 +: 8] <= lanes[k*8 +: 8];
     end
   end
@@ -177,44 +225,53 @@ module dve_lz4_copy (
   wire [13:0] plan_next = plan + {1'b0, op_len};
   wire        lit_over = (plan_next > 14'd4096) || (op_last && (plan_next != 14'd4096));
   wire        lit_overtake = (op_len != 13'd0) && (plan >= op_arg[13:0] + 14'd65);
-  wire        match_before = ({2'd0, op_arg} > {2'd0, plan});
+  wire        match_before = (op_arg > {2'd0, plan});
   wire        match_over = (plan_next > 14'd4096);
   wire        match_overtake = (plan_next >= op_end + 14'd65);
   wire        op_bad = op_match ? (match_before || match_over || match_overtake) : (lit_over || lit_overtake);
 
   // MATCH START INDICES
-  reg  [4:0]  start_idx [0:7];
-  reg  [3:0]  lane_rel;
+  wire [13:0] source = plan - op_arg[13:0];
+  wire [13:0] source_last = plan_next - op_arg[13:0] - 14'd1;
+  reg  [4:0]  first_idx [0:7];
+  reg  [3:0]  rel;
 
   always @* begin
     for (k = 0; k < 8; k = k + 1) begin
-      lane_rel = k[3:0] - {1'b0, p_r};
-      if (p_short)
-        start_idx[k] = p_s[4:0] + {2'd0, mod_small(lane_rel, p_d)};
+      rel = k[3:0] - {1'b0, plan[2:0]};
+      if (op_arg < 16'd8)
+        first_idx[k] = source[4:0] + {2'd0, mod_small(rel, op_arg[2:0])};
       else
-        start_idx[k] = p_s[4:0] + {lane_rel[3], lane_rel};
+        first_idx[k] = source[4:0] + {rel[3], rel};
     end
   end
 
   // NEXT-CYCLE INDICES
-  reg  [4:0]  next_idx [0:7];
-  reg  [3:0]  lane_wrap;
+  reg  [4:0]  next_idx_a [0:7];
+  reg  [4:0]  next_idx_b [0:7];
+  reg  [3:0]  wrap;
 
   always @* begin
     for (k = 0; k < 8; k = k + 1) begin
-      lane_wrap = k[3:0] + 4'd8 - {1'b0, er};
+      wrap = k[3:0] + 4'd8 - {1'b0, er};
       if (e_short && (mcycle == 2'd0))
-        next_idx[k] = ey + {2'd0, mod_small(lane_wrap, ed)};
+        next_idx_a[k] = ey + {2'd0, mod_small(wrap, ed)};
       else if (e_short && (mcycle == 2'd1))
-        next_idx[k] = ey + 5'd16 + k[4:0] - {2'd0, er} - {2'd0, short_extra(ed)};
+        next_idx_a[k] = ey + 5'd16 + k[4:0] - {2'd0, er} - {2'd0, short_extra(ed)};
       else
-        next_idx[k] = idx[k] + 5'd8;
+        next_idx_a[k] = idx[k] + 5'd8;
+
+      wrap = k[3:0] + 4'd8 - {1'b0, p_r};
+      if (p_short)
+        next_idx_b[k] = p_s[4:0] + {2'd0, mod_small(wrap, p_d)};
+      else
+        next_idx_b[k] = p_idx[k] + 5'd8;
     end
   end
 
-  wire [13:0] p_src_last = p_s + {1'b0, p_len} - 14'd1;
-
   // PIPELINE CONTROL
+  wire [3:0] cnt_all = cnt_a + (go_b ? cnt_b : 4'd0);
+
   always @(posedge clk) begin
     if (rst || clear) begin
       running <= 1'b0;
@@ -227,6 +284,7 @@ module dve_lz4_copy (
       keep_addr <= 14'd0;
       pv <= 1'b0;
       ev <= 1'b0;
+      sb_next <= 2'd0;
     end else if (start) begin
       running <= 1'b1;
       error <= 1'b0;
@@ -238,55 +296,57 @@ module dve_lz4_copy (
       keep_addr <= {1'b0, base};
       pv <= 1'b0;
       ev <= 1'b0;
+      sb_next <= 2'd0;
     end else if (active) begin
       // queue head into the prepared stage
-      if (op_valid && (!pv || exec_take) && op_bad)
+      if (op_valid && (!pv || go_b) && op_bad)
         error <= 1'b1;
       if (prep_take && !op_bad) begin
         pv <= 1'b1;
         plan <= plan_next;
-      end else if (exec_take) begin
+        if (op_match && (op_arg > 16'd32))
+          sb_next <= (sb_next == 2'd2) ? 2'd0 : sb_next + 2'd1;
+      end else if (go_b) begin
         pv <= 1'b0;
       end
 
-      // execution
-      if (go) begin
-        o <= o + {9'd0, cnt};
-        rem <= rem_left;
-        if (!e_match) begin
-          lp <= lp + {10'd0, cnt};
-          lx <= lx + 14'd8;
-          keep_addr <= lp + {10'd0, cnt};
-        end else begin
-          sp <= sp + {10'd0, cnt};
-          if (mcycle != 2'd3)
-            mcycle <= mcycle + 2'd1;
-        end
-        if (last_cycle && e_last)
-          ops_done <= 1'b1;
-      end
+      // output
+      if (go_a || go_b)
+        o <= o + {9'd0, cnt_all};
+      if ((go_a && e_last && end_a) || (go_b && p_last && end_b))
+        ops_done <= 1'b1;
 
-      if (exec_take) begin
+      // executing operation
+      if (go_b && !end_b) begin
         ev <= 1'b1;
-      end else if (ex_finish) begin
-        ev <= 1'b0;
-      end
-
-      if (exec_take) begin
         e_match <= p_match;
         e_last <= p_last;
         e_far <= p_far;
         e_short <= p_short;
-        rem <= p_len;
-        lp <= p_end;
-        lx <= p_x;
-        keep_addr <= p_end;
-        mcycle <= 2'd0;
+        e_sb <= p_sb;
+        rem <= rem_b;
+        lp <= p_end + {10'd0, cnt_b};
+        lx <= p_x + 14'd8;
+        mcycle <= 2'd1;
         ey <= p_s[4:0];
         er <= p_r;
         ed <= p_d;
-        sp <= p_s;
+        sp <= p_s + {10'd0, cnt_b};
+      end else if (go_a) begin
+        ev <= !end_a;
+        rem <= rem_a;
+        lp <= lp + {10'd0, cnt_a};
+        lx <= lx + 14'd8;
+        sp <= sp + {10'd0, cnt_a};
+        if (mcycle != 2'd3)
+          mcycle <= mcycle + 2'd1;
       end
+
+      // input still needed
+      if (go_b)
+        keep_addr <= p_match ? p_end : p_end + {10'd0, cnt_b};
+      else if (go_a && !e_match)
+        keep_addr <= lp + {10'd0, cnt_a};
 
       // line writes
       if (wr_req && wr_gnt)
@@ -303,65 +363,109 @@ module dve_lz4_copy (
       p_len <= op_len;
       p_end <= op_match ? op_end : op_arg[13:0];
       p_x <= op_arg[13:0] - {11'd0, plan[2:0]};
-      p_s <= plan - op_arg[13:0];
+      p_s <= source;
       p_d <= op_arg[2:0];
       p_r <= plan[2:0];
       p_short <= (op_arg < 16'd8);
       p_far <= (op_arg > 16'd32);
+      p_sb <= sb_next;
+      for (k = 0; k < 8; k = k + 1)
+        p_idx[k] <= first_idx[k];
     end
   end
 
   always @(posedge clk) begin
     for (k = 0; k < 8; k = k + 1) begin
-      if (active && exec_take)
-        idx[k] <= start_idx[k];
-      else if (active && go && e_match)
-        idx[k] <= next_idx[k];
+      if (go_b && !end_b)
+        idx[k] <= next_idx_b[k];
+      else if (go_a && e_match)
+        idx[k] <= next_idx_a[k];
     end
   end
 
   // LINE WRITES
-  assign wr_req = active && (written < {1'b0, o[12:4]}) && (written < loaded_line);
+  assign wr_req = active && ({1'b0, written} < {1'b0, o[12:4]}) && (written < loaded_line);
   assign wr_line = written[7:0];
   assign wr_data = written[0] ? {group[3], group[2]} : {group[1], group[0]};
 
   // SOURCE FETCH
-  wire        fetching = ev && e_match && e_far && (fetch_line <= fetch_last);
-  wire        fetch_here = sb_valid[fetch_line[0]] && (sb_tag[fetch_line[0]] == fetch_line);
-  wire        slot_busy = sb_valid[fetch_line[0]] && (sb_tag[fetch_line[0]] >= src_first) && (sb_tag[fetch_line[0]] < fetch_line);
-  wire        line_ready = fill_done || (fetch_line < written);
+  // Far matches take the three source buffers in turn, so the executing
+  // match, the prepared one and the queue head each have their own. Lines
+  // are fetched for the executing match first, then the prepared one, then
+  // the queue head. A buffered line never goes stale: history lines are
+  // read only once written, and pending lines never change.
+  reg         q_started;
+  reg  [8:0]  q_fetch;
+  reg  [8:0]  q_fetch_last;
+  reg  [8:0]  q_fetch_first;
 
-  assign src_req = active && fetching && !fetch_here && !fetch_wait && !slot_busy && line_ready;
+  wire        q_far = op_valid && op_match && (op_arg > 16'd32);
+  wire        need_e = ev && e_match && e_far && (e_fetch <= e_fetch_last);
+  wire        need_p = pv && p_match && p_far && (p_fetch <= p_fetch_last);
+  wire        need_q = q_far && q_started && (q_fetch <= q_fetch_last);
+  wire [1:0]  target = need_e ? 2'd0 : (need_p ? 2'd1 : 2'd2);
+  wire [8:0]  fetch_line = need_e ? e_fetch : (need_p ? p_fetch : q_fetch);
+  wire [1:0]  fetch_sb = need_e ? e_sb : (need_p ? p_sb : sb_next);
+  wire [8:0]  fetch_first = need_e ? sp[12:4] : (need_p ? p_s[12:4] : q_fetch_first);
+  wire [2:0]  fetch_index = {fetch_sb, fetch_line[0]};
+  wire        fetch_here = sb_valid[fetch_index] && (sb_tag[fetch_index] == fetch_line);
+  wire        slot_busy = sb_valid[fetch_index] && (sb_tag[fetch_index] >= fetch_first) && (sb_tag[fetch_index] < fetch_line);
+  wire        line_ready = fill_done || (fetch_line < written);
+  wire        fetching = active && (need_e || need_p || need_q);
+  wire        fetch_step = fetching && (fetch_here || (src_req && src_gnt));
+
+  assign src_req = fetching && !fetch_here && !slot_busy && line_ready;
   assign src_pend = fill_done;
   assign src_line = fetch_line[7:0];
 
+  wire [8:0]  p_fetch_now = (fetch_step && (target == 2'd1)) ? p_fetch + 9'd1 : p_fetch;
+  wire [8:0]  q_fetch_now = (fetch_step && (target == 2'd2)) ? q_fetch + 9'd1 : q_fetch;
+
   always @(posedge clk) begin
-    if (rst || start) begin
-      sb_valid[0] <= 1'b0;
-      sb_valid[1] <= 1'b0;
+    if (rst || clear || start) begin
+      sb_valid <= 6'd0;
       fetch_wait <= 1'b0;
-      fetch_line <= 9'd0;
-      fetch_last <= 9'd0;
+      q_started <= 1'b0;
+      e_fetch <= 9'd1;
+      e_fetch_last <= 9'd0;
+      p_fetch <= 9'd1;
+      p_fetch_last <= 9'd0;
+      q_fetch <= 9'd1;
+      q_fetch_last <= 9'd0;
     end else begin
-      if (active && exec_take) begin
-        fetch_line <= p_s[12:4];
-        fetch_last <= p_src_last[12:4];
-      end else if (active && fetching && fetch_here) begin
-        fetch_line <= fetch_line + 9'd1;
-      end else if (src_req && src_gnt) begin
-        fetch_line <= fetch_line + 9'd1;
+      if (prep_take) begin
+        q_started <= 1'b0;
+      end else if (active && q_far && !q_started) begin
+        q_started <= 1'b1;
+        q_fetch <= source[12:4];
+        q_fetch_last <= source_last[12:4];
+        q_fetch_first <= source[12:4];
+      end else if (fetch_step && (target == 2'd2)) begin
+        q_fetch <= q_fetch + 9'd1;
       end
 
+      if (prep_take) begin
+        p_fetch <= q_started ? q_fetch_now : source[12:4];
+        p_fetch_last <= source_last[12:4];
+      end else if (fetch_step && (target == 2'd1)) begin
+        p_fetch <= p_fetch + 9'd1;
+      end
+
+      if (active && go_b && !end_b) begin
+        e_fetch <= p_fetch_now;
+        e_fetch_last <= p_fetch_last;
+      end else if (fetch_step && (target == 2'd0)) begin
+        e_fetch <= e_fetch + 9'd1;
+      end
+
+      fetch_wait <= src_req && src_gnt;
       if (src_req && src_gnt) begin
-        fetch_wait <= 1'b1;
-        fetch_slot <= fetch_line[0];
+        fetch_slot <= fetch_index;
         fetch_tag <= fetch_line;
         fetch_pend <= fill_done;
-        sb_valid[fetch_line[0]] <= 1'b0;
+        sb_valid[fetch_index] <= 1'b0;
       end
-
       if (fetch_wait) begin
-        fetch_wait <= 1'b0;
         sb_tag[fetch_slot] <= fetch_tag;
         sb_valid[fetch_slot] <= 1'b1;
       end
