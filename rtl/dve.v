@@ -107,6 +107,7 @@ module dve #(
   wire              route_valid;
   wire [7:0]        route_tag;
   wire [255:0]      route_fp;
+  wire [5:0]        route_set;
   wire              route_hit;
   wire              route_lz4;
   wire [35:0]       route_ref;
@@ -217,6 +218,7 @@ module dve #(
     .route_valid  (route_valid),
     .route_tag    (route_tag),
     .route_fp     (route_fp),
+    .route_set    (route_set),
     .route_hit    (route_hit),
     .route_lz4    (route_lz4),
     .route_ref    (route_ref),
@@ -264,6 +266,7 @@ module dve #(
     .ntc_hold    (unique_busy),
     .ntc_tag     (route_tag),
     .ntc_fp      (route_fp),
+    .ntc_set     (route_set),
     .ntc_hit     (route_hit),
     .ack_valid   (ack_valid),
     .ack_tag     (ack_tag),

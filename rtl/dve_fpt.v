@@ -12,6 +12,7 @@ module dve_fpt #(
   input                ntc_hold,
   input  [7:0]         ntc_tag,
   input  [255:0]       ntc_fp,
+  input  [5:0]         ntc_set,
   input                ntc_hit,
 
   // OLDEST ACKNOWLEDGE
@@ -79,20 +80,20 @@ module dve_fpt #(
   reg [1:0] s4_way;
   reg [5:0] s4_set;
   reg [21:0] s4_meta;
-  reg [255:0] op_fp;                   // fingerprint of the notice in flight
+  reg [255:0] op_fp;                   // follows the oldest notice until it issues, then holds
 
   wire l4_write = s4_valid & s4_write;
 
-  wire ntc_busy = (s1_valid & ~s1_ack) | (s2_valid & ~s2_ack) | (s3_valid & ~s3_ack) | (s4_valid & ~s4_ack);
-  wire ack_busy = (s1_valid & s1_ack) | (s2_valid & s2_ack) | (s3_valid & s3_ack) | (s4_valid & s4_ack);
+  reg ntc_busy;                        // a notice is in L1 to L4
+  reg ack_busy;                        // an acknowledge is in L1 to L4
 
   // ISSUE AT L0
   // At most one notice and one acknowledge are in flight, and never two on one set, so an
   // operation always reads a set that no operation ahead of it will still write.
-  wire [5:0] ntc_set = ntc_fp[5:0];
   wire [5:0] ack_set = ack_entry[7:2];
   wire slot_free = ~clear_q & ~l4_write;
-  wire ack_go = slot_free & ack_valid & ~ack_busy & ~(ntc_busy & (op_fp[5:0] == ack_set));
+  wire ack_first = ack_valid & ~ack_busy;
+  wire ack_go = slot_free & ack_first & ~(ntc_busy & (op_fp[5:0] == ack_set));
   wire ntc_go = slot_free & ~ack_go & ntc_valid & ~ntc_hold & ~ntc_busy & ~(ack_busy & (ack_set_q == ntc_set));
   wire read_go = ack_go | ntc_go;
 
@@ -107,7 +108,11 @@ module dve_fpt #(
       s4_valid <= 1'b0;
       s4_ack <= 1'b0;
       ack_set_q <= 6'd0;
+      ntc_busy <= 1'b0;
+      ack_busy <= 1'b0;
     end else begin
+      ntc_busy <= ntc_go | (ntc_busy & ~(s4_valid & ~s4_ack));
+      ack_busy <= ack_go | (ack_busy & ~(s4_valid & s4_ack));
       s1_valid <= read_go;
       s1_ack <= ack_go;
       s2_valid <= s1_valid;
@@ -132,7 +137,9 @@ module dve_fpt #(
   );
 
   // WAYS
-  wire [5:0]  ram_addr = clear_q ? clear_index : l4_write ? s4_set : ack_go ? ack_set : ntc_set;
+  // An acknowledge that is first in line but not issued leaves no notice to issue either, so
+  // the address select need not wait for the issue decision.
+  wire [5:0]  ram_addr = clear_q ? clear_index : l4_write ? s4_set : ack_first ? ack_set : ntc_set;
   wire [27:0] meta_wdata = clear_q ? 28'd0 : {6'd0, s4_meta};
   wire [63:0] diff_all;
   wire [87:0] meta_all;
@@ -310,7 +317,7 @@ module dve_fpt #(
       s4_set <= 6'd0;
       s4_meta <= 22'd0;
     end else begin
-      if (ntc_go)
+      if (~ntc_busy)
         op_fp <= ntc_fp;
       if (s3_valid) begin
         s4_write <= (is_ntc & ntc_ok) | (is_ack & ~ack_empty);

@@ -18,6 +18,7 @@ module dve_ntc_q (
   output         route_valid,
   output [7:0]   route_tag,
   output [255:0] route_fp,
+  output [5:0]   route_set,        // route_fp[5:0], from its own register
   output         route_hit,
   output         route_lz4,
   output [35:0]  route_ref,
@@ -145,6 +146,22 @@ module dve_ntc_q (
       assign len_all[k*13 +: 13] = len;
     end
   endgenerate
+
+  // SET OF THE OLDEST UNROUTED NOTICE
+  // A register of its own keeps the pointer's wide select out of the table address path.
+  wire [1:0] rt_next = rt_ptr + {1'b0, route_done};
+  reg  [5:0] route_set_q;
+
+  always @(posedge clk) begin
+    if (rst)
+      route_set_q <= 6'd0;
+    else if (accept & (wr_ptr == rt_next))
+      route_set_q <= s_ntc_fp[5:0];
+    else
+      route_set_q <= fp_all[rt_next*256 +: 6];
+  end
+
+  assign route_set = route_set_q;
 
   // ROUTING SIDE
   assign route_valid = used_all[rt_ptr] & ~routed_all[rt_ptr];

@@ -60,7 +60,9 @@ module dve_pass #(
 
   // EAST BUFFER
   // Steering sends only against credits, and a credit returns when a beat leaves for the
-  // output, so the buffer takes every beat that the output cannot.
+  // output, so the buffer takes every beat that the output cannot. The slot at the write
+  // pointer is always free, so it is written whether or not the beat bypasses it, which keeps
+  // m_out_tready off the slot enables.
   reg [2:0] write_ptr;
   reg [2:0] read_ptr;
   reg [3:0] count;
@@ -81,7 +83,7 @@ module dve_pass #(
       always @(posedge gclk) begin
         if (rst)
           beat <= 137'd0;
-        else if (push & (write_ptr == k))
+        else if (stage2_valid & (write_ptr == k))
           beat <= stage2_beat;
       end
 
