@@ -18,7 +18,7 @@ module dve_ntc_q (
   output         route_valid,
   output [7:0]   route_tag,
   output [255:0] route_fp,
-  output [5:0]   route_set,        // route_fp[5:0], from its own register
+  output [5:0]   route_set,
   output         route_hit,
   output         route_lz4,
   output [35:0]  route_ref,
@@ -147,24 +147,27 @@ module dve_ntc_q (
     end
   endgenerate
 
-  // SET OF THE OLDEST UNROUTED NOTICE
-  // A register of its own keeps the pointer's wide select out of the table address path.
+  // VALID AND SET OF THE OLDEST UNROUTED NOTICE
+  // Registers of their own keep the pointer's wide select out of the table issue path.
   wire [1:0] rt_next = rt_ptr + {1'b0, route_done};
+  wire       load_next = accept & (wr_ptr == rt_next);
+  reg        route_valid_q;
   reg  [5:0] route_set_q;
 
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      route_valid_q <= 1'b0;
       route_set_q <= 6'd0;
-    else if (accept & (wr_ptr == rt_next))
-      route_set_q <= s_ntc_fp[5:0];
-    else
-      route_set_q <= fp_all[rt_next*256 +: 6];
+    end else begin
+      route_valid_q <= load_next | (used_all[rt_next] & ~routed_all[rt_next]);
+      route_set_q <= load_next ? s_ntc_fp[5:0] : fp_all[rt_next*256 +: 6];
+    end
   end
 
+  assign route_valid = route_valid_q;
   assign route_set = route_set_q;
 
   // ROUTING SIDE
-  assign route_valid = used_all[rt_ptr] & ~routed_all[rt_ptr];
   assign route_tag = tag_all[rt_ptr*8 +: 8];
   assign route_fp = fp_all[rt_ptr*256 +: 256];
   assign route_hit = hit_all[rt_ptr];
