@@ -306,7 +306,7 @@ module dve_lane #(
   wire         inline_req;
   wire         pair_req;
   wire         pair_gnt;
-  wire [7:0]   cmp_line;
+  wire [7:0]   pair_line;
   wire [8:0]   available = decoding ? written : (raw_check ? 9'd256 : 9'd0);
 
   dve_lane_cmp u_cmp (
@@ -320,7 +320,7 @@ module dve_lane #(
     .window_bytes (window_bytes),
     .inline_req   (inline_req),
     .pair_req     (pair_req),
-    .line         (cmp_line),
+    .pair_line    (pair_line),
     .pair_gnt     (pair_gnt),
     .hist_rdata   (hist_rdata),
     .pend_rdata   (pend_rdata),
@@ -356,10 +356,12 @@ module dve_lane #(
   wire hist_busy = load_we || refill_req || wr_req || hist_src;
 
   // PENDING PORT ARBITRATION
+  // Inline compares go first, then match sources, then the read-back of
+  // lines decoded during the fill, which is needed only at the end.
   wire pend_busy = fill_we || rd_en || inline_req;
-  wire pend_src_gnt = src_req && src_pend && !pend_busy && !pair_gnt;
+  wire pend_src_gnt = src_req && src_pend && !pend_busy;
 
-  assign pair_gnt = pair_req && !hist_busy && !pend_busy;
+  assign pair_gnt = pair_req && !hist_busy && !pend_busy && !(src_req && src_pend);
   assign src_gnt = src_pend ? pend_src_gnt : hist_src_gnt;
 
   assign hist_ce = load_we || refill_req || wr_gnt || hist_src_gnt || pair_gnt;
@@ -368,14 +370,15 @@ module dve_lane #(
                      refill_req ? refill_line :
                      wr_gnt ? wr_line :
                      hist_src_gnt ? src_line :
-                     cmp_line;
+                     pair_line;
   assign hist_wdata = load_we ? load_data : wr_data;
 
   assign pend_ce = fill_we || rd_en || inline_req || pair_gnt || pend_src_gnt;
   assign pend_we = fill_we;
   assign pend_addr = fill_we ? fill_line :
                      rd_en ? rd_line :
-                     (inline_req || pair_gnt) ? cmp_line :
+                     inline_req ? wr_line :
+                     pair_gnt ? pair_line :
                      src_line;
 
 endmodule

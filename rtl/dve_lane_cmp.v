@@ -1,4 +1,4 @@
-// Decoded or raw copy against the pending buffer, one line at a time in order.
+// Decoded or raw copy against the pending buffer, one line at a time.
 module dve_lane_cmp (
   input              clk,
   input              rst,
@@ -10,9 +10,9 @@ module dve_lane_cmp (
   input      [7:0]   hist_wr_line,
   input      [255:0] window_bytes,   // copy engine's output window, still holding that line next cycle
 
-  output             inline_req,     // read the pending buffer only, beside the history write
-  output             pair_req,       // read both buffers
-  output     [7:0]   line,
+  output             inline_req,     // read the pending line beside the history write
+  output             pair_req,       // read the same line from both buffers
+  output     [7:0]   pair_line,
   input              pair_gnt,
   input      [127:0] hist_rdata,
   input      [127:0] pend_rdata,
@@ -21,16 +21,24 @@ module dve_lane_cmp (
   output             complete
 );
 
-  reg  [8:0]  next;                   // next line to compare
+  // Lines written before the pending buffer filled are read back from the
+  // history buffer when both ports are free. Lines written later are checked
+  // as they are written.
+  reg         marked;
+  reg  [8:0]  mark;                   // first line checked inline
+  reg  [8:0]  back_next;
+  reg  [8:0]  inline_next;
   reg         check;
   reg         check_inline;
   reg         check_half;
 
-  wire searching = enable && !mismatch && !next[8];
+  wire [8:0]  mark_now = marked ? mark : available;
+  wire [8:0]  inline_now = marked ? inline_next : available;
+  wire        searching = enable && !mismatch;
 
-  assign inline_req = searching && hist_wr && (hist_wr_line == next[7:0]);
-  assign pair_req = searching && !inline_req && (next < available);
-  assign line = next[7:0];
+  assign inline_req = searching && hist_wr && !inline_now[8] && (hist_wr_line == inline_now[7:0]);
+  assign pair_req = searching && (back_next < mark_now);
+  assign pair_line = back_next[7:0];
 
   // COMPARE
   // The inline line is taken from the output window one cycle after its
@@ -38,25 +46,31 @@ module dve_lane_cmp (
   wire [127:0] copy_line = check_inline ? (check_half ? window_bytes[255:128] : window_bytes[127:0]) : hist_rdata;
   wire         differ = |(copy_line ^ pend_rdata);
 
-  assign complete = mismatch || (next[8] && !check);
+  assign complete = mismatch || (marked && inline_next[8] && (back_next == mark) && !check);
 
   always @(posedge clk) begin
-    if (rst) begin
-      next <= 9'd0;
+    if (rst || start) begin
+      marked <= 1'b0;
+      mark <= 9'd0;
+      back_next <= 9'd0;
+      inline_next <= 9'd0;
       check <= 1'b0;
       check_inline <= 1'b0;
       check_half <= 1'b0;
       mismatch <= 1'b0;
-    end else if (start) begin
-      next <= 9'd0;
-      check <= 1'b0;
-      mismatch <= 1'b0;
     end else begin
+      if (enable && !marked) begin
+        marked <= 1'b1;
+        mark <= available;
+        inline_next <= available;
+      end
+      if (inline_req)
+        inline_next <= inline_now + 9'd1;
+      if (pair_req && pair_gnt)
+        back_next <= back_next + 9'd1;
       check <= inline_req || (pair_req && pair_gnt);
       check_inline <= inline_req;
-      check_half <= next[0];
-      if (inline_req || (pair_req && pair_gnt))
-        next <= next + 9'd1;
+      check_half <= hist_wr_line[0];
       if (check && differ)
         mismatch <= 1'b1;
     end
