@@ -100,7 +100,6 @@ module dve_lane #(
   wire         load_done;
   wire [13:0]  load_user;
   wire         load_length_bad;
-  wire         load_seen;
   wire         fill_done;
   wire         parse_error;
   wire         copy_error;
@@ -208,7 +207,6 @@ module dve_lane #(
     .beat_keep  (cpy_keep_r),
     .beat_last  (cpy_last_r),
     .beat_user  (cpy_user_r),
-    .seen       (load_seen),
     .user       (load_user),
     .wr_en      (load_we),
     .wr_line    (load_line),
@@ -221,7 +219,7 @@ module dve_lane #(
   wire [12:0]  base = 13'd4096 - load_user[12:0];
   wire         refill_req;
   wire [7:0]   refill_line;
-  wire [13:0]  keep_addr;
+  wire [8:0]   keep_line;
   wire [13:0]  lit_addr;
   wire [63:0]  lit_bytes;
   wire [8:0]   loaded_line;
@@ -253,7 +251,7 @@ module dve_lane #(
     .refill_line (refill_line),
     .refill_gnt  (refill_req),
     .hist_rdata  (hist_rdata),
-    .keep_addr   (keep_addr),
+    .keep_line   (keep_line),
     .lit_addr    (lit_addr),
     .lit_bytes   (lit_bytes),
     .loaded_line (loaded_line),
@@ -272,7 +270,7 @@ module dve_lane #(
     .rst          (rst),
     .clear        (start),
     .start        (dec_start),
-    .base         (base),
+    .base_line    (base[11:4]),
     .stop         (parse_error),
     .fill_done    (fill_done),
     .op_valid     (op_valid),
@@ -282,7 +280,7 @@ module dve_lane #(
     .op_len       (op_len),
     .op_end       (op_end),
     .op_pop       (op_pop),
-    .keep_addr    (keep_addr),
+    .keep_line    (keep_line),
     .lit_addr     (lit_addr),
     .lit_bytes    (lit_bytes),
     .loaded_line  (loaded_line),

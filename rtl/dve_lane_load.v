@@ -9,7 +9,6 @@ module dve_lane_load (
   input              beat_last,
   input      [13:0]  beat_user,
 
-  output reg         seen,           // first beat taken, user is valid
   output reg [13:0]  user,           // {lz4, len} from the first beat
   output             wr_en,
   output     [7:0]   wr_line,
@@ -19,6 +18,7 @@ module dve_lane_load (
 );
 
   reg          taking;
+  reg          seen;
   reg  [3:0]   shift;                 // byte position of the copy within its first line
   reg  [8:0]   line;
   reg          placeable;
@@ -30,7 +30,7 @@ module dve_lane_load (
   wire         lz4_now = first ? beat_user[13] : user[13];
   wire [12:0]  len_now = first ? beat_user[12:0] : user[12:0];
   wire         len_legal = (len_now != 13'd0) && (len_now <= 13'd4096);
-  wire [12:0]  place_now = lz4_now ? (13'd4096 - len_now) : 13'd0;
+  wire [11:0]  place_now = lz4_now ? (12'd0 - len_now[11:0]) : 12'd0;
   wire [3:0]   shift_now = first ? place_now[3:0] : shift;
   wire [8:0]   line_now = first ? {1'b0, place_now[11:4]} : line;
   wire         placeable_now = first ? len_legal : placeable;
@@ -40,10 +40,14 @@ module dve_lane_load (
   // bytes carried out of the last beat never need a line of their own.
   reg  [127:0] rotated;
   reg  [127:0] merged;
+  reg  [3:0]   from;
   integer j;
 
   always @* begin
-    rotated = {beat_data, beat_data} >> ((5'd16 - {1'b0, shift_now}) * 8);
+    for (j = 0; j < 16; j = j + 1) begin
+      from = j[3:0] - shift_now;
+      rotated[j*8 +: 8] = beat_data[from*8 +: 8];
+    end
     for (j = 0; j < 16; j = j + 1)
       merged[j*8 +: 8] = (j < shift_now) ? carry[j*8 +: 8] : rotated[j*8 +: 8];
   end

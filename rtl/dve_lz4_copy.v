@@ -4,7 +4,7 @@ module dve_lz4_copy (
   input              rst,
   input              clear,          // a new write begins
   input              start,          // decode begins, base is valid
-  input      [12:0]  base,
+  input      [7:0]   base_line,      // line of the first input byte
   input              stop,           // parser found a malformed block
   input              fill_done,      // pending buffer holds the whole chunk
 
@@ -16,7 +16,7 @@ module dve_lz4_copy (
   input      [13:0]  op_end,
   output             op_pop,
 
-  output reg [13:0]  keep_addr,
+  output reg [8:0]   keep_line,      // line of the oldest input byte still needed
   output     [13:0]  lit_addr,
   input      [63:0]  lit_bytes,
   input      [8:0]   loaded_line,
@@ -59,15 +59,17 @@ module dve_lz4_copy (
     end
   endfunction
 
+  /* verilator lint_off UNUSEDSIGNAL */
   function [2:0] mod_small;
     input [3:0] x;
     input [2:0] d;
     reg   [3:0] wide;
     begin
       wide = x % {1'b0, d};
-      mod_small = wide[2:0];
+      mod_small = wide[2:0];      // below d, so below 7
     end
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   integer k;
 
@@ -141,8 +143,8 @@ module dve_lz4_copy (
   wire [3:0]  cnt_a = !ev ? 4'd0 : ((rem < {9'd0, room}) ? rem[3:0] : room);
   wire [12:0] rem_a = rem - {9'd0, cnt_a};
 
-  wire [13:0] lit_top_a = lp + {10'd0, cnt_a} - 14'd1;
-  wire        lit_ready_a = lit_top_a[12:4] < loaded_line;
+  wire [13:0] lit_next_a = lp + {10'd0, cnt_a};
+  wire        lit_ready_a = lit_next_a <= {1'b0, loaded_line, 4'd0};
 
   wire [13:0] src_top_a = sp + {10'd0, cnt_a} - 14'd1;
   wire [1:0]  sb_valid_a = sb_valid[{e_sb, 1'b0} +: 2];
@@ -162,10 +164,11 @@ module dve_lz4_copy (
   wire [3:0]  lane_b = {1'b0, lane0} + cnt_a;
   wire [3:0]  room_b = 4'd8 - lane_b;
   wire [3:0]  cnt_b = (p_len < {9'd0, room_b}) ? p_len[3:0] : room_b;
+  wire [3:0]  lane_end_b = lane_b + cnt_b;
   wire [12:0] rem_b = p_len - {9'd0, cnt_b};
 
-  wire [13:0] lit_top_b = p_end + {10'd0, cnt_b} - 14'd1;
-  wire        lit_ready_b = (cnt_b == 4'd0) || (lit_top_b[12:4] < loaded_line);
+  wire [13:0] lit_next_b = p_end + {10'd0, cnt_b};
+  wire        lit_ready_b = (cnt_b == 4'd0) || (lit_next_b <= {1'b0, loaded_line, 4'd0});
 
   wire [13:0] src_top_b = p_s + {10'd0, cnt_b} - 14'd1;
   wire [1:0]  sb_valid_b = sb_valid[{p_sb, 1'b0} +: 2];
@@ -208,7 +211,7 @@ module dve_lz4_copy (
         lanes[k*8 +: 8] = src_flat[lane_idx*8 +: 8];
       else
         lanes[k*8 +: 8] = lit_bytes[k*8 +: 8];
-      lane_on[k] = (k >= lane0) && ((go_a && (k < lane_b)) || (go_b && (k >= lane_b) && (k < lane_b + cnt_b)));
+      lane_on[k] = (k >= lane0) && ((go_a && (k < lane_b)) || (go_b && (k >= lane_b) && (k < lane_end_b)));
     end
   end
 
@@ -281,7 +284,7 @@ module dve_lz4_copy (
       o <= 13'd0;
       plan <= 14'd0;
       written <= 9'd0;
-      keep_addr <= 14'd0;
+      keep_line <= 9'd0;
       pv <= 1'b0;
       ev <= 1'b0;
       sb_next <= 2'd0;
@@ -293,7 +296,7 @@ module dve_lz4_copy (
       o <= 13'd0;
       plan <= 14'd0;
       written <= 9'd0;
-      keep_addr <= {1'b0, base};
+      keep_line <= {1'b0, base_line};
       pv <= 1'b0;
       ev <= 1'b0;
       sb_next <= 2'd0;
@@ -325,7 +328,7 @@ module dve_lz4_copy (
         e_short <= p_short;
         e_sb <= p_sb;
         rem <= rem_b;
-        lp <= p_end + {10'd0, cnt_b};
+        lp <= lit_next_b;
         lx <= p_x + 14'd8;
         mcycle <= 2'd1;
         ey <= p_s[4:0];
@@ -335,7 +338,7 @@ module dve_lz4_copy (
       end else if (go_a) begin
         ev <= !end_a;
         rem <= rem_a;
-        lp <= lp + {10'd0, cnt_a};
+        lp <= lit_next_a;
         lx <= lx + 14'd8;
         sp <= sp + {10'd0, cnt_a};
         if (mcycle != 2'd3)
@@ -344,9 +347,9 @@ module dve_lz4_copy (
 
       // input still needed
       if (go_b)
-        keep_addr <= p_match ? p_end : p_end + {10'd0, cnt_b};
+        keep_line <= p_match ? p_end[12:4] : lit_next_b[12:4];
       else if (go_a && !e_match)
-        keep_addr <= lp + {10'd0, cnt_a};
+        keep_line <= lit_next_a[12:4];
 
       // line writes
       if (wr_req && wr_gnt)
@@ -417,6 +420,11 @@ module dve_lz4_copy (
   assign src_req = fetching && !fetch_here && !slot_busy && line_ready;
   assign src_pend = fill_done;
   assign src_line = fetch_line[7:0];
+
+  // Only the line numbers of these addresses are used.
+  wire unused_bits = ^{src_top_a[13], src_top_a[3:0], src_top_b[13], src_top_b[3:0],
+                       source_last[13], source_last[3:0], lit_next_a[13], lit_next_a[3:0],
+                       lit_next_b[13], lit_next_b[3:0], p_end[13], p_end[3:0]};
 
   wire [8:0]  p_fetch_now = (fetch_step && (target == 2'd1)) ? p_fetch + 9'd1 : p_fetch;
   wire [8:0]  q_fetch_now = (fetch_step && (target == 2'd2)) ? q_fetch + 9'd1 : q_fetch;

@@ -12,7 +12,7 @@ module dve_lz4_parse (
   input              refill_gnt,
   input      [127:0] hist_rdata,
 
-  input      [13:0]  keep_addr,      // oldest input byte the copy still needs
+  input      [8:0]   keep_line,      // line of the oldest input byte the copy still needs
   input      [13:0]  lit_addr,       // first of eight literal bytes, may be up to 7 below the window
   output     [63:0]  lit_bytes,
   output     [8:0]   loaded_line,    // input lines below this one have been read into the window
@@ -43,24 +43,17 @@ module dve_lz4_parse (
   function [2:0] slot_of;
     input [9:0] line;
     reg   [4:0] sum;
+    reg   [2:0] rest;
     begin
-      sum = {3'd0, line[7:4]} + {1'b0, line[3:0]} + {4'd0, line[8]};
-      if (line[9])
-        slot_of = 3'd4;
-      else if (sum >= 5'd30)
-        slot_of = sum - 5'd30;
-      else if (sum >= 5'd25)
-        slot_of = sum - 5'd25;
-      else if (sum >= 5'd20)
-        slot_of = sum - 5'd20;
-      else if (sum >= 5'd15)
-        slot_of = sum - 5'd15;
-      else if (sum >= 5'd10)
-        slot_of = sum - 5'd10;
-      else if (sum >= 5'd5)
-        slot_of = sum - 5'd5;
-      else
-        slot_of = sum[2:0];
+      sum = {1'b0, line[7:4]} + {1'b0, line[3:0]} + {4'd0, line[8]};
+      case (sum)
+        5'd0, 5'd5, 5'd10, 5'd15, 5'd20, 5'd25, 5'd30: rest = 3'd0;
+        5'd1, 5'd6, 5'd11, 5'd16, 5'd21, 5'd26, 5'd31: rest = 3'd1;
+        5'd2, 5'd7, 5'd12, 5'd17, 5'd22, 5'd27:        rest = 3'd2;
+        5'd3, 5'd8, 5'd13, 5'd18, 5'd23, 5'd28:        rest = 3'd3;
+        default:                                       rest = 3'd4;
+      endcase
+      slot_of = line[9] ? 3'd4 : rest;
     end
   endfunction
 
@@ -85,7 +78,6 @@ module dve_lz4_parse (
   reg  [15:0]  offset;
 
   // WINDOW REFILL
-  wire [8:0] keep_line = keep_addr[12:4];
   wire [8:0] held_lines = loaded - keep_line;
 
   assign refill_req = running && !stop && !refill_wait && !loaded[8] && (held_lines < 9'd5);
@@ -120,9 +112,8 @@ module dve_lz4_parse (
   // LITERAL BYTES FOR THE COPY
   wire [2:0]   lit_slot = slot_of(lit_addr[13:4]);
   wire [255:0] lit_pair = {window[slot_after(lit_slot)], window[lit_slot]};
-  wire [127:0] lit_span = lit_pair[lit_addr[3:0]*8 +: 128];
 
-  assign lit_bytes = lit_span[63:0];
+  assign lit_bytes = lit_pair[lit_addr[3:0]*8 +: 64];
 
   // PARSE BYTES
   wire [2:0]   pp_slot = slot_of(pp[13:4]);
