@@ -166,8 +166,11 @@ module dve_steer #(
   // CHUNK BUS
   // One register per lane along the lanes' north edges; a beat stops at the lane it is for.
   // Payload registers load every cycle, since only the valid bit gives them meaning.
-  reg [LANES-1:0]   hop_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  reg [LANES-1:0]   hop_valid;            // the last lane's valid and destination go unused
   reg [3*LANES-1:0] hop_dest;
+  /* verilator lint_on UNUSEDSIGNAL */
+  reg [LANES-1:0]   hop_here;             // the beat in this register is for this lane
   reg [LANES-1:0]   hop_last;
   reg [128*LANES-1:0] hop_data;
 
@@ -194,18 +197,20 @@ module dve_steer #(
       always @(posedge clk) begin
         if (rst) begin
           hop_valid[k] <= 1'b0;
+          hop_here[k] <= 1'b0;
           hop_dest[k*3 +: 3] <= 3'd0;
           hop_last[k] <= 1'b0;
           hop_data[k*128 +: 128] <= 128'd0;
         end else begin
           hop_valid[k] <= feed_valid;
+          hop_here[k] <= feed_valid & (feed_dest == k);
           hop_dest[k*3 +: 3] <= feed_dest;
           hop_last[k] <= feed_last;
           hop_data[k*128 +: 128] <= feed_data;
         end
       end
 
-      assign chk_valid[k] = hop_valid[k] & (hop_dest[k*3 +: 3] == k);
+      assign chk_valid[k] = hop_here[k];
       assign chk_last[k] = hop_last[k];
       assign chk_data[k*128 +: 128] = hop_data[k*128 +: 128];
     end
@@ -293,8 +298,11 @@ module dve_steer #(
   end
 
   // COPY BUS
+  /* verilator lint_off UNUSEDSIGNAL */
   reg [LANES-1:0]     chop_valid;
   reg [3*LANES-1:0]   chop_dest;
+  /* verilator lint_on UNUSEDSIGNAL */
+  reg [LANES-1:0]     chop_here;
   reg [LANES-1:0]     chop_last;
   reg [128*LANES-1:0] chop_data;
   reg [16*LANES-1:0]  chop_keep;
@@ -328,6 +336,7 @@ module dve_steer #(
       always @(posedge clk) begin
         if (rst) begin
           chop_valid[k] <= 1'b0;
+          chop_here[k] <= 1'b0;
           chop_dest[k*3 +: 3] <= 3'd0;
           chop_last[k] <= 1'b0;
           chop_data[k*128 +: 128] <= 128'd0;
@@ -335,6 +344,7 @@ module dve_steer #(
           chop_user[k*14 +: 14] <= 14'd0;
         end else begin
           chop_valid[k] <= feed_valid;
+          chop_here[k] <= feed_valid & (feed_dest == k);
           chop_dest[k*3 +: 3] <= feed_dest;
           chop_last[k] <= feed_last;
           chop_data[k*128 +: 128] <= feed_data;
@@ -343,7 +353,7 @@ module dve_steer #(
         end
       end
 
-      assign cpy_valid[k] = chop_valid[k] & (chop_dest[k*3 +: 3] == k);
+      assign cpy_valid[k] = chop_here[k];
       assign cpy_last[k] = chop_last[k];
       assign cpy_data[k*128 +: 128] = chop_data[k*128 +: 128];
       assign cpy_keep[k*16 +: 16] = chop_keep[k*16 +: 16];
