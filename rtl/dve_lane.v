@@ -151,6 +151,7 @@ module dve_lane #(
   );
 
   // BUFFER PORTS
+  wire         wr_gnt;
   wire         hist_ce;
   wire         hist_we;
   wire [7:0]   hist_addr;
@@ -349,7 +350,7 @@ module dve_lane #(
   // Refills go first, so that a line write never waits on input it would
   // overwrite; then line writes, then match sources, then compare reads.
   wire hist_src = src_req && !src_pend;
-  wire wr_gnt = wr_req && !refill_req;
+  assign wr_gnt = wr_req && !refill_req;
   wire hist_src_gnt = hist_src && !refill_req && !wr_req;
   wire hist_busy = load_we || refill_req || wr_req || hist_src;
 

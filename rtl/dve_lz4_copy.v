@@ -59,17 +59,27 @@ module dve_lz4_copy (
     end
   endfunction
 
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Residues x mod d, three bits for each x from 0 to 15.
+  localparam [47:0] MOD3 = 48'h088442211088;
+  localparam [47:0] MOD5 = 48'h11a223444688;
+  localparam [47:0] MOD6 = 48'h688b1a22c688;
+  localparam [47:0] MOD7 = 48'h2358d11ac688;
+
   function [2:0] mod_small;
     input [3:0] x;
     input [2:0] d;
-    reg   [3:0] wide;
     begin
-      wide = x % {1'b0, d};
-      mod_small = wide[2:0];      // below d, so below 7
+      case (d)
+        3'd2:    mod_small = {2'd0, x[0]};
+        3'd3:    mod_small = MOD3[x*3 +: 3];
+        3'd4:    mod_small = {1'b0, x[1:0]};
+        3'd5:    mod_small = MOD5[x*3 +: 3];
+        3'd6:    mod_small = MOD6[x*3 +: 3];
+        3'd7:    mod_small = MOD7[x*3 +: 3];
+        default: mod_small = 3'd0;
+      endcase
     end
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   integer k;
 
