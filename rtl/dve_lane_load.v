@@ -41,15 +41,16 @@ module dve_lane_load (
   reg  [127:0] rotated;
   reg  [127:0] merged;
   reg  [3:0]   from;
-  integer j;
+  integer byte_index;
+  integer bit_index;
 
   always @* begin
-    for (j = 0; j < 16; j = j + 1) begin
-      from = j[3:0] - shift_now;
-      rotated[j*8 +: 8] = beat_data[from*8 +: 8];
+    for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin
+      from = byte_index[3:0] - shift_now;
+      rotated[byte_index*8 +: 8] = beat_data[from*8 +: 8];
     end
-    for (j = 0; j < 16; j = j + 1)
-      merged[j*8 +: 8] = (j < shift_now) ? carry[j*8 +: 8] : rotated[j*8 +: 8];
+    for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1)
+      merged[byte_index*8 +: 8] = (byte_index < shift_now) ? carry[byte_index*8 +: 8] : rotated[byte_index*8 +: 8];
   end
 
   // BYTE COUNT
@@ -58,8 +59,8 @@ module dve_lane_load (
 
   always @* begin
     kept = 5'd0;
-    for (j = 0; j < 16; j = j + 1)
-      kept = kept + {4'd0, beat_keep[j]};
+    for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1)
+      kept = kept + {4'd0, beat_keep[bit_index]};
   end
 
   wire [13:0]  delivered_now = (first ? 14'd0 : delivered) + {9'd0, kept};

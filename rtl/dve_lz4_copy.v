@@ -81,7 +81,12 @@ module dve_lz4_copy (
     end
   endfunction
 
-  integer k;
+  integer lane;
+  integer slot;
+  integer start_lane;
+  integer step_lane;
+  integer prep_lane;
+  integer index_lane;
 
   reg          running;
   reg  [12:0]  o;                     // next output byte
@@ -153,15 +158,22 @@ module dve_lz4_copy (
   wire [3:0]  cnt_a = !ev ? 4'd0 : ((rem < {9'd0, room}) ? rem[3:0] : room);
   wire [12:0] rem_a = rem - {9'd0, cnt_a};
 
+  // READINESS
+  // A cycle reads the line of its first byte and, when its bytes cross the
+  // line end, the next line. Only the byte offset is added to the count, so
+  // the stall logic has no wide adder.
   wire [13:0] lit_next_a = lp + {10'd0, cnt_a};
-  wire        lit_ready_a = lit_next_a <= {1'b0, loaded_line, 4'd0};
+  wire [8:0]  lp_after = lp[12:4] + 9'd1;
+  wire        lit_cross_a = ({1'b0, lp[3:0]} + {1'b0, cnt_a}) > 5'd16;
+  wire        lit_ready_a = lit_cross_a ? (lp_after < loaded_line) : (lp[12:4] < loaded_line);
 
-  wire [13:0] src_top_a = sp + {10'd0, cnt_a} - 14'd1;
+  wire [8:0]  sp_after = sp[12:4] + 9'd1;
   wire [1:0]  sb_valid_a = sb_valid[{e_sb, 1'b0} +: 2];
   wire [8:0]  sb_tag_a0 = sb_tag[{e_sb, 1'b0}];
   wire [8:0]  sb_tag_a1 = sb_tag[{e_sb, 1'b1}];
+  wire        src_cross_a = ({1'b0, sp[3:0]} + {1'b0, cnt_a}) > 5'd16;
   wire        far_ready_a = here(sb_valid_a, sb_tag_a0, sb_tag_a1, sp[12:4]) &&
-                            here(sb_valid_a, sb_tag_a0, sb_tag_a1, src_top_a[12:4]);
+                            (!src_cross_a || here(sb_valid_a, sb_tag_a0, sb_tag_a1, sp_after));
 
   // The line two ahead of the oldest unwritten line shares its window slots.
   wire        window_full = (o[12:4] >= written + 9'd2);
@@ -178,14 +190,17 @@ module dve_lz4_copy (
   wire [12:0] rem_b = p_len - {9'd0, cnt_b};
 
   wire [13:0] lit_next_b = p_end + {10'd0, cnt_b};
-  wire        lit_ready_b = (cnt_b == 4'd0) || (lit_next_b <= {1'b0, loaded_line, 4'd0});
+  wire [8:0]  p_after = p_end[12:4] + 9'd1;
+  wire        lit_cross_b = ({1'b0, p_end[3:0]} + {1'b0, cnt_b}) > 5'd16;
+  wire        lit_ready_b = (p_len == 13'd0) || (lit_cross_b ? (p_after < loaded_line) : (p_end[12:4] < loaded_line));
 
-  wire [13:0] src_top_b = p_s + {10'd0, cnt_b} - 14'd1;
+  wire [8:0]  ps_after = p_s[12:4] + 9'd1;
   wire [1:0]  sb_valid_b = sb_valid[{p_sb, 1'b0} +: 2];
   wire [8:0]  sb_tag_b0 = sb_tag[{p_sb, 1'b0}];
   wire [8:0]  sb_tag_b1 = sb_tag[{p_sb, 1'b1}];
+  wire        src_cross_b = ({1'b0, p_s[3:0]} + {1'b0, cnt_b}) > 5'd16;
   wire        far_ready_b = here(sb_valid_b, sb_tag_b0, sb_tag_b1, p_s[12:4]) &&
-                            here(sb_valid_b, sb_tag_b0, sb_tag_b1, src_top_b[12:4]);
+                            (!src_cross_b || here(sb_valid_b, sb_tag_b0, sb_tag_b1, ps_after));
 
   // Only one literal run and one match share a cycle, and a short-offset
   // match never follows other bytes of its own cycle.
@@ -214,23 +229,23 @@ module dve_lz4_copy (
   reg  [4:0]   lane_idx;
 
   always @* begin
-    for (k = 0; k < 8; k = k + 1) begin
-      lane_match = (k < lane_b) ? e_match : p_match;
-      lane_idx = match_a ? idx[k] : p_idx[k];
+    for (lane = 0; lane < 8; lane = lane + 1) begin
+      lane_match = (lane < lane_b) ? e_match : p_match;
+      lane_idx = match_a ? idx[lane] : p_idx[lane];
       if (lane_match)
-        lanes[k*8 +: 8] = src_flat[lane_idx*8 +: 8];
+        lanes[lane*8 +: 8] = src_flat[lane_idx*8 +: 8];
       else
-        lanes[k*8 +: 8] = lit_bytes[k*8 +: 8];
-      lane_on[k] = (k >= lane0) && ((go_a && (k < lane_b)) || (go_b && (k >= lane_b) && (k < lane_end_b)));
+        lanes[lane*8 +: 8] = lit_bytes[lane*8 +: 8];
+      lane_on[lane] = (lane >= lane0) && ((go_a && (lane < lane_b)) || (go_b && (lane >= lane_b) && (lane < lane_end_b)));
     end
   end
 
   assign window_bytes = win_flat;
 
   always @(posedge clk) begin
-    for (k = 0; k < 8; k = k + 1) begin
-      if (lane_on[k])
-        group[o[4:3]][k*8 +: 8] <= lanes[k*8 +: 8];
+    for (slot = 0; slot < 8; slot = slot + 1) begin
+      if (lane_on[slot])
+        group[o[4:3]][slot*8 +: 8] <= lanes[slot*8 +: 8];
     end
   end
 
@@ -250,12 +265,12 @@ module dve_lz4_copy (
   reg  [3:0]  rel;
 
   always @* begin
-    for (k = 0; k < 8; k = k + 1) begin
-      rel = k[3:0] - {1'b0, plan[2:0]};
+    for (start_lane = 0; start_lane < 8; start_lane = start_lane + 1) begin
+      rel = start_lane[3:0] - {1'b0, plan[2:0]};
       if (op_arg < 16'd8)
-        first_idx[k] = source[4:0] + {2'd0, mod_small(rel, op_arg[2:0])};
+        first_idx[start_lane] = source[4:0] + {2'd0, mod_small(rel, op_arg[2:0])};
       else
-        first_idx[k] = source[4:0] + {rel[3], rel};
+        first_idx[start_lane] = source[4:0] + {rel[3], rel};
     end
   end
 
@@ -265,25 +280,29 @@ module dve_lz4_copy (
   reg  [3:0]  wrap;
 
   always @* begin
-    for (k = 0; k < 8; k = k + 1) begin
-      wrap = k[3:0] + 4'd8 - {1'b0, er};
+    for (step_lane = 0; step_lane < 8; step_lane = step_lane + 1) begin
+      wrap = step_lane[3:0] + 4'd8 - {1'b0, er};
       if (e_short && (mcycle == 2'd0))
-        next_idx_a[k] = ey + {2'd0, mod_small(wrap, ed)};
+        next_idx_a[step_lane] = ey + {2'd0, mod_small(wrap, ed)};
       else if (e_short && (mcycle == 2'd1))
-        next_idx_a[k] = ey + 5'd16 + k[4:0] - {2'd0, er} - {2'd0, short_extra(ed)};
+        next_idx_a[step_lane] = ey + 5'd16 + step_lane[4:0] - {2'd0, er} - {2'd0, short_extra(ed)};
       else
-        next_idx_a[k] = idx[k] + 5'd8;
+        next_idx_a[step_lane] = idx[step_lane] + 5'd8;
 
-      wrap = k[3:0] + 4'd8 - {1'b0, p_r};
+      wrap = step_lane[3:0] + 4'd8 - {1'b0, p_r};
       if (p_short)
-        next_idx_b[k] = p_s[4:0] + {2'd0, mod_small(wrap, p_d)};
+        next_idx_b[step_lane] = p_s[4:0] + {2'd0, mod_small(wrap, p_d)};
       else
-        next_idx_b[k] = p_idx[k] + 5'd8;
+        next_idx_b[step_lane] = p_idx[step_lane] + 5'd8;
     end
   end
 
   // PIPELINE CONTROL
-  wire [3:0] cnt_all = cnt_a + (go_b ? cnt_b : 4'd0);
+  // The new output pointer is the group base plus the last lane written,
+  // so the stall decision only selects between precomputed values.
+  wire [9:0]  group_after = o[12:3] + 10'd1;
+  wire [3:0]  lane_stop = go_b ? lane_end_b : lane_b;
+  wire [12:0] o_next = lane_stop[3] ? {group_after, 3'd0} : {o[12:3], lane_stop[2:0]};
 
   always @(posedge clk) begin
     if (rst || clear) begin
@@ -325,7 +344,7 @@ module dve_lz4_copy (
 
       // output
       if (go_a || go_b)
-        o <= o + {9'd0, cnt_all};
+        o <= o_next;
       if ((go_a && e_last && end_a) || (go_b && p_last && end_b))
         ops_done <= 1'b1;
 
@@ -382,17 +401,17 @@ module dve_lz4_copy (
       p_short <= (op_arg < 16'd8);
       p_far <= (op_arg > 16'd32);
       p_sb <= sb_next;
-      for (k = 0; k < 8; k = k + 1)
-        p_idx[k] <= first_idx[k];
+      for (prep_lane = 0; prep_lane < 8; prep_lane = prep_lane + 1)
+        p_idx[prep_lane] <= first_idx[prep_lane];
     end
   end
 
   always @(posedge clk) begin
-    for (k = 0; k < 8; k = k + 1) begin
+    for (index_lane = 0; index_lane < 8; index_lane = index_lane + 1) begin
       if (go_b && !end_b)
-        idx[k] <= next_idx_b[k];
+        idx[index_lane] <= next_idx_b[index_lane];
       else if (go_a && e_match)
-        idx[k] <= next_idx_a[k];
+        idx[index_lane] <= next_idx_a[index_lane];
     end
   end
 
@@ -432,8 +451,7 @@ module dve_lz4_copy (
   assign src_line = fetch_line[7:0];
 
   // Only the line numbers of these addresses are used.
-  wire unused_bits = ^{src_top_a[13], src_top_a[3:0], src_top_b[13], src_top_b[3:0],
-                       source_last[13], source_last[3:0], lit_next_a[13], lit_next_a[3:0],
+  wire unused_bits = ^{source_last[13], source_last[3:0], lit_next_a[13], lit_next_a[3:0],
                        lit_next_b[13], lit_next_b[3:0], p_end[13], p_end[3:0]};
 
   wire [8:0]  p_fetch_now = (fetch_step && (target == 2'd1)) ? p_fetch + 9'd1 : p_fetch;

@@ -151,7 +151,7 @@ module dve_lz4_parse (
   reg  [12:0]  q_len   [0:1];
   reg  [13:0]  q_end   [0:1];
 
-  wire space = (count != 2'd2) || op_pop;
+  wire space = (count != 2'd2);
   reg          push;
   reg          push_match;
   reg          push_last;
