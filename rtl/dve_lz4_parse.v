@@ -126,11 +126,10 @@ module dve_lz4_parse (
   wire         have1 = (pp_next[12:4] < loaded);
   wire         at_end = (pp >= 14'd4096);
 
-  // TOKEN DECODE
+  // TOKEN AND LENGTH DECODE
+  // The literal length is added to the pointer a cycle after the token is
+  // read, so that no cycle both extracts a byte and adds a length.
   wire [3:0]   token_lit = byte0[7:4];
-  wire [13:0]  token_end = pp_next + {10'd0, token_lit};
-  wire         token_last = (token_end == 14'd4096);
-  wire         token_over = (token_end > 14'd4096);
 
   wire [13:0]  ext_end = pp + {1'b0, lit_len};
   wire         ext_last = (ext_end == 14'd4096);
@@ -179,7 +178,7 @@ module dve_lz4_parse (
     push_match = 1'b0;
     push_last = 1'b0;
     push_arg = {2'd0, pp_next};
-    push_len = {9'd0, token_lit};
+    push_len = lit_len;
     push_end = pp;
 
     case (state)
@@ -187,20 +186,8 @@ module dve_lz4_parse (
         if (at_end) begin
           fail = 1'b1;
         end else if (have0) begin
-          if (token_lit == 4'd15) begin
-            pp_new = pp_next;
-            state_next = S_LITEXT;
-          end else if (token_over) begin
-            fail = 1'b1;
-          end else if ((token_lit == 4'd0) && !token_last) begin
-            pp_new = pp_next;
-            state_next = S_OFFSET;
-          end else if (space) begin
-            push = 1'b1;
-            push_last = token_last;
-            pp_new = token_end;
-            state_next = token_last ? S_DONE : S_OFFSET;
-          end
+          pp_new = pp_next;
+          state_next = (token_lit == 4'd15) ? S_LITEXT : S_LITEND;
         end
       end
 
@@ -220,6 +207,8 @@ module dve_lz4_parse (
         push_last = ext_last;
         if (ext_over) begin
           fail = 1'b1;
+        end else if ((lit_len == 13'd0) && !ext_last) begin
+          state_next = S_OFFSET;
         end else if (space) begin
           push = 1'b1;
           pp_new = ext_end;
@@ -301,7 +290,7 @@ module dve_lz4_parse (
 
       if ((state == S_TOKEN) && have0 && !at_end) begin
         match_nibble <= byte0[3:0];
-        lit_len <= 13'd15;
+        lit_len <= {9'd0, token_lit};
       end
       if ((state == S_LITEXT) && have0 && !at_end)
         lit_len <= lit_grow;
