@@ -176,11 +176,38 @@ module dve_ntc_q (
   assign route_len = len_all[rt_ptr*13 +: 13];
 
   // CHUNK SIDE
-  assign chunk_valid = used_all[ck_ptr];
-  assign chunk_tag = tag_all[ck_ptr*8 +: 8];
-  assign chunk_routed = routed_all[ck_ptr];
-  assign chunk_pass = pass_all[ck_ptr];
-  assign chunk_lane = lane_all[ck_ptr*3 +: 3];
+  // The fields of the notice that the next chunk meets are kept in registers of their own,
+  // updated with the entry, so that the chunk's tag compare starts from a register.
+  wire [1:0] ck_next = ck_ptr + {1'b0, chunk_start};
+  wire       ck_load = accept & (wr_ptr == ck_next);
+  wire       ck_decide = route_done & (rt_ptr == ck_next);
+  reg        chunk_valid_q;
+  reg [7:0]  chunk_tag_q;
+  reg        chunk_routed_q;
+  reg        chunk_pass_q;
+  reg [2:0]  chunk_lane_q;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      chunk_valid_q <= 1'b0;
+      chunk_tag_q <= 8'd0;
+      chunk_routed_q <= 1'b0;
+      chunk_pass_q <= 1'b0;
+      chunk_lane_q <= 3'd0;
+    end else begin
+      chunk_valid_q <= ck_load | used_all[ck_next];
+      chunk_tag_q <= ck_load ? s_ntc_tag : tag_all[ck_next*8 +: 8];
+      chunk_routed_q <= ck_decide | (~ck_load & routed_all[ck_next]);
+      chunk_pass_q <= ck_decide ? route_pass : pass_all[ck_next];
+      chunk_lane_q <= ck_decide ? route_lane : lane_all[ck_next*3 +: 3];
+    end
+  end
+
+  assign chunk_valid = chunk_valid_q;
+  assign chunk_tag = chunk_tag_q;
+  assign chunk_routed = chunk_routed_q;
+  assign chunk_pass = chunk_pass_q;
+  assign chunk_lane = chunk_lane_q;
 
   assign ev_notice = accept;
   assign ev_hit = accept & s_ntc_hit;
