@@ -441,7 +441,9 @@ module dve_lz4_copy (
   wire [8:0]  fetch_first = need_e ? sp[12:4] : (need_p ? p_s[12:4] : q_fetch_first);
   wire [2:0]  fetch_index = {fetch_sb, fetch_line[0]};
   wire        fetch_here = sb_valid[fetch_index] && (sb_tag[fetch_index] == fetch_line);
-  wire        slot_busy = sb_valid[fetch_index] && (sb_tag[fetch_index] >= fetch_first) && (sb_tag[fetch_index] < fetch_line);
+  // Lines are fetched in order, so the slot holds a line still to be read
+  // exactly when the line two back is not below the first line needed.
+  wire        slot_busy = (fetch_line >= fetch_first + 9'd2);
   wire        line_ready = fill_done || (fetch_line < written);
   wire        fetching = active && (need_e || need_p || need_q);
   wire        fetch_step = fetching && (fetch_here || (src_req && src_gnt));
