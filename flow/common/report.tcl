@@ -45,6 +45,30 @@ proc report_stage {stage} {
       $depth $largest $largest_pin]
   }
 
+  # Failing endpoints are counted by the unit that holds them (the first part
+  # of the register's name), with the worst slack and deepest path in each.
+  set units {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set unit [lindex [split $endpoint "./"] 0]
+    set slack [get_property $path_end slack]
+    set depth 0
+    foreach point [get_property $path_end points] {
+      if {[get_property [get_property $point pin] direction] eq "output"} {
+        incr depth
+      }
+    }
+    if {![dict exists $units $unit]} {
+      dict set units $unit [list 0 0 0]
+    }
+    lassign [dict get $units $unit] count worst deepest
+    dict set units $unit [list [incr count] [expr {min($worst, $slack)}] [expr {max($deepest, $depth)}]]
+  }
+  puts $summary "\nfailing endpoints by unit: count, worst slack, most cell stages"
+  foreach {unit values} [lsort -stride 2 -index {1 1} -real $units] {
+    puts $summary [format "  %-28s %6d %8.1f %4d" $unit {*}$values]
+  }
+
   # SIZE
   set block [ord::get_db_block]
   set cells 0

@@ -9,7 +9,6 @@ foreach lib $level_libs {
 }
 read_verilog $build_dir/dve/synth.v
 link_design dve
-read_sdc $sdc
 
 source $flow_dir/scan_replace.tcl
 

@@ -35,11 +35,16 @@ define_pdn_grid -name lanes -macro -cells dve_lane -grid_over_boundary
 add_pdn_connect -grid lanes -layers {M7 M8}
 
 # TABLE SRAM GRID
+# The meta SRAMs are only 6 um tall, so the core's M6 straps can miss them.
+# Each table SRAM gets its own M5 and M6 straps, at a pitch that crosses
+# every such SRAM with both nets, tied up to the core's M7 straps.
 define_pdn_grid -name table_rams -macro -cells {fakeram7_64x256 fakeram7_64x28} \
   -halo {1.0 1.08 1.0 1.08} -grid_over_boundary
 add_pdn_stripe -grid table_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid table_rams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid table_rams -layers {M4 M5}
 add_pdn_connect -grid table_rams -layers {M5 M6}
+add_pdn_connect -grid table_rams -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 check_power_grid -net VDD

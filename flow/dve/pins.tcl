@@ -1,6 +1,7 @@
 # Every pin is placed by its offset from the north-west corner, so that the
 # base and south outlines put each pin at the same offset. West and east pins
 # are on M4, north pins on M5, each on a track.
+suppress_message PPL 70
 set track 0.048
 set die [[ord::get_db_block] getDieArea]
 set north [ord::dbu_to_microns [$die yMax]]

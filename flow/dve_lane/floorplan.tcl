@@ -5,7 +5,6 @@ read_platform_lef
 read_platform_liberty
 read_verilog $build_dir/dve_lane/synth.v
 link_design dve_lane
-read_sdc $sdc
 
 source $flow_dir/scan_replace.tcl
 
