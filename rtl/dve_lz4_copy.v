@@ -85,56 +85,56 @@ module dve_lz4_copy (
   integer slot;
   integer start_lane;
   integer step_lane;
-  integer prep_lane;
+  integer copy_lane;
   integer index_lane;
 
   reg          running;
-  reg  [12:0]  o;                     // next output byte
+  reg  [12:0]  out_pos;                     // next output byte
   reg  [13:0]  plan;                  // output byte where the next queued operation starts
   reg  [63:0]  group [0:3];           // output window, four groups of eight bytes
   reg          ops_done;
-  reg  [1:0]   sb_next;               // source buffer for the next far match
+  reg  [1:0]   buffer_next;               // source buffer for the next far match
 
   // PREPARED OPERATION, RUNS ITS FIRST CYCLE FROM HERE
-  reg          pv;
-  reg          p_match;
-  reg          p_last;
-  reg          p_far;
-  reg          p_short;
-  reg  [1:0]   p_sb;
-  reg  [12:0]  p_len;
-  reg  [13:0]  p_end;                 // literal source, or input address after the match header
-  reg  [13:0]  p_x;                   // literal source less the output lane
-  reg  [13:0]  p_s;                   // match source start
-  reg  [2:0]   p_d;
-  reg  [2:0]   p_r;
-  reg  [4:0]   p_idx [0:7];
-  reg  [8:0]   p_fetch;
-  reg  [8:0]   p_fetch_last;
+  reg          prep_valid;
+  reg          prep_match;
+  reg          prep_last;
+  reg          prep_far;
+  reg          prep_short;
+  reg  [1:0]   prep_buffer;
+  reg  [12:0]  prep_len;
+  reg  [13:0]  prep_end;                 // literal source, or input address after the match header
+  reg  [13:0]  prep_lit_base;                   // literal source less the output lane
+  reg  [13:0]  prep_source;                   // match source start
+  reg  [2:0]   prep_offset;
+  reg  [2:0]   prep_lane;
+  reg  [4:0]   prep_index [0:7];
+  reg  [8:0]   prep_fetch;
+  reg  [8:0]   prep_fetch_last;
 
   // OPERATION IN EXECUTION
-  reg          ev;
-  reg          e_match;
-  reg          e_last;
-  reg          e_far;
-  reg          e_short;
-  reg  [1:0]   e_sb;
-  reg  [12:0]  rem;
-  reg  [13:0]  lp;
-  reg  [13:0]  lx;
-  reg  [4:0]   idx [0:7];
-  reg  [1:0]   mcycle;
-  reg  [4:0]   ey;
-  reg  [2:0]   er;
-  reg  [2:0]   ed;
-  reg  [13:0]  sp;
-  reg  [8:0]   e_fetch;
-  reg  [8:0]   e_fetch_last;
+  reg          exec_valid;
+  reg          exec_match;
+  reg          exec_last;
+  reg          exec_far;
+  reg          exec_short;
+  reg  [1:0]   exec_buffer;
+  reg  [12:0]  exec_left;
+  reg  [13:0]  lit_pos;
+  reg  [13:0]  lit_base;
+  reg  [4:0]   exec_index [0:7];
+  reg  [1:0]   match_cycle;
+  reg  [4:0]   exec_source_low;
+  reg  [2:0]   exec_lane;
+  reg  [2:0]   exec_offset;
+  reg  [13:0]  source_pos;
+  reg  [8:0]   exec_fetch;
+  reg  [8:0]   exec_fetch_last;
 
   // SOURCE BUFFERS, TWO LINES EACH
-  reg  [127:0] sb_data  [0:5];
-  reg  [8:0]   sb_tag   [0:5];
-  reg  [5:0]   sb_valid;
+  reg  [127:0] buffer_data  [0:5];
+  reg  [8:0]   buffer_tag   [0:5];
+  reg  [5:0]   buffer_valid;
   reg          fetch_wait;
   reg  [2:0]   fetch_slot;
   reg  [8:0]   fetch_tag;
@@ -142,110 +142,110 @@ module dve_lz4_copy (
 
   wire active = running && !error && !stop && !finished;
 
-  function here;
+  function buffered;
     input [1:0] valid;
     input [8:0] tag0;
     input [8:0] tag1;
     input [8:0] line;
     begin
-      here = line[0] ? (valid[1] && (tag1 == line)) : (valid[0] && (tag0 == line));
+      buffered = line[0] ? (valid[1] && (tag1 == line)) : (valid[0] && (tag0 == line));
     end
   endfunction
 
   // EXECUTING OPERATION, THIS CYCLE
-  wire [2:0]  lane0 = o[2:0];
-  wire [3:0]  room = 4'd8 - {1'b0, lane0};
-  wire [3:0]  cnt_a = !ev ? 4'd0 : ((rem < {9'd0, room}) ? rem[3:0] : room);
-  wire [12:0] rem_a = rem - {9'd0, cnt_a};
+  wire [2:0]  lane_first = out_pos[2:0];
+  wire [3:0]  room = 4'd8 - {1'b0, lane_first};
+  wire [3:0]  count_exec = !exec_valid ? 4'd0 : ((exec_left < {9'd0, room}) ? exec_left[3:0] : room);
+  wire [12:0] left_exec = exec_left - {9'd0, count_exec};
 
   // READINESS
   // A cycle reads the line of its first byte and, when its bytes cross the
   // line end, the next line. Only the byte offset is added to the count, so
   // the stall logic has no wide adder.
-  wire [13:0] lit_next_a = lp + {10'd0, cnt_a};
-  wire [8:0]  lp_after = lp[12:4] + 9'd1;
-  wire        lit_cross_a = ({1'b0, lp[3:0]} + {1'b0, cnt_a}) > 5'd16;
-  wire        lit_ready_a = lit_cross_a ? (lp_after < loaded_line) : (lp[12:4] < loaded_line);
+  wire [13:0] lit_next_exec = lit_pos + {10'd0, count_exec};
+  wire [8:0]  lit_after = lit_pos[12:4] + 9'd1;
+  wire        lit_cross_exec = ({1'b0, lit_pos[3:0]} + {1'b0, count_exec}) > 5'd16;
+  wire        lit_ready_exec = lit_cross_exec ? (lit_after < loaded_line) : (lit_pos[12:4] < loaded_line);
 
-  wire [8:0]  sp_after = sp[12:4] + 9'd1;
-  wire [1:0]  sb_valid_a = sb_valid[{e_sb, 1'b0} +: 2];
-  wire [8:0]  sb_tag_a0 = sb_tag[{e_sb, 1'b0}];
-  wire [8:0]  sb_tag_a1 = sb_tag[{e_sb, 1'b1}];
-  wire        src_cross_a = ({1'b0, sp[3:0]} + {1'b0, cnt_a}) > 5'd16;
-  wire        far_ready_a = here(sb_valid_a, sb_tag_a0, sb_tag_a1, sp[12:4]) &&
-                            (!src_cross_a || here(sb_valid_a, sb_tag_a0, sb_tag_a1, sp_after));
+  wire [8:0]  source_after = source_pos[12:4] + 9'd1;
+  wire [1:0]  buffer_valid_exec = buffer_valid[{exec_buffer, 1'b0} +: 2];
+  wire [8:0]  buffer_tag_exec0 = buffer_tag[{exec_buffer, 1'b0}];
+  wire [8:0]  buffer_tag_exec1 = buffer_tag[{exec_buffer, 1'b1}];
+  wire        src_cross_exec = ({1'b0, source_pos[3:0]} + {1'b0, count_exec}) > 5'd16;
+  wire        far_ready_exec = buffered(buffer_valid_exec, buffer_tag_exec0, buffer_tag_exec1, source_pos[12:4]) &&
+                            (!src_cross_exec || buffered(buffer_valid_exec, buffer_tag_exec0, buffer_tag_exec1, source_after));
 
   // The line two ahead of the oldest unwritten line shares its window slots.
-  wire        window_full = (o[12:4] >= written + 9'd2);
+  wire        window_full = (out_pos[12:4] >= written + 9'd2);
 
-  wire        ready_a = e_match ? (!e_far || far_ready_a) : lit_ready_a;
-  wire        go_a = ev && active && ready_a && !window_full;
-  wire        end_a = go_a && (rem_a == 13'd0);
+  wire        ready_exec = exec_match ? (!exec_far || far_ready_exec) : lit_ready_exec;
+  wire        go_exec = exec_valid && active && ready_exec && !window_full;
+  wire        end_exec = go_exec && (left_exec == 13'd0);
 
   // PREPARED OPERATION, IN THE LANES THE EXECUTING ONE LEAVES
-  wire [3:0]  lane_b = {1'b0, lane0} + cnt_a;
-  wire [3:0]  room_b = 4'd8 - lane_b;
-  wire [3:0]  cnt_b = (p_len < {9'd0, room_b}) ? p_len[3:0] : room_b;
-  wire [3:0]  lane_end_b = lane_b + cnt_b;
-  wire [12:0] rem_b = p_len - {9'd0, cnt_b};
+  wire [3:0]  lane_prep = {1'b0, lane_first} + count_exec;
+  wire [3:0]  room_prep = 4'd8 - lane_prep;
+  wire [3:0]  count_prep = (prep_len < {9'd0, room_prep}) ? prep_len[3:0] : room_prep;
+  wire [3:0]  lane_end_prep = lane_prep + count_prep;
+  wire [12:0] left_prep = prep_len - {9'd0, count_prep};
 
-  wire [13:0] lit_next_b = p_end + {10'd0, cnt_b};
-  wire [8:0]  p_after = p_end[12:4] + 9'd1;
-  wire        lit_cross_b = ({1'b0, p_end[3:0]} + {1'b0, cnt_b}) > 5'd16;
-  wire        lit_ready_b = (p_len == 13'd0) || (lit_cross_b ? (p_after < loaded_line) : (p_end[12:4] < loaded_line));
+  wire [13:0] lit_next_prep = prep_end + {10'd0, count_prep};
+  wire [8:0]  prep_lit_after = prep_end[12:4] + 9'd1;
+  wire        lit_cross_prep = ({1'b0, prep_end[3:0]} + {1'b0, count_prep}) > 5'd16;
+  wire        lit_ready_prep = (prep_len == 13'd0) || (lit_cross_prep ? (prep_lit_after < loaded_line) : (prep_end[12:4] < loaded_line));
 
-  wire [8:0]  ps_after = p_s[12:4] + 9'd1;
-  wire [1:0]  sb_valid_b = sb_valid[{p_sb, 1'b0} +: 2];
-  wire [8:0]  sb_tag_b0 = sb_tag[{p_sb, 1'b0}];
-  wire [8:0]  sb_tag_b1 = sb_tag[{p_sb, 1'b1}];
-  wire        src_cross_b = ({1'b0, p_s[3:0]} + {1'b0, cnt_b}) > 5'd16;
-  wire        far_ready_b = here(sb_valid_b, sb_tag_b0, sb_tag_b1, p_s[12:4]) &&
-                            (!src_cross_b || here(sb_valid_b, sb_tag_b0, sb_tag_b1, ps_after));
+  wire [8:0]  prep_source_after = prep_source[12:4] + 9'd1;
+  wire [1:0]  buffer_valid_prep = buffer_valid[{prep_buffer, 1'b0} +: 2];
+  wire [8:0]  buffer_tag_prep0 = buffer_tag[{prep_buffer, 1'b0}];
+  wire [8:0]  buffer_tag_prep1 = buffer_tag[{prep_buffer, 1'b1}];
+  wire        src_cross_prep = ({1'b0, prep_source[3:0]} + {1'b0, count_prep}) > 5'd16;
+  wire        far_ready_prep = buffered(buffer_valid_prep, buffer_tag_prep0, buffer_tag_prep1, prep_source[12:4]) &&
+                            (!src_cross_prep || buffered(buffer_valid_prep, buffer_tag_prep0, buffer_tag_prep1, prep_source_after));
 
   // Only one literal run and one match share a cycle, and a short-offset
   // match never follows other bytes of its own cycle.
-  wire        mix_ok = !ev || (e_match != p_match);
-  wire        short_ok = !ev || !p_short;
-  wire        ready_b = p_match ? (!p_far || far_ready_b) : lit_ready_b;
-  wire        go_b = pv && active && (!ev || end_a) && mix_ok && short_ok && ready_b && !window_full &&
-                     ((cnt_b != 4'd0) || (p_len == 13'd0));
-  wire        end_b = go_b && (rem_b == 13'd0);
+  wire        mix_ok = !exec_valid || (exec_match != prep_match);
+  wire        short_ok = !exec_valid || !prep_short;
+  wire        ready_prep = prep_match ? (!prep_far || far_ready_prep) : lit_ready_prep;
+  wire        go_prep = prep_valid && active && (!exec_valid || end_exec) && mix_ok && short_ok && ready_prep && !window_full &&
+                     ((count_prep != 4'd0) || (prep_len == 13'd0));
+  wire        end_prep = go_prep && (left_prep == 13'd0);
 
-  wire        prep_take = op_valid && active && (!pv || go_b);
+  wire        prep_take = op_valid && active && (!prep_valid || go_prep);
 
   assign op_pop = prep_take;
-  assign lit_addr = (ev && !e_match) ? lx : p_x;
+  assign lit_addr = (exec_valid && !exec_match) ? lit_base : prep_lit_base;
 
   // OUTPUT LANES
-  wire         match_a = ev && e_match;
-  wire         use_far = match_a ? e_far : p_far;
-  wire [1:0]   use_sb = match_a ? e_sb : p_sb;
-  wire [255:0] win_flat = {group[3], group[2], group[1], group[0]};
-  wire [255:0] sb_flat = {sb_data[{use_sb, 1'b1}], sb_data[{use_sb, 1'b0}]};
-  wire [255:0] src_flat = use_far ? sb_flat : win_flat;
+  wire         match_exec = exec_valid && exec_match;
+  wire         use_far = match_exec ? exec_far : prep_far;
+  wire [1:0]   use_buffer = match_exec ? exec_buffer : prep_buffer;
+  wire [255:0] window_flat = {group[3], group[2], group[1], group[0]};
+  wire [255:0] buffer_flat = {buffer_data[{use_buffer, 1'b1}], buffer_data[{use_buffer, 1'b0}]};
+  wire [255:0] source_flat = use_far ? buffer_flat : window_flat;
   reg  [63:0]  lanes;
   reg  [7:0]   lane_on;
   reg          lane_match;
-  reg  [4:0]   lane_idx;
+  reg  [4:0]   lane_index;
 
   always @* begin
     for (lane = 0; lane < 8; lane = lane + 1) begin
-      lane_match = (lane < lane_b) ? e_match : p_match;
-      lane_idx = match_a ? idx[lane] : p_idx[lane];
+      lane_match = (lane < lane_prep) ? exec_match : prep_match;
+      lane_index = match_exec ? exec_index[lane] : prep_index[lane];
       if (lane_match)
-        lanes[lane*8 +: 8] = src_flat[lane_idx*8 +: 8];
+        lanes[lane*8 +: 8] = source_flat[lane_index*8 +: 8];
       else
         lanes[lane*8 +: 8] = lit_bytes[lane*8 +: 8];
-      lane_on[lane] = (lane >= lane0) && ((go_a && (lane < lane_b)) || (go_b && (lane >= lane_b) && (lane < lane_end_b)));
+      lane_on[lane] = (lane >= lane_first) && ((go_exec && (lane < lane_prep)) || (go_prep && (lane >= lane_prep) && (lane < lane_end_prep)));
     end
   end
 
-  assign window_bytes = win_flat;
+  assign window_bytes = window_flat;
 
   always @(posedge clk) begin
     for (slot = 0; slot < 8; slot = slot + 1) begin
       if (lane_on[slot])
-        group[o[4:3]][slot*8 +: 8] <= lanes[slot*8 +: 8];
+        group[out_pos[4:3]][slot*8 +: 8] <= lanes[slot*8 +: 8];
     end
   end
 
@@ -261,48 +261,48 @@ module dve_lz4_copy (
   // MATCH START INDICES
   wire [13:0] source = plan - op_arg[13:0];
   wire [13:0] source_last = plan_next - op_arg[13:0] - 14'd1;
-  reg  [4:0]  first_idx [0:7];
-  reg  [3:0]  rel;
+  reg  [4:0]  first_index [0:7];
+  reg  [3:0]  lane_offset;
 
   always @* begin
     for (start_lane = 0; start_lane < 8; start_lane = start_lane + 1) begin
-      rel = start_lane[3:0] - {1'b0, plan[2:0]};
+      lane_offset = start_lane[3:0] - {1'b0, plan[2:0]};
       if (op_arg < 16'd8)
-        first_idx[start_lane] = source[4:0] + {2'd0, mod_small(rel, op_arg[2:0])};
+        first_index[start_lane] = source[4:0] + {2'd0, mod_small(lane_offset, op_arg[2:0])};
       else
-        first_idx[start_lane] = source[4:0] + {rel[3], rel};
+        first_index[start_lane] = source[4:0] + {lane_offset[3], lane_offset};
     end
   end
 
   // NEXT-CYCLE INDICES
-  reg  [4:0]  next_idx_a [0:7];
-  reg  [4:0]  next_idx_b [0:7];
-  reg  [3:0]  wrap;
+  reg  [4:0]  next_index_exec [0:7];
+  reg  [4:0]  next_index_prep [0:7];
+  reg  [3:0]  lane_wrap;
 
   always @* begin
     for (step_lane = 0; step_lane < 8; step_lane = step_lane + 1) begin
-      wrap = step_lane[3:0] + 4'd8 - {1'b0, er};
-      if (e_short && (mcycle == 2'd0))
-        next_idx_a[step_lane] = ey + {2'd0, mod_small(wrap, ed)};
-      else if (e_short && (mcycle == 2'd1))
-        next_idx_a[step_lane] = ey + 5'd16 + step_lane[4:0] - {2'd0, er} - {2'd0, short_extra(ed)};
+      lane_wrap = step_lane[3:0] + 4'd8 - {1'b0, exec_lane};
+      if (exec_short && (match_cycle == 2'd0))
+        next_index_exec[step_lane] = exec_source_low + {2'd0, mod_small(lane_wrap, exec_offset)};
+      else if (exec_short && (match_cycle == 2'd1))
+        next_index_exec[step_lane] = exec_source_low + 5'd16 + step_lane[4:0] - {2'd0, exec_lane} - {2'd0, short_extra(exec_offset)};
       else
-        next_idx_a[step_lane] = idx[step_lane] + 5'd8;
+        next_index_exec[step_lane] = exec_index[step_lane] + 5'd8;
 
-      wrap = step_lane[3:0] + 4'd8 - {1'b0, p_r};
-      if (p_short)
-        next_idx_b[step_lane] = p_s[4:0] + {2'd0, mod_small(wrap, p_d)};
+      lane_wrap = step_lane[3:0] + 4'd8 - {1'b0, prep_lane};
+      if (prep_short)
+        next_index_prep[step_lane] = prep_source[4:0] + {2'd0, mod_small(lane_wrap, prep_offset)};
       else
-        next_idx_b[step_lane] = p_idx[step_lane] + 5'd8;
+        next_index_prep[step_lane] = prep_index[step_lane] + 5'd8;
     end
   end
 
   // PIPELINE CONTROL
   // The new output pointer is the group base plus the last lane written,
   // so the stall decision only selects between precomputed values.
-  wire [9:0]  group_after = o[12:3] + 10'd1;
-  wire [3:0]  lane_stop = go_b ? lane_end_b : lane_b;
-  wire [12:0] o_next = lane_stop[3] ? {group_after, 3'd0} : {o[12:3], lane_stop[2:0]};
+  wire [9:0]  group_after = out_pos[12:3] + 10'd1;
+  wire [3:0]  lane_stop = go_prep ? lane_end_prep : lane_prep;
+  wire [12:0] out_pos_next = lane_stop[3] ? {group_after, 3'd0} : {out_pos[12:3], lane_stop[2:0]};
 
   always @(posedge clk) begin
     if (rst || clear) begin
@@ -310,75 +310,75 @@ module dve_lz4_copy (
       error <= 1'b0;
       finished <= 1'b0;
       ops_done <= 1'b0;
-      o <= 13'd0;
+      out_pos <= 13'd0;
       plan <= 14'd0;
       written <= 9'd0;
       keep_line <= 9'd0;
-      pv <= 1'b0;
-      ev <= 1'b0;
-      sb_next <= 2'd0;
+      prep_valid <= 1'b0;
+      exec_valid <= 1'b0;
+      buffer_next <= 2'd0;
     end else if (start) begin
       running <= 1'b1;
       error <= 1'b0;
       finished <= 1'b0;
       ops_done <= 1'b0;
-      o <= 13'd0;
+      out_pos <= 13'd0;
       plan <= 14'd0;
       written <= 9'd0;
       keep_line <= {1'b0, base_line};
-      pv <= 1'b0;
-      ev <= 1'b0;
-      sb_next <= 2'd0;
+      prep_valid <= 1'b0;
+      exec_valid <= 1'b0;
+      buffer_next <= 2'd0;
     end else if (active) begin
       // queue head into the prepared stage
-      if (op_valid && (!pv || go_b) && op_bad)
+      if (op_valid && (!prep_valid || go_prep) && op_bad)
         error <= 1'b1;
       if (prep_take && !op_bad) begin
-        pv <= 1'b1;
+        prep_valid <= 1'b1;
         plan <= plan_next;
         if (op_match && (op_arg > 16'd32))
-          sb_next <= (sb_next == 2'd2) ? 2'd0 : sb_next + 2'd1;
-      end else if (go_b) begin
-        pv <= 1'b0;
+          buffer_next <= (buffer_next == 2'd2) ? 2'd0 : buffer_next + 2'd1;
+      end else if (go_prep) begin
+        prep_valid <= 1'b0;
       end
 
       // output
-      if (go_a || go_b)
-        o <= o_next;
-      if ((go_a && e_last && end_a) || (go_b && p_last && end_b))
+      if (go_exec || go_prep)
+        out_pos <= out_pos_next;
+      if ((go_exec && exec_last && end_exec) || (go_prep && prep_last && end_prep))
         ops_done <= 1'b1;
 
       // executing operation
-      if (go_b && !end_b) begin
-        ev <= 1'b1;
-        e_match <= p_match;
-        e_last <= p_last;
-        e_far <= p_far;
-        e_short <= p_short;
-        e_sb <= p_sb;
-        rem <= rem_b;
-        lp <= lit_next_b;
-        lx <= p_x + 14'd8;
-        mcycle <= 2'd1;
-        ey <= p_s[4:0];
-        er <= p_r;
-        ed <= p_d;
-        sp <= p_s + {10'd0, cnt_b};
-      end else if (go_a) begin
-        ev <= !end_a;
-        rem <= rem_a;
-        lp <= lit_next_a;
-        lx <= lx + 14'd8;
-        sp <= sp + {10'd0, cnt_a};
-        if (mcycle != 2'd3)
-          mcycle <= mcycle + 2'd1;
+      if (go_prep && !end_prep) begin
+        exec_valid <= 1'b1;
+        exec_match <= prep_match;
+        exec_last <= prep_last;
+        exec_far <= prep_far;
+        exec_short <= prep_short;
+        exec_buffer <= prep_buffer;
+        exec_left <= left_prep;
+        lit_pos <= lit_next_prep;
+        lit_base <= prep_lit_base + 14'd8;
+        match_cycle <= 2'd1;
+        exec_source_low <= prep_source[4:0];
+        exec_lane <= prep_lane;
+        exec_offset <= prep_offset;
+        source_pos <= prep_source + {10'd0, count_prep};
+      end else if (go_exec) begin
+        exec_valid <= !end_exec;
+        exec_left <= left_exec;
+        lit_pos <= lit_next_exec;
+        lit_base <= lit_base + 14'd8;
+        source_pos <= source_pos + {10'd0, count_exec};
+        if (match_cycle != 2'd3)
+          match_cycle <= match_cycle + 2'd1;
       end
 
       // input still needed
-      if (go_b)
-        keep_line <= p_match ? p_end[12:4] : lit_next_b[12:4];
-      else if (go_a && !e_match)
-        keep_line <= lit_next_a[12:4];
+      if (go_prep)
+        keep_line <= prep_match ? prep_end[12:4] : lit_next_prep[12:4];
+      else if (go_exec && !exec_match)
+        keep_line <= lit_next_exec[12:4];
 
       // line writes
       if (wr_req && wr_gnt)
@@ -390,33 +390,33 @@ module dve_lz4_copy (
 
   always @(posedge clk) begin
     if (prep_take) begin
-      p_match <= op_match;
-      p_last <= op_last;
-      p_len <= op_len;
-      p_end <= op_match ? op_end : op_arg[13:0];
-      p_x <= op_arg[13:0] - {11'd0, plan[2:0]};
-      p_s <= source;
-      p_d <= op_arg[2:0];
-      p_r <= plan[2:0];
-      p_short <= (op_arg < 16'd8);
-      p_far <= (op_arg > 16'd32);
-      p_sb <= sb_next;
-      for (prep_lane = 0; prep_lane < 8; prep_lane = prep_lane + 1)
-        p_idx[prep_lane] <= first_idx[prep_lane];
+      prep_match <= op_match;
+      prep_last <= op_last;
+      prep_len <= op_len;
+      prep_end <= op_match ? op_end : op_arg[13:0];
+      prep_lit_base <= op_arg[13:0] - {11'd0, plan[2:0]};
+      prep_source <= source;
+      prep_offset <= op_arg[2:0];
+      prep_lane <= plan[2:0];
+      prep_short <= (op_arg < 16'd8);
+      prep_far <= (op_arg > 16'd32);
+      prep_buffer <= buffer_next;
+      for (copy_lane = 0; copy_lane < 8; copy_lane = copy_lane + 1)
+        prep_index[copy_lane] <= first_index[copy_lane];
     end
   end
 
   always @(posedge clk) begin
     for (index_lane = 0; index_lane < 8; index_lane = index_lane + 1) begin
-      if (go_b && !end_b)
-        idx[index_lane] <= next_idx_b[index_lane];
-      else if (go_a && e_match)
-        idx[index_lane] <= next_idx_a[index_lane];
+      if (go_prep && !end_prep)
+        exec_index[index_lane] <= next_index_prep[index_lane];
+      else if (go_exec && exec_match)
+        exec_index[index_lane] <= next_index_exec[index_lane];
     end
   end
 
   // LINE WRITES
-  assign wr_req = active && ({1'b0, written} < {1'b0, o[12:4]}) && (written < loaded_line);
+  assign wr_req = active && ({1'b0, written} < {1'b0, out_pos[12:4]}) && (written < loaded_line);
   assign wr_line = written[7:0];
   assign wr_data = written[0] ? {group[3], group[2]} : {group[1], group[0]};
 
@@ -426,26 +426,26 @@ module dve_lz4_copy (
   // are fetched for the executing match first, then the prepared one, then
   // the queue head. A buffered line never goes stale: history lines are
   // read only once written, and pending lines never change.
-  reg         q_started;
-  reg  [8:0]  q_fetch;
-  reg  [8:0]  q_fetch_last;
-  reg  [8:0]  q_fetch_first;
+  reg         queue_started;
+  reg  [8:0]  queue_fetch;
+  reg  [8:0]  queue_fetch_last;
+  reg  [8:0]  queue_fetch_first;
 
-  wire        q_far = op_valid && op_match && (op_arg > 16'd32);
-  wire        need_e = ev && e_match && e_far && (e_fetch <= e_fetch_last);
-  wire        need_p = pv && p_match && p_far && (p_fetch <= p_fetch_last);
-  wire        need_q = q_far && q_started && (q_fetch <= q_fetch_last);
-  wire [1:0]  target = need_e ? 2'd0 : (need_p ? 2'd1 : 2'd2);
-  wire [8:0]  fetch_line = need_e ? e_fetch : (need_p ? p_fetch : q_fetch);
-  wire [1:0]  fetch_sb = need_e ? e_sb : (need_p ? p_sb : sb_next);
-  wire [8:0]  fetch_first = need_e ? sp[12:4] : (need_p ? p_s[12:4] : q_fetch_first);
+  wire        queue_far = op_valid && op_match && (op_arg > 16'd32);
+  wire        need_exec = exec_valid && exec_match && exec_far && (exec_fetch <= exec_fetch_last);
+  wire        need_prep = prep_valid && prep_match && prep_far && (prep_fetch <= prep_fetch_last);
+  wire        need_queue = queue_far && queue_started && (queue_fetch <= queue_fetch_last);
+  wire [1:0]  target = need_exec ? 2'd0 : (need_prep ? 2'd1 : 2'd2);
+  wire [8:0]  fetch_line = need_exec ? exec_fetch : (need_prep ? prep_fetch : queue_fetch);
+  wire [1:0]  fetch_sb = need_exec ? exec_buffer : (need_prep ? prep_buffer : buffer_next);
+  wire [8:0]  fetch_first = need_exec ? source_pos[12:4] : (need_prep ? prep_source[12:4] : queue_fetch_first);
   wire [2:0]  fetch_index = {fetch_sb, fetch_line[0]};
-  wire        fetch_here = sb_valid[fetch_index] && (sb_tag[fetch_index] == fetch_line);
+  wire        fetch_here = buffer_valid[fetch_index] && (buffer_tag[fetch_index] == fetch_line);
   // Lines are fetched in order, so the slot holds a line still to be read
   // exactly when the line two back is not below the first line needed.
   wire        slot_busy = (fetch_line >= fetch_first + 9'd2);
   wire        line_ready = fill_done || (fetch_line < written);
-  wire        fetching = active && (need_e || need_p || need_q);
+  wire        fetching = active && (need_exec || need_prep || need_queue);
   wire        fetch_step = fetching && (fetch_here || (src_req && src_gnt));
 
   assign src_req = fetching && !fetch_here && !slot_busy && line_ready;
@@ -453,47 +453,47 @@ module dve_lz4_copy (
   assign src_line = fetch_line[7:0];
 
   // Only the line numbers of these addresses are used.
-  wire unused_bits = ^{source_last[13], source_last[3:0], lit_next_a[13], lit_next_a[3:0],
-                       lit_next_b[13], lit_next_b[3:0], p_end[13], p_end[3:0]};
+  wire unused_bits = ^{source_last[13], source_last[3:0], lit_next_exec[13], lit_next_exec[3:0],
+                       lit_next_prep[13], lit_next_prep[3:0], prep_end[13], prep_end[3:0]};
 
-  wire [8:0]  p_fetch_now = (fetch_step && (target == 2'd1)) ? p_fetch + 9'd1 : p_fetch;
-  wire [8:0]  q_fetch_now = (fetch_step && (target == 2'd2)) ? q_fetch + 9'd1 : q_fetch;
+  wire [8:0]  prep_fetch_now = (fetch_step && (target == 2'd1)) ? prep_fetch + 9'd1 : prep_fetch;
+  wire [8:0]  queue_fetch_now = (fetch_step && (target == 2'd2)) ? queue_fetch + 9'd1 : queue_fetch;
 
   always @(posedge clk) begin
     if (rst || clear || start) begin
-      sb_valid <= 6'd0;
+      buffer_valid <= 6'd0;
       fetch_wait <= 1'b0;
-      q_started <= 1'b0;
-      e_fetch <= 9'd1;
-      e_fetch_last <= 9'd0;
-      p_fetch <= 9'd1;
-      p_fetch_last <= 9'd0;
-      q_fetch <= 9'd1;
-      q_fetch_last <= 9'd0;
+      queue_started <= 1'b0;
+      exec_fetch <= 9'd1;
+      exec_fetch_last <= 9'd0;
+      prep_fetch <= 9'd1;
+      prep_fetch_last <= 9'd0;
+      queue_fetch <= 9'd1;
+      queue_fetch_last <= 9'd0;
     end else begin
       if (prep_take) begin
-        q_started <= 1'b0;
-      end else if (active && q_far && !q_started) begin
-        q_started <= 1'b1;
-        q_fetch <= source[12:4];
-        q_fetch_last <= source_last[12:4];
-        q_fetch_first <= source[12:4];
+        queue_started <= 1'b0;
+      end else if (active && queue_far && !queue_started) begin
+        queue_started <= 1'b1;
+        queue_fetch <= source[12:4];
+        queue_fetch_last <= source_last[12:4];
+        queue_fetch_first <= source[12:4];
       end else if (fetch_step && (target == 2'd2)) begin
-        q_fetch <= q_fetch + 9'd1;
+        queue_fetch <= queue_fetch + 9'd1;
       end
 
       if (prep_take) begin
-        p_fetch <= q_started ? q_fetch_now : source[12:4];
-        p_fetch_last <= source_last[12:4];
+        prep_fetch <= queue_started ? queue_fetch_now : source[12:4];
+        prep_fetch_last <= source_last[12:4];
       end else if (fetch_step && (target == 2'd1)) begin
-        p_fetch <= p_fetch + 9'd1;
+        prep_fetch <= prep_fetch + 9'd1;
       end
 
-      if (active && go_b && !end_b) begin
-        e_fetch <= p_fetch_now;
-        e_fetch_last <= p_fetch_last;
+      if (active && go_prep && !end_prep) begin
+        exec_fetch <= prep_fetch_now;
+        exec_fetch_last <= prep_fetch_last;
       end else if (fetch_step && (target == 2'd0)) begin
-        e_fetch <= e_fetch + 9'd1;
+        exec_fetch <= exec_fetch + 9'd1;
       end
 
       fetch_wait <= src_req && src_gnt;
@@ -501,18 +501,18 @@ module dve_lz4_copy (
         fetch_slot <= fetch_index;
         fetch_tag <= fetch_line;
         fetch_pend <= fill_done;
-        sb_valid[fetch_index] <= 1'b0;
+        buffer_valid[fetch_index] <= 1'b0;
       end
       if (fetch_wait) begin
-        sb_tag[fetch_slot] <= fetch_tag;
-        sb_valid[fetch_slot] <= 1'b1;
+        buffer_tag[fetch_slot] <= fetch_tag;
+        buffer_valid[fetch_slot] <= 1'b1;
       end
     end
   end
 
   always @(posedge clk) begin
     if (fetch_wait)
-      sb_data[fetch_slot] <= fetch_pend ? pend_rdata : hist_rdata;
+      buffer_data[fetch_slot] <= fetch_pend ? pend_rdata : hist_rdata;
   end
 
 endmodule

@@ -71,7 +71,7 @@ module dve_lz4_parse (
   reg          running;
 
   reg  [2:0]   state;
-  reg  [13:0]  pp;
+  reg  [13:0]  parse_pos;
   reg  [12:0]  lit_len;
   reg  [3:0]   match_nibble;
   reg  [12:0]  match_len;
@@ -116,22 +116,22 @@ module dve_lz4_parse (
   assign lit_bytes = lit_pair[lit_addr[3:0]*8 +: 64];
 
   // PARSE BYTES
-  wire [2:0]   pp_slot = slot_of(pp[13:4]);
-  wire [255:0] pp_pair = {window[slot_after(pp_slot)], window[pp_slot]};
-  wire [15:0]  pp_bytes = pp_pair[pp[3:0]*8 +: 16];
-  wire [7:0]   byte0 = pp_bytes[7:0];
-  wire [7:0]   byte1 = pp_bytes[15:8];
-  wire [13:0]  pp_next = pp + 14'd1;
-  wire         have0 = (pp[12:4] < loaded);
-  wire         have1 = (pp_next[12:4] < loaded);
-  wire         at_end = (pp >= 14'd4096);
+  wire [2:0]   parse_slot = slot_of(parse_pos[13:4]);
+  wire [255:0] parse_pair = {window[slot_after(parse_slot)], window[parse_slot]};
+  wire [15:0]  parse_bytes = parse_pair[parse_pos[3:0]*8 +: 16];
+  wire [7:0]   byte0 = parse_bytes[7:0];
+  wire [7:0]   byte1 = parse_bytes[15:8];
+  wire [13:0]  parse_pos_next = parse_pos + 14'd1;
+  wire         have0 = (parse_pos[12:4] < loaded);
+  wire         have1 = (parse_pos_next[12:4] < loaded);
+  wire         at_end = (parse_pos >= 14'd4096);
 
   // TOKEN AND LENGTH DECODE
   // The literal length is added to the pointer a cycle after the token is
   // read, so that no cycle both extracts a byte and adds a length.
   wire [3:0]   token_lit = byte0[7:4];
 
-  wire [13:0]  ext_end = pp + {1'b0, lit_len};
+  wire [13:0]  ext_end = parse_pos + {1'b0, lit_len};
   wire         ext_last = (ext_end == 14'd4096);
   wire         ext_over = (ext_end > 14'd4096);
 
@@ -144,11 +144,11 @@ module dve_lz4_parse (
   // OPERATION QUEUE
   reg  [1:0]   count;
   reg          head;
-  reg          q_match [0:1];
-  reg          q_last  [0:1];
-  reg  [15:0]  q_arg   [0:1];
-  reg  [12:0]  q_len   [0:1];
-  reg  [13:0]  q_end   [0:1];
+  reg          queue_match [0:1];
+  reg          queue_last  [0:1];
+  reg  [15:0]  queue_arg   [0:1];
+  reg  [12:0]  queue_len   [0:1];
+  reg  [13:0]  queue_end   [0:1];
 
   wire space = (count != 2'd2);
   reg          push;
@@ -159,34 +159,34 @@ module dve_lz4_parse (
   reg  [13:0]  push_end;
 
   assign op_valid = (count != 2'd0);
-  assign op_match = q_match[head];
-  assign op_last = q_last[head];
-  assign op_arg = q_arg[head];
-  assign op_len = q_len[head];
-  assign op_end = q_end[head];
+  assign op_match = queue_match[head];
+  assign op_last = queue_last[head];
+  assign op_arg = queue_arg[head];
+  assign op_len = queue_len[head];
+  assign op_end = queue_end[head];
 
   // SEQUENCE STATE MACHINE
   reg  [2:0]   state_next;
-  reg  [13:0]  pp_new;
+  reg  [13:0]  parse_pos_new;
   reg          fail;
 
   always @* begin
     state_next = state;
-    pp_new = pp;
+    parse_pos_new = parse_pos;
     fail = 1'b0;
     push = 1'b0;
     push_match = 1'b0;
     push_last = 1'b0;
-    push_arg = {2'd0, pp_next};
+    push_arg = {2'd0, parse_pos_next};
     push_len = lit_len;
-    push_end = pp;
+    push_end = parse_pos;
 
     case (state)
       S_TOKEN: begin
         if (at_end) begin
           fail = 1'b1;
         end else if (have0) begin
-          pp_new = pp_next;
+          parse_pos_new = parse_pos_next;
           state_next = (token_lit == 4'd15) ? S_LITEXT : S_LITEND;
         end
       end
@@ -195,14 +195,14 @@ module dve_lz4_parse (
         if (at_end) begin
           fail = 1'b1;
         end else if (have0) begin
-          pp_new = pp_next;
+          parse_pos_new = parse_pos_next;
           if (byte0 != 8'd255)
             state_next = S_LITEND;
         end
       end
 
       S_LITEND: begin
-        push_arg = {2'd0, pp};
+        push_arg = {2'd0, parse_pos};
         push_len = lit_len;
         push_last = ext_last;
         if (ext_over) begin
@@ -211,7 +211,7 @@ module dve_lz4_parse (
           state_next = S_OFFSET;
         end else if (space) begin
           push = 1'b1;
-          pp_new = ext_end;
+          parse_pos_new = ext_end;
           state_next = ext_last ? S_DONE : S_OFFSET;
         end
       end
@@ -220,18 +220,18 @@ module dve_lz4_parse (
         push_match = 1'b1;
         push_arg = offset_now;
         push_len = {9'd0, match_nibble} + 13'd4;
-        push_end = pp + 14'd2;
-        if (pp >= 14'd4095) begin
+        push_end = parse_pos + 14'd2;
+        if (parse_pos >= 14'd4095) begin
           fail = 1'b1;
         end else if (have1) begin
           if (offset_now == 16'd0) begin
             fail = 1'b1;
           end else if (match_nibble == 4'd15) begin
-            pp_new = pp + 14'd2;
+            parse_pos_new = parse_pos + 14'd2;
             state_next = S_MEXT;
           end else if (space) begin
             push = 1'b1;
-            pp_new = pp + 14'd2;
+            parse_pos_new = parse_pos + 14'd2;
             state_next = S_TOKEN;
           end
         end
@@ -241,18 +241,18 @@ module dve_lz4_parse (
         push_match = 1'b1;
         push_arg = offset;
         push_len = match_grow;
-        push_end = pp_next;
+        push_end = parse_pos_next;
         if (at_end) begin
           fail = 1'b1;
         end else if (have0) begin
           if (byte0 != 8'd255) begin
             if (space) begin
               push = 1'b1;
-              pp_new = pp_next;
+              parse_pos_new = parse_pos_next;
               state_next = S_TOKEN;
             end
           end else begin
-            pp_new = pp_next;
+            parse_pos_new = parse_pos_next;
           end
         end
       end
@@ -267,7 +267,7 @@ module dve_lz4_parse (
       state <= S_IDLE;
       running <= 1'b0;
       error <= 1'b0;
-      pp <= 14'd0;
+      parse_pos <= 14'd0;
       lit_len <= 13'd0;
       match_nibble <= 4'd0;
       match_len <= 13'd0;
@@ -276,13 +276,13 @@ module dve_lz4_parse (
       state <= S_TOKEN;
       running <= 1'b1;
       error <= 1'b0;
-      pp <= {1'b0, base};
+      parse_pos <= {1'b0, base};
     end else if (stop) begin
       running <= 1'b0;
       state <= S_IDLE;
     end else begin
       state <= state_next;
-      pp <= pp_new;
+      parse_pos <= parse_pos_new;
       if (fail) begin
         error <= 1'b1;
         state <= S_IDLE;
@@ -323,11 +323,11 @@ module dve_lz4_parse (
 
   always @(posedge clk) begin
     if (push && !fail) begin
-      q_match[tail] <= push_match;
-      q_last[tail] <= push_last;
-      q_arg[tail] <= push_arg;
-      q_len[tail] <= push_len;
-      q_end[tail] <= push_end;
+      queue_match[tail] <= push_match;
+      queue_last[tail] <= push_last;
+      queue_arg[tail] <= push_arg;
+      queue_len[tail] <= push_len;
+      queue_end[tail] <= push_end;
     end
   end
 
