@@ -147,30 +147,33 @@ module dve_ntc_q (
     end
   endgenerate
 
-  // VALID AND SET OF THE OLDEST UNROUTED NOTICE
+  // VALID, SET AND HIT OF THE OLDEST UNROUTED NOTICE
   // Registers of their own keep the pointer's wide select out of the table issue path.
   wire [1:0] rt_next = rt_ptr + {1'b0, route_done};
   wire       load_next = accept & (wr_ptr == rt_next);
   reg        route_valid_q;
   reg  [5:0] route_set_q;
+  reg        route_hit_q;
 
   always @(posedge clk) begin
     if (rst) begin
       route_valid_q <= 1'b0;
       route_set_q <= 6'd0;
+      route_hit_q <= 1'b0;
     end else begin
       route_valid_q <= load_next | (used_all[rt_next] & ~routed_all[rt_next]);
       route_set_q <= load_next ? s_ntc_fp[5:0] : fp_all[rt_next*256 +: 6];
+      route_hit_q <= load_next ? s_ntc_hit : hit_all[rt_next];
     end
   end
 
   assign route_valid = route_valid_q;
   assign route_set = route_set_q;
+  assign route_hit = route_hit_q;
 
   // ROUTING SIDE
   assign route_tag = tag_all[rt_ptr*8 +: 8];
   assign route_fp = fp_all[rt_ptr*256 +: 256];
-  assign route_hit = hit_all[rt_ptr];
   assign route_lz4 = lz4_all[rt_ptr];
   assign route_ref = ref_all[rt_ptr*36 +: 36];
   assign route_len = len_all[rt_ptr*13 +: 13];
