@@ -12,7 +12,7 @@ module dve #(
   input                                   scan_en,
   input                                   test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  [TOP_CHAINS+LANES*LANE_CHAINS-1:0] scan_in,   // top chains are stitched by the flow
+  input  [TOP_CHAINS+LANES*LANE_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output [TOP_CHAINS+LANES*LANE_CHAINS-1:0] scan_out,
 
