@@ -45,9 +45,9 @@ module dve_ack_in (
       if (main_free) begin
         main_valid <= skid_valid | accept;
         main_data <= skid_valid ? skid_data : port_data;
-      end else if (accept) begin
-        skid_data <= port_data;
       end
+      if (~skid_valid)
+        skid_data <= port_data;
     end
   end
 

@@ -69,7 +69,8 @@ module dve_steer #(
 );
 
   // CHUNK SKID BUFFER
-  // Each beat carries a flag that marks the first beat of a chunk.
+  // Each beat carries a flag that marks the first beat of a chunk. An empty skid register
+  // copies the port every cycle, which keeps the steering decision off its enable.
   reg         chk_ready_q;
   reg         in_chunk;                 // the last beat accepted was not a chunk's last
   reg         main_valid;
@@ -110,9 +111,9 @@ module dve_steer #(
       if (main_free) begin
         main_valid <= skid_valid | chk_accept;
         main_beat <= skid_valid ? skid_beat : port_beat;
-      end else if (chk_accept) begin
-        skid_beat <= port_beat;
       end
+      if (~skid_valid)
+        skid_beat <= port_beat;
     end
   end
 
