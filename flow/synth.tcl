@@ -39,13 +39,16 @@ techmap -map flow/icg_map.v t:dve_icg
 hierarchy -check -top $level
 
 # GENERIC SYNTHESIS
-synth -top $level -flatten -noabc
+# Flops are named inside their own modules before flattening, so that each
+# keeps its register's name under its unit's path. The buses are split first,
+# so that each flop is named after its own register bit.
+synth -top $level -noabc
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+flatten
 opt -purge
 
 # FLOPS
-# Split the buses first, so that each flop is named after its own register bit.
-splitnets
-yosys rename -wire -suffix _reg t:*DFF*
 dfflibmap -liberty $seq_lib -dont_use DFFHQx4_ASAP7_75t_L -dont_use DFFLQ* -dont_use DFFLQN*
 opt
 

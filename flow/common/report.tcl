@@ -19,7 +19,13 @@ proc report_stage {stage} {
   puts $summary "worst_hold_slack_ps [format %.1f [sta::worst_slack -min]]"
 
   puts $summary "\nworst paths: slack, start, end, cell stages, largest single delay"
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1] {
+  set path_ends [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1]
+  set by_slack {}
+  foreach path_end $path_ends {
+    lappend by_slack [list [get_property $path_end slack] $path_end]
+  }
+  foreach item [lrange [lsort -real -index 0 $by_slack] 0 9] {
+    set path_end [lindex $item 1]
     set points [get_property $path_end points]
     set depth 0
     set largest 0
