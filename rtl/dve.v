@@ -1,6 +1,6 @@
 // Dedup byte-verify engine, top level.
 module dve #(
-  parameter LANES = 4,
+  parameter LANES = 3,
   parameter TOP_CHAINS = 12,
   parameter LANE_CHAINS = 3
 ) (
@@ -80,7 +80,7 @@ module dve #(
 
   // RESETS
   wire rst;
-  wire reg_rst_n_sync;
+  wire reg_rst;
 
   dve_rst_sync u_rst_sync (
     .clk       (clk),
@@ -89,17 +89,12 @@ module dve #(
     .rst       (rst)
   );
 
-  // The register port must answer a request made in the first cycle after reg_rst_n rises
-  // within 3 cycles, so its domain releases after two stages rather than the four of the
-  // reset synchronizer.
-  dve_sync2 u_reg_rst_sync (
-    .clk (reg_clk),
-    .rst (1'b0),
-    .d   (reg_rst_n),
-    .q   (reg_rst_n_sync)
+  dve_rst_sync u_reg_rst_sync (
+    .clk       (reg_clk),
+    .rst_n     (reg_rst_n),
+    .test_mode (test_mode),
+    .rst       (reg_rst)
   );
-
-  wire reg_rst = test_mode ? ~reg_rst_n : ~reg_rst_n_sync;
 
   // INTERNAL CONNECTIONS
   wire              clearing;
@@ -491,7 +486,6 @@ module dve #(
   ) u_regs (
     .reg_clk    (reg_clk),
     .reg_rst    (reg_rst),
-    .reg_rst_n  (reg_rst_n),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -516,9 +510,7 @@ module dve #(
           lane_rst <= 1'b0;
       end
 
-      dve_lane #(
-        .LANE_CHAINS (LANE_CHAINS)
-      ) u_lane (
+      dve_lane u_lane (
         .clk         (clk),
         .rst_in      (lane_rst),
         .scan_en     (scan_en),

@@ -1,6 +1,6 @@
 // In-flight fingerprint table: four ways and the one operation pipeline that reads and writes them.
 module dve_fpt #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input                clk,
   input                rst,

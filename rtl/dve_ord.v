@@ -1,6 +1,6 @@
 // Verdict records: STAGE and final records, final records of one entry kept in arrival order.
 module dve_ord #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input                  clk,
   input                  rst,

@@ -1,6 +1,6 @@
 // Readout chain: mismatched chunks from the lanes to a FIFO at the east output, against credits.
 module dve_rdchain #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input                   clk,
   input                   rst,

@@ -1,10 +1,9 @@
 // Register port on reg_clk: capability, lane enables, snapshot control and the counter snapshot.
 module dve_regs #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input              reg_clk,
   input              reg_rst,          // synchronized register-domain reset
-  input              reg_rst_n,        // reset pin, for the request registers only
 
   // NORTH PORT
   input              reg_req,
@@ -24,40 +23,25 @@ module dve_regs #(
 );
 
   // REQUEST REGISTERS
-  // These follow the pin rather than the synchronized reset, so that a request in the first
-  // cycle after reg_rst_n rises is kept. The second stage lines a request up with the
-  // synchronized reset of the same edge, so a request made while the pin is low is dropped.
-  reg        port_req;
-  reg        port_we;
-  reg [7:0]  port_addr;
-  reg [LANES-1:0] port_wdata;       // only lane enables and the SNAP bit are kept
-  reg        held_req;
-  reg        held_we;
-  reg [7:0]  held_addr;
-  reg [LANES-1:0] held_wdata;
-  reg        ack_q;
+  reg             held_req;
+  reg             held_we;
+  reg [7:0]       held_addr;
+  reg [LANES-1:0] held_wdata;       // only lane enables and the SNAP bit are kept
+  reg             ack_q;
 
   always @(posedge reg_clk) begin
-    if (~reg_rst_n) begin
-      port_req <= 1'b0;
-      port_we <= 1'b0;
-      port_addr <= 8'd0;
-      port_wdata <= {LANES{1'b0}};
+    if (reg_rst) begin
       held_req <= 1'b0;
       held_we <= 1'b0;
       held_addr <= 8'd0;
       held_wdata <= {LANES{1'b0}};
     end else begin
-      port_req <= reg_req & ~port_req & ~held_req & ~ack_q;
+      held_req <= reg_req & ~held_req & ~ack_q;
       if (reg_req) begin
-        port_we <= reg_we;
-        port_addr <= reg_addr;
-        port_wdata <= reg_wdata[LANES-1:0];
+        held_we <= reg_we;
+        held_addr <= reg_addr;
+        held_wdata <= reg_wdata[LANES-1:0];
       end
-      held_req <= port_req;
-      held_we <= port_we;
-      held_addr <= port_addr;
-      held_wdata <= port_wdata;
     end
   end
 

@@ -1,6 +1,6 @@
 // Steering: sends each chunk to its lane, to pass-through or to the drain, and each copy to its lane.
 module dve_steer #(
-  parameter LANES = 4,
+  parameter LANES = 3,
   parameter PASS_CREDITS = 6
 ) (
   input                   clk,
