@@ -14,7 +14,7 @@ CAUSE_NAMES = {CAUSE_DATA: "DATA", CAUSE_LZ4: "LZ4", CAUSE_LENGTH: "LENGTH",
 SETS = 64
 WAYS = 4
 NOTICE_QUEUE = 4
-LANES = 4
+LANES = 3                # as built; 3 to 5 are accepted
 
 # Counters in register map order, from address 0x40
 COUNTERS = ["NOTICES", "HITS", "WAITERS", "MATCHES", "UNIQUES", "MISMATCHES",
@@ -455,6 +455,7 @@ class Expectation:
     counters: dict           # name to value, None when timing decides
     runs: int
     nominal: Simulation
+    holds_at: list           # per write: lane counts at which every run gives its kind
 
 
 def expect(case, runs=40, seed=1, lane_counts=(3, 4, 5)):
@@ -465,6 +466,7 @@ def expect(case, runs=40, seed=1, lane_counts=(3, 4, 5)):
     """
     nominal = Simulation(case, Timing(), LANES).run()
     outcomes = [[] for _ in case.writes]
+    by_lanes = [{lanes: set() for lanes in lane_counts} for _ in case.writes]
     counters = []
     rng = random.Random(seed)
     for lanes in lane_counts:
@@ -472,21 +474,31 @@ def expect(case, runs=40, seed=1, lane_counts=(3, 4, 5)):
             timing = Timing() if run == 0 else Timing.drawn(rng)
             simulation = Simulation(case, timing, lanes).run()
             for index, state in enumerate(simulation.states):
+                by_lanes[index][lanes].add((state.kind, state.cause))
                 if lanes == LANES or not state.write.planned_lanes_only:
                     outcomes[index].append((state.kind, state.cause))
             counters.append(dict(simulation.counters))
 
     kinds = []
     causes = []
-    for seen in outcomes:
+    holds_at = []
+    for index, seen in enumerate(outcomes):
         seen_kinds = {kind for kind, _ in seen}
         seen_causes = {cause for _, cause in seen}
         kinds.append(seen_kinds.pop() if len(seen_kinds) == 1 else 0)
         known_cause = len(seen_causes) == 1 and kinds[-1] == MISMATCH
         causes.append(seen_causes.pop() if known_cause else CAUSE_NONE)
+        holds = []
+        for lanes in lane_counts:
+            seen_here = by_lanes[index][lanes]
+            same_kind = {kind for kind, _ in seen_here} == {kinds[-1]}
+            same_cause = not known_cause or {cause for _, cause in seen_here} == {causes[-1]}
+            if kinds[-1] and same_kind and same_cause:
+                holds.append(lanes)
+        holds_at.append(holds)
 
     agreed = {}
     for name in COUNTERS:
         values = {run[name] for run in counters}
         agreed[name] = values.pop() if len(values) == 1 and name not in CYCLE_COUNTERS else None
-    return Expectation(kinds, causes, agreed, (runs + 1) * len(lane_counts), nominal)
+    return Expectation(kinds, causes, agreed, (runs + 1) * len(lane_counts), nominal, holds_at)

@@ -8,7 +8,7 @@ import sys
 import lz4block
 from dve_model import (Blob, Case, Write, Timing, Simulation, classify_blob, expect,
                        COUNTERS, KIND_NAMES, CAUSE_NAMES, MATCH, UNIQUE, MISMATCH,
-                       CAUSE_DATA, CAUSE_LZ4, CAUSE_LENGTH, CAUSE_FORMAT, CAUSE_NONE)
+                       CAUSE_DATA, CAUSE_LZ4, CAUSE_LENGTH, CAUSE_FORMAT, CAUSE_NONE, LANES)
 
 HEADER = "// written by model/gen_cases.py"
 CHUNK = lz4block.CHUNK_BYTES
@@ -435,7 +435,7 @@ def group_waiters(group):
     # R1: WAITERS FILL EVERY LANE, A HIT WAITS FOR ONE
     data = typical_mix(rng)[0]
     group.add(data, "R1 miss owner", notice_gap=gap(), ack_delay=3000, expect=(UNIQUE, CAUSE_NONE))
-    for index in range(4):
+    for index in range(LANES):
         group.add(data, "R1 waiter %d" % index, expect=(MATCH, CAUSE_NONE))
     other = typical_mix(rng)[0]
     group.add(other, "R1 hit queued for a lane", hit_ref=group.store(other), expect=(MATCH, CAUSE_NONE))
@@ -476,7 +476,7 @@ def group_waiters(group):
 
     # S2: A WRITE WAITS FOR A LANE WHILE ITS ENTRY RETIRES
     first_gap = gap()
-    for index in range(4):
+    for index in range(LANES):
         other = typical_mix(rng)[0]
         group.add(other, "S2 lane holder %d" % index, hit_ref=group.store(other),
                   notice_gap=first_gap if index == 0 else 0, copy_delay=12000,
@@ -708,10 +708,11 @@ def write_group(group, folder, runs):
             handle.write(HEADER + "\n" + text)
 
     with open(os.path.join(folder, "scenarios.txt"), "w") as handle:
-        handle.write("index tag kind cause scenario\n")
+        handle.write("index tag kind cause lanes scenario\n")
         for index, write in enumerate(group.writes):
-            handle.write("%d %d %s %s %s\n" % (index, write.tag, KIND_NAMES[kinds[index]],
-                                              CAUSE_NAMES[causes[index]], write.name))
+            lanes = ",".join(str(count) for count in result.holds_at[index]) or "-"
+            handle.write("%d %d %s %s %s %s\n" % (index, write.tag, KIND_NAMES[kinds[index]],
+                                                 CAUSE_NAMES[causes[index]], lanes, write.name))
     return result
 
 

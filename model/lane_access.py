@@ -6,6 +6,7 @@ import sys
 from dataclasses import dataclass
 
 import lz4block
+from dve_model import LANES
 from gen_cases import GROUPS, in_place_worst
 
 CHUNK = lz4block.CHUNK_BYTES
@@ -272,7 +273,7 @@ def main():
     parser = argparse.ArgumentParser(description="Lane buffer accesses and occupancy per chunk.")
     here = os.path.dirname(os.path.abspath(__file__))
     parser.add_argument("--cases", default=os.path.join(here, "..", "tests", "cases"))
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=LANES)
     arguments = parser.parse_args()
 
     workload = [run_lz4(payload) if lz4 else run_raw()
@@ -284,8 +285,9 @@ def main():
     for key in names:
         print("%-20s" % key + "".join("%14.0f" % figures[key] for _, figures in rows))
     occupancy = rows[0][1]["occupancy"]
-    print("cycles per chunk at %d lanes: %.0f (ingest bound 256)" % (
-        arguments.lanes, max(256, occupancy / arguments.lanes)))
+    required = lz4block.CHUNK_BYTES / min(16, 5 * arguments.lanes)
+    print("cycles per chunk at %d lanes: %.0f (at most %.0f required)" % (
+        arguments.lanes, max(256, occupancy / arguments.lanes), required))
 
     built_data, built_block = in_place_worst()
     worst = None

@@ -9,7 +9,7 @@ import lz4block
 import gen_cases
 import lane_access
 from dve_model import (Simulation, Timing, copy_verdict, MATCH, MISMATCH,
-                       CAUSE_DATA, CAUSE_LZ4, CAUSE_LENGTH, CAUSE_FORMAT, CAUSE_NONE)
+                       CAUSE_DATA, CAUSE_LZ4, CAUSE_LENGTH, CAUSE_FORMAT, CAUSE_NONE, LANES)
 from gen_cases import Group, CHUNK, random_bytes, typical_mix, text_chunk, pattern_chunk, flip
 
 # Frame header (magic, FLG 0x60, BD 0x40 and its checksum byte) as the lz4 tool writes it
@@ -252,7 +252,7 @@ class TableTest(unittest.TestCase):
 
     def test_retired_while_waiting_for_lane(self):
         def build(group):
-            for index in range(4):
+            for index in range(LANES):
                 other = typical_mix(group.rng)[0]
                 group.add(other, "holder", hit_ref=group.store(other), copy_delay=12000)
             data = typical_mix(group.rng)[0]
@@ -452,7 +452,7 @@ class WaitersGroupTest(unittest.TestCase):
 
     def test_r1_hit_waits_for_waiters(self):
         hit = self.state("R1 hit queued for a lane")
-        waiters = [self.state("R1 waiter %d" % index) for index in range(4)]
+        waiters = [self.state("R1 waiter %d" % index) for index in range(LANES)]
         self.assertTrue(all(state.waited for state in waiters))
         self.assertGreater(hit.copy_end, max(state.copy_end for state in waiters))
 
