@@ -2013,14 +2013,40 @@ module dve_tb;
     end
     repeat (3) @(posedge reg_clk);
 
-    // a read in the first cycle after the reset ends
+    // a request sampled on the third reg_clk edge after the release is ignored
     #(0.1ns);
     reg_rst_n = 1'b1;
+    repeat (2) @(posedge reg_clk);
+    #(0.1ns);
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = REG_LANE_EN;
+    reg_wdata = 32'h0;
+    @(posedge reg_clk);
+    #(0.1ns);
+    reg_req = 1'b0;
+    repeat (6) begin
+      @(posedge reg_clk);
+      if (reg_ack)
+        fail("reg_ack for a request sampled on the third reg_clk edge after reg_rst_n rose");
+    end
+    reg_judge = 1'b1;
+    expect_reg(REG_LANE_EN, lane_mask, "LANE_EN after a write sampled on the third edge after reg_rst_n");
+    reg_judge = 1'b0;
+
+    // second reset, then a read sampled on the fifth edge after its release
+    #(0.1ns);
+    reg_rst_n = 1'b0;
+    repeat (8) @(posedge reg_clk);
+    #(0.1ns);
+    reg_rst_n = 1'b1;
+    released = reg_cycle;
+    repeat (4) @(posedge reg_clk);
+    #(0.1ns);
     reg_req = 1'b1;
     reg_we = 1'b0;
     reg_addr = REG_LANE_EN;
     reg_expect = 1'b1;
-    released = reg_cycle;
     @(posedge reg_clk);
     reg_judge = 1'b1;
     #(0.1ns);
@@ -2031,7 +2057,7 @@ module dve_tb;
       waited = waited + 1;
     end while (!reg_ack && waited < 3);
     if (!reg_ack)
-      fail("no reg_ack for a request in the first cycle after reg_rst_n rose");
+      fail("no reg_ack for a request sampled on the fifth reg_clk edge after reg_rst_n rose");
     else if (reg_rdata !== lane_mask)
       fail($sformatf("LANE_EN reads %h after reg_rst_n, expected %h", reg_rdata, lane_mask));
     #(0.1ns);

@@ -3,7 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+# RTL_DIR and BUILD_DIR let a changed copy of the RTL run against the bench.
+rtl=${RTL_DIR:-rtl}
+build=${BUILD_DIR:-build/tb}
 mkdir -p "$build"
 
 runs=(
@@ -24,7 +26,7 @@ runs=(
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
       -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY --x-initial unique --x-assign unique -j 4 \
       -CFLAGS -O1 --top-module dve_tb -o dve_tb --Mdir "$build/obj" \
-      rtl/*.v tb/sram/*.v tb/dve_tb*.sv > "$build/build.log" 2>&1; then
+      "$rtl"/*.v tb/sram/*.v tb/dve_tb*.sv > "$build/build.log" 2>&1; then
   grep -m 5 "%Error" "$build/build.log"
   echo "build failed, see $build/build.log"
   echo "0 passed, ${#runs[@]} failed"
