@@ -111,6 +111,7 @@ module dve #(
   wire              chunk_valid;
   wire [7:0]        chunk_tag;
   wire              chunk_routed;
+  wire              chunk_hit;
   wire              chunk_pass;
   wire [2:0]        chunk_lane;
   wire              chunk_start;
@@ -120,6 +121,7 @@ module dve #(
   wire [7:0]        ack_entry;
   wire [35:0]       ack_ref;
 
+  wire              route_sure;
   wire              dec_route;
   wire              dec_pass;
   wire [2:0]        dec_lane;
@@ -224,6 +226,7 @@ module dve #(
     .chunk_valid  (chunk_valid),
     .chunk_tag    (chunk_tag),
     .chunk_routed (chunk_routed),
+    .chunk_hit    (chunk_hit),
     .chunk_pass   (chunk_pass),
     .chunk_lane   (chunk_lane),
     .chunk_start  (chunk_start),
@@ -269,6 +272,7 @@ module dve #(
     .lane_free   (lane_free),
     .lane_tag    (lane_tag),
     .lane_entry  (lane_entry),
+    .route_sure  (route_sure),
     .dec_route   (dec_route),
     .dec_pass    (dec_pass),
     .dec_lane    (dec_lane),
@@ -319,6 +323,7 @@ module dve #(
     .chunk_valid    (chunk_valid),
     .chunk_tag      (chunk_tag),
     .chunk_routed   (chunk_routed),
+    .chunk_hit      (chunk_hit),
     .chunk_pass     (chunk_pass),
     .chunk_lane     (chunk_lane),
     .chunk_start    (chunk_start),
@@ -327,6 +332,9 @@ module dve #(
     .pass_last      (pass_last),
     .pass_tid       (pass_tid),
     .pass_credit    (pass_credit),
+    .route_sure     (route_sure),
+    .dec_route      (dec_route),
+    .dec_pass       (dec_pass),
     .dec_alloc      (dec_alloc),
     .dec_lane       (dec_lane),
     .dec_tag        (route_tag),

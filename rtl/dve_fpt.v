@@ -24,6 +24,7 @@ module dve_fpt #(
   input  [LANES-1:0]   lane_free,
   input  [8*LANES-1:0] lane_tag,
   output [8*LANES-1:0] lane_entry,
+  output               route_sure,     // the notice in L2 or L3 will be routed at L4
 
   // DECISION, REGISTERED AT L4
   output               dec_route,
@@ -141,6 +142,7 @@ module dve_fpt #(
   // the address select need not wait for the issue decision.
   wire [5:0]  ram_addr = clear_q ? clear_index : l4_write ? s4_set : ack_first ? ack_set : ntc_set;
   wire [27:0] meta_wdata = clear_q ? 28'd0 : {6'd0, s4_meta};
+  wire [3:0]  empty_l2;
   wire [63:0] diff_all;
   wire [87:0] meta_all;
 
@@ -161,6 +163,7 @@ module dve_fpt #(
         .meta_we      (write_here | clear_write),
         .meta_wdata   (meta_wdata),
         .op_fp        (op_fp),
+        .empty_l2     (empty_l2[w]),
         .diff         (diff_all[w*16 +: 16]),
         .meta         (meta_all[w*22 +: 22])
       );
@@ -184,19 +187,39 @@ module dve_fpt #(
   reg [LANES-1:0]   waiting;
   reg [8*LANES-1:0] entry_q;
 
+  // ROUTE KNOWN AT L2
+  // A miss that finds a free way and a free lane at L2 is routed at L4 whether or not it is in
+  // flight, because the L3 decision uses the lane flags sampled here. Steering takes the first
+  // beat of its chunk on that promise, two cycles before the decision.
+  wire            sure_l2 = s2_valid & ~s2_ack & ~ntc_hit & (|empty_l2) & (|lane_free);
+  reg             sure_l3;
+  reg [LANES-1:0] lane_free_l3;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      sure_l3 <= 1'b0;
+      lane_free_l3 <= {LANES{1'b0}};
+    end else begin
+      sure_l3 <= sure_l2;
+      lane_free_l3 <= lane_free;
+    end
+  end
+
+  assign route_sure = sure_l2 | sure_l3;
+
   // NOTICE DECISION
   wire       in_flight = |way_match;
   wire [1:0] match_way = way_match[1] ? 2'd1 : way_match[2] ? 2'd2 : way_match[3] ? 2'd3 : 2'd0;
   wire       has_way = |way_empty;
   wire [1:0] empty_way = way_empty[0] ? 2'd0 : way_empty[1] ? 2'd1 : way_empty[2] ? 2'd2 : 2'd3;
-  wire       has_lane = |lane_free;
+  wire       has_lane = |lane_free_l3;
   reg  [2:0] free_lane;
   integer    i;
 
   always @* begin
     free_lane = 3'd0;
     for (i = LANES - 1; i >= 0; i = i - 1) begin
-      if (lane_free[i])
+      if (lane_free_l3[i])
         free_lane = i[2:0];
     end
   end

@@ -15,6 +15,7 @@ module dve_fpt_way (
 
   // PIPELINE
   input  [255:0] op_fp,
+  output         empty_l2,       // L2: the entry is empty
   output [15:0]  diff,           // L3: one bit per 16-bit group that differs
   output [21:0]  meta            // L3
 );
@@ -57,6 +58,8 @@ module dve_fpt_way (
       meta_l2 <= meta_rdata[21:0];
     end
   end
+
+  assign empty_l2 = meta_l2[9:8] == 2'd0;
 
   // FIRST REDUCTION
   wire [255:0] delta = fp_l2 ^ op_fp;

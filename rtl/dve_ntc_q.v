@@ -31,6 +31,7 @@ module dve_ntc_q (
   output         chunk_valid,
   output [7:0]   chunk_tag,
   output         chunk_routed,
+  output         chunk_hit,
   output         chunk_pass,
   output [2:0]   chunk_lane,
   input          chunk_start,
@@ -187,6 +188,7 @@ module dve_ntc_q (
   reg        chunk_valid_q;
   reg [7:0]  chunk_tag_q;
   reg        chunk_routed_q;
+  reg        chunk_hit_q;
   reg        chunk_pass_q;
   reg [2:0]  chunk_lane_q;
 
@@ -195,12 +197,14 @@ module dve_ntc_q (
       chunk_valid_q <= 1'b0;
       chunk_tag_q <= 8'd0;
       chunk_routed_q <= 1'b0;
+      chunk_hit_q <= 1'b0;
       chunk_pass_q <= 1'b0;
       chunk_lane_q <= 3'd0;
     end else begin
       chunk_valid_q <= ck_load | used_all[ck_next];
       chunk_tag_q <= ck_load ? s_ntc_tag : tag_all[ck_next*8 +: 8];
       chunk_routed_q <= ck_decide | (~ck_load & routed_all[ck_next]);
+      chunk_hit_q <= ck_load ? s_ntc_hit : hit_all[ck_next];
       chunk_pass_q <= ck_decide ? route_pass : pass_all[ck_next];
       chunk_lane_q <= ck_decide ? route_lane : lane_all[ck_next*3 +: 3];
     end
@@ -209,6 +213,7 @@ module dve_ntc_q (
   assign chunk_valid = chunk_valid_q;
   assign chunk_tag = chunk_tag_q;
   assign chunk_routed = chunk_routed_q;
+  assign chunk_hit = chunk_hit_q;
   assign chunk_pass = chunk_pass_q;
   assign chunk_lane = chunk_lane_q;
 

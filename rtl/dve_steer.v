@@ -27,6 +27,7 @@ module dve_steer #(
   input                   chunk_valid,
   input  [7:0]            chunk_tag,
   input                   chunk_routed,
+  input                   chunk_hit,
   input                   chunk_pass,
   input  [2:0]            chunk_lane,
   output                  chunk_start,
@@ -38,7 +39,10 @@ module dve_steer #(
   output [7:0]            pass_tid,
   input                   pass_credit,
 
-  // LANE ALLOCATION
+  // ROUTING AND LANE ALLOCATION
+  input                   route_sure,
+  input                   dec_route,
+  input                   dec_pass,
   input                   dec_alloc,
   input  [2:0]            dec_lane,
   input  [7:0]            dec_tag,
@@ -89,11 +93,13 @@ module dve_steer #(
   wire [7:0]   main_tid = main_beat[136:129];
   wire         main_first = main_beat[137];
 
-  // A first beat is accepted only once the notice it will meet is routed, or when there is no
-  // notice to meet, so that it never waits inside the engine and pass-through keeps its bound.
+  // A first beat is accepted when the notice it will meet goes to a lane (a hit), is routed or
+  // is sure to be routed before the beat reaches the main register, or when there is no notice
+  // to meet. A beat that may pass through then never waits, so pass-through keeps its bound.
+  wire routed_now = chunk_routed | dec_route;
   wire next_first = chk_accept ? s_chk_tlast : ~in_chunk;
   wire first_open = (main_valid & main_first) | (skid_valid & skid_beat[137]) | (chk_accept & ~in_chunk);
-  wire first_ok = ~first_open & ~chunk_start & (~chunk_valid | chunk_routed);
+  wire first_ok = ~first_open & ~chunk_start & (~chunk_valid | routed_now | chunk_hit | route_sure);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -122,22 +128,26 @@ module dve_steer #(
   // CHUNK ROUTING
   // A first beat goes when its tag is that of the oldest notice whose chunk has not started and
   // that notice is routed, waits while that notice is not yet routed, and drains otherwise.
+  // While that notice is unrouted it is also the oldest unrouted one, so a decision in this
+  // cycle is its own and is used before the queue records it.
   reg        mode_pass;
   reg        mode_drain;
   reg [2:0]  dest;
   reg [3:0]  credits;
 
+  wire       route_pass = chunk_routed ? chunk_pass : dec_pass;
+  wire [2:0] route_lane = chunk_routed ? chunk_lane : dec_lane;
   wire       tag_equal = chunk_valid & (chunk_tag == main_tid);
-  wire       go = main_first & tag_equal & chunk_routed;
+  wire       go = main_first & tag_equal & routed_now;
   wire       drain_new = main_first & ~tag_equal;
-  wire       to_pass = main_first ? (go & chunk_pass) : mode_pass;
+  wire       to_pass = main_first ? (go & route_pass) : mode_pass;
   wire       to_drain = main_first ? drain_new : mode_drain;
-  wire       to_lane = main_first ? (go & ~chunk_pass) : (~mode_pass & ~mode_drain);
-  wire [2:0] lane_sel = main_first ? chunk_lane : dest;
+  wire       to_lane = main_first ? (go & ~route_pass) : (~mode_pass & ~mode_drain);
+  wire [2:0] lane_sel = main_first ? route_lane : dest;
   wire       has_credit = credits != 4'd0;
 
   assign chk_pop = main_valid & (to_lane | to_drain | (to_pass & has_credit));
-  assign chunk_start = main_valid & go & (~chunk_pass | has_credit);
+  assign chunk_start = main_valid & go & (~route_pass | has_credit);
   assign ev_chunk_drain = main_valid & drain_new;
 
   wire pass_send = chk_pop & to_pass;
@@ -154,7 +164,7 @@ module dve_steer #(
       if (chk_pop & main_first) begin
         mode_pass <= to_pass;
         mode_drain <= to_drain;
-        dest <= chunk_lane;
+        dest <= route_lane;
       end
     end
   end
@@ -222,10 +232,6 @@ module dve_steer #(
   reg [LANES-1:0]   expect_copy;
   reg [LANES-1:0]   done_q;
   reg [8*LANES-1:0] tag_q;
-  reg [LANES-1:0]   start_q;
-  reg               start_check_q;
-  reg               start_lz4_q;
-  reg [12:0]        start_len_q;
 
   // COPY PORT REGISTER
   // The copy stream is never held, so a single register at the port is enough.
@@ -362,8 +368,7 @@ module dve_steer #(
     end
   endgenerate
 
-  // LANE OCCUPANCY, TAGS AND STARTS
-  // The start pulse reaches a lane a cycle before the first chunk beat can.
+  // LANE OCCUPANCY AND TAGS
   generate
     for (k = 0; k < LANES; k = k + 1) begin : g_lane
       wire take = dec_alloc & (dec_lane == k);
@@ -374,10 +379,8 @@ module dve_steer #(
           expect_copy[k] <= 1'b0;
           done_q[k] <= 1'b0;
           tag_q[k*8 +: 8] <= 8'd0;
-          start_q[k] <= 1'b0;
         end else begin
           done_q[k] <= lane_done[k];
-          start_q[k] <= take;
           if (take) begin
             busy[k] <= 1'b1;
             expect_copy[k] <= 1'b1;
@@ -393,23 +396,20 @@ module dve_steer #(
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (rst) begin
-      start_check_q <= 1'b0;
-      start_lz4_q <= 1'b0;
-      start_len_q <= 13'd0;
-    end else if (dec_alloc) begin
-      start_check_q <= dec_check;
-      start_lz4_q <= dec_lz4;
-      start_len_q <= dec_len;
-    end
-  end
-
   assign lane_free = lane_en & ~busy;
   assign lane_tag = tag_q;
-  assign start_valid = start_q;
-  assign start_check = start_check_q;
-  assign start_lz4 = start_lz4_q;
-  assign start_len = start_len_q;
+
+  // LANE STARTS
+  // The start is decoded from the registered decision rather than registered again, so that it
+  // reaches the lane a cycle ahead of the first chunk beat, which can leave in the same cycle.
+  generate
+    for (k = 0; k < LANES; k = k + 1) begin : g_start
+      assign start_valid[k] = dec_alloc & (dec_lane == k);
+    end
+  endgenerate
+
+  assign start_check = dec_check;
+  assign start_lz4 = dec_lz4;
+  assign start_len = dec_len;
 
 endmodule
