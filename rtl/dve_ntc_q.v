@@ -102,36 +102,48 @@ module dve_ntc_q (
       wire free = chunk_start & (ck_ptr == k);
       wire decide = route_done & (rt_ptr == k);
 
+      // An entry that is not in use copies the port every cycle, so s_ntc_valid reaches only
+      // the flags and pointers. Entries are used in ring order, so the one at the write pointer
+      // is the one a notice is accepted into.
+      wire copy = ~used;
+
       always @(posedge clk) begin
         if (rst) begin
           used <= 1'b0;
           routed <= 1'b0;
           pass <= 1'b0;
           lane <= 3'd0;
+        end else begin
+          if (load)
+            used <= 1'b1;
+          else if (free)
+            used <= 1'b0;
+          if (free)
+            routed <= 1'b0;
+          else if (decide)
+            routed <= 1'b1;
+          if (decide) begin
+            pass <= route_pass;
+            lane <= route_lane;
+          end
+        end
+      end
+
+      always @(posedge clk) begin
+        if (rst) begin
           tag <= 8'd0;
           fp <= 256'd0;
           hit <= 1'b0;
           lz4 <= 1'b0;
           ref_addr <= 36'd0;
           len <= 13'd0;
-        end else begin
-          if (load) begin
-            used <= 1'b1;
-            routed <= 1'b0;
-            tag <= s_ntc_tag;
-            fp <= s_ntc_fp;
-            hit <= s_ntc_hit;
-            lz4 <= s_ntc_lz4;
-            ref_addr <= s_ntc_ref;
-            len <= s_ntc_len;
-          end else if (free) begin
-            used <= 1'b0;
-          end
-          if (decide) begin
-            routed <= 1'b1;
-            pass <= route_pass;
-            lane <= route_lane;
-          end
+        end else if (copy) begin
+          tag <= s_ntc_tag;
+          fp <= s_ntc_fp;
+          hit <= s_ntc_hit;
+          lz4 <= s_ntc_lz4;
+          ref_addr <= s_ntc_ref;
+          len <= s_ntc_len;
         end
       end
 

@@ -27,45 +27,61 @@ module dve_omux (
   output         m_out_tuser
 );
 
+  // TWO-ENTRY PORT STAGE
+  // Beats are written at the write slot whenever the stage has room, and the port shows the
+  // read slot. m_out_tready then moves only the read slot and the count, not the data
+  // registers or anything upstream.
+  reg [137:0] slot0;                    // {user, tid, last, data}
+  reg [137:0] slot1;
+  reg         write_sel;
+  reg         read_sel;
+  reg [1:0]   count;
   reg         out_valid;
-  reg [127:0] out_data;
-  reg         out_last;
-  reg [7:0]   out_tid;
-  reg         out_user;
 
-  // The port register reloads in the cycle its beat is taken, so m_out_tready steers its enable.
-  wire out_free = ~out_valid | m_out_tready;
+  wire room = count != 2'd2;
 
-  assign pass_take = out_free & pass_valid;
-  assign rd_take = out_free & ~pass_valid & ~pass_arriving & rd_valid;
+  assign pass_take = room & pass_valid;
+  assign rd_take = room & ~pass_valid & ~pass_arriving & rd_valid;
+
+  wire         push = pass_take | rd_take;
+  wire         pop = out_valid & m_out_tready;
+  wire [137:0] beat = pass_valid ? {1'b0, pass_tid, pass_last, pass_data} : {1'b1, rd_tid, rd_last, rd_data};
+  wire [1:0]   count_next = count + {1'b0, push} - {1'b0, pop};
 
   always @(posedge clk) begin
     if (rst) begin
+      write_sel <= 1'b0;
+      read_sel <= 1'b0;
+      count <= 2'd0;
       out_valid <= 1'b0;
-      out_data <= 128'd0;
-      out_last <= 1'b0;
-      out_tid <= 8'd0;
-      out_user <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= pass_take | rd_take;
-      if (pass_take) begin
-        out_data <= pass_data;
-        out_last <= pass_last;
-        out_tid <= pass_tid;
-        out_user <= 1'b0;
-      end else if (rd_take) begin
-        out_data <= rd_data;
-        out_last <= rd_last;
-        out_tid <= rd_tid;
-        out_user <= 1'b1;
-      end
+    end else begin
+      count <= count_next;
+      out_valid <= count_next != 2'd0;
+      if (push)
+        write_sel <= ~write_sel;
+      if (pop)
+        read_sel <= ~read_sel;
     end
   end
 
+  always @(posedge clk) begin
+    if (rst) begin
+      slot0 <= 138'd0;
+      slot1 <= 138'd0;
+    end else begin
+      if (push & ~write_sel)
+        slot0 <= beat;
+      if (push & write_sel)
+        slot1 <= beat;
+    end
+  end
+
+  wire [137:0] head = read_sel ? slot1 : slot0;
+
   assign m_out_tvalid = out_valid;
-  assign m_out_tdata = out_data;
-  assign m_out_tlast = out_last;
-  assign m_out_tid = out_tid;
-  assign m_out_tuser = out_user;
+  assign m_out_tdata = head[127:0];
+  assign m_out_tlast = head[128];
+  assign m_out_tid = head[136:129];
+  assign m_out_tuser = head[137];
 
 endmodule

@@ -119,16 +119,16 @@ module dve_ord #(
     end
   end
 
-  reg out_valid;
-
-  // The port register reloads in the cycle its record is taken, so m_vrd_ready steers its enable.
-  wire out_free = ~out_valid | m_vrd_ready;
+  // A record is granted whenever the port stage has room, which keeps m_vrd_ready out of the
+  // arbiter and the record state.
+  reg  [1:0] out_count;
+  wire       room = out_count != 2'd2;
   wire pick_unique = unique_valid;
   wire pick_stage = ~unique_valid & |stage_pending;
   wire pick_final = ~unique_valid & ~|stage_pending & |final_ready;
-  wire grant_unique = out_free & pick_unique;
-  wire grant_stage = out_free & pick_stage;
-  wire grant_final = out_free & pick_final;
+  wire grant_unique = room & pick_unique;
+  wire grant_stage = room & pick_stage;
+  wire grant_final = room & pick_final;
 
   // RECORD SELECT
   reg [7:0]  next_tag;
@@ -155,33 +155,47 @@ module dve_ord #(
     end
   end
 
-  // PORT REGISTER
-  reg [7:0]  out_tag;
-  reg [1:0]  out_kind;
-  reg [7:0]  out_entry;
-  reg [35:0] out_ref;
+  // TWO-ENTRY PORT STAGE
+  reg [53:0] slot0;                     // {tag, kind, entry, ref}
+  reg [53:0] slot1;
+  reg        write_sel;
+  reg        read_sel;
+  reg        out_valid;
+
+  wire       push = grant_unique | grant_stage | grant_final;
+  wire       pop = out_valid & m_vrd_ready;
+  wire [1:0] out_count_next = out_count + {1'b0, push} - {1'b0, pop};
+  wire [53:0] record = {next_tag, next_kind, next_entry, next_ref};
 
   always @(posedge clk) begin
     if (rst) begin
+      out_count <= 2'd0;
       out_valid <= 1'b0;
-      out_tag <= 8'd0;
-      out_kind <= 2'd0;
-      out_entry <= 8'd0;
-      out_ref <= 36'd0;
-    end else if (out_free) begin
-      out_valid <= pick_unique | pick_stage | pick_final;
-      out_tag <= next_tag;
-      out_kind <= next_kind;
-      out_entry <= next_entry;
-      out_ref <= next_ref;
+      write_sel <= 1'b0;
+      read_sel <= 1'b0;
+      slot0 <= 54'd0;
+      slot1 <= 54'd0;
+    end else begin
+      out_count <= out_count_next;
+      out_valid <= out_count_next != 2'd0;
+      if (push)
+        write_sel <= ~write_sel;
+      if (pop)
+        read_sel <= ~read_sel;
+      if (push & ~write_sel)
+        slot0 <= record;
+      if (push & write_sel)
+        slot1 <= record;
     end
   end
 
+  wire [53:0] head = read_sel ? slot1 : slot0;
+
   assign m_vrd_valid = out_valid;
-  assign m_vrd_tag = out_tag;
-  assign m_vrd_kind = out_kind;
-  assign m_vrd_entry = out_entry;
-  assign m_vrd_ref = out_ref;
+  assign m_vrd_tag = head[53:46];
+  assign m_vrd_kind = head[45:44];
+  assign m_vrd_entry = head[43:36];
+  assign m_vrd_ref = head[35:0];
 
   // STATE UPDATES
   reg [LANES-1:0] vrd_ready_q;
