@@ -221,7 +221,8 @@ module dve_lane #(
   wire         refill_req;
   wire [7:0]   refill_line;
   wire [8:0]   keep_line;
-  wire [13:0]  lit_addr;
+  wire [2:0]   lit_slot;
+  wire [3:0]   lit_byte;
   wire [63:0]  lit_bytes;
   wire [8:0]   loaded_line;
   wire         op_valid;
@@ -253,7 +254,8 @@ module dve_lane #(
     .refill_gnt  (refill_req),
     .hist_rdata  (hist_rdata),
     .keep_line   (keep_line),
-    .lit_addr    (lit_addr),
+    .lit_slot    (lit_slot),
+    .lit_byte    (lit_byte),
     .lit_bytes   (lit_bytes),
     .loaded_line (loaded_line),
     .op_valid    (op_valid),
@@ -282,7 +284,8 @@ module dve_lane #(
     .op_end       (op_end),
     .op_pop       (op_pop),
     .keep_line    (keep_line),
-    .lit_addr     (lit_addr),
+    .lit_slot     (lit_slot),
+    .lit_byte     (lit_byte),
     .lit_bytes    (lit_bytes),
     .loaded_line  (loaded_line),
     .wr_req       (wr_req),

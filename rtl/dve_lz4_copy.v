@@ -17,7 +17,8 @@ module dve_lz4_copy (
   output             op_pop,
 
   output reg [8:0]   keep_line,      // line of the oldest input byte still needed
-  output     [13:0]  lit_addr,
+  output     [2:0]   lit_slot,       // window slot and byte of the first of eight literal bytes,
+  output     [3:0]   lit_byte,       // which may be up to 7 below the input
   input      [63:0]  lit_bytes,
   input      [8:0]   loaded_line,
 
@@ -81,6 +82,33 @@ module dve_lz4_copy (
     end
   endfunction
 
+  // INPUT WINDOW SLOTS
+  // The parser keeps input line L in window slot L mod 5, and line -1 in
+  // slot 4. Literal addresses carry their slot in a register.
+  function [2:0] slot_of;
+    input [9:0] line;
+    reg   [4:0] sum;
+    reg   [2:0] rest;
+    begin
+      sum = {1'b0, line[7:4]} + {1'b0, line[3:0]} + {4'd0, line[8]};
+      case (sum)
+        5'd0, 5'd5, 5'd10, 5'd15, 5'd20, 5'd25, 5'd30: rest = 3'd0;
+        5'd1, 5'd6, 5'd11, 5'd16, 5'd21, 5'd26, 5'd31: rest = 3'd1;
+        5'd2, 5'd7, 5'd12, 5'd17, 5'd22, 5'd27:        rest = 3'd2;
+        5'd3, 5'd8, 5'd13, 5'd18, 5'd23, 5'd28:        rest = 3'd3;
+        default:                                       rest = 3'd4;
+      endcase
+      slot_of = line[9] ? 3'd4 : rest;
+    end
+  endfunction
+
+  function [2:0] slot_after;
+    input [2:0] slot;
+    begin
+      slot_after = (slot == 3'd4) ? 3'd0 : slot + 3'd1;
+    end
+  endfunction
+
   integer lane;
   integer slot;
   integer start_lane;
@@ -89,13 +117,16 @@ module dve_lz4_copy (
   integer index_lane;
 
   reg          running;
-  reg  [12:0]  out_pos;                     // next output byte
+  reg  [12:0]  out_pos;               // next output byte
   reg  [13:0]  plan;                  // output byte where the next queued operation starts
   reg  [63:0]  group [0:3];           // output window, four groups of eight bytes
   reg          ops_done;
-  reg  [1:0]   buffer_next;               // source buffer for the next far match
+  reg  [1:0]   buffer_next;           // source buffer for the next far match
 
   // PREPARED OPERATION, RUNS ITS FIRST CYCLE FROM HERE
+  // Its first cycle starts at lane plan[2:0], which is where the executing
+  // operation ends, so the lanes, byte count and stop position of that cycle
+  // are worked out when the operation is taken from the queue.
   reg          prep_valid;
   reg          prep_match;
   reg          prep_last;
@@ -103,16 +134,29 @@ module dve_lz4_copy (
   reg          prep_short;
   reg  [1:0]   prep_buffer;
   reg  [12:0]  prep_len;
-  reg  [13:0]  prep_end;                 // literal source, or input address after the match header
-  reg  [13:0]  prep_lit_base;                   // literal source less the output lane
-  reg  [13:0]  prep_source;                   // match source start
+  reg  [13:0]  prep_end;              // literal source, or input address after the match header
+  reg  [13:0]  prep_lit_base;         // literal source less the output lane
+  reg  [2:0]   prep_lit_slot;
+  reg  [13:0]  prep_lit_next;         // literal source after the first cycle
+  reg  [13:0]  prep_source;           // match source start
+  reg  [13:0]  prep_source_next;      // match source after the first cycle
   reg  [2:0]   prep_offset;
   reg  [2:0]   prep_lane;
   reg  [4:0]   prep_index [0:7];
   reg  [8:0]   prep_fetch;
   reg  [8:0]   prep_fetch_last;
+  reg  [7:0]   prep_mask;             // lanes written in the first cycle
+  reg          prep_movable;          // the first cycle writes a byte, or the run is empty
+  reg          prep_once;             // the whole operation fits its first cycle
+  reg  [12:0]  prep_left;             // bytes left after the first cycle
+  reg  [12:0]  prep_stop;             // output pointer after the first cycle
+  reg  [12:0]  prep_finish;           // output pointer after the operation
+  reg          prep_lit_cross;        // first cycle reads two input lines
+  reg          prep_src_cross;        // first cycle reads two source lines
 
   // OPERATION IN EXECUTION
+  // It always starts a cycle at lane 0, because its first cycle ran to the
+  // end of a group.
   reg          exec_valid;
   reg          exec_match;
   reg          exec_last;
@@ -120,8 +164,10 @@ module dve_lz4_copy (
   reg          exec_short;
   reg  [1:0]   exec_buffer;
   reg  [12:0]  exec_left;
+  reg  [12:0]  exec_finish;
   reg  [13:0]  lit_pos;
   reg  [13:0]  lit_base;
+  reg  [2:0]   lit_slot_exec;
   reg  [4:0]   exec_index [0:7];
   reg  [1:0]   match_cycle;
   reg  [4:0]   exec_source_low;
@@ -153,15 +199,14 @@ module dve_lz4_copy (
   endfunction
 
   // EXECUTING OPERATION, THIS CYCLE
-  wire [2:0]  lane_first = out_pos[2:0];
-  wire [3:0]  room = 4'd8 - {1'b0, lane_first};
-  wire [3:0]  count_exec = !exec_valid ? 4'd0 : ((exec_left < {9'd0, room}) ? exec_left[3:0] : room);
-  wire [12:0] left_exec = exec_left - {9'd0, count_exec};
+  wire        exec_tail = (exec_left[12:3] == 10'd0);
+  wire        exec_final = exec_tail || (exec_left == 13'd8);
+  wire [3:0]  count_exec = exec_tail ? {1'b0, exec_left[2:0]} : 4'd8;
+  wire [7:0]  exec_mask = exec_tail ? ((8'd1 << exec_left[2:0]) - 8'd1) : 8'hff;
 
   // READINESS
   // A cycle reads the line of its first byte and, when its bytes cross the
-  // line end, the next line. Only the byte offset is added to the count, so
-  // the stall logic has no wide adder.
+  // line end, the next line.
   wire [13:0] lit_next_exec = lit_pos + {10'd0, count_exec};
   wire [8:0]  lit_after = lit_pos[12:4] + 9'd1;
   wire        lit_cross_exec = ({1'b0, lit_pos[3:0]} + {1'b0, count_exec}) > 5'd16;
@@ -180,41 +225,33 @@ module dve_lz4_copy (
 
   wire        ready_exec = exec_match ? (!exec_far || far_ready_exec) : lit_ready_exec;
   wire        go_exec = exec_valid && active && ready_exec && !window_full;
-  wire        end_exec = go_exec && (left_exec == 13'd0);
+  wire        end_exec = go_exec && exec_final;
 
   // PREPARED OPERATION, IN THE LANES THE EXECUTING ONE LEAVES
-  wire [3:0]  lane_prep = {1'b0, lane_first} + count_exec;
-  wire [3:0]  room_prep = 4'd8 - lane_prep;
-  wire [3:0]  count_prep = (prep_len < {9'd0, room_prep}) ? prep_len[3:0] : room_prep;
-  wire [3:0]  lane_end_prep = lane_prep + count_prep;
-  wire [12:0] left_prep = prep_len - {9'd0, count_prep};
-
-  wire [13:0] lit_next_prep = prep_end + {10'd0, count_prep};
   wire [8:0]  prep_lit_after = prep_end[12:4] + 9'd1;
-  wire        lit_cross_prep = ({1'b0, prep_end[3:0]} + {1'b0, count_prep}) > 5'd16;
-  wire        lit_ready_prep = (prep_len == 13'd0) || (lit_cross_prep ? (prep_lit_after < loaded_line) : (prep_end[12:4] < loaded_line));
+  wire        lit_ready_prep = (prep_len == 13'd0) || (prep_lit_cross ? (prep_lit_after < loaded_line) : (prep_end[12:4] < loaded_line));
 
   wire [8:0]  prep_source_after = prep_source[12:4] + 9'd1;
   wire [1:0]  buffer_valid_prep = buffer_valid[{prep_buffer, 1'b0} +: 2];
   wire [8:0]  buffer_tag_prep0 = buffer_tag[{prep_buffer, 1'b0}];
   wire [8:0]  buffer_tag_prep1 = buffer_tag[{prep_buffer, 1'b1}];
-  wire        src_cross_prep = ({1'b0, prep_source[3:0]} + {1'b0, count_prep}) > 5'd16;
   wire        far_ready_prep = buffered(buffer_valid_prep, buffer_tag_prep0, buffer_tag_prep1, prep_source[12:4]) &&
-                            (!src_cross_prep || buffered(buffer_valid_prep, buffer_tag_prep0, buffer_tag_prep1, prep_source_after));
+                            (!prep_src_cross || buffered(buffer_valid_prep, buffer_tag_prep0, buffer_tag_prep1, prep_source_after));
 
   // Only one literal run and one match share a cycle, and a short-offset
   // match never follows other bytes of its own cycle.
   wire        mix_ok = !exec_valid || (exec_match != prep_match);
   wire        short_ok = !exec_valid || !prep_short;
   wire        ready_prep = prep_match ? (!prep_far || far_ready_prep) : lit_ready_prep;
-  wire        go_prep = prep_valid && active && (!exec_valid || end_exec) && mix_ok && short_ok && ready_prep && !window_full &&
-                     ((count_prep != 4'd0) || (prep_len == 13'd0));
-  wire        end_prep = go_prep && (left_prep == 13'd0);
+  wire        after_exec = !exec_valid || (go_exec && exec_tail);
+  wire        go_prep = prep_valid && active && after_exec && mix_ok && short_ok && ready_prep && !window_full && prep_movable;
+  wire        end_prep = go_prep && prep_once;
 
   wire        prep_take = op_valid && active && (!prep_valid || go_prep);
 
   assign op_pop = prep_take;
-  assign lit_addr = (exec_valid && !exec_match) ? lit_base : prep_lit_base;
+  assign lit_byte = (exec_valid && !exec_match) ? lit_base[3:0] : prep_lit_base[3:0];
+  assign lit_slot = (exec_valid && !exec_match) ? lit_slot_exec : prep_lit_slot;
 
   // OUTPUT LANES
   wire         match_exec = exec_valid && exec_match;
@@ -223,20 +260,19 @@ module dve_lz4_copy (
   wire [255:0] window_flat = {group[3], group[2], group[1], group[0]};
   wire [255:0] buffer_flat = {buffer_data[{use_buffer, 1'b1}], buffer_data[{use_buffer, 1'b0}]};
   wire [255:0] source_flat = use_far ? buffer_flat : window_flat;
+  wire [7:0]   lane_on = (go_exec ? exec_mask : 8'd0) | (go_prep ? prep_mask : 8'd0);
   reg  [63:0]  lanes;
-  reg  [7:0]   lane_on;
   reg          lane_match;
   reg  [4:0]   lane_index;
 
   always @* begin
     for (lane = 0; lane < 8; lane = lane + 1) begin
-      lane_match = (lane < lane_prep) ? exec_match : prep_match;
+      lane_match = (exec_valid && exec_mask[lane]) ? exec_match : prep_match;
       lane_index = match_exec ? exec_index[lane] : prep_index[lane];
       if (lane_match)
         lanes[lane*8 +: 8] = source_flat[lane_index*8 +: 8];
       else
         lanes[lane*8 +: 8] = lit_bytes[lane*8 +: 8];
-      lane_on[lane] = (lane >= lane_first) && ((go_exec && (lane < lane_prep)) || (go_prep && (lane >= lane_prep) && (lane < lane_end_prep)));
     end
   end
 
@@ -257,6 +293,20 @@ module dve_lz4_copy (
   wire        match_over = (plan_next > 14'd4096);
   wire        match_overtake = (plan_next >= op_end + 14'd65);
   wire        op_bad = op_match ? (match_before || match_over || match_overtake) : (lit_over || lit_overtake);
+
+  // FIRST CYCLE OF THE QUEUE HEAD
+  wire [3:0]  room_take = 4'd8 - {1'b0, plan[2:0]};
+  wire [3:0]  count_take = (op_len < {9'd0, room_take}) ? op_len[3:0] : room_take;
+  wire [3:0]  lane_end_take = {1'b0, plan[2:0]} + count_take;
+  wire [13:0] stop_take = plan + {10'd0, count_take};
+  wire [13:0] lit_start_take = op_match ? op_end : op_arg[13:0];
+  wire [13:0] lit_base_take = op_arg[13:0] - {11'd0, plan[2:0]};
+  reg  [7:0]  mask_take;
+
+  always @* begin
+    for (copy_lane = 0; copy_lane < 8; copy_lane = copy_lane + 1)
+      mask_take[copy_lane] = (copy_lane >= plan[2:0]) && (copy_lane < lane_end_take);
+  end
 
   // MATCH START INDICES
   wire [13:0] source = plan - op_arg[13:0];
@@ -298,11 +348,11 @@ module dve_lz4_copy (
   end
 
   // PIPELINE CONTROL
-  // The new output pointer is the group base plus the last lane written,
-  // so the stall decision only selects between precomputed values.
-  wire [9:0]  group_after = out_pos[12:3] + 10'd1;
-  wire [3:0]  lane_stop = go_prep ? lane_end_prep : lane_prep;
-  wire [12:0] out_pos_next = lane_stop[3] ? {group_after, 3'd0} : {out_pos[12:3], lane_stop[2:0]};
+  // Every output pointer the cycle can reach is held in a register, so the
+  // stall decision only selects one.
+  wire [12:0] group_after = {out_pos[12:3] + 10'd1, 3'd0};
+  wire [12:0] out_pos_exec = exec_final ? exec_finish : group_after;
+  wire [12:0] out_pos_next = go_prep ? prep_stop : out_pos_exec;
 
   always @(posedge clk) begin
     if (rst || clear) begin
@@ -356,27 +406,30 @@ module dve_lz4_copy (
         exec_far <= prep_far;
         exec_short <= prep_short;
         exec_buffer <= prep_buffer;
-        exec_left <= left_prep;
-        lit_pos <= lit_next_prep;
+        exec_left <= prep_left;
+        exec_finish <= prep_finish;
+        lit_pos <= prep_lit_next;
         lit_base <= prep_lit_base + 14'd8;
+        lit_slot_exec <= prep_lit_base[3] ? slot_after(prep_lit_slot) : prep_lit_slot;
         match_cycle <= 2'd1;
         exec_source_low <= prep_source[4:0];
         exec_lane <= prep_lane;
         exec_offset <= prep_offset;
-        source_pos <= prep_source + {10'd0, count_prep};
+        source_pos <= prep_source_next;
       end else if (go_exec) begin
         exec_valid <= !end_exec;
-        exec_left <= left_exec;
-        lit_pos <= lit_next_exec;
+        exec_left <= exec_left - 13'd8;
+        lit_pos <= lit_pos + 14'd8;
         lit_base <= lit_base + 14'd8;
-        source_pos <= source_pos + {10'd0, count_exec};
+        lit_slot_exec <= lit_base[3] ? slot_after(lit_slot_exec) : lit_slot_exec;
+        source_pos <= source_pos + 14'd8;
         if (match_cycle != 2'd3)
           match_cycle <= match_cycle + 2'd1;
       end
 
       // input still needed
       if (go_prep)
-        keep_line <= prep_match ? prep_end[12:4] : lit_next_prep[12:4];
+        keep_line <= prep_match ? prep_end[12:4] : prep_lit_next[12:4];
       else if (go_exec && !exec_match)
         keep_line <= lit_next_exec[12:4];
 
@@ -393,14 +446,25 @@ module dve_lz4_copy (
       prep_match <= op_match;
       prep_last <= op_last;
       prep_len <= op_len;
-      prep_end <= op_match ? op_end : op_arg[13:0];
-      prep_lit_base <= op_arg[13:0] - {11'd0, plan[2:0]};
+      prep_end <= lit_start_take;
+      prep_lit_base <= lit_base_take;
+      prep_lit_slot <= slot_of(lit_base_take[13:4]);
+      prep_lit_next <= lit_start_take + {10'd0, count_take};
       prep_source <= source;
+      prep_source_next <= source + {10'd0, count_take};
       prep_offset <= op_arg[2:0];
       prep_lane <= plan[2:0];
       prep_short <= (op_arg < 16'd8);
       prep_far <= (op_arg > 16'd32);
       prep_buffer <= buffer_next;
+      prep_mask <= mask_take;
+      prep_movable <= (count_take != 4'd0) || (op_len == 13'd0);
+      prep_once <= (op_len == {9'd0, count_take});
+      prep_left <= op_len - {9'd0, count_take};
+      prep_stop <= stop_take[12:0];
+      prep_finish <= plan_next[12:0];
+      prep_lit_cross <= ({1'b0, lit_start_take[3:0]} + {1'b0, count_take}) > 5'd16;
+      prep_src_cross <= ({1'b0, source[3:0]} + {1'b0, count_take}) > 5'd16;
       for (copy_lane = 0; copy_lane < 8; copy_lane = copy_lane + 1)
         prep_index[copy_lane] <= first_index[copy_lane];
     end
@@ -446,15 +510,27 @@ module dve_lz4_copy (
   wire        slot_busy = (fetch_line >= fetch_first + 9'd2);
   wire        line_ready = fill_done || (fetch_line < written);
   wire        fetching = active && (need_exec || need_prep || need_queue);
-  wire        fetch_step = fetching && (fetch_here || (src_req && src_gnt));
 
-  assign src_req = fetching && !fetch_here && !slot_busy && line_ready;
-  assign src_pend = fill_done;
-  assign src_line = fetch_line[7:0];
+  // A line to fetch is first held in the request register, so the buffer
+  // port decisions see no fetch logic. A new request may replace one that is
+  // granted in the same cycle.
+  reg         request;
+  reg  [8:0]  request_line;
+  reg  [2:0]  request_slot;
+  reg         request_pend;
+
+  wire        request_free = !request || src_gnt;
+  wire        issue = fetching && !fetch_here && !slot_busy && line_ready && request_free;
+  wire        fetch_step = fetching && (fetch_here || issue);
+
+  assign src_req = request;
+  assign src_pend = request_pend;
+  assign src_line = request_line[7:0];
 
   // Only the line numbers of these addresses are used.
   wire unused_bits = ^{source_last[13], source_last[3:0], lit_next_exec[13], lit_next_exec[3:0],
-                       lit_next_prep[13], lit_next_prep[3:0], prep_end[13], prep_end[3:0]};
+                       prep_lit_next[13], prep_lit_next[3:0], prep_end[13], prep_end[3:0],
+                       out_pos[2:0], prep_source[13], stop_take[13]};
 
   wire [8:0]  prep_fetch_now = (fetch_step && (target == 2'd1)) ? prep_fetch + 9'd1 : prep_fetch;
   wire [8:0]  queue_fetch_now = (fetch_step && (target == 2'd2)) ? queue_fetch + 9'd1 : queue_fetch;
@@ -463,6 +539,7 @@ module dve_lz4_copy (
     if (rst || clear || start) begin
       buffer_valid <= 6'd0;
       fetch_wait <= 1'b0;
+      request <= 1'b0;
       queue_started <= 1'b0;
       exec_fetch <= 9'd1;
       exec_fetch_last <= 9'd0;
@@ -496,13 +573,23 @@ module dve_lz4_copy (
         exec_fetch <= exec_fetch + 9'd1;
       end
 
+      if (issue) begin
+        request <= 1'b1;
+        request_line <= fetch_line;
+        request_slot <= fetch_index;
+        request_pend <= fill_done;
+      end else if (src_gnt) begin
+        request <= 1'b0;
+      end
+
       fetch_wait <= src_req && src_gnt;
       if (src_req && src_gnt) begin
-        fetch_slot <= fetch_index;
-        fetch_tag <= fetch_line;
-        fetch_pend <= fill_done;
-        buffer_valid[fetch_index] <= 1'b0;
+        fetch_slot <= request_slot;
+        fetch_tag <= request_line;
+        fetch_pend <= request_pend;
       end
+      if (issue)
+        buffer_valid[fetch_index] <= 1'b0;
       if (fetch_wait) begin
         buffer_tag[fetch_slot] <= fetch_tag;
         buffer_valid[fetch_slot] <= 1'b1;

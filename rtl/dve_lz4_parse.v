@@ -13,7 +13,8 @@ module dve_lz4_parse (
   input      [127:0] hist_rdata,
 
   input      [8:0]   keep_line,      // line of the oldest input byte the copy still needs
-  input      [13:0]  lit_addr,       // first of eight literal bytes, may be up to 7 below the window
+  input      [2:0]   lit_slot,       // window slot of the line of the first of eight literal bytes
+  input      [3:0]   lit_byte,       // its byte in that line
   output     [63:0]  lit_bytes,
   output     [8:0]   loaded_line,    // input lines below this one have been read into the window
 
@@ -72,6 +73,7 @@ module dve_lz4_parse (
 
   reg  [2:0]   state;
   reg  [13:0]  parse_pos;
+  reg  [2:0]   parse_slot;            // window slot of the line of parse_pos
   reg  [12:0]  lit_len;
   reg  [3:0]   match_nibble;
   reg  [12:0]  match_len;
@@ -110,21 +112,24 @@ module dve_lz4_parse (
   end
 
   // LITERAL BYTES FOR THE COPY
-  wire [2:0]   lit_slot = slot_of(lit_addr[13:4]);
   wire [255:0] lit_pair = {window[slot_after(lit_slot)], window[lit_slot]};
 
-  assign lit_bytes = lit_pair[lit_addr[3:0]*8 +: 64];
+  assign lit_bytes = lit_pair[lit_byte*8 +: 64];
 
   // PARSE BYTES
-  wire [2:0]   parse_slot = slot_of(parse_pos[13:4]);
   wire [255:0] parse_pair = {window[slot_after(parse_slot)], window[parse_slot]};
-  wire [15:0]  parse_bytes = parse_pair[parse_pos[3:0]*8 +: 16];
-  wire [7:0]   byte0 = parse_bytes[7:0];
-  wire [7:0]   byte1 = parse_bytes[15:8];
+  wire [7:0]   byte0 = parse_pair[parse_pos[3:0]*8 +: 8];
+  wire [7:0]   byte1 = parse_pair[{1'b0, parse_pos[3:0]}*8 + 8 +: 8];
   wire [13:0]  parse_pos_next = parse_pos + 14'd1;
+  wire [13:0]  parse_pos_skip = parse_pos + 14'd2;
   wire         have0 = (parse_pos[12:4] < loaded);
   wire         have1 = (parse_pos_next[12:4] < loaded);
   wire         at_end = (parse_pos >= 14'd4096);
+
+  // Slots of the pointer candidates, so that the byte select next cycle
+  // starts from a register.
+  wire [2:0]   slot_next = (parse_pos[3:0] == 4'd15) ? slot_after(parse_slot) : parse_slot;
+  wire [2:0]   slot_skip = (parse_pos[3:0] >= 4'd14) ? slot_after(parse_slot) : parse_slot;
 
   // TOKEN AND LENGTH DECODE
   // The literal length is added to the pointer a cycle after the token is
@@ -132,6 +137,7 @@ module dve_lz4_parse (
   wire [3:0]   token_lit = byte0[7:4];
 
   wire [13:0]  ext_end = parse_pos + {1'b0, lit_len};
+  wire [2:0]   ext_slot = slot_of(ext_end[13:4]);
   wire         ext_last = (ext_end == 14'd4096);
   wire         ext_over = (ext_end > 14'd4096);
 
@@ -142,6 +148,9 @@ module dve_lz4_parse (
   wire [15:0]  offset_now = {byte1, byte0};
 
   // OPERATION QUEUE
+  // A new operation waits a cycle in the push register before it enters the
+  // two-entry queue, so the queue write sees no byte decode. The parser may
+  // push while the register moves on or the queue has room.
   reg  [1:0]   count;
   reg          head;
   reg          queue_match [0:1];
@@ -150,7 +159,16 @@ module dve_lz4_parse (
   reg  [12:0]  queue_len   [0:1];
   reg  [13:0]  queue_end   [0:1];
 
-  wire space = (count != 2'd2);
+  reg          held;
+  reg          held_match;
+  reg          held_last;
+  reg  [15:0]  held_arg;
+  reg  [12:0]  held_len;
+  reg  [13:0]  held_end;
+
+  wire         enter = held && (count != 2'd2);
+  wire         space = !held || enter;
+
   reg          push;
   reg          push_match;
   reg          push_last;
@@ -168,16 +186,18 @@ module dve_lz4_parse (
   // SEQUENCE STATE MACHINE
   reg  [2:0]   state_next;
   reg  [13:0]  parse_pos_new;
+  reg  [2:0]   parse_slot_new;
   reg          fail;
 
   always @* begin
     state_next = state;
     parse_pos_new = parse_pos;
+    parse_slot_new = parse_slot;
     fail = 1'b0;
     push = 1'b0;
     push_match = 1'b0;
     push_last = 1'b0;
-    push_arg = {2'd0, parse_pos_next};
+    push_arg = {2'd0, parse_pos};
     push_len = lit_len;
     push_end = parse_pos;
 
@@ -187,6 +207,7 @@ module dve_lz4_parse (
           fail = 1'b1;
         end else if (have0) begin
           parse_pos_new = parse_pos_next;
+          parse_slot_new = slot_next;
           state_next = (token_lit == 4'd15) ? S_LITEXT : S_LITEND;
         end
       end
@@ -196,14 +217,13 @@ module dve_lz4_parse (
           fail = 1'b1;
         end else if (have0) begin
           parse_pos_new = parse_pos_next;
+          parse_slot_new = slot_next;
           if (byte0 != 8'd255)
             state_next = S_LITEND;
         end
       end
 
       S_LITEND: begin
-        push_arg = {2'd0, parse_pos};
-        push_len = lit_len;
         push_last = ext_last;
         if (ext_over) begin
           fail = 1'b1;
@@ -212,6 +232,7 @@ module dve_lz4_parse (
         end else if (space) begin
           push = 1'b1;
           parse_pos_new = ext_end;
+          parse_slot_new = ext_slot;
           state_next = ext_last ? S_DONE : S_OFFSET;
         end
       end
@@ -220,18 +241,20 @@ module dve_lz4_parse (
         push_match = 1'b1;
         push_arg = offset_now;
         push_len = {9'd0, match_nibble} + 13'd4;
-        push_end = parse_pos + 14'd2;
+        push_end = parse_pos_skip;
         if (parse_pos >= 14'd4095) begin
           fail = 1'b1;
         end else if (have1) begin
           if (offset_now == 16'd0) begin
             fail = 1'b1;
           end else if (match_nibble == 4'd15) begin
-            parse_pos_new = parse_pos + 14'd2;
+            parse_pos_new = parse_pos_skip;
+            parse_slot_new = slot_skip;
             state_next = S_MEXT;
           end else if (space) begin
             push = 1'b1;
-            parse_pos_new = parse_pos + 14'd2;
+            parse_pos_new = parse_pos_skip;
+            parse_slot_new = slot_skip;
             state_next = S_TOKEN;
           end
         end
@@ -249,10 +272,12 @@ module dve_lz4_parse (
             if (space) begin
               push = 1'b1;
               parse_pos_new = parse_pos_next;
+              parse_slot_new = slot_next;
               state_next = S_TOKEN;
             end
           end else begin
             parse_pos_new = parse_pos_next;
+            parse_slot_new = slot_next;
           end
         end
       end
@@ -268,6 +293,7 @@ module dve_lz4_parse (
       running <= 1'b0;
       error <= 1'b0;
       parse_pos <= 14'd0;
+      parse_slot <= 3'd0;
       lit_len <= 13'd0;
       match_nibble <= 4'd0;
       match_len <= 13'd0;
@@ -277,12 +303,14 @@ module dve_lz4_parse (
       running <= 1'b1;
       error <= 1'b0;
       parse_pos <= {1'b0, base};
+      parse_slot <= slot_of({2'd0, base[11:4]});
     end else if (stop) begin
       running <= 1'b0;
       state <= S_IDLE;
     end else begin
       state <= state_next;
       parse_pos <= parse_pos_new;
+      parse_slot <= parse_slot_new;
       if (fail) begin
         error <= 1'b1;
         state <= S_IDLE;
@@ -304,14 +332,21 @@ module dve_lz4_parse (
   end
 
   // QUEUE UPDATE
+  // A push never meets a failure, because every state that can fail pushes
+  // only when it does not.
   always @(posedge clk) begin
     if (rst || start || stop) begin
+      held <= 1'b0;
       count <= 2'd0;
       head <= 1'b0;
     end else begin
+      if (push)
+        held <= 1'b1;
+      else if (enter)
+        held <= 1'b0;
       if (op_pop && op_valid)
         head <= ~head;
-      case ({push && !fail, op_pop && op_valid})
+      case ({enter, op_pop && op_valid})
         2'b10: count <= count + 2'd1;
         2'b01: count <= count - 2'd1;
         default: count <= count;
@@ -319,15 +354,25 @@ module dve_lz4_parse (
     end
   end
 
+  always @(posedge clk) begin
+    if (push) begin
+      held_match <= push_match;
+      held_last <= push_last;
+      held_arg <= push_arg;
+      held_len <= push_len;
+      held_end <= push_end;
+    end
+  end
+
   wire tail = head ^ count[0];
 
   always @(posedge clk) begin
-    if (push && !fail) begin
-      queue_match[tail] <= push_match;
-      queue_last[tail] <= push_last;
-      queue_arg[tail] <= push_arg;
-      queue_len[tail] <= push_len;
-      queue_end[tail] <= push_end;
+    if (enter) begin
+      queue_match[tail] <= held_match;
+      queue_last[tail] <= held_last;
+      queue_arg[tail] <= held_arg;
+      queue_len[tail] <= held_len;
+      queue_end[tail] <= held_end;
     end
   end
 
