@@ -39,6 +39,8 @@
       "rtl/dve_rst_sync.v",
       "rtl/dve_steer.v",
       "rtl/dve_sync2.v",
+      "tb/sram/fakeram7_64x256.v",
+      "tb/sram/fakeram7_64x28.v",
       "tb/*.sv"
     ],
     "inc": [],

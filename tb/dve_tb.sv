@@ -447,8 +447,8 @@ module dve_tb;
 
   // An earlier write of the same fingerprint whose acknowledge has not been accepted.
   function automatic bit earlier_unacked(input int w);
+    int v;
     for (int i = 0; i < write_accept_order[w]; i++) begin
-      int v;
       v = accepted[i];
       if (same_epoch_earlier(v, w) && !write_acked[v] && !write_stale[v])
         return 1'b1;
@@ -458,8 +458,8 @@ module dve_tb;
 
   // The address matches an acknowledge of an earlier write of the same fingerprint.
   function automatic bit released_by_ack(input int w, input logic [35:0] address);
+    int v;
     for (int i = 0; i < accepted_count; i++) begin
-      int v;
       v = accepted[i];
       if (v != w && write_class[v] == write_class[w] && write_epoch[v] == write_epoch[w]
           && !write_lost[v] && write_acked[v] && write_ack_ref[v] == address)
@@ -621,6 +621,8 @@ module dve_tb;
   task automatic load_vectors();
     string folder;
     int    needed;
+    logic [511:0] word;
+    int           own;
     folder = {"tests/cases/", test_name, "/"};
 
     foreach (meta[i])
@@ -674,8 +676,6 @@ module dve_tb;
     // WRITES
     class_count = 0;
     for (int w = 0; w < file_writes; w++) begin
-      logic [511:0] word;
-      int           own;
       word = write_word[w];
       write_fp[w] = word[511:256];
       write_file_tag[w] = word[255:248];
@@ -970,6 +970,7 @@ module dve_tb;
   endfunction
 
   function automatic void take_final(input int w, input int kind, input logic [35:0] final_ref);
+    int v;
     write_final[w] = kind;
     write_final_ref[w] = final_ref;
     write_final_cycle[w] = cycle;
@@ -984,7 +985,6 @@ module dve_tb;
 
     // order within one fingerprint
     for (int i = 0; i < write_accept_order[w]; i++) begin
-      int v;
       v = accepted[i];
       if (same_epoch_earlier(v, w) && write_final[v] == 0)
         fail($sformatf("final record of tag %0d leaves ahead of tag %0d, an earlier write of its fingerprint",
@@ -1234,6 +1234,8 @@ module dve_tb;
     int fresh;
     bit stale_set [0:63];
     int set;
+    int w;
+    bit complete;
 
     reset_assert_cycle = cycle;
     reset_release_cycle = -1;
@@ -1249,8 +1251,6 @@ module dve_tb;
     for (int i = 0; i < 64; i++)
       stale_set[i] = 1'b0;
     for (int i = 0; i < accepted_count; i++) begin
-      int w;
-      bit complete;
       w = accepted[i];
       if (write_epoch[w] != epoch - 1 || write_lost[w])
         continue;
@@ -1337,7 +1337,6 @@ module dve_tb;
     order[order_count] = fresh;
     order_count = order_count + 1;
     for (int i = 0; i < lost_count; i++) begin
-      int w;
       w = copy_write_entry(lost[i]);
       write_gap[w] = 2;
       order[order_count] = w;
@@ -1383,8 +1382,8 @@ module dve_tb;
 
   // SOURCES
   function automatic bit notice_waits_for_ack(input int w);
+    int v;
     for (int i = 0; i < ack_count; i++) begin
-      int v;
       v = ack_list[i];
       if (!write_stale[v] && !write_ack_hold[v] && write_class[v] == write_class[w] && write_ack_due[v] > cycle
           && write_ack_due[v] <= cycle + 64)
@@ -1420,11 +1419,11 @@ module dve_tb;
   task automatic drive_ack();
     int best;
     int candidate;
+    int v;
     if (ack_active || !rst_level)
       return;
     best = -1;
     for (int i = 0; i < ack_count; i++) begin
-      int v;
       v = ack_list[i];
       if (write_stale[v]) begin
         if (rst_phase != 1)
@@ -1734,9 +1733,13 @@ module dve_tb;
     fail("SNAP never completed");
   endtask
 
+  // Icarus loses an output argument bound to an array element, so each value goes through a local.
   task automatic read_counters();
-    for (int i = 0; i < 16; i++)
-      reg_read(REG_COUNTERS + 8'(4 * i), counter_value[i]);
+    logic [31:0] value;
+    for (int i = 0; i < 16; i++) begin
+      reg_read(REG_COUNTERS + 8'(4 * i), value);
+      counter_value[i] = value;
+    end
   endtask
 
   // Counters against the bench's tally, at a point where no traffic is moving.
@@ -1767,6 +1770,7 @@ module dve_tb;
 
   // WAITING ON TRAFFIC
   function automatic bit traffic_quiet();
+    int w;
     if (order_next < order_count && !pause_notices)
       return 1'b0;
     if (notice_active || chunk_active || copy_active || ack_active || inject_tag >= 0 || stale_count > 0)
@@ -1774,7 +1778,6 @@ module dve_tb;
     if (ack_count > 0 || chunk_next < accepted_count || copy_next < stage_count)
       return 1'b0;
     for (int i = 0; i < accepted_count; i++) begin
-      int w;
       w = accepted[i];
       if (!write_lost[w] && (!write_acked[w] || (write_final[w] != MATCH && write_out_beats[w] < 256)))
         return 1'b0;
@@ -1823,11 +1826,11 @@ module dve_tb;
 
   task automatic report_stall();
     int shown;
+    int w;
     $display("NOTE %s: %0d of %0d notices offered, %0d accepted, %0d final records, %0d acknowledges pending",
              test_name, order_next, order_count, accepted_count, final_count, ack_count);
     shown = 0;
     for (int i = 0; i < accepted_count && shown < 8; i++) begin
-      int w;
       w = accepted[i];
       if (!write_lost[w] && !write_acked[w]) begin
         $display("NOTE %s: write %0d tag %0d hit %0d staged %0d final %0d chunk beats %0d copy beats %0d out beats %0d",
@@ -2161,6 +2164,7 @@ module dve_tb;
   // MAIN SEQUENCE
   initial begin
     logic [31:0] cap;
+    int w;
 
     init_state();
     rst_n = 1'b0;
@@ -2245,20 +2249,26 @@ module dve_tb;
     lane_mask = (lanes == 32) ? 32'hffff_ffff : ((32'h1 << lanes) - 1);
     expect_reg(REG_LANE_EN, lane_mask, "LANE_EN after reset");
 
-    case (test_name)
-      "workload": scenario_workload();
-      "misses": scenario_misses();
-      "waiters": scenario_waiters();
-      "copy_errors": scenario_copy_errors();
-      "reset_main": scenario_reset_main();
-      "reset_reg": scenario_reset_reg();
-      "registers": scenario_registers();
-      default: scenario_plain();
-    endcase
+    // Icarus matches a string case item wrongly, so the runs are chosen by if.
+    if (test_name == "workload")
+      scenario_workload();
+    else if (test_name == "misses")
+      scenario_misses();
+    else if (test_name == "waiters")
+      scenario_waiters();
+    else if (test_name == "copy_errors")
+      scenario_copy_errors();
+    else if (test_name == "reset_main")
+      scenario_reset_main();
+    else if (test_name == "reset_reg")
+      scenario_reset_reg();
+    else if (test_name == "registers")
+      scenario_registers();
+    else
+      scenario_plain();
 
     // every write accounted for
     for (int i = 0; i < accepted_count; i++) begin
-      int w;
       w = accepted[i];
       if (!write_lost[w] && (write_final[w] == 0 || !write_acked[w]))
         fail($sformatf("write %0d (tag %0d) has no final record or was not acknowledged", w, write_tag[w]));
