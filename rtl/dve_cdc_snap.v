@@ -55,15 +55,19 @@ module dve_cdc_snap (
   );
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       acknowledge <= 1'b0;
-      hold <= 512'd0;
-    end else if (request_sync & ~acknowledge) begin
+    else if (request_sync & ~acknowledge)
       acknowledge <= 1'b1;
-      hold <= counts;
-    end else if (~request_sync) begin
+    else if (~request_sync)
       acknowledge <= 1'b0;
-    end
+  end
+
+  // The copy has no reset, because it is loaded before every acknowledge that lets the
+  // register side read it.
+  always @(posedge clk) begin
+    if (request_sync & ~acknowledge)
+      hold <= counts;
   end
 
 endmodule

@@ -332,16 +332,18 @@ module dve_fpt #(
 
   // L4 WRITE SLOT
   always @(posedge gclk) begin
+    if (~ntc_busy)
+      op_fp <= ntc_fp;
+  end
+
+  always @(posedge gclk) begin
     if (rst) begin
-      op_fp <= 256'd0;
       s4_write <= 1'b0;
       s4_fp_write <= 1'b0;
       s4_way <= 2'd0;
       s4_set <= 6'd0;
       s4_meta <= 22'd0;
     end else begin
-      if (~ntc_busy)
-        op_fp <= ntc_fp;
       if (s3_valid) begin
         s4_write <= (is_ntc & ntc_ok) | (is_ack & ~ack_empty);
         s4_fp_write <= is_ntc & ntc_ok & ~in_flight;

@@ -50,13 +50,15 @@ module dve_fpt_way (
   reg [21:0]  meta_l2;
 
   always @(posedge gclk) begin
-    if (rst) begin
-      fp_l2 <= 256'd0;
+    if (rst)
       meta_l2 <= 22'd0;
-    end else begin
-      fp_l2 <= fp_rdata;
+    else
       meta_l2 <= meta_rdata[21:0];
-    end
+  end
+
+  // The fingerprint capture has no reset, because the stage flags qualify its compare.
+  always @(posedge gclk) begin
+    fp_l2 <= fp_rdata;
   end
 
   assign empty_l2 = meta_l2[9:8] == 2'd0;

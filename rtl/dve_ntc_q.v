@@ -132,18 +132,22 @@ module dve_ntc_q (
       always @(posedge clk) begin
         if (rst) begin
           tag <= 8'd0;
-          fp <= 256'd0;
           hit <= 1'b0;
           lz4 <= 1'b0;
-          ref_addr <= 36'd0;
           len <= 13'd0;
         end else if (copy) begin
           tag <= s_ntc_tag;
-          fp <= s_ntc_fp;
           hit <= s_ntc_hit;
           lz4 <= s_ntc_lz4;
-          ref_addr <= s_ntc_ref;
           len <= s_ntc_len;
+        end
+      end
+
+      // The fingerprint and reference have no reset, because the used flag qualifies them.
+      always @(posedge clk) begin
+        if (copy) begin
+          fp <= s_ntc_fp;
+          ref_addr <= s_ntc_ref;
         end
       end
 

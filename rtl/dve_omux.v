@@ -31,8 +31,10 @@ module dve_omux (
   // Beats are written at the write slot whenever the stage has room, and the port shows the
   // read slot. m_out_tready then moves only the read slot and the count, not the data
   // registers or anything upstream.
-  reg [137:0] slot0;                    // {user, tid, last, data}
-  reg [137:0] slot1;
+  reg [9:0]   side0;                    // {user, tid, last}
+  reg [9:0]   side1;
+  reg [127:0] data0;
+  reg [127:0] data1;
   reg         write_sel;
   reg         read_sel;
   reg [1:0]   count;
@@ -66,17 +68,25 @@ module dve_omux (
 
   always @(posedge clk) begin
     if (rst) begin
-      slot0 <= 138'd0;
-      slot1 <= 138'd0;
+      side0 <= 10'd0;
+      side1 <= 10'd0;
     end else begin
       if (push & ~write_sel)
-        slot0 <= beat;
+        side0 <= beat[137:128];
       if (push & write_sel)
-        slot1 <= beat;
+        side1 <= beat[137:128];
     end
   end
 
-  wire [137:0] head = read_sel ? slot1 : slot0;
+  // The data has no reset, because m_out_tvalid qualifies it.
+  always @(posedge clk) begin
+    if (push & ~write_sel)
+      data0 <= beat[127:0];
+    if (push & write_sel)
+      data1 <= beat[127:0];
+  end
+
+  wire [137:0] head = read_sel ? {side1, data1} : {side0, data0};
 
   assign m_out_tvalid = out_valid;
   assign m_out_tdata = head[127:0];

@@ -48,14 +48,10 @@ module dve_pass #(
     end
   end
 
+  // Beat registers have no reset, because their valid flags qualify every use of them.
   always @(posedge gclk) begin
-    if (rst) begin
-      stage1_beat <= 137'd0;
-      stage2_beat <= 137'd0;
-    end else begin
-      stage1_beat <= {in_tid, in_last, in_data};
-      stage2_beat <= stage1_beat;
-    end
+    stage1_beat <= {in_tid, in_last, in_data};
+    stage2_beat <= stage1_beat;
   end
 
   // EAST BUFFER
@@ -81,9 +77,7 @@ module dve_pass #(
       reg [136:0] beat;
 
       always @(posedge gclk) begin
-        if (rst)
-          beat <= 137'd0;
-        else if (stage2_valid & (write_ptr == k))
+        if (stage2_valid & (write_ptr == k))
           beat <= stage2_beat;
       end
 

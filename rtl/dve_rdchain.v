@@ -55,12 +55,15 @@ module dve_rdchain #(
         if (rst) begin
           chain_valid[k] <= 1'b0;
           chain_last[k] <= 1'b0;
-          chain_data[k*128 +: 128] <= 128'd0;
         end else begin
           chain_valid[k] <= feed_valid;
           chain_last[k] <= feed_last;
-          chain_data[k*128 +: 128] <= feed_data;
         end
+      end
+
+      // The data has no reset, because the valid flag qualifies it.
+      always @(posedge clk) begin
+        chain_data[k*128 +: 128] <= feed_data;
       end
     end
   endgenerate
@@ -147,9 +150,7 @@ module dve_rdchain #(
       reg [136:0] beat;
 
       always @(posedge clk) begin
-        if (rst)
-          beat <= 137'd0;
-        else if (arrive & (write_ptr == k))
+        if (arrive & (write_ptr == k))
           beat <= {active_tag, arrive_last, arrive_data};
       end
 

@@ -106,21 +106,23 @@ module dve_steer #(
       chk_ready_q <= 1'b0;
       in_chunk <= 1'b0;
       main_valid <= 1'b0;
-      main_beat <= 138'd0;
       skid_valid <= 1'b0;
-      skid_beat <= 138'd0;
     end else begin
       chk_ready_q <= ~clearing & ~skid_next & (~next_first | first_ok);
       if (chk_accept)
         in_chunk <= ~s_chk_tlast;
       skid_valid <= skid_next;
-      if (main_free) begin
+      if (main_free)
         main_valid <= skid_valid | chk_accept;
-        main_beat <= skid_valid ? skid_beat : port_beat;
-      end
-      if (~skid_valid)
-        skid_beat <= port_beat;
     end
+  end
+
+  // Beat registers have no reset, because their valid flags qualify every use of them.
+  always @(posedge clk) begin
+    if (main_free)
+      main_beat <= skid_valid ? skid_beat : port_beat;
+    if (~skid_valid)
+      skid_beat <= port_beat;
   end
 
   assign s_chk_tready = chk_ready_q & ~rst;
@@ -176,7 +178,8 @@ module dve_steer #(
 
   // CHUNK BUS
   // One register per lane along the lanes' north edges; a beat stops at the lane it is for.
-  // Payload registers load every cycle, since only the valid bit gives them meaning.
+  // Payload registers load every cycle and have no reset, since only the valid bit gives them
+  // meaning.
   /* verilator lint_off UNUSEDSIGNAL */
   reg [LANES-1:0]   hop_valid;            // the last lane's valid and destination go unused
   reg [3*LANES-1:0] hop_dest;
@@ -209,16 +212,16 @@ module dve_steer #(
         if (rst) begin
           hop_valid[k] <= 1'b0;
           hop_here[k] <= 1'b0;
-          hop_dest[k*3 +: 3] <= 3'd0;
-          hop_last[k] <= 1'b0;
-          hop_data[k*128 +: 128] <= 128'd0;
         end else begin
           hop_valid[k] <= feed_valid;
           hop_here[k] <= feed_valid & (feed_dest == k);
-          hop_dest[k*3 +: 3] <= feed_dest;
-          hop_last[k] <= feed_last;
-          hop_data[k*128 +: 128] <= feed_data;
         end
+      end
+
+      always @(posedge clk) begin
+        hop_dest[k*3 +: 3] <= feed_dest;
+        hop_last[k] <= feed_last;
+        hop_data[k*128 +: 128] <= feed_data;
       end
 
       assign chk_valid[k] = hop_here[k];
@@ -243,12 +246,14 @@ module dve_steer #(
     if (rst) begin
       cpy_ready_q <= 1'b0;
       cpy_valid_q <= 1'b0;
-      cpy_beat <= 167'd0;
     end else begin
       cpy_ready_q <= ~clearing;
       cpy_valid_q <= s_cpy_tvalid & s_cpy_tready;
-      cpy_beat <= {s_cpy_tuser, s_cpy_tid, s_cpy_tlast, s_cpy_tkeep, s_cpy_tdata};
     end
+  end
+
+  always @(posedge clk) begin
+    cpy_beat <= {s_cpy_tuser, s_cpy_tid, s_cpy_tlast, s_cpy_tkeep, s_cpy_tdata};
   end
 
   assign s_cpy_tready = cpy_ready_q & ~rst;
@@ -344,20 +349,18 @@ module dve_steer #(
         if (rst) begin
           chop_valid[k] <= 1'b0;
           chop_here[k] <= 1'b0;
-          chop_dest[k*3 +: 3] <= 3'd0;
-          chop_last[k] <= 1'b0;
-          chop_data[k*128 +: 128] <= 128'd0;
-          chop_keep[k*16 +: 16] <= 16'd0;
-          chop_user[k*14 +: 14] <= 14'd0;
         end else begin
           chop_valid[k] <= feed_valid;
           chop_here[k] <= feed_valid & (feed_dest == k);
-          chop_dest[k*3 +: 3] <= feed_dest;
-          chop_last[k] <= feed_last;
-          chop_data[k*128 +: 128] <= feed_data;
-          chop_keep[k*16 +: 16] <= feed_keep;
-          chop_user[k*14 +: 14] <= feed_user;
         end
+      end
+
+      always @(posedge clk) begin
+        chop_dest[k*3 +: 3] <= feed_dest;
+        chop_last[k] <= feed_last;
+        chop_data[k*128 +: 128] <= feed_data;
+        chop_keep[k*16 +: 16] <= feed_keep;
+        chop_user[k*14 +: 14] <= feed_user;
       end
 
       assign cpy_valid[k] = chop_here[k];
