@@ -343,6 +343,17 @@ def bad_block(kind, rng):
     return data, changed
 
 
+def long_length_blocks(rng):
+    """Blocks whose literal or match length, summed over its extra bytes, passes 8191."""
+    extra = bytes([255] * 40)
+    literal = bytearray([0xF0]) + extra + bytes([0]) + random_bytes(rng, 100)
+    match = bytearray([0x1F]) + random_bytes(rng, 1) + (1).to_bytes(2, "little") + extra + bytes([0])
+    match += bytes([0x50]) + random_bytes(rng, 5)
+    for block in (literal, match):
+        assert not lz4block.decode_chunk(bytes(block)).ok
+    return [("literal length over 8191", bytes(literal)), ("match length over 8191", bytes(match))]
+
+
 def group_copy_errors(group):
     rng = group.rng
 
@@ -399,7 +410,15 @@ def group_copy_errors(group):
                  "cut in literal length", "longer than 4096", "shorter than 4096"]:
         data, bad = bad_block(kind, rng)
         group.add(data, "block %s" % kind, hit_ref=group.blob(bad, 1), expect=(MISMATCH, CAUSE_LZ4))
+    for name, block in long_length_blocks(rng):
+        data = random_bytes(rng, CHUNK)
+        group.add(data, "block with a %s" % name, hit_ref=group.blob(block, 1), expect=(MISMATCH, CAUSE_LZ4))
     good("match after malformed blocks")
+
+    data = random_bytes(rng, CHUNK)
+    group.add(data, "raw copy sends 8208 of 4096 bytes",
+              hit_ref=group.blob(data + random_bytes(rng, 4112), 0, CHUNK), expect=(MISMATCH, CAUSE_LENGTH))
+    good("match after a copy of twice the buffer")
 
     data, block = typical_mix(rng)
     group.add(data, "miss stored as lz4", ack_delay=1500, own=group.store(data, "lz4", block),
@@ -578,10 +597,17 @@ def group_random(group):
         write.chunk_delay = rng.choice([4, 4, 6, 40])
 
     # SET FULL: five misses of one set, the fifth waits for a way
+    # Waiters of the second and third misses find their entries in ways 1 and 2.
     set_index = 37
     first = True
+    filling = []
     for index in range(5):
+        if index == 4:
+            for way in (1, 2):
+                group.add(filling[way], "set %d waiter of miss %d" % (set_index, way),
+                          fp=group.fingerprint(filling[way], set_index), expect=(MATCH, CAUSE_NONE))
         data = random_bytes(rng, CHUNK)
+        filling.append(data)
         group.add(data, "set %d miss %d" % (set_index, index), fp=group.fingerprint(data, set_index),
                   ack_delay=2000 if index < 4 else 0, notice_gap=group.quiet_after() if first else 0,
                   expect=(UNIQUE, CAUSE_NONE))
@@ -682,9 +708,9 @@ def write_group(group, folder, runs):
         word = blob.address << 92
         word |= blob.lz4 << 91
         word |= blob.length << 78
-        word |= len(blob.payload) << 65
-        word |= first_line << 49
-        word |= chunk << 33
+        word |= len(blob.payload) << 64
+        word |= first_line << 48
+        word |= chunk << 32
         blob_words.append(word)
 
     counter_words = []

@@ -236,8 +236,8 @@ def read_blobs(folder):
     for word in words("blobs.hex"):
         address = word >> 92
         lz4 = (word >> 91) & 1
-        sent = (word >> 65) & 0x1FFF
-        first = (word >> 49) & 0xFFFF
+        sent = (word >> 64) & 0x3FFF
+        first = (word >> 48) & 0xFFFF
         payload = b"".join(data_lines[first + index].to_bytes(16, "little") for index in range((sent + 15) // 16))
         blobs[address] = (lz4, payload[:sent])
     staged = []

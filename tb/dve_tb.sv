@@ -663,9 +663,9 @@ module dve_tb;
       blob_addr[b] = blob_word[b][127:92];
       blob_lz4[b] = blob_word[b][91];
       blob_len[b] = int'(blob_word[b][90:78]);
-      blob_sent[b] = int'(blob_word[b][77:65]);
-      blob_first[b] = int'(blob_word[b][64:49]);
-      blob_chunk[b] = (blob_word[b][48:33] == 16'hffff) ? -1 : int'(blob_word[b][48:33]);
+      blob_sent[b] = int'(blob_word[b][77:64]);
+      blob_first[b] = int'(blob_word[b][63:48]);
+      blob_chunk[b] = (blob_word[b][47:32] == 16'hffff) ? -1 : int'(blob_word[b][47:32]);
       needed = blob_first[b] + (blob_sent[b] + 15) / 16;
       if (blob_sent[b] < 1 || needed > MAX_BLOB_LINES || blob_chunk[b] >= chunk_count)
         fail($sformatf("blob %0d has fields the bench cannot use", b));
@@ -2084,6 +2084,7 @@ module dve_tb;
     int          hit_write;
     int          behind_write;
     int          misses [0:1];
+    int          acks;
 
     // map at rest
     expect_reg(8'h0c, 32'h0, "unlisted address");
@@ -2096,6 +2097,41 @@ module dve_tb;
     expect_reg(REG_CAP, {8'h00, 8'd64, 8'd4, 8'(lanes)}, "CAP after a write");
     reg_write(REG_COUNTERS, 32'h1234_5678);
     expect_reg(REG_LANE_EN, lane_mask, "LANE_EN at reset");
+    expect_reg(8'h01, 32'h0, "unaligned address");
+    expect_reg(8'h42, 32'h0, "unaligned address");
+    reg_write(8'h05, 32'h0);
+    expect_reg(REG_LANE_EN, lane_mask, "LANE_EN after a write to an unaligned address");
+
+    // a write requested while a read is unanswered is ignored
+    @(posedge reg_clk);
+    #(0.1ns);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = REG_CAP;
+    reg_expect = 1'b1;
+    @(posedge reg_clk);
+    #(0.1ns);
+    reg_we = 1'b1;
+    reg_addr = REG_LANE_EN;
+    reg_wdata = 32'h0;
+    @(posedge reg_clk);
+    #(0.1ns);
+    reg_req = 1'b0;
+    acks = 0;
+    repeat (6) begin
+      @(posedge reg_clk);
+      if (reg_ack) begin
+        acks = acks + 1;
+        value = reg_rdata;
+      end
+    end
+    #(0.1ns);
+    reg_expect = 1'b0;
+    if (acks != 1)
+      fail($sformatf("%0d acknowledges for a read and a write requested while it was unanswered", acks));
+    else if (value !== {8'h00, 8'd64, 8'd4, 8'(lanes)})
+      fail($sformatf("CAP reads %h with a second request behind it", value));
+    expect_reg(REG_LANE_EN, lane_mask, "LANE_EN after a write requested while a read was unanswered");
 
     // a request in the cycle after reg_ack
     reg_read(REG_CAP, value);
