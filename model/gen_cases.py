@@ -305,7 +305,10 @@ def group_raw(group):
 
 def bad_block(kind, rng):
     """A block with one malformation, and the chunk it was meant to give."""
-    data, block = typical_mix(rng)
+    if kind == "cut in match length":
+        data, block = typical_block(rng, matches=(19, 30))
+    else:
+        data, block = typical_mix(rng)
     decoded = lz4block.decode(block)
     sequences = decoded.sequences
     middle = sequences[len(sequences) // 2]
@@ -323,6 +326,11 @@ def bad_block(kind, rng):
         changed = changed[:last.literals_at + last.literal_count // 2]
     elif kind == "cut in offset":
         changed = changed[:offset_at + 1]
+    elif kind == "cut in match length":
+        cut_at = middle.literals_at + middle.literal_count + 2
+        changed = changed[:cut_at]
+    elif kind == "cut before the last token":
+        changed = changed[:sequences[-1].token_at]
     elif kind == "cut in literal length":
         text = random_bytes(rng, 300)
         changed = bytearray(block[:sequences[-1].token_at])
@@ -406,8 +414,8 @@ def group_copy_errors(group):
               hit_ref=group.blob(bad[:-1], 1, len(bad)), expect=(MISMATCH, CAUSE_LENGTH))
     good("match after lz4 length errors")
 
-    for kind in ["offset 0", "offset before start", "cut in literals", "cut in offset",
-                 "cut in literal length", "longer than 4096", "shorter than 4096"]:
+    for kind in ["offset 0", "offset before start", "cut in literals", "cut in offset", "cut in match length",
+                 "cut in literal length", "cut before the last token", "longer than 4096", "shorter than 4096"]:
         data, bad = bad_block(kind, rng)
         group.add(data, "block %s" % kind, hit_ref=group.blob(bad, 1), expect=(MISMATCH, CAUSE_LZ4))
     for name, block in long_length_blocks(rng):
