@@ -231,6 +231,8 @@ module dve_lane #(
   wire [15:0]  op_arg;
   wire [12:0]  op_len;
   wire [13:0]  op_end;
+  wire [13:0]  op_source;
+  wire [8:0]   op_source_last;
   wire         op_pop;
   wire         wr_req;
   wire [7:0]   wr_line;
@@ -264,6 +266,8 @@ module dve_lane #(
     .op_arg      (op_arg),
     .op_len      (op_len),
     .op_end      (op_end),
+    .op_source   (op_source),
+    .op_source_last (op_source_last),
     .op_pop      (op_pop),
     .error       (parse_error)
   );
@@ -282,6 +286,8 @@ module dve_lane #(
     .op_arg       (op_arg),
     .op_len       (op_len),
     .op_end       (op_end),
+    .op_source    (op_source),
+    .op_source_last (op_source_last),
     .op_pop       (op_pop),
     .keep_line    (keep_line),
     .lit_slot     (lit_slot),

@@ -14,6 +14,8 @@ module dve_lz4_copy (
   input      [15:0]  op_arg,
   input      [12:0]  op_len,
   input      [13:0]  op_end,
+  input      [13:0]  op_source,
+  input      [8:0]   op_source_last,
   output             op_pop,
 
   output reg [8:0]   keep_line,      // line of the oldest input byte still needed
@@ -153,6 +155,9 @@ module dve_lz4_copy (
   reg  [12:0]  prep_finish;           // output pointer after the operation
   reg          prep_lit_cross;        // first cycle reads two input lines
   reg          prep_src_cross;        // first cycle reads two source lines
+  reg          prep_tail;             // fewer than 8 bytes left after the first cycle
+  reg          prep_final;            // at most 8 bytes left after the first cycle
+  reg  [7:0]   prep_tail_mask;        // lanes of the second cycle
 
   // OPERATION IN EXECUTION
   // It always starts a cycle at lane 0, because its first cycle ran to the
@@ -165,6 +170,9 @@ module dve_lz4_copy (
   reg  [1:0]   exec_buffer;
   reg  [12:0]  exec_left;
   reg  [12:0]  exec_finish;
+  reg          exec_tail;             // fewer than 8 bytes left
+  reg          exec_final;            // at most 8 bytes left
+  reg  [7:0]   exec_mask;             // lanes of the next cycle
   reg  [13:0]  lit_pos;
   reg  [13:0]  lit_base;
   reg  [2:0]   lit_slot_exec;
@@ -183,7 +191,6 @@ module dve_lz4_copy (
   reg  [5:0]   buffer_valid;
   reg          fetch_wait;
   reg  [2:0]   fetch_slot;
-  reg  [8:0]   fetch_tag;
   reg          fetch_pend;
 
   wire active = running && !error && !stop && !finished;
@@ -199,10 +206,7 @@ module dve_lz4_copy (
   endfunction
 
   // EXECUTING OPERATION, THIS CYCLE
-  wire        exec_tail = (exec_left[12:3] == 10'd0);
-  wire        exec_final = exec_tail || (exec_left == 13'd8);
   wire [3:0]  count_exec = exec_tail ? {1'b0, exec_left[2:0]} : 4'd8;
-  wire [7:0]  exec_mask = exec_tail ? ((8'd1 << exec_left[2:0]) - 8'd1) : 8'hff;
 
   // READINESS
   // A cycle reads the line of its first byte and, when its bytes cross the
@@ -258,7 +262,12 @@ module dve_lz4_copy (
   wire         use_far = match_exec ? exec_far : prep_far;
   wire [1:0]   use_buffer = match_exec ? exec_buffer : prep_buffer;
   wire [255:0] window_flat = {group[3], group[2], group[1], group[0]};
-  wire [255:0] buffer_flat = {buffer_data[{use_buffer, 1'b1}], buffer_data[{use_buffer, 1'b0}]};
+  wire [127:0] fetch_data = fetch_pend ? pend_rdata : hist_rdata;
+  wire         arrive_high = fetch_wait && (fetch_slot == {use_buffer, 1'b1});
+  wire         arrive_low = fetch_wait && (fetch_slot == {use_buffer, 1'b0});
+  wire [127:0] buffer_high = arrive_high ? fetch_data : buffer_data[{use_buffer, 1'b1}];
+  wire [127:0] buffer_low = arrive_low ? fetch_data : buffer_data[{use_buffer, 1'b0}];
+  wire [255:0] buffer_flat = {buffer_high, buffer_low};
   wire [255:0] source_flat = use_far ? buffer_flat : window_flat;
   wire [7:0]   lane_on = (go_exec ? exec_mask : 8'd0) | (go_prep ? prep_mask : 8'd0);
   reg  [63:0]  lanes;
@@ -299,6 +308,7 @@ module dve_lz4_copy (
   wire [3:0]  count_take = (op_len < {9'd0, room_take}) ? op_len[3:0] : room_take;
   wire [3:0]  lane_end_take = {1'b0, plan[2:0]} + count_take;
   wire [13:0] stop_take = plan + {10'd0, count_take};
+  wire [12:0] left_take = op_len - {9'd0, count_take};
   wire [13:0] lit_start_take = op_match ? op_end : op_arg[13:0];
   wire [13:0] lit_base_take = op_arg[13:0] - {11'd0, plan[2:0]};
   reg  [7:0]  mask_take;
@@ -309,8 +319,7 @@ module dve_lz4_copy (
   end
 
   // MATCH START INDICES
-  wire [13:0] source = plan - op_arg[13:0];
-  wire [13:0] source_last = plan_next - op_arg[13:0] - 14'd1;
+  wire [13:0] source = op_source;
   reg  [4:0]  first_index [0:7];
   reg  [3:0]  lane_offset;
 
@@ -408,6 +417,9 @@ module dve_lz4_copy (
         exec_buffer <= prep_buffer;
         exec_left <= prep_left;
         exec_finish <= prep_finish;
+        exec_tail <= prep_tail;
+        exec_final <= prep_final;
+        exec_mask <= prep_tail_mask;
         lit_pos <= prep_lit_next;
         lit_base <= prep_lit_base + 14'd8;
         lit_slot_exec <= prep_lit_base[3] ? slot_after(prep_lit_slot) : prep_lit_slot;
@@ -419,6 +431,9 @@ module dve_lz4_copy (
       end else if (go_exec) begin
         exec_valid <= !end_exec;
         exec_left <= exec_left - 13'd8;
+        exec_tail <= (exec_left[12:4] == 9'd0);
+        exec_final <= (exec_left[12:4] == 9'd0) || (exec_left == 13'd16);
+        exec_mask <= (exec_left[12:4] == 9'd0) ? ((8'd1 << exec_left[2:0]) - 8'd1) : 8'hff;
         lit_pos <= lit_pos + 14'd8;
         lit_base <= lit_base + 14'd8;
         lit_slot_exec <= lit_base[3] ? slot_after(lit_slot_exec) : lit_slot_exec;
@@ -460,7 +475,10 @@ module dve_lz4_copy (
       prep_mask <= mask_take;
       prep_movable <= (count_take != 4'd0) || (op_len == 13'd0);
       prep_once <= (op_len == {9'd0, count_take});
-      prep_left <= op_len - {9'd0, count_take};
+      prep_left <= left_take;
+      prep_tail <= (left_take[12:3] == 10'd0);
+      prep_final <= (left_take[12:3] == 10'd0) || (left_take == 13'd8);
+      prep_tail_mask <= (left_take[12:3] == 10'd0) ? ((8'd1 << left_take[2:0]) - 8'd1) : 8'hff;
       prep_stop <= stop_take[12:0];
       prep_finish <= plan_next[12:0];
       prep_lit_cross <= ({1'b0, lit_start_take[3:0]} + {1'b0, count_take}) > 5'd16;
@@ -492,17 +510,19 @@ module dve_lz4_copy (
   // read only once written, and pending lines never change.
   reg         queue_started;
   reg  [8:0]  queue_fetch;
-  reg  [8:0]  queue_fetch_last;
-  reg  [8:0]  queue_fetch_first;
+
+  // The queue head's stream starts from its own source line, so its first
+  // line can be fetched in the cycle it reaches the head.
+  wire [8:0]  queue_line = queue_started ? queue_fetch : op_source[12:4];
 
   wire        queue_far = op_valid && op_match && (op_arg > 16'd32);
   wire        need_exec = exec_valid && exec_match && exec_far && (exec_fetch <= exec_fetch_last);
   wire        need_prep = prep_valid && prep_match && prep_far && (prep_fetch <= prep_fetch_last);
-  wire        need_queue = queue_far && queue_started && (queue_fetch <= queue_fetch_last);
+  wire        need_queue = queue_far && (queue_line <= op_source_last);
   wire [1:0]  target = need_exec ? 2'd0 : (need_prep ? 2'd1 : 2'd2);
-  wire [8:0]  fetch_line = need_exec ? exec_fetch : (need_prep ? prep_fetch : queue_fetch);
+  wire [8:0]  fetch_line = need_exec ? exec_fetch : (need_prep ? prep_fetch : queue_line);
   wire [1:0]  fetch_sb = need_exec ? exec_buffer : (need_prep ? prep_buffer : buffer_next);
-  wire [8:0]  fetch_first = need_exec ? source_pos[12:4] : (need_prep ? prep_source[12:4] : queue_fetch_first);
+  wire [8:0]  fetch_first = need_exec ? source_pos[12:4] : (need_prep ? prep_source[12:4] : op_source[12:4]);
   wire [2:0]  fetch_index = {fetch_sb, fetch_line[0]};
   wire        fetch_here = buffer_valid[fetch_index] && (buffer_tag[fetch_index] == fetch_line);
   // Lines are fetched in order, so the slot holds a line still to be read
@@ -528,12 +548,12 @@ module dve_lz4_copy (
   assign src_line = request_line[7:0];
 
   // Only the line numbers of these addresses are used.
-  wire unused_bits = ^{source_last[13], source_last[3:0], lit_next_exec[13], lit_next_exec[3:0],
+  wire unused_bits = ^{lit_next_exec[13], lit_next_exec[3:0],
                        prep_lit_next[13], prep_lit_next[3:0], prep_end[13], prep_end[3:0],
                        out_pos[2:0], prep_source[13], stop_take[13]};
 
   wire [8:0]  prep_fetch_now = (fetch_step && (target == 2'd1)) ? prep_fetch + 9'd1 : prep_fetch;
-  wire [8:0]  queue_fetch_now = (fetch_step && (target == 2'd2)) ? queue_fetch + 9'd1 : queue_fetch;
+  wire [8:0]  queue_fetch_now = (fetch_step && (target == 2'd2)) ? queue_line + 9'd1 : queue_line;
 
   always @(posedge clk) begin
     if (rst || clear || start) begin
@@ -546,22 +566,17 @@ module dve_lz4_copy (
       prep_fetch <= 9'd1;
       prep_fetch_last <= 9'd0;
       queue_fetch <= 9'd1;
-      queue_fetch_last <= 9'd0;
     end else begin
       if (prep_take) begin
         queue_started <= 1'b0;
-      end else if (active && queue_far && !queue_started) begin
-        queue_started <= 1'b1;
-        queue_fetch <= source[12:4];
-        queue_fetch_last <= source_last[12:4];
-        queue_fetch_first <= source[12:4];
       end else if (fetch_step && (target == 2'd2)) begin
-        queue_fetch <= queue_fetch + 9'd1;
+        queue_started <= 1'b1;
+        queue_fetch <= queue_line + 9'd1;
       end
 
       if (prep_take) begin
-        prep_fetch <= queue_started ? queue_fetch_now : source[12:4];
-        prep_fetch_last <= source_last[12:4];
+        prep_fetch <= queue_fetch_now;
+        prep_fetch_last <= op_source_last;
       end else if (fetch_step && (target == 2'd1)) begin
         prep_fetch <= prep_fetch + 9'd1;
       end
@@ -582,24 +597,23 @@ module dve_lz4_copy (
         request <= 1'b0;
       end
 
+      // A line is marked present from the cycle its read data arrives, and
+      // the lanes take it straight from the buffer port in that cycle.
       fetch_wait <= src_req && src_gnt;
-      if (src_req && src_gnt) begin
-        fetch_slot <= request_slot;
-        fetch_tag <= request_line;
-        fetch_pend <= request_pend;
-      end
       if (issue)
         buffer_valid[fetch_index] <= 1'b0;
-      if (fetch_wait) begin
-        buffer_tag[fetch_slot] <= fetch_tag;
-        buffer_valid[fetch_slot] <= 1'b1;
+      if (src_req && src_gnt) begin
+        fetch_slot <= request_slot;
+        fetch_pend <= request_pend;
+        buffer_tag[request_slot] <= request_line;
+        buffer_valid[request_slot] <= 1'b1;
       end
     end
   end
 
   always @(posedge clk) begin
     if (fetch_wait)
-      buffer_data[fetch_slot] <= fetch_pend ? pend_rdata : hist_rdata;
+      buffer_data[fetch_slot] <= fetch_data;
   end
 
 endmodule

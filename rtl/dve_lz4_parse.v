@@ -24,6 +24,8 @@ module dve_lz4_parse (
   output     [15:0]  op_arg,         // literal source address or match offset
   output     [12:0]  op_len,
   output     [13:0]  op_end,         // input address after the match header
+  output     [13:0]  op_source,      // match source start
+  output     [8:0]   op_source_last, // line of the last match source byte
   input              op_pop,
 
   output reg         error
@@ -74,6 +76,7 @@ module dve_lz4_parse (
   reg  [2:0]   state;
   reg  [13:0]  parse_pos;
   reg  [2:0]   parse_slot;            // window slot of the line of parse_pos
+  reg  [15:0]  parse_byte;            // parse_pos[3:0], one-hot
   reg  [12:0]  lit_len;
   reg  [3:0]   match_nibble;
   reg  [12:0]  match_len;
@@ -117,9 +120,22 @@ module dve_lz4_parse (
   assign lit_bytes = lit_pair[lit_byte*8 +: 64];
 
   // PARSE BYTES
+  // The byte select is one-hot, so that each select bit drives only the
+  // two bytes it picks.
   wire [255:0] parse_pair = {window[slot_after(parse_slot)], window[parse_slot]};
-  wire [7:0]   byte0 = parse_pair[parse_pos[3:0]*8 +: 8];
-  wire [7:0]   byte1 = parse_pair[{1'b0, parse_pos[3:0]}*8 + 8 +: 8];
+  reg  [7:0]   byte0;
+  reg  [7:0]   byte1;
+  integer      pick;
+
+  always @* begin
+    byte0 = 8'd0;
+    byte1 = 8'd0;
+    for (pick = 0; pick < 16; pick = pick + 1) begin
+      byte0 = byte0 | (parse_pair[pick*8 +: 8] & {8{parse_byte[pick]}});
+      byte1 = byte1 | (parse_pair[pick*8 + 8 +: 8] & {8{parse_byte[pick]}});
+    end
+  end
+
   wire [13:0]  parse_pos_next = parse_pos + 14'd1;
   wire [13:0]  parse_pos_skip = parse_pos + 14'd2;
   wire         have0 = (parse_pos[12:4] < loaded);
@@ -128,8 +144,10 @@ module dve_lz4_parse (
 
   // Slots of the pointer candidates, so that the byte select next cycle
   // starts from a register.
-  wire [2:0]   slot_next = (parse_pos[3:0] == 4'd15) ? slot_after(parse_slot) : parse_slot;
-  wire [2:0]   slot_skip = (parse_pos[3:0] >= 4'd14) ? slot_after(parse_slot) : parse_slot;
+  wire [2:0]   slot_next = parse_byte[15] ? slot_after(parse_slot) : parse_slot;
+  wire [2:0]   slot_skip = (parse_byte[15] || parse_byte[14]) ? slot_after(parse_slot) : parse_slot;
+  wire [15:0]  byte_next = {parse_byte[14:0], parse_byte[15]};
+  wire [15:0]  byte_skip = {parse_byte[13:0], parse_byte[15:14]};
 
   // TOKEN AND LENGTH DECODE
   // The literal length is added to the pointer a cycle after the token is
@@ -138,6 +156,7 @@ module dve_lz4_parse (
 
   wire [13:0]  ext_end = parse_pos + {1'b0, lit_len};
   wire [2:0]   ext_slot = slot_of(ext_end[13:4]);
+  wire [15:0]  ext_byte = 16'd1 << ext_end[3:0];
   wire         ext_last = (ext_end == 14'd4096);
   wire         ext_over = (ext_end > 14'd4096);
 
@@ -158,6 +177,9 @@ module dve_lz4_parse (
   reg  [15:0]  queue_arg   [0:1];
   reg  [12:0]  queue_len   [0:1];
   reg  [13:0]  queue_end   [0:1];
+  reg  [13:0]  queue_source [0:1];
+  reg  [8:0]   queue_source_last [0:1];
+  reg  [13:0]  out_plan;              // output byte where the next operation to enter starts
 
   reg          held;
   reg          held_match;
@@ -182,17 +204,29 @@ module dve_lz4_parse (
   assign op_arg = queue_arg[head];
   assign op_len = queue_len[head];
   assign op_end = queue_end[head];
+  assign op_source = queue_source[head];
+  assign op_source_last = queue_source_last[head];
+
+  // Match sources are worked out as operations enter the queue, so that the
+  // copy engine can fetch far sources from the queue head without an adder.
+  wire [13:0]  enter_source = out_plan - held_arg[13:0];
+  wire [13:0]  enter_source_end = enter_source + {1'b0, held_len} - 14'd1;
+
+  // Only the line number of the last source byte is used.
+  wire unused_bits = ^{enter_source_end[13], enter_source_end[3:0]};
 
   // SEQUENCE STATE MACHINE
   reg  [2:0]   state_next;
   reg  [13:0]  parse_pos_new;
   reg  [2:0]   parse_slot_new;
+  reg  [15:0]  parse_byte_new;
   reg          fail;
 
   always @* begin
     state_next = state;
     parse_pos_new = parse_pos;
     parse_slot_new = parse_slot;
+    parse_byte_new = parse_byte;
     fail = 1'b0;
     push = 1'b0;
     push_match = 1'b0;
@@ -208,6 +242,7 @@ module dve_lz4_parse (
         end else if (have0) begin
           parse_pos_new = parse_pos_next;
           parse_slot_new = slot_next;
+          parse_byte_new = byte_next;
           state_next = (token_lit == 4'd15) ? S_LITEXT : S_LITEND;
         end
       end
@@ -218,6 +253,7 @@ module dve_lz4_parse (
         end else if (have0) begin
           parse_pos_new = parse_pos_next;
           parse_slot_new = slot_next;
+          parse_byte_new = byte_next;
           if (byte0 != 8'd255)
             state_next = S_LITEND;
         end
@@ -233,6 +269,7 @@ module dve_lz4_parse (
           push = 1'b1;
           parse_pos_new = ext_end;
           parse_slot_new = ext_slot;
+          parse_byte_new = ext_byte;
           state_next = ext_last ? S_DONE : S_OFFSET;
         end
       end
@@ -250,11 +287,13 @@ module dve_lz4_parse (
           end else if (match_nibble == 4'd15) begin
             parse_pos_new = parse_pos_skip;
             parse_slot_new = slot_skip;
+            parse_byte_new = byte_skip;
             state_next = S_MEXT;
           end else if (space) begin
             push = 1'b1;
             parse_pos_new = parse_pos_skip;
             parse_slot_new = slot_skip;
+            parse_byte_new = byte_skip;
             state_next = S_TOKEN;
           end
         end
@@ -273,11 +312,13 @@ module dve_lz4_parse (
               push = 1'b1;
               parse_pos_new = parse_pos_next;
               parse_slot_new = slot_next;
+              parse_byte_new = byte_next;
               state_next = S_TOKEN;
             end
           end else begin
             parse_pos_new = parse_pos_next;
             parse_slot_new = slot_next;
+            parse_byte_new = byte_next;
           end
         end
       end
@@ -294,6 +335,7 @@ module dve_lz4_parse (
       error <= 1'b0;
       parse_pos <= 14'd0;
       parse_slot <= 3'd0;
+      parse_byte <= 16'd1;
       lit_len <= 13'd0;
       match_nibble <= 4'd0;
       match_len <= 13'd0;
@@ -304,6 +346,7 @@ module dve_lz4_parse (
       error <= 1'b0;
       parse_pos <= {1'b0, base};
       parse_slot <= slot_of({2'd0, base[11:4]});
+      parse_byte <= 16'd1 << base[3:0];
     end else if (stop) begin
       running <= 1'b0;
       state <= S_IDLE;
@@ -311,6 +354,7 @@ module dve_lz4_parse (
       state <= state_next;
       parse_pos <= parse_pos_new;
       parse_slot <= parse_slot_new;
+      parse_byte <= parse_byte_new;
       if (fail) begin
         error <= 1'b1;
         state <= S_IDLE;
@@ -339,7 +383,10 @@ module dve_lz4_parse (
       held <= 1'b0;
       count <= 2'd0;
       head <= 1'b0;
+      out_plan <= 14'd0;
     end else begin
+      if (enter)
+        out_plan <= out_plan + {1'b0, held_len};
       if (push)
         held <= 1'b1;
       else if (enter)
@@ -354,8 +401,10 @@ module dve_lz4_parse (
     end
   end
 
+  // The holding register takes new data whenever it is free, and a cycle
+  // without a push leaves it empty, so the write needs no decode result.
   always @(posedge clk) begin
-    if (push) begin
+    if (space) begin
       held_match <= push_match;
       held_last <= push_last;
       held_arg <= push_arg;
@@ -373,6 +422,8 @@ module dve_lz4_parse (
       queue_arg[tail] <= held_arg;
       queue_len[tail] <= held_len;
       queue_end[tail] <= held_end;
+      queue_source[tail] <= enter_source;
+      queue_source_last[tail] <= enter_source_end[12:4];
     end
   end
 
