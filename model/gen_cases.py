@@ -528,6 +528,31 @@ def group_waiters(group):
     group.add(data, "S3 released hit, notice raw", hit_ref=group.store(data, "raw"),
               expect=(MATCH, CAUSE_NONE))
 
+    # SETS ONE ADDRESS BIT APART
+    # Sets A and B differ in one fingerprint bit. A's way 1 is used once and retired, then B's way
+    # 1 is taken, and A's old fingerprint comes back as a new miss. If a meta address bit of way 1
+    # is wrong, A's lookup reads B's live meta beside its own stale fingerprint and makes the miss
+    # a waiter of B's write. Each bit is tried in both directions.
+    first = True
+    for bit in range(6):
+        for upward in (True, False):
+            low = (bit * 2 + (0 if upward else 1) + 16) % 64 & ~(1 << bit)
+            set_a, set_b = (low, low | 1 << bit) if upward else (low | 1 << bit, low)
+            name = "sets %d and %d" % (set_a, set_b)
+            keep = random_bytes(rng, CHUNK)
+            group.add(keep, name + ": A way 0", fp=group.fingerprint(keep, set_a),
+                      notice_gap=gap() if first else 600, ack_delay=1500, expect=(UNIQUE, CAUSE_NONE))
+            first = False
+            old = random_bytes(rng, CHUNK)
+            group.add(old, name + ": A way 1, retired at once", fp=group.fingerprint(old, set_a), ack_delay=0,
+                      expect=(UNIQUE, CAUSE_NONE))
+            for way in range(2):
+                data = random_bytes(rng, CHUNK)
+                group.add(data, name + ": B way %d" % way, fp=group.fingerprint(data, set_b), ack_delay=1500,
+                          expect=(UNIQUE, CAUSE_NONE))
+            group.add(old, name + ": A's retired fingerprint again", fp=group.fingerprint(old, set_a),
+                      notice_gap=700, expect=(UNIQUE, CAUSE_NONE))
+
 
 def mixed_write(group, name_prefix, rng, fresh=True):
     """One write of a random kind with data not seen before in the group."""
