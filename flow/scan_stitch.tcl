@@ -1,8 +1,8 @@
 # SCAN CHAIN STITCHING
 # Run after global placement. The level's own chains are the scan_in ports
 # that drive nothing and the scan_out ports that the RTL ties low. Chains stay
-# within one clock domain and follow the placement in a serpentine, band by
-# band. SDFH has only QN, so every stage inverts the shifted data.
+# within one clock domain. SDFH has only QN, so every stage inverts the
+# shifted data.
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -109,17 +109,44 @@ for {set i [dict size $domains]} {$i < $chain_count} {incr i} {
   dict incr shares $largest
 }
 
-# SERPENTINE ORDER
-# Bands count from the north edge, where the scan ports are.
+# ORDER BY LOCATION
+# The scan ports are on the north edge and are timed in functional mode too,
+# so both ends of every chain stay near it. A domain's flops are cut into one
+# vertical strip per chain. Each chain runs down the west half of its strip
+# and back up the east half, in a serpentine of 5.4 um bands.
 set band_height [ord::microns_to_dbu 5.4]
 set die_top [[$block getDieArea] yMax]
-proc location_key {inst band_height die_top} {
-  lassign [$inst getLocation] x y
-  set band [expr {($die_top - $y) / $band_height}]
-  if {$band % 2} {
-    set x [expr {-$x}]
+proc serpentine {insts band_height die_top upward} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set band [expr {($die_top - $y) / $band_height}]
+    if {$upward} {
+      set band [expr {-$band}]
+    }
+    if {$band % 2} {
+      set x [expr {-$x}]
+    }
+    lappend keyed [list $band $x $inst]
   }
-  return [list $band $x]
+  # lsort is stable, so sorting by x and then by band gives the serpentine.
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc by_x {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [lindex [$inst getLocation] 0] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend ordered [lindex $item 1]
+  }
+  return $ordered
 }
 
 # A chain must not end on the first stage of a synchronizer, whose D comes
@@ -137,22 +164,17 @@ proc is_first_stage {inst domain_of} {
 set report [open $build_dir/$level/scan_chains.txt w]
 set chain 0
 dict for {clock insts} $domains {
-  set keyed {}
-  foreach inst $insts {
-    lappend keyed [list {*}[location_key $inst $band_height $die_top] $inst]
-  }
-  # lsort is stable, so sorting by x and then by band gives the serpentine.
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
-  }
-
+  set ordered [by_x $insts]
   set parts [dict get $shares $clock]
   set total [llength $ordered]
   for {set part 0} {$part < $parts} {incr part} {
     set first [expr {$part * $total / $parts}]
     set last [expr {($part + 1) * $total / $parts - 1}]
-    set flops [lrange $ordered $first $last]
+    set strip [lrange $ordered $first $last]
+    set half [expr {[llength $strip] / 2}]
+    set flops [concat \
+      [serpentine [lrange $strip 0 [expr {$half - 1}]] $band_height $die_top 0] \
+      [serpentine [lrange $strip $half end] $band_height $die_top 1]]
 
     set end [expr {[llength $flops] - 1}]
     for {set k $end} {$k >= 0} {incr k -1} {

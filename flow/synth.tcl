@@ -9,7 +9,7 @@ set cell_libs {}
 foreach group {AO INVBUF OA SEQ SIMPLE} {
   lappend cell_libs [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_2*]
 }
-set seq_lib [glob $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_2*]
+set seq_lib [lsearch -inline $cell_libs *SEQ*]
 set ram_libs {}
 foreach ram {fakeram_256x128 fakeram7_64x256 fakeram7_64x28} {
   lappend ram_libs $lib_dir/$ram.lib
@@ -49,7 +49,9 @@ flatten
 opt -purge
 
 # FLOPS
-dfflibmap -liberty $seq_lib -dont_use DFFHQx4_ASAP7_75t_L -dont_use DFFLQ* -dont_use DFFLQN*
+# DFFHQx4 has no scan twin. Falling-edge flops are kept out as well, because
+# the scan replacement swaps DFFHQN alone.
+dfflibmap -liberty $seq_lib -dont_use DFFHQx4_ASAP7_75t_L -dont_use DFFLQ*
 opt
 
 # LOGIC

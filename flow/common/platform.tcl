@@ -12,8 +12,8 @@ foreach vt {L R SL} {
 set ram_masters {fakeram_256x128 fakeram7_64x256 fakeram7_64x28}
 
 # SS LIBERTY
-# LVT comes first: it gives the flops, clock buffers and most logic. RVT and
-# SLVT are there for repair.
+# Synthesis maps to LVT alone, which gives the flops, clock buffers and most
+# logic. RVT and SLVT are loaded for repair.
 set slow_libs {}
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -60,6 +60,8 @@ proc load_stage {stage} {
   read_db $build_dir/$level/$stage.odb
   read_sdc $sdc
   source $platform/setRC.tcl
+  # The platform's clock wire resistance (51 ohm/um) is well above that of M5
+  # (19 ohm/um), where the clock tree is routed.
   set_wire_rc -clock -layer M5
 }
 

@@ -31,13 +31,11 @@ set core_area [expr {$top_area / 0.50}]
 # Heights are whole multiples of 2.16 um (8 rows and 45 M4 tracks) and widths
 # of 0.432 um (8 sites and 9 M5 tracks), so that a pin at a fixed offset from
 # the north-west corner lies on a track in either outline. The south outline
-# gives up a strip along the south edge that raises utilization to 55%.
+# gives up a strip along the south edge that raises utilization to 55%. Its
+# height bounds the west and east pins here.
 set die_height [expr {round(sqrt($core_area / 1.4) / 2.16) * 2.16}]
 set die_width [expr {round(1.4 * $die_height / 0.432) * 0.432}]
 set south_height [expr {round($die_height * 50.0 / 55.0 / 2.16) * 2.16}]
-if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "south"} {
-  set die_height $south_height
-}
 puts "floorplan: cells and SRAMs [format %.0f $top_area] um2, outline $die_width x $die_height um, south outline height $south_height um"
 
 # The rows start one row above the south edge and stop two rows short of the
@@ -71,6 +69,9 @@ proc master_size {inst_name} {
 
 set lanes [instances_of dve_lane]
 lassign [master_size [lindex $lanes 0]] lane_width lane_height
+if {[llength $lanes] * $lane_width > $core_right - $core_left - 40.0} {
+  error "floorplan: [llength $lanes] lanes of $lane_width um leave no 40 um west strip"
+}
 set lane_x [expr {floor(($core_right - [llength $lanes] * $lane_width) / 0.048) * 0.048}]
 foreach name $lanes {
   place_macro -macro_name $name -location "$lane_x $core_bottom" -orientation R0

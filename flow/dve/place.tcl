@@ -7,7 +7,7 @@ set_dont_use $dont_use_cells
 buffer_ports
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.70 
+global_placement -timing_driven -density 0.70
 
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl

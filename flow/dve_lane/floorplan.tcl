@@ -10,9 +10,12 @@ source $flow_dir/scan_replace.tcl
 
 # OUTLINE
 # The lane is two 16.72 um buffers side by side, with the logic in a channel
-# of about 31 um between them and in a strip across the top of them for the
-# port registers. The width is fixed, and the height gives the standard cells
-# 60% of the rows that remain beside and above the buffers and their halos.
+# of about 46 um between them and in a strip across the top of them for the
+# port registers. The width is fixed so that three lanes and the 40 um west
+# strip fill the top's width, and it is a whole number of 0.432 um steps so
+# that lanes placed side by side keep their pins on the top's M5 tracks. The
+# height gives the standard cells 60% of the rows that remain beside and
+# above the buffers and their halos.
 set block [ord::get_db_block]
 set cell_area 0
 set ram_area 0
@@ -26,7 +29,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $width * $height}]
   }
 }
-set lane_width 64.8
+set lane_width 79.92
 set row_count [expr {int(ceil(($cell_area / 0.60 + $ram_area) / $lane_width / 0.27))}]
 puts "floorplan: standard cells [format %.0f $cell_area] um2, $row_count rows"
 
