@@ -656,6 +656,12 @@ def group_random(group):
     exact = exactly_full_block(rng)
     group.add(exact[0], "edge: lz4 copy of 4096 bytes", hit_ref=group.store(exact[0], "lz4", exact[1]),
               expect=(MATCH, CAUSE_NONE))
+    shapes = [("long far matches", dict(literals=(1, 4), matches=(64, 300), short_share=0.0)),
+              ("long literal runs", dict(literals=(64, 400), matches=(4, 12))),
+              ("long short-offset matches", dict(literals=(1, 3), matches=(40, 200), short_share=1.0))]
+    for name, shape in shapes:
+        data, block = typical_block(rng, **shape)
+        group.add(data, "edge: " + name, hit_ref=group.store(data, "lz4", block), expect=(MATCH, CAUSE_NONE))
 
 
 def exactly_full_block(rng):
