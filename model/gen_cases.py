@@ -630,13 +630,13 @@ def group_random(group):
         write.chunk_delay = rng.choice([4, 4, 6, 40])
 
     # SET FULL: five misses of one set, the fifth waits for a way
-    # Waiters of the second and third misses find their entries in ways 1 and 2.
+    # Waiters of the second, third and fourth misses find their entries in ways 1, 2 and 3.
     set_index = 37
     first = True
     filling = []
     for index in range(5):
         if index == 4:
-            for way in (1, 2):
+            for way in (1, 2, 3):
                 group.add(filling[way], "set %d waiter of miss %d" % (set_index, way),
                           fp=group.fingerprint(filling[way], set_index), expect=(MATCH, CAUSE_NONE))
         data = random_bytes(rng, CHUNK)
