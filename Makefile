@@ -24,14 +24,17 @@ build/%/synth.v: $(RTL_FILES) flow/synth.tcl flow/icg_map.v
 	LEVEL=$* OUT_DIR=$(@D) RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
 	cat $(@D)/synth_stat.txt
 
-# FLOORPLAN, POWER GRID, PLACEMENT
+# FLOORPLAN, POWER GRID, GLOBAL PLACEMENT WITH SCAN, REPAIR AND LEGAL PLACEMENT
 build/%/floorplan.odb: build/%/synth.v flow/%/floorplan.tcl flow/%/setup.tcl flow/scan_replace.tcl $(COMMON) constraints/%_func.sdc
 	$(OPENROAD) flow/$*/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
 build/%/pdn.odb: build/%/floorplan.odb flow/%/pdn.tcl
 	$(OPENROAD) flow/$*/pdn.tcl 2>&1 | tee $(@D)/pdn.log
 
-build/%/place.odb: build/%/pdn.odb flow/%/place.tcl flow/scan_stitch.tcl
+build/%/global_place.odb: build/%/pdn.odb flow/%/global_place.tcl flow/scan_stitch.tcl
+	$(OPENROAD) flow/$*/global_place.tcl 2>&1 | tee $(@D)/global_place.log
+
+build/%/place.odb: build/%/global_place.odb flow/%/place.tcl
 	$(OPENROAD) flow/$*/place.tcl 2>&1 | tee $(@D)/place.log
 
 # LANE VIEWS FOR THE TOP
@@ -42,16 +45,18 @@ $(LANE)/views/dve_lane.lef $(LANE)/views/dve_lane.lib &: $(LANE)/place.odb flow/
 $(TOP)/floorplan.odb: $(LANE)/views/dve_lane.lef $(LANE)/views/dve_lane.lib $(LANE)/place.odb
 
 # TARGETS
-.PHONY: all lane-synth lane-floorplan lane-pdn lane-place lane-views \
-  top-synth top-floorplan top-pdn top-place clean-lane clean-top
+.PHONY: all lane-synth lane-floorplan lane-pdn lane-global-place lane-place lane-views \
+  top-synth top-floorplan top-pdn top-global-place top-place clean-lane clean-top
 lane-synth: $(LANE)/synth.v
 lane-floorplan: $(LANE)/floorplan.odb
 lane-pdn: $(LANE)/pdn.odb
+lane-global-place: $(LANE)/global_place.odb
 lane-place: $(LANE)/place.odb
 lane-views: $(LANE)/views/dve_lane.lef
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
+top-global-place: $(TOP)/global_place.odb
 top-place: $(TOP)/place.odb
 
 clean-lane:
@@ -59,4 +64,4 @@ clean-lane:
 clean-top:
 	rm -rf $(TOP)
 
-.PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/place.odb
+.PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/place.odb

@@ -208,11 +208,9 @@ dict for {clock insts} $domains {
     set tie_net [$buffer_input getNet]
     $buffer_input disconnect
     $buffer_input connect $shift_net
-    # The tie cell goes through the timer's own edit commands, because a cell
-    # destroyed in the database alone leaves the timing graph pointing at it.
     if {[llength [$tie_net getITerms]] == 1} {
-      delete_instance [get_cells [[[driver_of $tie_net] getInst] getName]]
-      delete_net [get_nets [$tie_net getName]]
+      odb::dbInst_destroy [[driver_of $tie_net] getInst]
+      odb::dbNet_destroy $tie_net
     }
 
     puts $report "chain $chain $in_port $out_port clock $clock flops [llength $flops] inverting"

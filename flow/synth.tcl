@@ -39,13 +39,12 @@ techmap -map flow/icg_map.v t:dve_icg
 hierarchy -check -top $level
 
 # GENERIC SYNTHESIS
-# Flops are named inside their own modules before flattening, so that each
-# keeps its register's name under its unit's path. The buses are split first,
-# so that each flop is named after its own register bit.
-synth -top $level -noabc
+# State registers keep the RTL's encoding and names, so that the netlist
+# matches the RTL register for register. The buses are split before the flops
+# are named, so that each flop is named after its own register bit.
+synth -top $level -flatten -noabc -nofsm
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
-flatten
 opt -purge
 
 # FLOPS

@@ -1,0 +1,16 @@
+source [file dirname [info script]]/setup.tcl
+load_stage pdn
+set_dont_use $dont_use_cells
+
+# PORT BUFFERS
+buffer_ports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.70
+
+# SCAN CHAINS
+# The chains are stitched in the database, so repair starts in a new session
+# from the saved stage with a timing graph built afresh.
+source $flow_dir/scan_stitch.tcl
+
+save_stage global_place
