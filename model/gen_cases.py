@@ -603,6 +603,23 @@ def group_backpressure(group):
                                  fp=source.fp, expect=(source.expect_kind, source.expect_cause))
                 copy.ack_delay = rng.randint(0, 40)
 
+    # CROSSED LANES
+    # Two waiters of one fingerprint are released together, the older in the highest lane and
+    # the younger in lane 0. While m_vrd_ready is held low both verdicts wait, and the older
+    # final record must still leave first.
+    for round_index in range(3):
+        data = random_bytes(rng, CHUNK)
+        owner = group.add(data, "crossed %d: miss owner" % round_index, notice_gap=group.quiet_after(),
+                          ack_delay=4000, expect=(UNIQUE, CAUSE_NONE))
+        for index in range(LANES - 1):
+            other, block = typical_mix(rng)
+            group.add(other, "crossed %d: hit holding lane %d" % (round_index, index),
+                      hit_ref=group.store(other, "lz4", block), expect=(MATCH, CAUSE_NONE))
+        group.add(flip(data, 4000), "crossed %d: older waiter in the highest lane" % round_index, fp=owner.fp,
+                  expect=(MISMATCH, CAUSE_DATA))
+        group.add(data, "crossed %d: younger waiter in lane 0" % round_index, fp=owner.fp,
+                  notice_gap=2500 + 700 * round_index, expect=(MATCH, CAUSE_NONE))
+
 
 def group_random(group):
     rng = group.rng

@@ -202,6 +202,7 @@ module dve_tb;
   int unsigned random_state;
   bit          out_backpressure;       // random low periods on m_out_tready
   bit          vrd_backpressure;       // random low periods on m_vrd_ready
+  bit          long_stalls;            // m_vrd_ready also low for 2048 of every 4096 cycles
   bit          slow_acks;              // extra random acknowledge delay
   bit          jitter;                 // idle cycles inside chunks and copies, longer notice gaps
   bit          align_acks;             // offer an acknowledge together with a notice of its fingerprint
@@ -1529,6 +1530,8 @@ module dve_tb;
       out_ready = random_below(4) == 0;
     if (!vrd_backpressure)
       vrd_ready = 1'b1;
+    else if (long_stalls && cycle % 4096 >= 2048)
+      vrd_ready = 1'b0;
     else if (vrd_ready)
       vrd_ready = random_below(12) != 0;
     else
@@ -2250,6 +2253,7 @@ module dve_tb;
       random_state = 1;
     out_backpressure = test_name == "mismatch" || test_name == "backpressure" || test_name == "random";
     vrd_backpressure = test_name == "backpressure" || test_name == "random";
+    long_stalls = test_name == "backpressure";
     slow_acks = test_name == "backpressure" || test_name == "random";
     jitter = test_name == "random";
     align_acks = test_name == "waiters" || test_name == "random";
