@@ -39,13 +39,14 @@ techmap -map flow/icg_map.v t:dve_icg
 hierarchy -check -top $level
 
 # GENERIC SYNTHESIS
-# State registers keep the RTL's encoding and names, so that the netlist
-# matches the RTL register for register. The buses are split before the flops
-# are named, so that each flop is named after its own register bit.
-synth -top $level -flatten -noabc -nofsm
+# State registers keep the RTL's encoding, and no register is merged into a
+# read port of an inferred memory, so that the netlist matches the RTL
+# register for register. The buses are split before the flops are named, so
+# that each flop is named after its own register bit.
+synth -top $level -flatten -noabc -nofsm -nordff
 splitnets
-yosys rename -wire -suffix _reg t:*DFF*
 opt -purge
+yosys rename -wire -suffix _reg t:*DFF*
 
 # FLOPS
 # DFFHQx4 has no scan twin. Falling-edge flops are kept out as well, because
