@@ -233,6 +233,10 @@ module dve_lane #(
   wire [13:0]  op_end;
   wire [13:0]  op_source;
   wire [8:0]   op_source_last;
+  wire         op_far;
+  wire         next_far;
+  wire [13:0]  next_source;
+  wire [8:0]   next_source_last;
   wire         op_pop;
   wire         wr_req;
   wire [7:0]   wr_line;
@@ -268,6 +272,10 @@ module dve_lane #(
     .op_end      (op_end),
     .op_source   (op_source),
     .op_source_last (op_source_last),
+    .op_far      (op_far),
+    .next_far    (next_far),
+    .next_source (next_source),
+    .next_source_last (next_source_last),
     .op_pop      (op_pop),
     .error       (parse_error)
   );
@@ -288,6 +296,10 @@ module dve_lane #(
     .op_end       (op_end),
     .op_source    (op_source),
     .op_source_last (op_source_last),
+    .op_far       (op_far),
+    .next_far     (next_far),
+    .next_source  (next_source),
+    .next_source_last (next_source_last),
     .op_pop       (op_pop),
     .keep_line    (keep_line),
     .lit_slot     (lit_slot),

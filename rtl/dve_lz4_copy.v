@@ -16,6 +16,10 @@ module dve_lz4_copy (
   input      [13:0]  op_end,
   input      [13:0]  op_source,
   input      [8:0]   op_source_last,
+  input              op_far,
+  input              next_far,
+  input      [13:0]  next_source,
+  input      [8:0]   next_source_last,
   output             op_pop,
 
   output reg [8:0]   keep_line,      // line of the oldest input byte still needed
@@ -395,7 +399,7 @@ module dve_lz4_copy (
       if (prep_take && !op_bad) begin
         prep_valid <= 1'b1;
         plan <= plan_next;
-        if (op_match && (op_arg > 16'd32))
+        if (op_far)
           buffer_next <= (buffer_next == 2'd2) ? 2'd0 : buffer_next + 2'd1;
       end else if (go_prep) begin
         prep_valid <= 1'b0;
@@ -470,7 +474,7 @@ module dve_lz4_copy (
       prep_offset <= op_arg[2:0];
       prep_lane <= plan[2:0];
       prep_short <= (op_arg < 16'd8);
-      prep_far <= (op_arg > 16'd32);
+      prep_far <= op_far;
       prep_buffer <= buffer_next;
       prep_mask <= mask_take;
       prep_movable <= (count_take != 4'd0) || (op_len == 13'd0);
@@ -504,25 +508,31 @@ module dve_lz4_copy (
 
   // SOURCE FETCH
   // Far matches take the three source buffers in turn, so the executing
-  // match, the prepared one and the queue head each have their own. Lines
-  // are fetched for the executing match first, then the prepared one, then
-  // the queue head. A buffered line never goes stale: history lines are
-  // read only once written, and pending lines never change.
+  // match, the prepared one and the first far match in the queue each have
+  // their own. Lines are fetched for the executing match first, then the
+  // prepared one, then the queue. A buffered line never goes stale: history
+  // lines are read only once written, and pending lines never change.
   reg         queue_started;
   reg  [8:0]  queue_fetch;
 
-  // The queue head's stream starts from its own source line, so its first
-  // line can be fetched in the cycle it reaches the head.
-  wire [8:0]  queue_line = queue_started ? queue_fetch : op_source[12:4];
+  // The queue's stream serves the head, or the entry behind a head that is
+  // not a far match. It stays with that entry when the head moves on.
+  wire        queue_far = op_valid && op_far;
+  wire        queue_behind = op_valid && !op_far && next_far;
+  wire [13:0] queue_source = queue_far ? op_source : next_source;
+  wire [8:0]  queue_source_last = queue_far ? op_source_last : next_source_last;
 
-  wire        queue_far = op_valid && op_match && (op_arg > 16'd32);
+  // The stream starts from its own source line, so its first line can be
+  // fetched in the cycle the stream takes its match.
+  wire [8:0]  queue_line = queue_started ? queue_fetch : queue_source[12:4];
+
   wire        need_exec = exec_valid && exec_match && exec_far && (exec_fetch <= exec_fetch_last);
   wire        need_prep = prep_valid && prep_match && prep_far && (prep_fetch <= prep_fetch_last);
-  wire        need_queue = queue_far && (queue_line <= op_source_last);
+  wire        need_queue = (queue_far || queue_behind) && (queue_line <= queue_source_last);
   wire [1:0]  target = need_exec ? 2'd0 : (need_prep ? 2'd1 : 2'd2);
   wire [8:0]  fetch_line = need_exec ? exec_fetch : (need_prep ? prep_fetch : queue_line);
   wire [1:0]  fetch_sb = need_exec ? exec_buffer : (need_prep ? prep_buffer : buffer_next);
-  wire [8:0]  fetch_first = need_exec ? source_pos[12:4] : (need_prep ? prep_source[12:4] : op_source[12:4]);
+  wire [8:0]  fetch_first = need_exec ? source_pos[12:4] : (need_prep ? prep_source[12:4] : queue_source[12:4]);
   wire [2:0]  fetch_index = {fetch_sb, fetch_line[0]};
   wire        fetch_here = buffer_valid[fetch_index] && (buffer_tag[fetch_index] == fetch_line);
   // Lines are fetched in order, so the slot holds a line still to be read
@@ -550,7 +560,7 @@ module dve_lz4_copy (
   // Only the line numbers of these addresses are used.
   wire unused_bits = ^{lit_next_exec[13], lit_next_exec[3:0],
                        prep_lit_next[13], prep_lit_next[3:0], prep_end[13], prep_end[3:0],
-                       out_pos[2:0], prep_source[13], stop_take[13]};
+                       out_pos[2:0], prep_source[13], stop_take[13], queue_source[13], queue_source[3:0]};
 
   wire [8:0]  prep_fetch_now = (fetch_step && (target == 2'd1)) ? prep_fetch + 9'd1 : prep_fetch;
   wire [8:0]  queue_fetch_now = (fetch_step && (target == 2'd2)) ? queue_line + 9'd1 : queue_line;
@@ -567,7 +577,7 @@ module dve_lz4_copy (
       prep_fetch_last <= 9'd0;
       queue_fetch <= 9'd1;
     end else begin
-      if (prep_take) begin
+      if (prep_take && !queue_behind) begin
         queue_started <= 1'b0;
       end else if (fetch_step && (target == 2'd2)) begin
         queue_started <= 1'b1;

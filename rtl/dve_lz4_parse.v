@@ -26,18 +26,14 @@ module dve_lz4_parse (
   output     [13:0]  op_end,         // input address after the match header
   output     [13:0]  op_source,      // match source start
   output     [8:0]   op_source_last, // line of the last match source byte
+  output             op_far,         // match with offset above 32
+  output             next_far,       // the entry behind the head is such a match
+  output     [13:0]  next_source,
+  output     [8:0]   next_source_last,
   input              op_pop,
 
   output reg         error
 );
-
-  localparam S_IDLE   = 3'd0;
-  localparam S_TOKEN  = 3'd1;
-  localparam S_LITEXT = 3'd2;
-  localparam S_LITEND = 3'd3;
-  localparam S_OFFSET = 3'd4;
-  localparam S_MEXT   = 3'd5;
-  localparam S_DONE   = 3'd6;
 
   // LINE SLOT
   // Line L sits in window slot L mod 5. Since 16 = 1 mod 5, L mod 5 is the
@@ -67,16 +63,51 @@ module dve_lz4_parse (
     end
   endfunction
 
-  reg  [127:0] window [0:4];
+  function [127:0] slot_line;
+    input [639:0] lines;
+    input [2:0]   slot;
+    begin
+      case (slot)
+        3'd0:    slot_line = lines[127:0];
+        3'd1:    slot_line = lines[255:128];
+        3'd2:    slot_line = lines[383:256];
+        3'd3:    slot_line = lines[511:384];
+        default: slot_line = lines[639:512];
+      endcase
+    end
+  endfunction
+
+  // RING POSITION
+  // The window is a ring of 80 bytes, and input byte A sits at ring
+  // position A mod 80, which is its slot times 16 plus its byte in the line.
+  function [79:0] ring_of;
+    input [13:0] address;
+    reg   [2:0]  slot;
+    integer      ring_slot;
+    integer      ring_byte;
+    begin
+      slot = slot_of(address[13:4]);
+      for (ring_slot = 0; ring_slot < 5; ring_slot = ring_slot + 1)
+        for (ring_byte = 0; ring_byte < 16; ring_byte = ring_byte + 1)
+          ring_of[ring_slot*16 + ring_byte] = (slot == ring_slot[2:0]) && (address[3:0] == ring_byte[3:0]);
+    end
+  endfunction
+
+  reg  [639:0] window;                // five lines, slot s in bits s*128 up
   reg  [8:0]   loaded;
   reg          refill_wait;
   reg  [2:0]   refill_slot;
   reg          running;
 
-  reg  [2:0]   state;
+  // The states are one-hot, written out by hand. None set is idle or done.
+  reg          in_token;
+  reg          in_litext;
+  reg          in_litend;
+  reg          in_offset;
+  reg          in_mext;
   reg  [13:0]  parse_pos;
-  reg  [2:0]   parse_slot;            // window slot of the line of parse_pos
-  reg  [15:0]  parse_byte;            // parse_pos[3:0], one-hot
+  reg  [79:0]  parse_ring;            // ring position of parse_pos, one-hot
+  reg  [79:0]  pick_ring;             // copy of parse_ring for the byte select
   reg  [12:0]  lit_len;
   reg  [3:0]   match_nibble;
   reg  [12:0]  match_len;
@@ -109,20 +140,24 @@ module dve_lz4_parse (
     end
   end
 
+  integer fill_slot;
+
   always @(posedge clk) begin
-    if (refill_wait)
-      window[refill_slot] <= hist_rdata;
+    for (fill_slot = 0; fill_slot < 5; fill_slot = fill_slot + 1)
+      if (refill_wait && (refill_slot == fill_slot[2:0]))
+        window[fill_slot*128 +: 128] <= hist_rdata;
   end
 
   // LITERAL BYTES FOR THE COPY
-  wire [255:0] lit_pair = {window[slot_after(lit_slot)], window[lit_slot]};
+  wire [255:0] lit_pair = {slot_line(window, slot_after(lit_slot)), slot_line(window, lit_slot)};
 
   assign lit_bytes = lit_pair[lit_byte*8 +: 64];
 
   // PARSE BYTES
-  // The byte select is one-hot, so that each select bit drives only the
-  // two bytes it picks.
-  wire [255:0] parse_pair = {window[slot_after(parse_slot)], window[parse_slot]};
+  // Each ring bit picks its own byte, so the byte select is one level of
+  // gates and an OR tree, with no decode of the position. The select has a
+  // ring of its own to keep the pointer logic off its fanout.
+  wire [639:0] window_ahead = {window[7:0], window[639:8]};
   reg  [7:0]   byte0;
   reg  [7:0]   byte1;
   integer      pick;
@@ -130,40 +165,66 @@ module dve_lz4_parse (
   always @* begin
     byte0 = 8'd0;
     byte1 = 8'd0;
-    for (pick = 0; pick < 16; pick = pick + 1) begin
-      byte0 = byte0 | (parse_pair[pick*8 +: 8] & {8{parse_byte[pick]}});
-      byte1 = byte1 | (parse_pair[pick*8 + 8 +: 8] & {8{parse_byte[pick]}});
+    for (pick = 0; pick < 80; pick = pick + 1) begin
+      byte0 = byte0 | (window[pick*8 +: 8] & {8{pick_ring[pick]}});
+      byte1 = byte1 | (window_ahead[pick*8 +: 8] & {8{pick_ring[pick]}});
     end
   end
 
   wire [13:0]  parse_pos_next = parse_pos + 14'd1;
   wire [13:0]  parse_pos_skip = parse_pos + 14'd2;
+  wire [79:0]  ring_next = {parse_ring[78:0], parse_ring[79]};
+  wire [79:0]  ring_skip = {parse_ring[77:0], parse_ring[79:78]};
   wire         have0 = (parse_pos[12:4] < loaded);
   wire         have1 = (parse_pos_next[12:4] < loaded);
-  wire         at_end = (parse_pos >= 14'd4096);
+  wire         at_end = (parse_pos[13:12] != 2'd0);
 
-  // Slots of the pointer candidates, so that the byte select next cycle
-  // starts from a register.
-  wire [2:0]   slot_next = parse_byte[15] ? slot_after(parse_slot) : parse_slot;
-  wire [2:0]   slot_skip = (parse_byte[15] || parse_byte[14]) ? slot_after(parse_slot) : parse_slot;
-  wire [15:0]  byte_next = {parse_byte[14:0], parse_byte[15]};
-  wire [15:0]  byte_skip = {parse_byte[13:0], parse_byte[15:14]};
-
-  // TOKEN AND LENGTH DECODE
-  // The literal length is added to the pointer a cycle after the token is
-  // read, so that no cycle both extracts a byte and adds a length.
+  // TOKEN
+  // A token of fewer than 15 literals moves the pointer past its literals in
+  // the same cycle. The ring is rotated by the literal count, so the next
+  // cycle reads the offset without an adder in its select.
   wire [3:0]   token_lit = byte0[7:4];
+  wire [4:0]   token_nibbles = {1'b0, parse_pos_next[3:0]} + {1'b0, token_lit};
+  wire [9:0]   token_line_up = parse_pos_next[13:4] + 10'd1;
+  wire [13:0]  token_end = {token_nibbles[4] ? token_line_up : parse_pos_next[13:4], token_nibbles[3:0]};
+  reg  [79:0]  token_ring;
 
+  always @* begin
+    token_ring = ring_next;
+    if (token_lit[0])
+      token_ring = {token_ring[78:0], token_ring[79]};
+    if (token_lit[1])
+      token_ring = {token_ring[77:0], token_ring[79:78]};
+    if (token_lit[2])
+      token_ring = {token_ring[75:0], token_ring[79:76]};
+    if (token_lit[3])
+      token_ring = {token_ring[71:0], token_ring[79:72]};
+  end
+
+  // The token is below byte 4096, so its literals end at byte 4096 only
+  // when they start in the last line or at 4096 itself.
+  wire         token_line_last = (parse_pos_next[12:4] == 9'd255);
+  wire         token_last = parse_pos_next[12] ? (token_lit == 4'd0) : (token_line_last && (token_nibbles == 5'd16));
+  wire         token_over = parse_pos_next[12] ? (token_lit != 4'd0) : (token_line_last && (token_nibbles > 5'd16));
+
+  // LONG LITERAL RUNS AND LENGTHS
   wire [13:0]  ext_end = parse_pos + {1'b0, lit_len};
-  wire [2:0]   ext_slot = slot_of(ext_end[13:4]);
-  wire [15:0]  ext_byte = 16'd1 << ext_end[3:0];
   wire         ext_last = (ext_end == 14'd4096);
   wire         ext_over = (ext_end > 14'd4096);
 
-  wire [13:0]  lit_sum = {1'b0, lit_len} + {6'd0, byte0};
-  wire [12:0]  lit_grow = lit_sum[13] ? 13'h1fff : lit_sum[12:0];
-  wire [13:0]  match_sum = {1'b0, match_len} + {6'd0, byte0};
-  wire [12:0]  match_grow = match_sum[13] ? 13'h1fff : match_sum[12:0];
+  // A length byte is added to the low eight bits only, and the carry picks
+  // the upper bits or their increment, so the adder after the byte select
+  // is eight bits long.
+  wire [8:0]   lit_low = {1'b0, lit_len[7:0]} + {1'b0, byte0};
+  wire [4:0]   lit_high_up = lit_len[12:8] + 5'd1;
+  wire         lit_high_full = (lit_len[12:8] == 5'h1f);
+  wire [12:0]  lit_grow = (lit_low[8] && lit_high_full) ? 13'h1fff :
+                          {(lit_low[8] ? lit_high_up : lit_len[12:8]), lit_low[7:0]};
+  wire [8:0]   match_low = {1'b0, match_len[7:0]} + {1'b0, byte0};
+  wire [4:0]   match_high_up = match_len[12:8] + 5'd1;
+  wire         match_high_full = (match_len[12:8] == 5'h1f);
+  wire [12:0]  match_grow = (match_low[8] && match_high_full) ? 13'h1fff :
+                            {(match_low[8] ? match_high_up : match_len[12:8]), match_low[7:0]};
   wire [15:0]  offset_now = {byte1, byte0};
 
   // OPERATION QUEUE
@@ -179,6 +240,7 @@ module dve_lz4_parse (
   reg  [13:0]  queue_end   [0:1];
   reg  [13:0]  queue_source [0:1];
   reg  [8:0]   queue_source_last [0:1];
+  reg          queue_far [0:1];
   reg  [13:0]  out_plan;              // output byte where the next operation to enter starts
 
   reg          held;
@@ -206,6 +268,10 @@ module dve_lz4_parse (
   assign op_end = queue_end[head];
   assign op_source = queue_source[head];
   assign op_source_last = queue_source_last[head];
+  assign op_far = queue_far[head];
+  assign next_far = count[1] && queue_far[!head];
+  assign next_source = queue_source[!head];
+  assign next_source_last = queue_source_last[!head];
 
   // Match sources are worked out as operations enter the queue, so that the
   // copy engine can fetch far sources from the queue head without an adder.
@@ -216,17 +282,27 @@ module dve_lz4_parse (
   wire unused_bits = ^{enter_source_end[13], enter_source_end[3:0]};
 
   // SEQUENCE STATE MACHINE
-  reg  [2:0]   state_next;
-  reg  [13:0]  parse_pos_new;
-  reg  [2:0]   parse_slot_new;
-  reg  [15:0]  parse_byte_new;
+  reg          to_token;
+  reg          to_litext;
+  reg          to_litend;
+  reg          to_offset;
+  reg          to_mext;
+  reg          step_one;
+  reg          step_two;
+  reg          step_token;
+  reg          step_jump;
   reg          fail;
 
   always @* begin
-    state_next = state;
-    parse_pos_new = parse_pos;
-    parse_slot_new = parse_slot;
-    parse_byte_new = parse_byte;
+    to_token = in_token;
+    to_litext = in_litext;
+    to_litend = in_litend;
+    to_offset = in_offset;
+    to_mext = in_mext;
+    step_one = 1'b0;
+    step_two = 1'b0;
+    step_token = 1'b0;
+    step_jump = 1'b0;
     fail = 1'b0;
     push = 1'b0;
     push_match = 1'b0;
@@ -235,142 +311,183 @@ module dve_lz4_parse (
     push_len = lit_len;
     push_end = parse_pos;
 
-    case (state)
-      S_TOKEN: begin
-        if (at_end) begin
+    if (in_token) begin
+      push_arg = {2'd0, parse_pos_next};
+      push_len = {9'd0, token_lit};
+      push_end = parse_pos_next;
+      push_last = token_last;
+      if (at_end) begin
+        fail = 1'b1;
+      end else if (have0) begin
+        if (token_lit == 4'd15) begin
+          step_one = 1'b1;
+          to_token = 1'b0;
+          to_litext = 1'b1;
+        end else if (token_over) begin
           fail = 1'b1;
-        end else if (have0) begin
-          parse_pos_new = parse_pos_next;
-          parse_slot_new = slot_next;
-          parse_byte_new = byte_next;
-          state_next = (token_lit == 4'd15) ? S_LITEXT : S_LITEND;
-        end
-      end
-
-      S_LITEXT: begin
-        if (at_end) begin
-          fail = 1'b1;
-        end else if (have0) begin
-          parse_pos_new = parse_pos_next;
-          parse_slot_new = slot_next;
-          parse_byte_new = byte_next;
-          if (byte0 != 8'd255)
-            state_next = S_LITEND;
-        end
-      end
-
-      S_LITEND: begin
-        push_last = ext_last;
-        if (ext_over) begin
-          fail = 1'b1;
-        end else if ((lit_len == 13'd0) && !ext_last) begin
-          state_next = S_OFFSET;
+        end else if ((token_lit == 4'd0) && !token_last) begin
+          step_one = 1'b1;
+          to_token = 1'b0;
+          to_offset = 1'b1;
         end else if (space) begin
           push = 1'b1;
-          parse_pos_new = ext_end;
-          parse_slot_new = ext_slot;
-          parse_byte_new = ext_byte;
-          state_next = ext_last ? S_DONE : S_OFFSET;
+          step_token = 1'b1;
+          to_token = 1'b0;
+          to_offset = !token_last;
         end
       end
+    end
 
-      S_OFFSET: begin
-        push_match = 1'b1;
-        push_arg = offset_now;
-        push_len = {9'd0, match_nibble} + 13'd4;
-        push_end = parse_pos_skip;
-        if (parse_pos >= 14'd4095) begin
+    if (in_litext) begin
+      if (at_end) begin
+        fail = 1'b1;
+      end else if (have0) begin
+        step_one = 1'b1;
+        if (byte0 != 8'd255) begin
+          to_litext = 1'b0;
+          to_litend = 1'b1;
+        end
+      end
+    end
+
+    if (in_litend) begin
+      push_last = ext_last;
+      if (ext_over) begin
+        fail = 1'b1;
+      end else if (space) begin
+        push = 1'b1;
+        step_jump = 1'b1;
+        to_litend = 1'b0;
+        to_offset = !ext_last;
+      end
+    end
+
+    if (in_offset) begin
+      push_match = 1'b1;
+      push_arg = offset_now;
+      push_len = {9'd0, match_nibble} + 13'd4;
+      push_end = parse_pos_skip;
+      if (parse_pos >= 14'd4095) begin
+        fail = 1'b1;
+      end else if (have1) begin
+        if (offset_now == 16'd0) begin
           fail = 1'b1;
-        end else if (have1) begin
-          if (offset_now == 16'd0) begin
-            fail = 1'b1;
-          end else if (match_nibble == 4'd15) begin
-            parse_pos_new = parse_pos_skip;
-            parse_slot_new = slot_skip;
-            parse_byte_new = byte_skip;
-            state_next = S_MEXT;
-          end else if (space) begin
+        end else if (match_nibble == 4'd15) begin
+          step_two = 1'b1;
+          to_offset = 1'b0;
+          to_mext = 1'b1;
+        end else if (space) begin
+          push = 1'b1;
+          step_two = 1'b1;
+          to_offset = 1'b0;
+          to_token = 1'b1;
+        end
+      end
+    end
+
+    if (in_mext) begin
+      push_match = 1'b1;
+      push_arg = offset;
+      push_len = match_grow;
+      push_end = parse_pos_next;
+      if (at_end) begin
+        fail = 1'b1;
+      end else if (have0) begin
+        if (byte0 != 8'd255) begin
+          if (space) begin
             push = 1'b1;
-            parse_pos_new = parse_pos_skip;
-            parse_slot_new = slot_skip;
-            parse_byte_new = byte_skip;
-            state_next = S_TOKEN;
+            step_one = 1'b1;
+            to_mext = 1'b0;
+            to_token = 1'b1;
           end
+        end else begin
+          step_one = 1'b1;
         end
       end
+    end
+  end
 
-      S_MEXT: begin
-        push_match = 1'b1;
-        push_arg = offset;
-        push_len = match_grow;
-        push_end = parse_pos_next;
-        if (at_end) begin
-          fail = 1'b1;
-        end else if (have0) begin
-          if (byte0 != 8'd255) begin
-            if (space) begin
-              push = 1'b1;
-              parse_pos_new = parse_pos_next;
-              parse_slot_new = slot_next;
-              parse_byte_new = byte_next;
-              state_next = S_TOKEN;
-            end
-          end else begin
-            parse_pos_new = parse_pos_next;
-            parse_slot_new = slot_next;
-            parse_byte_new = byte_next;
-          end
-        end
-      end
+  // NEXT POINTER
+  // The step flags are one-hot, so the pointer takes a flat select.
+  wire         step_none = !(step_one || step_two || step_token || step_jump);
+  wire [79:0]  ring_jump = ring_of(ext_end);
 
-      default: begin
-      end
-    endcase
+  wire [79:0]  parse_ring_new = ({80{step_one}} & ring_next) |
+                                ({80{step_two}} & ring_skip) |
+                                ({80{step_token}} & token_ring) |
+                                ({80{step_jump}} & ring_jump) |
+                                ({80{step_none}} & parse_ring);
+
+  wire [13:0]  parse_pos_new = ({14{step_one}} & parse_pos_next) |
+                               ({14{step_two}} & parse_pos_skip) |
+                               ({14{step_token}} & token_end) |
+                               ({14{step_jump}} & ext_end) |
+                               ({14{step_none}} & parse_pos);
+
+  always @(posedge clk) begin
+    if (rst || clear) begin
+      in_token <= 1'b0;
+      in_litext <= 1'b0;
+      in_litend <= 1'b0;
+      in_offset <= 1'b0;
+      in_mext <= 1'b0;
+    end else if (start) begin
+      in_token <= 1'b1;
+      in_litext <= 1'b0;
+      in_litend <= 1'b0;
+      in_offset <= 1'b0;
+      in_mext <= 1'b0;
+    end else if (stop || fail) begin
+      in_token <= 1'b0;
+      in_litext <= 1'b0;
+      in_litend <= 1'b0;
+      in_offset <= 1'b0;
+      in_mext <= 1'b0;
+    end else begin
+      in_token <= to_token;
+      in_litext <= to_litext;
+      in_litend <= to_litend;
+      in_offset <= to_offset;
+      in_mext <= to_mext;
+    end
   end
 
   always @(posedge clk) begin
     if (rst || clear) begin
-      state <= S_IDLE;
       running <= 1'b0;
       error <= 1'b0;
       parse_pos <= 14'd0;
-      parse_slot <= 3'd0;
-      parse_byte <= 16'd1;
+      parse_ring <= 80'd1;
       lit_len <= 13'd0;
       match_nibble <= 4'd0;
       match_len <= 13'd0;
       offset <= 16'd0;
     end else if (start) begin
-      state <= S_TOKEN;
       running <= 1'b1;
       error <= 1'b0;
       parse_pos <= {1'b0, base};
-      parse_slot <= slot_of({2'd0, base[11:4]});
-      parse_byte <= 16'd1 << base[3:0];
+      parse_ring <= ring_of({1'b0, base});
+      pick_ring <= ring_of({1'b0, base});
     end else if (stop) begin
       running <= 1'b0;
-      state <= S_IDLE;
     end else begin
-      state <= state_next;
       parse_pos <= parse_pos_new;
-      parse_slot <= parse_slot_new;
-      parse_byte <= parse_byte_new;
-      if (fail) begin
+      parse_ring <= parse_ring_new;
+      pick_ring <= parse_ring_new;
+      if (fail)
         error <= 1'b1;
-        state <= S_IDLE;
-      end
 
-      if ((state == S_TOKEN) && have0 && !at_end) begin
+      if (in_token && have0 && !at_end) begin
         match_nibble <= byte0[3:0];
         lit_len <= {9'd0, token_lit};
       end
-      if ((state == S_LITEXT) && have0 && !at_end)
+      if (in_litext && have0 && !at_end)
         lit_len <= lit_grow;
-      if ((state == S_OFFSET) && have1) begin
+      if (in_offset && have1) begin
         offset <= offset_now;
         match_len <= 13'd19;
       end
-      if ((state == S_MEXT) && have0 && !at_end && (byte0 == 8'd255))
+      if (in_mext && have0 && !at_end && (byte0 == 8'd255))
         match_len <= match_grow;
     end
   end
@@ -424,6 +541,7 @@ module dve_lz4_parse (
       queue_end[tail] <= held_end;
       queue_source[tail] <= enter_source;
       queue_source_last[tail] <= enter_source_end[12:4];
+      queue_far[tail] <= held_match && (held_arg > 16'd32);
     end
   end
 
