@@ -58,7 +58,16 @@ proc load_stage {stage} {
     read_liberty $lib
   }
   read_db $build_dir/$level/$stage.odb
+
+  # A constraint whose object matches nothing is only a warning to the
+  # timer, so the flow stops on it here.
+  utl::teeStringBegin
   read_sdc $sdc
+  set sdc_messages [utl::teeStringEnd]
+  if {[regexp {WARNING STA-[0-9]+\] [^\n]* not found} $sdc_messages found]} {
+    error "load_stage: $found"
+  }
+
   source $platform/setRC.tcl
   # The platform's clock wire resistance (51 ohm/um) is well above that of M5
   # (19 ohm/um), where the clock tree is routed.
@@ -68,4 +77,16 @@ proc load_stage {stage} {
 proc save_stage {stage} {
   global build_dir level
   write_db $build_dir/$level/$stage.odb
+}
+
+# The flow stops on an endpoint without a constraint, a register without a
+# clock, a combinational loop or a bad generated clock.
+proc check_constraints {} {
+  global build_dir level
+  set report $build_dir/$level/reports/constraints.txt
+  file mkdir [file dirname $report]
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+  if {[file size $report] > 0} {
+    error "check_constraints: [exec head -1 $report], see $report"
+  }
 }

@@ -12,5 +12,6 @@ global_placement -timing_driven -density 0.70
 # The chains are stitched in the database, so repair starts in a new session
 # from the saved stage with a timing graph built afresh.
 source $flow_dir/scan_stitch.tcl
+check_constraints
 
 save_stage global_place
