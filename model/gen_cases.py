@@ -604,21 +604,26 @@ def group_backpressure(group):
                 copy.ack_delay = rng.randint(0, 40)
 
     # CROSSED LANES
-    # Two waiters of one fingerprint are released together, the older in the highest lane and
-    # the younger in lane 0. While m_vrd_ready is held low both verdicts wait, and the older
-    # final record must still leave first.
-    for round_index in range(3):
+    # Two waiters of one fingerprint are released together, the older in lane m and the younger
+    # in a lower lane k, for every such pair. While m_vrd_ready is held low both verdicts wait,
+    # and the older final record must still leave first.
+    pairs = [(older, younger) for older in range(1, LANES) for younger in range(older)]
+    for older, younger in pairs:
+        name = "crossed %d over %d" % (older, younger)
         data = random_bytes(rng, CHUNK)
-        owner = group.add(data, "crossed %d: miss owner" % round_index, notice_gap=group.quiet_after(),
-                          ack_delay=4000, expect=(UNIQUE, CAUSE_NONE))
-        for index in range(LANES - 1):
+        owner = group.add(data, name + ": miss owner", notice_gap=group.quiet_after(), ack_delay=4000,
+                          expect=(UNIQUE, CAUSE_NONE))
+        for lane in range(older):
             other, block = typical_mix(rng)
-            group.add(other, "crossed %d: hit holding lane %d" % (round_index, index),
-                      hit_ref=group.store(other, "lz4", block), expect=(MATCH, CAUSE_NONE))
-        group.add(flip(data, 4000), "crossed %d: older waiter in the highest lane" % round_index, fp=owner.fp,
-                  expect=(MISMATCH, CAUSE_DATA))
-        group.add(data, "crossed %d: younger waiter in lane 0" % round_index, fp=owner.fp,
-                  notice_gap=2500 + 700 * round_index, expect=(MATCH, CAUSE_NONE))
+            group.add(other, name + ": hit holding lane %d" % lane, hit_ref=group.store(other, "lz4", block),
+                      expect=(MATCH, CAUSE_NONE))
+        group.add(flip(data, 4000), name + ": older waiter", fp=owner.fp, expect=(MISMATCH, CAUSE_DATA))
+        for lane in range(younger):
+            other, block = typical_mix(rng)
+            group.add(other, name + ": later hit holding lane %d" % lane, hit_ref=group.store(other, "lz4", block),
+                      notice_gap=2500 if lane == 0 else 0, expect=(MATCH, CAUSE_NONE))
+        group.add(data, name + ": younger waiter", fp=owner.fp, notice_gap=0 if younger else 2500,
+                  expect=(MATCH, CAUSE_NONE))
 
 
 def group_random(group):
