@@ -68,12 +68,6 @@ proc load_stage {stage} {
     error "load_stage: $found"
   }
 
-  # The functional SDC holds scan_en at 0, and repair leaves a constant net
-  # alone, so the scan enable of every flop would stay unbuffered. The flow
-  # sets it free, which also times the shift paths at the functional clock.
-  # Sign-off holds it in each mode.
-  unset_case_analysis [get_ports scan_en]
-
   source $platform/setRC.tcl
   # The platform's clock wire resistance (51 ohm/um) is well above that of M5
   # (19 ohm/um), where the clock tree is routed.
