@@ -234,9 +234,12 @@ module dve_lane #(
   wire [13:0]  op_source;
   wire [8:0]   op_source_last;
   wire         op_far;
-  wire         next_far;
-  wire [13:0]  next_source;
-  wire [8:0]   next_source_last;
+  wire         far0_valid;
+  wire [13:0]  far0_source;
+  wire [8:0]   far0_source_last;
+  wire         far1_valid;
+  wire [13:0]  far1_source;
+  wire [8:0]   far1_source_last;
   wire         op_pop;
   wire         wr_req;
   wire [7:0]   wr_line;
@@ -273,9 +276,12 @@ module dve_lane #(
     .op_source   (op_source),
     .op_source_last (op_source_last),
     .op_far      (op_far),
-    .next_far    (next_far),
-    .next_source (next_source),
-    .next_source_last (next_source_last),
+    .far0_valid  (far0_valid),
+    .far0_source (far0_source),
+    .far0_source_last (far0_source_last),
+    .far1_valid  (far1_valid),
+    .far1_source (far1_source),
+    .far1_source_last (far1_source_last),
     .op_pop      (op_pop),
     .error       (parse_error)
   );
@@ -297,9 +303,12 @@ module dve_lane #(
     .op_source    (op_source),
     .op_source_last (op_source_last),
     .op_far       (op_far),
-    .next_far     (next_far),
-    .next_source  (next_source),
-    .next_source_last (next_source_last),
+    .far0_valid   (far0_valid),
+    .far0_source  (far0_source),
+    .far0_source_last (far0_source_last),
+    .far1_valid   (far1_valid),
+    .far1_source  (far1_source),
+    .far1_source_last (far1_source_last),
     .op_pop       (op_pop),
     .keep_line    (keep_line),
     .lit_slot     (lit_slot),

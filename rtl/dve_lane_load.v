@@ -26,7 +26,9 @@ module dve_lane_load (
   reg  [127:0] carry;                 // previous beat, rotated
 
   // PLACEMENT
-  wire         first = start || !seen;
+  // A last beat clears seen, so the next beat taken is a first beat without
+  // a term from the start pulse.
+  wire         first = !seen;
   wire         lz4_now = first ? beat_user[13] : user[13];
   wire [12:0]  len_now = first ? beat_user[12:0] : user[12:0];
   wire         len_legal = (len_now != 13'd0) && (len_now <= 13'd4096);
@@ -63,7 +65,7 @@ module dve_lane_load (
       kept = kept + {4'd0, beat_keep[bit_index]};
   end
 
-  wire [13:0]  delivered_now = (first ? 14'd0 : delivered) + {9'd0, kept};
+  wire [13:0]  delivered_now = delivered + {9'd0, kept};
   wire         length_wrong = !len_legal || (delivered_now != {1'b0, len_now}) || (!lz4_now && (len_now != 13'd4096));
 
   assign wr_en = beat_take && placeable_now && !line_now[8];
@@ -84,7 +86,6 @@ module dve_lane_load (
     end else begin
       if (start) begin
         taking <= 1'b1;
-        seen <= 1'b0;
         done <= 1'b0;
         length_bad <= 1'b0;
         delivered <= 14'd0;
@@ -101,6 +102,8 @@ module dve_lane_load (
           taking <= 1'b0;
           done <= 1'b1;
           length_bad <= length_wrong;
+          delivered <= 14'd0;
+          seen <= 1'b0;
         end
       end
     end

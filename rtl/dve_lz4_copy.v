@@ -17,9 +17,12 @@ module dve_lz4_copy (
   input      [13:0]  op_source,
   input      [8:0]   op_source_last,
   input              op_far,
-  input              next_far,
-  input      [13:0]  next_source,
-  input      [8:0]   next_source_last,
+  input              far0_valid,
+  input      [13:0]  far0_source,
+  input      [8:0]   far0_source_last,
+  input              far1_valid,
+  input      [13:0]  far1_source,
+  input      [8:0]   far1_source_last,
   output             op_pop,
 
   output reg [8:0]   keep_line,      // line of the oldest input byte still needed
@@ -509,37 +512,67 @@ module dve_lz4_copy (
   // SOURCE FETCH
   // Far matches take the three source buffers in turn, so the executing
   // match, the prepared one and the first far match in the queue each have
-  // their own. Lines are fetched for the executing match first, then the
-  // prepared one, then the queue. A buffered line never goes stale: history
-  // lines are read only once written, and pending lines never change.
-  reg         queue_started;
-  reg  [8:0]  queue_fetch;
+  // their own, and the second far match in the queue takes the next buffer
+  // once neither the executing nor the prepared match holds it. Lines are
+  // fetched for the executing match first, then the prepared one, then the
+  // queue in order.
+  // A buffered line never goes stale: history lines are read only once
+  // written, and pending lines never change.
+  reg         first_started;
+  reg  [8:0]  first_fetch;
+  reg         second_started;
+  reg  [8:0]  second_fetch;
 
-  // The queue's stream serves the head, or the entry behind a head that is
-  // not a far match. It stays with that entry when the head moves on.
-  wire        queue_far = op_valid && op_far;
-  wire        queue_behind = op_valid && !op_far && next_far;
-  wire [13:0] queue_source = queue_far ? op_source : next_source;
-  wire [8:0]  queue_source_last = queue_far ? op_source_last : next_source_last;
+  // Each stream keeps a flag that its next line is not past its last, set
+  // when it steps, so that choosing a stream needs no compare.
+  reg         exec_more;
+  reg         prep_more;
+  reg         first_more;
+  reg         second_more;
 
-  // The stream starts from its own source line, so its first line can be
-  // fetched in the cycle the stream takes its match.
-  wire [8:0]  queue_line = queue_started ? queue_fetch : queue_source[12:4];
+  // A queue stream starts from its own source line, so its first line can
+  // be fetched in the cycle its match enters the queue.
+  wire [8:0]  first_line = first_started ? first_fetch : far0_source[12:4];
+  wire [8:0]  second_line = second_started ? second_fetch : far1_source[12:4];
+  wire [1:0]  buffer_after = (buffer_next == 2'd2) ? 2'd0 : buffer_next + 2'd1;
+  wire        second_free = !(exec_valid && exec_match && exec_far && (exec_buffer == buffer_after)) &&
+                            !(prep_valid && prep_match && prep_far && (prep_buffer == buffer_after));
 
-  wire        need_exec = exec_valid && exec_match && exec_far && (exec_fetch <= exec_fetch_last);
-  wire        need_prep = prep_valid && prep_match && prep_far && (prep_fetch <= prep_fetch_last);
-  wire        need_queue = (queue_far || queue_behind) && (queue_line <= queue_source_last);
-  wire [1:0]  target = need_exec ? 2'd0 : (need_prep ? 2'd1 : 2'd2);
-  wire [8:0]  fetch_line = need_exec ? exec_fetch : (need_prep ? prep_fetch : queue_line);
-  wire [1:0]  fetch_sb = need_exec ? exec_buffer : (need_prep ? prep_buffer : buffer_next);
-  wire [8:0]  fetch_first = need_exec ? source_pos[12:4] : (need_prep ? prep_source[12:4] : queue_source[12:4]);
+  wire        need_exec = exec_valid && exec_match && exec_far && exec_more;
+  wire        need_prep = prep_valid && prep_match && prep_far && prep_more;
+  wire        need_first = far0_valid && (!first_started || first_more);
+  wire        need_second = far1_valid && second_free && (!second_started || second_more);
+
+  wire        exec_more_after = (exec_fetch < exec_fetch_last);
+  wire        prep_more_after = (prep_fetch < prep_fetch_last);
+  wire        first_more_after = (first_line < far0_source_last);
+  wire        second_more_after = (second_line < far1_source_last);
+  wire [8:0]  fetch_line = need_exec ? exec_fetch : (need_prep ? prep_fetch : (need_first ? first_line : second_line));
+  wire [1:0]  fetch_sb = need_exec ? exec_buffer : (need_prep ? prep_buffer : (need_first ? buffer_next : buffer_after));
   wire [2:0]  fetch_index = {fetch_sb, fetch_line[0]};
-  wire        fetch_here = buffer_valid[fetch_index] && (buffer_tag[fetch_index] == fetch_line);
-  // Lines are fetched in order, so the slot holds a line still to be read
-  // exactly when the line two back is not below the first line needed.
-  wire        slot_busy = (fetch_line >= fetch_first + 9'd2);
-  wire        line_ready = fill_done || (fetch_line < written);
-  wire        fetching = active && (need_exec || need_prep || need_queue);
+  wire        fetching = active && (need_exec || need_prep || need_first || need_second);
+
+  // Each stream works out whether its line is present and whether it may be
+  // read, so that the stream pointers do not wait on a tag compare behind
+  // the choice of stream.
+  wire [2:0]  exec_slot = {exec_buffer, exec_fetch[0]};
+  wire [2:0]  prep_slot = {prep_buffer, prep_fetch[0]};
+  wire [2:0]  first_slot = {buffer_next, first_line[0]};
+  wire [2:0]  second_slot = {buffer_after, second_line[0]};
+  wire        exec_here = buffer_valid[exec_slot] && (buffer_tag[exec_slot] == exec_fetch);
+  wire        prep_here = buffer_valid[prep_slot] && (buffer_tag[prep_slot] == prep_fetch);
+  wire        first_here = buffer_valid[first_slot] && (buffer_tag[first_slot] == first_line);
+  wire        second_here = buffer_valid[second_slot] && (buffer_tag[second_slot] == second_line);
+
+  // Lines are fetched in order, so a buffer slot still holds a line to be
+  // read exactly when the line two back is not below the first line needed.
+  wire        exec_open = (exec_fetch < source_pos[12:4] + 9'd2) && (fill_done || (exec_fetch < written));
+  wire        prep_open = (prep_fetch < prep_source[12:4] + 9'd2) && (fill_done || (prep_fetch < written));
+  wire        first_open = (first_line < far0_source[12:4] + 9'd2) && (fill_done || (first_line < written));
+  wire        second_open = (second_line < far1_source[12:4] + 9'd2) && (fill_done || (second_line < written));
+
+  wire        fetch_here = need_exec ? exec_here : (need_prep ? prep_here : (need_first ? first_here : second_here));
+  wire        fetch_open = need_exec ? exec_open : (need_prep ? prep_open : (need_first ? first_open : second_open));
 
   // A line to fetch is first held in the request register, so the buffer
   // port decisions see no fetch logic. A new request may replace one that is
@@ -550,8 +583,17 @@ module dve_lz4_copy (
   reg         request_pend;
 
   wire        request_free = !request || src_gnt;
-  wire        issue = fetching && !fetch_here && !slot_busy && line_ready && request_free;
-  wire        fetch_step = fetching && (fetch_here || issue);
+  wire        issue = fetching && !fetch_here && fetch_open && request_free;
+
+  // The step of each stream is a flat term of its own flags.
+  wire        exec_go = exec_here || (exec_open && request_free);
+  wire        prep_go = prep_here || (prep_open && request_free);
+  wire        first_go = first_here || (first_open && request_free);
+  wire        second_go = second_here || (second_open && request_free);
+  wire        step_exec = active && need_exec && exec_go;
+  wire        step_prep = active && !need_exec && need_prep && prep_go;
+  wire        step_first = active && !need_exec && !need_prep && need_first && first_go;
+  wire        step_second = active && !need_exec && !need_prep && !need_first && need_second && second_go;
 
   assign src_req = request;
   assign src_pend = request_pend;
@@ -560,42 +602,76 @@ module dve_lz4_copy (
   // Only the line numbers of these addresses are used.
   wire unused_bits = ^{lit_next_exec[13], lit_next_exec[3:0],
                        prep_lit_next[13], prep_lit_next[3:0], prep_end[13], prep_end[3:0],
-                       out_pos[2:0], prep_source[13], stop_take[13], queue_source[13], queue_source[3:0]};
+                       out_pos[2:0], prep_source[13], stop_take[13],
+                       far0_source[13], far0_source[3:0], far1_source[13], far1_source[3:0]};
 
-  wire [8:0]  prep_fetch_now = (fetch_step && (target == 2'd1)) ? prep_fetch + 9'd1 : prep_fetch;
-  wire [8:0]  queue_fetch_now = (fetch_step && (target == 2'd2)) ? queue_line + 9'd1 : queue_line;
+  wire [8:0]  prep_fetch_up = prep_fetch + 9'd1;
+  wire [8:0]  first_line_up = first_line + 9'd1;
+  wire [8:0]  second_line_up = second_line + 9'd1;
+  wire [8:0]  exec_fetch_up = exec_fetch + 9'd1;
+
+  wire [8:0]  prep_fetch_now = step_prep ? prep_fetch_up : prep_fetch;
+  wire        prep_more_now = step_prep ? prep_more_after : prep_more;
+  wire [8:0]  first_fetch_now = step_first ? first_line_up : first_line;
+  wire        first_more_now = step_first ? first_more_after : (!first_started || first_more);
+  wire        second_started_now = second_started || step_second;
+  wire [8:0]  second_fetch_now = step_second ? second_line_up : second_fetch;
+  wire        second_more_now = step_second ? second_more_after : second_more;
 
   always @(posedge clk) begin
     if (rst || clear || start) begin
       buffer_valid <= 6'd0;
       fetch_wait <= 1'b0;
       request <= 1'b0;
-      queue_started <= 1'b0;
+      first_started <= 1'b0;
+      second_started <= 1'b0;
+      exec_more <= 1'b0;
+      prep_more <= 1'b0;
+      first_more <= 1'b0;
+      second_more <= 1'b0;
       exec_fetch <= 9'd1;
       exec_fetch_last <= 9'd0;
       prep_fetch <= 9'd1;
       prep_fetch_last <= 9'd0;
-      queue_fetch <= 9'd1;
+      first_fetch <= 9'd1;
+      second_fetch <= 9'd1;
     end else begin
-      if (prep_take && !queue_behind) begin
-        queue_started <= 1'b0;
-      end else if (fetch_step && (target == 2'd2)) begin
-        queue_started <= 1'b1;
-        queue_fetch <= queue_line + 9'd1;
+      // When the first far match leaves the queue, the second stream becomes
+      // the first.
+      if (prep_take && op_far) begin
+        first_started <= second_started_now;
+        first_fetch <= second_fetch_now;
+        first_more <= second_more_now;
+        second_started <= 1'b0;
+      end else begin
+        if (step_first) begin
+          first_started <= 1'b1;
+          first_fetch <= first_line_up;
+          first_more <= first_more_after;
+        end
+        if (step_second) begin
+          second_started <= 1'b1;
+          second_fetch <= second_line_up;
+          second_more <= second_more_after;
+        end
       end
 
       if (prep_take) begin
-        prep_fetch <= queue_fetch_now;
+        prep_fetch <= first_fetch_now;
         prep_fetch_last <= op_source_last;
-      end else if (fetch_step && (target == 2'd1)) begin
-        prep_fetch <= prep_fetch + 9'd1;
+        prep_more <= first_more_now;
+      end else if (step_prep) begin
+        prep_fetch <= prep_fetch_up;
+        prep_more <= prep_more_after;
       end
 
       if (active && go_prep && !end_prep) begin
         exec_fetch <= prep_fetch_now;
         exec_fetch_last <= prep_fetch_last;
-      end else if (fetch_step && (target == 2'd0)) begin
-        exec_fetch <= exec_fetch + 9'd1;
+        exec_more <= prep_more_now;
+      end else if (step_exec) begin
+        exec_fetch <= exec_fetch_up;
+        exec_more <= exec_more_after;
       end
 
       if (issue) begin

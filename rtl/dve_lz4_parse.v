@@ -27,9 +27,12 @@ module dve_lz4_parse (
   output     [13:0]  op_source,      // match source start
   output     [8:0]   op_source_last, // line of the last match source byte
   output             op_far,         // match with offset above 32
-  output             next_far,       // the entry behind the head is such a match
-  output     [13:0]  next_source,
-  output     [8:0]   next_source_last,
+  output             far0_valid,     // first far match in the queue
+  output     [13:0]  far0_source,
+  output     [8:0]   far0_source_last,
+  output             far1_valid,     // second far match in the queue
+  output     [13:0]  far1_source,
+  output     [8:0]   far1_source_last,
   input              op_pop,
 
   output reg         error
@@ -109,6 +112,7 @@ module dve_lz4_parse (
   reg  [79:0]  parse_ring;            // ring position of parse_pos, one-hot
   reg  [79:0]  pick_ring;             // copy of parse_ring for the byte select
   reg  [12:0]  lit_len;
+  reg  [13:0]  lit_stop;              // parse_pos plus lit_len, for runs of 15 or more
   reg  [3:0]   match_nibble;
   reg  [12:0]  match_len;
   reg  [15:0]  offset;
@@ -208,7 +212,14 @@ module dve_lz4_parse (
   wire         token_over = parse_pos_next[12] ? (token_lit != 4'd0) : (token_line_last && (token_nibbles > 5'd16));
 
   // LONG LITERAL RUNS AND LENGTHS
-  wire [13:0]  ext_end = parse_pos + {1'b0, lit_len};
+  // The end of a long literal run is summed as its length bytes are read,
+  // so the jump past the run starts from a register. Once past 8191 the sum
+  // is held, since the run is then too long in any case.
+  wire [8:0]   stop_low = {1'b0, lit_stop[7:0]} + {1'b0, byte0} + 9'd1;
+  wire [5:0]   stop_high_up = lit_stop[13:8] + 6'd1;
+  wire [13:0]  stop_grow = lit_stop[13] ? lit_stop : {(stop_low[8] ? stop_high_up : lit_stop[13:8]), stop_low[7:0]};
+
+  wire [13:0]  ext_end = lit_stop;
   wire         ext_last = (ext_end == 14'd4096);
   wire         ext_over = (ext_end > 14'd4096);
 
@@ -229,19 +240,21 @@ module dve_lz4_parse (
 
   // OPERATION QUEUE
   // A new operation waits a cycle in the push register before it enters the
-  // two-entry queue, so the queue write sees no byte decode. The parser may
-  // push while the register moves on or the queue has room.
-  reg  [1:0]   count;
-  reg          head;
-  reg          queue_match [0:1];
-  reg          queue_last  [0:1];
-  reg  [15:0]  queue_arg   [0:1];
-  reg  [12:0]  queue_len   [0:1];
-  reg  [13:0]  queue_end   [0:1];
-  reg  [13:0]  queue_source [0:1];
-  reg  [8:0]   queue_source_last [0:1];
-  reg          queue_far [0:1];
+  // four-entry queue, so the queue write sees no byte decode. The parser may
+  // push while the register moves on or the queue has room. The queue
+  // shifts toward entry 0 as the copy engine takes its head, so the head is
+  // read from registers without a select.
+  localparam OP_BITS = 69;
+
+  reg  [2:0]   count;
+  reg  [OP_BITS-1:0] queue [0:3];    // match, last, far, offset or source, length, end, source, last source line
   reg  [13:0]  out_plan;              // output byte where the next operation to enter starts
+
+  // FAR MATCH SOURCES
+  // The far matches of the queue are also listed in order of their own, so
+  // that the copy engine can fetch for the first two without searching.
+  reg  [2:0]   far_count;
+  reg  [22:0]  far_list [0:3];        // source, last source line
 
   reg          held;
   reg          held_match;
@@ -250,7 +263,7 @@ module dve_lz4_parse (
   reg  [12:0]  held_len;
   reg  [13:0]  held_end;
 
-  wire         enter = held && (count != 2'd2);
+  wire         enter = held && !count[2];
   wire         space = !held || enter;
 
   reg          push;
@@ -260,18 +273,13 @@ module dve_lz4_parse (
   reg  [12:0]  push_len;
   reg  [13:0]  push_end;
 
-  assign op_valid = (count != 2'd0);
-  assign op_match = queue_match[head];
-  assign op_last = queue_last[head];
-  assign op_arg = queue_arg[head];
-  assign op_len = queue_len[head];
-  assign op_end = queue_end[head];
-  assign op_source = queue_source[head];
-  assign op_source_last = queue_source_last[head];
-  assign op_far = queue_far[head];
-  assign next_far = count[1] && queue_far[!head];
-  assign next_source = queue_source[!head];
-  assign next_source_last = queue_source_last[!head];
+  assign op_valid = (count != 3'd0);
+  assign {op_match, op_last, op_far, op_arg, op_len, op_end, op_source, op_source_last} = queue[0];
+
+  assign far0_valid = (far_count != 3'd0);
+  assign {far0_source, far0_source_last} = far_list[0];
+  assign far1_valid = (far_count > 3'd1);
+  assign {far1_source, far1_source_last} = far_list[1];
 
   // Match sources are worked out as operations enter the queue, so that the
   // copy engine can fetch far sources from the queue head without an adder.
@@ -459,6 +467,7 @@ module dve_lz4_parse (
       parse_pos <= 14'd0;
       parse_ring <= 80'd1;
       lit_len <= 13'd0;
+      lit_stop <= 14'd0;
       match_nibble <= 4'd0;
       match_len <= 13'd0;
       offset <= 16'd0;
@@ -480,9 +489,12 @@ module dve_lz4_parse (
       if (in_token && have0 && !at_end) begin
         match_nibble <= byte0[3:0];
         lit_len <= {9'd0, token_lit};
+        lit_stop <= parse_pos_next + 14'd15;
       end
-      if (in_litext && have0 && !at_end)
+      if (in_litext && have0 && !at_end) begin
         lit_len <= lit_grow;
+        lit_stop <= stop_grow;
+      end
       if (in_offset && have1) begin
         offset <= offset_now;
         match_len <= 13'd19;
@@ -495,11 +507,16 @@ module dve_lz4_parse (
   // QUEUE UPDATE
   // A push never meets a failure, because every state that can fail pushes
   // only when it does not.
+  wire         pop = op_pop && op_valid;
+  wire         held_far = held_match && (held_arg > 16'd32);
+  wire         far_enter = enter && held_far;
+  wire         far_leave = pop && op_far;
+
   always @(posedge clk) begin
     if (rst || start || stop) begin
       held <= 1'b0;
-      count <= 2'd0;
-      head <= 1'b0;
+      count <= 3'd0;
+      far_count <= 3'd0;
       out_plan <= 14'd0;
     end else begin
       if (enter)
@@ -508,12 +525,15 @@ module dve_lz4_parse (
         held <= 1'b1;
       else if (enter)
         held <= 1'b0;
-      if (op_pop && op_valid)
-        head <= ~head;
-      case ({enter, op_pop && op_valid})
-        2'b10: count <= count + 2'd1;
-        2'b01: count <= count - 2'd1;
+      case ({enter, pop})
+        2'b10: count <= count + 3'd1;
+        2'b01: count <= count - 3'd1;
         default: count <= count;
+      endcase
+      case ({far_enter, far_leave})
+        2'b10: far_count <= far_count + 3'd1;
+        2'b01: far_count <= far_count - 3'd1;
+        default: far_count <= far_count;
       endcase
     end
   end
@@ -530,18 +550,38 @@ module dve_lz4_parse (
     end
   end
 
-  wire tail = head ^ count[0];
+  // QUEUE SHIFT
+  // An entering operation is written behind the last entry that stays. Both
+  // places are decoded from the counts, and the pop only picks one, because
+  // the pop is late in the cycle.
+  wire [2:0]          count_less = count - 3'd1;
+  wire [2:0]          far_count_less = far_count - 3'd1;
+  wire [OP_BITS-1:0]  entering = {held_match, held_last, held_far, held_arg, held_len, held_end,
+                                  enter_source, enter_source_end[12:4]};
+  wire [OP_BITS-1:0]  queue_up [0:3];
+  wire [22:0]         far_up [0:3];
+  integer             entry;
+
+  assign queue_up[0] = queue[1];
+  assign queue_up[1] = queue[2];
+  assign queue_up[2] = queue[3];
+  assign queue_up[3] = queue[3];
+  assign far_up[0] = far_list[1];
+  assign far_up[1] = far_list[2];
+  assign far_up[2] = far_list[3];
+  assign far_up[3] = far_list[3];
 
   always @(posedge clk) begin
-    if (enter) begin
-      queue_match[tail] <= held_match;
-      queue_last[tail] <= held_last;
-      queue_arg[tail] <= held_arg;
-      queue_len[tail] <= held_len;
-      queue_end[tail] <= held_end;
-      queue_source[tail] <= enter_source;
-      queue_source_last[tail] <= enter_source_end[12:4];
-      queue_far[tail] <= held_match && (held_arg > 16'd32);
+    for (entry = 0; entry < 4; entry = entry + 1) begin
+      if (enter && (pop ? (count_less == entry[2:0]) : (count == entry[2:0])))
+        queue[entry] <= entering;
+      else if (pop)
+        queue[entry] <= queue_up[entry];
+
+      if (far_enter && (far_leave ? (far_count_less == entry[2:0]) : (far_count == entry[2:0])))
+        far_list[entry] <= {enter_source, enter_source_end[12:4]};
+      else if (far_leave)
+        far_list[entry] <= far_up[entry];
     end
   end
 
