@@ -151,7 +151,7 @@ decoded from correct sources, so the compare still finds it.
 Table pipeline
 --------------
 
-Every table operation enters one pipeline at L0, one per cycle:
+Every table operation enters one pipeline at L0, at most one a cycle:
 
 =====  =====================================================================
 Stage  Work
@@ -164,17 +164,32 @@ L3     Final reduction, way select, decision
 L4     Write slot; blocks a read in the same cycle
 =====  =====================================================================
 
-An operation on the same set in L1 to L4 is compared with the new one and its
-result forwarded, whatever its kind. A notice's route is known 4 cycles after
-its acceptance, so a chunk 4 cycles behind its notice streams without a
-bubble. An acknowledge and a notice offered in the same cycle enter the
-pipeline with the acknowledge first.
+Operations are interlocked rather than forwarded: at most one notice and one
+acknowledge are in the pipeline at a time, and never two operations on the
+same set, so no operation reads state that an earlier one has yet to write.
+This meets the plan's rule that an operation sees the result of every earlier
+one, at a rate of one notice about every 5 cycles, far above the one chunk per
+256 cycles that ingest allows. The decision is registered at L4. An
+acknowledge and a notice offered in the same cycle enter the pipeline with the
+acknowledge first.
 
-The meta word of an entry holds the owner's tag (8 bits), the state (3 bits:
-valid, owned, ownerless), the waiter list's head and tail as lane numbers with
-valid bits (3 bits each), and the count of writes not yet acknowledged (8
-bits): 25 of 28 bits. Each lane holds at most one write, so at most ``LANES``
-waiters exist, and their next links are lane-indexed registers.
+A notice's route is known 4 cycles after its acceptance when it is certain at
+L2 (a hit, or a miss that finds a free way and a free lane), and the chunk's
+first beat is then taken without waiting for L4, so a chunk 4 cycles behind its
+notice streams without a bubble. Otherwise the first beat waits for the
+routed decision.
+
+A notice that needs a lane or a way and cannot have one changes nothing in the
+table and is issued again, as a fresh lookup with its allocate or append.
+
+The meta word of an entry holds the owner's tag (8 bits), the state (2 bits:
+empty, owned, ownerless), the count of writes not yet acknowledged (8 bits)
+and the oldest waiter's lane with a valid bit (4 bits): 22 of 28 bits. Each
+lane holds at most one write, so at most ``LANES`` waiters exist. Waiter
+membership is held per lane (a waiting flag and the entry), so an owner's
+acknowledge releases every waiter of the entry at once, and the oldest
+becomes the owner. The record unit keeps an age order over the lanes, so that
+released waiters' final records leave in arrival order.
 
 Memories
 --------
