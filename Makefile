@@ -38,11 +38,11 @@ build/%/place.odb: build/%/global_place.odb flow/%/place.tcl
 	$(OPENROAD) flow/$*/place.tcl 2>&1 | tee $(@D)/place.log
 
 # LANE VIEWS FOR THE TOP
-$(LANE)/views/dve_lane.lef $(LANE)/views/dve_lane.lib &: $(LANE)/place.odb flow/dve_lane/views.tcl
+$(LANE)/views/dve_lane.lef $(LANE)/views/dve_lane_ss.lib &: $(LANE)/place.odb flow/dve_lane/views.tcl
 	mkdir -p $(@D)
 	$(OPENROAD) flow/dve_lane/views.tcl 2>&1 | tee $(LANE)/views.log
 
-$(TOP)/floorplan.odb: $(LANE)/views/dve_lane.lef $(LANE)/views/dve_lane.lib $(LANE)/place.odb
+$(TOP)/floorplan.odb: $(LANE)/views/dve_lane.lef $(LANE)/views/dve_lane_ss.lib $(LANE)/place.odb
 
 # TARGETS
 .PHONY: all lane-synth lane-floorplan lane-pdn lane-global-place lane-place lane-views \
@@ -65,3 +65,5 @@ clean-top:
 	rm -rf $(TOP)
 
 .PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/place.odb
+
+include flow/backend.mk

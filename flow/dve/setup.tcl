@@ -2,7 +2,7 @@ set level dve
 source [file dirname [file dirname [file normalize [info script]]]]/common/platform.tcl
 
 set sdc [file normalize $flow_dir/../constraints/dve_func.sdc]
-set level_libs [list $build_dir/dve_lane/views/dve_lane.lib]
+set level_libs [list $build_dir/dve_lane/views/dve_lane_ss.lib]
 set lane_lef $build_dir/dve_lane/views/dve_lane.lef
 
 # A lane counts at the area of its own cells and SRAMs, from its placed report.

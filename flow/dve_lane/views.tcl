@@ -7,5 +7,5 @@ estimate_parasitics -placement
 set_input_transition 0 [get_ports clk]
 
 file mkdir $build_dir/dve_lane/views
-write_timing_model -library_name dve_lane_ss $build_dir/dve_lane/views/dve_lane.lib
+write_timing_model -library_name dve_lane_ss $build_dir/dve_lane/views/dve_lane_ss.lib
 write_abstract_lef -bloat_occupied_layers $build_dir/dve_lane/views/dve_lane.lef
