@@ -98,6 +98,9 @@ module dve_lane #(
   wire         readout;
   wire         clock_on;
   wire         load_done;
+  wire         load_first_lz4;
+  wire [8:0]   load_next_line;
+  wire         early_start;
   wire [13:0]  load_user;
   wire         load_length_bad;
   wire         fill_done;
@@ -117,6 +120,7 @@ module dve_lane #(
     .start_check     (start_check_r),
     .start_lz4       (start_lz4_r),
     .start_len       (start_len_r),
+    .early_start     (early_start),
     .load_done       (load_done),
     .load_user       (load_user),
     .load_length_bad (load_length_bad),
@@ -212,13 +216,22 @@ module dve_lane #(
     .wr_en      (load_we),
     .wr_line    (load_line),
     .wr_data    (load_data),
+    .first_lz4  (load_first_lz4),
+    .next_line  (load_next_line),
     .done       (load_done),
     .length_bad (load_length_bad)
   );
 
   // DECODE
+  // An LZ4 copy starts decoding as its first line is written, and a copy
+  // that the load cannot place starts when the load ends, if at all.
+  assign early_start = load_first_lz4;
+
+  wire         dec_go = early_start || dec_start;
   wire [12:0]  base = 13'd4096 - load_user[12:0];
+  wire [8:0]   input_end = load_done ? 9'd256 : load_next_line;
   wire         refill_req;
+  wire         refill_gnt;
   wire [7:0]   refill_line;
   wire [8:0]   keep_line;
   wire [2:0]   lit_slot;
@@ -255,13 +268,17 @@ module dve_lane #(
     .clk         (gclk),
     .rst         (rst),
     .clear       (start),
-    .start       (dec_start),
+    .start       (dec_go),
     .base        (base),
     .stop        (copy_error || copy_finished),
     .refill_req  (refill_req),
     .refill_line (refill_line),
-    .refill_gnt  (refill_req),
+    .refill_gnt  (refill_gnt),
     .hist_rdata  (hist_rdata),
+    .snoop_valid (load_we),
+    .snoop_line  (load_line),
+    .snoop_data  (load_data),
+    .input_end   (input_end),
     .keep_line   (keep_line),
     .lit_slot    (lit_slot),
     .lit_byte    (lit_byte),
@@ -290,7 +307,7 @@ module dve_lane #(
     .clk          (gclk),
     .rst          (rst),
     .clear        (start),
-    .start        (dec_start),
+    .start        (dec_go),
     .base_line    (base[11:4]),
     .stop         (parse_error),
     .fill_done    (fill_done),
@@ -377,11 +394,14 @@ module dve_lane #(
   );
 
   // HISTORY PORT ARBITRATION
-  // Refills go first, so that a line write never waits on input it would
-  // overwrite; then line writes, then match sources, then compare reads.
+  // The load goes first, since the copy stream is never held, and decoding
+  // may already run beside it. Then refills, so that a line write never
+  // waits on input it would overwrite; then line writes, then match sources,
+  // then compare reads.
   wire hist_src = src_req && !src_pend;
-  assign wr_gnt = wr_req && !refill_req;
-  wire hist_src_gnt = hist_src && !refill_req && !wr_req;
+  assign refill_gnt = refill_req && !load_we;
+  assign wr_gnt = wr_req && !refill_req && !load_we;
+  wire hist_src_gnt = hist_src && !refill_req && !wr_req && !load_we;
   wire hist_busy = load_we || refill_req || wr_req || hist_src;
 
   // PENDING PORT ARBITRATION
@@ -393,7 +413,7 @@ module dve_lane #(
   assign pair_gnt = pair_req && !hist_busy && !pend_busy && !(src_req && src_pend);
   assign src_gnt = src_pend ? pend_src_gnt : hist_src_gnt;
 
-  assign hist_ce = load_we || refill_req || wr_gnt || hist_src_gnt || pair_gnt;
+  assign hist_ce = load_we || refill_gnt || wr_gnt || hist_src_gnt || pair_gnt;
   assign hist_we = load_we || wr_gnt;
   assign hist_addr = load_we ? load_line :
                      refill_req ? refill_line :

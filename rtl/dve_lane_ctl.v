@@ -7,6 +7,7 @@ module dve_lane_ctl (
   input              start_lz4,
   input      [12:0]  start_len,
 
+  input              early_start,    // decode began with the first line of the copy
   input              load_done,
   input      [13:0]  load_user,
   input              load_length_bad,
@@ -50,6 +51,7 @@ module dve_lane_ctl (
   reg         length_bad;
   reg         lz4;
   reg         vrd_valid_seen;
+  reg         started;
 
   assign start = start_valid && (state == S_IDLE);
   assign decoding = judged && lz4 && !format_bad && !length_bad;
@@ -74,6 +76,7 @@ module dve_lane_ctl (
       length_bad <= 1'b0;
       lz4 <= 1'b0;
       dec_start <= 1'b0;
+      started <= 1'b0;
       vrd_valid <= 1'b0;
       vrd_valid_seen <= 1'b0;
       vrd_match <= 1'b0;
@@ -91,18 +94,21 @@ module dve_lane_ctl (
             check <= start_check;
             expected <= {start_lz4, start_len};
             judged <= 1'b0;
+            started <= 1'b0;
             format_bad <= 1'b0;
             length_bad <= 1'b0;
           end
         end
 
         S_RUN: begin
+          if (early_start)
+            started <= 1'b1;
           if (load_done && !judged) begin
             judged <= 1'b1;
             lz4 <= load_user[13];
             format_bad <= format_now;
             length_bad <= load_length_bad;
-            dec_start <= load_user[13] && !format_now && !load_length_bad;
+            dec_start <= load_user[13] && !format_now && !load_length_bad && !started && !early_start;
           end
           if (settled) begin
             state <= S_VERDICT;

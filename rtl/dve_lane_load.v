@@ -10,9 +10,11 @@ module dve_lane_load (
   input      [13:0]  beat_user,
 
   output reg [13:0]  user,           // {lz4, len} from the first beat
-  output             wr_en,
-  output     [7:0]   wr_line,
-  output     [127:0] wr_data,
+  output reg         first_lz4,      // the first line of a placeable LZ4 block is written
+  output     [8:0]   next_line,      // lines below this one are written
+  output reg         wr_en,
+  output reg [7:0]   wr_line,
+  output reg [127:0] wr_data,
   output reg         done,
   output reg         length_bad
 );
@@ -32,9 +34,9 @@ module dve_lane_load (
   wire         lz4_now = first ? beat_user[13] : user[13];
   wire [12:0]  len_now = first ? beat_user[12:0] : user[12:0];
   wire         len_legal = (len_now != 13'd0) && (len_now <= 13'd4096);
-  wire [11:0]  place_now = lz4_now ? (12'd0 - len_now[11:0]) : 12'd0;
-  wire [3:0]   shift_now = first ? place_now[3:0] : shift;
-  wire [8:0]   line_now = first ? {1'b0, place_now[11:4]} : line;
+  wire [11:0]  place_first = beat_user[13] ? (12'd0 - beat_user[11:0]) : 12'd0;
+  wire [3:0]   shift_now = first ? place_first[3:0] : shift;
+  wire [8:0]   line_now = first ? {1'b0, place_first[11:4]} : line;
   wire         placeable_now = first ? len_legal : placeable;
 
   // BEAT ROTATION
@@ -68,9 +70,26 @@ module dve_lane_load (
   wire [13:0]  delivered_now = delivered + {9'd0, kept};
   wire         length_wrong = !len_legal || (delivered_now != {1'b0, len_now}) || (!lz4_now && (len_now != 13'd4096));
 
-  assign wr_en = beat_take && placeable_now && !line_now[8];
-  assign wr_line = line_now[7:0];
-  assign wr_data = merged;
+  // LINE WRITE
+  // Each line is written a cycle after its beat, from registers, so that
+  // the buffer port and a decode that starts at the first line see no beat
+  // logic.
+  assign next_line = line;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      wr_en <= 1'b0;
+      first_lz4 <= 1'b0;
+    end else begin
+      wr_en <= beat_take && placeable_now && !line_now[8];
+      first_lz4 <= beat_take && first && lz4_now && len_legal;
+    end
+  end
+
+  always @(posedge clk) begin
+    wr_line <= line_now[7:0];
+    wr_data <= merged;
+  end
 
   always @(posedge clk) begin
     if (rst) begin

@@ -11,6 +11,10 @@ module dve_lz4_parse (
   output     [7:0]   refill_line,
   input              refill_gnt,
   input      [127:0] hist_rdata,
+  input              snoop_valid,    // the load writes a line of the copy
+  input      [7:0]   snoop_line,
+  input      [127:0] snoop_data,
+  input      [8:0]   input_end,      // input lines below this one are in the history buffer
 
   input      [8:0]   keep_line,      // line of the oldest input byte the copy still needs
   input      [2:0]   lit_slot,       // window slot of the line of the first of eight literal bytes
@@ -120,24 +124,34 @@ module dve_lz4_parse (
   // WINDOW REFILL
   wire [8:0] held_lines = loaded - keep_line;
 
-  assign refill_req = running && !stop && !refill_wait && !loaded[8] && (held_lines < 9'd5);
+  // While the copy is still loading, a line is taken from the load as it is
+  // written when the window has room for it, and otherwise read back later.
+  // A decode that starts as the first line is written takes that line at
+  // once, and a decode that starts later meets no load.
+  wire       window_room = running && !stop && !refill_wait && !loaded[8] && (held_lines < 9'd5);
+  wire [8:0] snoop_at = start ? {1'b0, base[11:4]} : loaded;
+  wire       snoop_take = snoop_valid && (start || (window_room && (snoop_line == loaded[7:0])));
+
+  assign refill_req = window_room && (loaded < input_end);
   assign refill_line = loaded[7:0];
   assign loaded_line = loaded;
 
+  // A refill granted as a new write begins is dropped, so that it cannot
+  // meet a line taken from the load of that write.
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst || clear) begin
       loaded <= 9'd0;
       refill_wait <= 1'b0;
       refill_slot <= 3'd0;
     end else if (start) begin
-      loaded <= {1'b0, base[11:4]};
+      loaded <= {1'b0, base[11:4]} + {8'd0, snoop_take};
       refill_wait <= 1'b0;
     end else begin
       if (refill_req && refill_gnt) begin
         refill_wait <= 1'b1;
         refill_slot <= slot_of({1'b0, loaded});
       end
-      if (refill_wait) begin
+      if (refill_wait || snoop_take) begin
         refill_wait <= 1'b0;
         loaded <= loaded + 9'd1;
       end
@@ -146,10 +160,13 @@ module dve_lz4_parse (
 
   integer fill_slot;
 
+  wire [2:0]   line_slot = refill_wait ? refill_slot : slot_of({1'b0, snoop_at});
+  wire [127:0] line_data = refill_wait ? hist_rdata : snoop_data;
+
   always @(posedge clk) begin
     for (fill_slot = 0; fill_slot < 5; fill_slot = fill_slot + 1)
-      if (refill_wait && (refill_slot == fill_slot[2:0]))
-        window[fill_slot*128 +: 128] <= hist_rdata;
+      if ((refill_wait || snoop_take) && (line_slot == fill_slot[2:0]))
+        window[fill_slot*128 +: 128] <= line_data;
   end
 
   // LITERAL BYTES FOR THE COPY
