@@ -38,9 +38,12 @@ build/%/place.odb: build/%/global_place.odb flow/%/place.tcl
 	$(OPENROAD) flow/$*/place.tcl 2>&1 | tee $(@D)/place.log
 
 # LANE VIEWS FOR THE TOP
-$(LANE)/views/dve_lane.lef $(LANE)/views/dve_lane_ss.lib &: $(LANE)/place.odb flow/dve_lane/views.tcl
+# One session a corner: SS with the abstract, then TT and FF.
+$(LANE)/views/dve_lane.lef $(LANE)/views/dve_lane_ss.lib $(LANE)/views/dve_lane_tt.lib $(LANE)/views/dve_lane_ff.lib &: $(LANE)/place.odb flow/dve_lane/views.tcl
 	mkdir -p $(@D)
-	$(OPENROAD) flow/dve_lane/views.tcl 2>&1 | tee $(LANE)/views.log
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/dve_lane/views.tcl 2>&1 | tee $(LANE)/views_$$corner.log || exit 1; \
+	done
 
 $(TOP)/floorplan.odb: $(LANE)/views/dve_lane.lef $(LANE)/views/dve_lane_ss.lib $(LANE)/place.odb
 

@@ -11,18 +11,25 @@ foreach vt {L R SL} {
 }
 set ram_masters {fakeram_256x128 fakeram7_64x256 fakeram7_64x28}
 
-# SS LIBERTY
-# Synthesis maps to LVT alone, which gives the flops, clock buffers and most
-# logic. RVT and SLVT are loaded for repair.
-set slow_libs {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    lappend slow_libs [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*]
+# LIBERTY BY CORNER
+# The kit holds a second, later RVT SIMPLE view at FF, so every file is named
+# by its release. Synthesis maps to LVT alone, which gives the flops, clock
+# buffers and most logic. RVT and SLVT are loaded for repair. The SRAM views
+# are typical only and serve every corner.
+proc liberty_files {kit_corner} {
+  global lib_dir ram_masters
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+      lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$release
+    }
   }
+  foreach ram $ram_masters {
+    lappend libs $lib_dir/$ram.lib
+  }
+  return $libs
 }
-foreach ram $ram_masters {
-  lappend slow_libs $lib_dir/$ram.lib
-}
+set slow_libs [liberty_files SS]
 
 # The platform keeps the tiny and fractional drives out because they congest
 # routing. DFFHQx4 has no scan twin, so no flop may map to it.
