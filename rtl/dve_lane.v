@@ -261,6 +261,8 @@ module dve_lane #(
   wire [255:0] window_bytes;
   wire         src_req;
   wire         src_pend;
+  wire         src_hist;
+  wire         src_from_pend;
   wire [7:0]   src_line;
   wire         src_gnt;
 
@@ -340,6 +342,8 @@ module dve_lane #(
     .window_bytes (window_bytes),
     .src_req      (src_req),
     .src_pend     (src_pend),
+    .src_hist     (src_hist),
+    .src_from_pend (src_from_pend),
     .src_line     (src_line),
     .src_gnt      (src_gnt),
     .hist_rdata   (hist_rdata),
@@ -350,6 +354,9 @@ module dve_lane #(
 
   // COMPARE
   wire         inline_req;
+  wire         held;
+  wire [7:0]   held_line;
+  wire         held_gnt;
   wire         pair_req;
   wire         pair_gnt;
   wire [7:0]   pair_line;
@@ -364,7 +371,11 @@ module dve_lane #(
     .hist_wr      (wr_gnt),
     .hist_wr_line (wr_line),
     .window_bytes (window_bytes),
+    .hist_wr_data (wr_data),
     .inline_req   (inline_req),
+    .held         (held),
+    .held_line    (held_line),
+    .held_gnt     (held_gnt),
     .pair_req     (pair_req),
     .pair_line    (pair_line),
     .pair_gnt     (pair_gnt),
@@ -397,21 +408,27 @@ module dve_lane #(
   // The load goes first, since the copy stream is never held, and decoding
   // may already run beside it. Then refills, so that a line write never
   // waits on input it would overwrite; then line writes, then match sources,
-  // then compare reads.
-  wire hist_src = src_req && !src_pend;
+  // then compare reads. Once the fill has ended, a match source line that is
+  // already written can be read from either buffer, and the history buffer
+  // serves it when free, because inline compares keep the pending port busy.
+  wire hist_src = src_req && src_hist;
   assign refill_gnt = refill_req && !load_we;
   assign wr_gnt = wr_req && !refill_req && !load_we;
   wire hist_src_gnt = hist_src && !refill_req && !wr_req && !load_we;
   wire hist_busy = load_we || refill_req || wr_req || hist_src;
 
   // PENDING PORT ARBITRATION
-  // Inline compares go first, then match sources, then the read-back of
+  // A line written while the compare's hold register is full is compared
+  // at once. Then match sources, then the held line, then the read-back of
   // lines decoded during the fill, which is needed only at the end.
   wire pend_busy = fill_we || rd_en || inline_req;
-  wire pend_src_gnt = src_req && src_pend && !pend_busy;
+  wire pend_src = src_req && src_pend && !hist_src_gnt;
+  wire pend_src_gnt = pend_src && !pend_busy;
 
-  assign pair_gnt = pair_req && !hist_busy && !pend_busy && !(src_req && src_pend);
-  assign src_gnt = src_pend ? pend_src_gnt : hist_src_gnt;
+  assign held_gnt = held && !pend_busy && !pend_src;
+  assign pair_gnt = pair_req && !hist_busy && !pend_busy && !pend_src && !held;
+  assign src_gnt = hist_src_gnt || pend_src_gnt;
+  assign src_from_pend = !hist_src_gnt;
 
   assign hist_ce = load_we || refill_gnt || wr_gnt || hist_src_gnt || pair_gnt;
   assign hist_we = load_we || wr_gnt;
@@ -422,12 +439,13 @@ module dve_lane #(
                      pair_line;
   assign hist_wdata = load_we ? load_data : wr_data;
 
-  assign pend_ce = fill_we || rd_en || inline_req || pair_gnt || pend_src_gnt;
+  assign pend_ce = fill_we || rd_en || inline_req || pend_src_gnt || held_gnt || pair_gnt;
   assign pend_we = fill_we;
   assign pend_addr = fill_we ? fill_line :
                      rd_en ? rd_line :
                      inline_req ? wr_line :
-                     pair_gnt ? pair_line :
-                     src_line;
+                     pend_src ? src_line :
+                     held ? held_line :
+                     pair_line;
 
 endmodule

@@ -39,9 +39,11 @@ module dve_lz4_copy (
   output     [255:0] window_bytes,
 
   output             src_req,
-  output             src_pend,       // 1: read the pending buffer, 0: the history buffer
+  output             src_pend,       // 1: the pending buffer may serve the read
+  output             src_hist,       // 1: the history buffer may serve the read
   output     [7:0]   src_line,
   input              src_gnt,
+  input              src_from_pend,  // with src_gnt: the pending buffer serves it
   input      [127:0] hist_rdata,
   input      [127:0] pend_rdata,
 
@@ -581,6 +583,7 @@ module dve_lz4_copy (
   reg  [8:0]  request_line;
   reg  [2:0]  request_slot;
   reg         request_pend;
+  reg         request_hist;
 
   wire        request_free = !request || src_gnt;
   wire        issue = fetching && !fetch_here && fetch_open && request_free;
@@ -597,6 +600,7 @@ module dve_lz4_copy (
 
   assign src_req = request;
   assign src_pend = request_pend;
+  assign src_hist = request_hist;
   assign src_line = request_line[7:0];
 
   // Only the line numbers of these addresses are used.
@@ -679,6 +683,7 @@ module dve_lz4_copy (
         request_line <= fetch_line;
         request_slot <= fetch_index;
         request_pend <= fill_done;
+        request_hist <= !fill_done || (fetch_line < written);
       end else if (src_gnt) begin
         request <= 1'b0;
       end
@@ -690,7 +695,7 @@ module dve_lz4_copy (
         buffer_valid[fetch_index] <= 1'b0;
       if (src_req && src_gnt) begin
         fetch_slot <= request_slot;
-        fetch_pend <= request_pend;
+        fetch_pend <= src_from_pend;
         buffer_tag[request_slot] <= request_line;
         buffer_valid[request_slot] <= 1'b1;
       end
