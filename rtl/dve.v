@@ -198,6 +198,7 @@ module dve #(
   wire [128*LANES-1:0]    lane_rd_data;
   wire [LANES-1:0]        lane_rd_last;
   wire [LANES-1:0]        lane_done;
+  wire [LANES-1:0]        lane_finish;
 
   // NOTICE QUEUE
   dve_ntc_q u_ntc_q (
@@ -344,7 +345,7 @@ module dve #(
     .lane_en        (lane_en),
     .lane_free      (lane_free),
     .lane_tag       (lane_tag),
-    .lane_done      (lane_done),
+    .lane_finish    (lane_finish),
     .start_valid    (lane_start_valid),
     .start_check    (lane_start_check),
     .start_lz4      (lane_start_lz4),
@@ -401,6 +402,8 @@ module dve #(
     .lane_vrd_match  (lane_vrd_match),
     .lane_vrd_cause  (lane_vrd_cause),
     .lane_vrd_ready  (lane_vrd_ready),
+    .lane_done       (lane_done),
+    .lane_finish     (lane_finish),
     .rd_request      (rd_request),
     .rd_request_lane (rd_request_lane),
     .m_vrd_valid     (m_vrd_valid),

@@ -24,6 +24,8 @@ module dve_ord #(
   input  [LANES-1:0]     lane_vrd_match,
   input  [2*LANES-1:0]   lane_vrd_cause,
   output [LANES-1:0]     lane_vrd_ready,
+  input  [LANES-1:0]     lane_done,
+  output [LANES-1:0]     lane_finish,      // one cycle, the lane can take a new write
   output                 rd_request,
   output [2:0]           rd_request_lane,
 
@@ -199,6 +201,8 @@ module dve_ord #(
 
   // STATE UPDATES
   reg [LANES-1:0] vrd_ready_q;
+  reg [LANES-1:0] reading;              // a MISMATCH was sent and its readout runs
+  reg [LANES-1:0] finish_q;
   reg             rd_request_q;
   reg [2:0]       rd_request_lane_q;
 
@@ -232,8 +236,15 @@ module dve_ord #(
           stage_pending[k] <= 1'b0;
           ref_q[k*36 +: 36] <= 36'd0;
           vrd_ready_q[k] <= 1'b0;
+          reading[k] <= 1'b0;
+          finish_q[k] <= 1'b0;
         end else begin
           vrd_ready_q[k] <= grant_final & (final_lane == k);
+          finish_q[k] <= (grant_final & (final_lane == k) & final_match) | (lane_done[k] & reading[k]);
+          if (grant_final & (final_lane == k) & ~final_match)
+            reading[k] <= 1'b1;
+          else if (lane_done[k])
+            reading[k] <= 1'b0;
           if (take) begin
             final_pending[k] <= 1'b1;
             stage_pending[k] <= dec_stage;
@@ -267,6 +278,7 @@ module dve_ord #(
 
   assign unique_busy = unique_valid;
   assign lane_vrd_ready = vrd_ready_q;
+  assign lane_finish = finish_q;
   assign rd_request = rd_request_q;
   assign rd_request_lane = rd_request_lane_q;
 

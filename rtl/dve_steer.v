@@ -54,7 +54,7 @@ module dve_steer #(
   output [8*LANES-1:0]    lane_tag,
 
   // LANE PINS
-  input  [LANES-1:0]      lane_done,
+  input  [LANES-1:0]      lane_finish,
   output [LANES-1:0]      start_valid,
   output                  start_check,
   output                  start_lz4,
@@ -233,7 +233,6 @@ module dve_steer #(
   // LANE STATE
   reg [LANES-1:0]   busy;
   reg [LANES-1:0]   expect_copy;
-  reg [LANES-1:0]   done_q;
   reg [8*LANES-1:0] tag_q;
 
   // COPY PORT REGISTER
@@ -380,18 +379,16 @@ module dve_steer #(
         if (rst) begin
           busy[k] <= 1'b0;
           expect_copy[k] <= 1'b0;
-          done_q[k] <= 1'b0;
           tag_q[k*8 +: 8] <= 8'd0;
         end else begin
-          done_q[k] <= lane_done[k];
           if (take) begin
             busy[k] <= 1'b1;
             expect_copy[k] <= 1'b1;
             tag_q[k*8 +: 8] <= dec_tag;
           end else begin
-            if (done_q[k])
+            if (lane_finish[k])
               busy[k] <= 1'b0;
-            if (done_q[k] | (copy_claim & (match_lane == k)))
+            if (lane_finish[k] | (copy_claim & (match_lane == k)))
               expect_copy[k] <= 1'b0;
           end
         end
@@ -399,7 +396,7 @@ module dve_steer #(
     end
   endgenerate
 
-  assign lane_free = lane_en & ~busy;
+  assign lane_free = lane_en & (~busy | lane_finish);
   assign lane_tag = tag_q;
 
   // LANE STARTS
