@@ -12,8 +12,9 @@ engines, one per write path.
 The engine is built in ASAP7 for 1.0 GHz at the slow corner. It holds
 ``LANES`` verify lanes (``dve_lane``, 4 planned, 3 to 5 accepted), each
 hardened once and placed ``LANES`` times, and a top level with the in-flight
-fingerprint table, steering, pass-through and output logic. At ``LANES`` = 4
-it has 16 SRAMs. What is seen at the ports and registers is given in
+fingerprint table, steering, pass-through and output logic. It is built with
+``LANES`` = 3, chosen by cell count (section Size and lane count), which gives
+14 SRAMs; the planned four lanes give 16. What is seen at the ports and registers is given in
 *Interface of the dedup byte-verify engine*; this document gives how it is
 built.
 
@@ -91,24 +92,32 @@ Verify lane (``dve_lane``)
 =================  ============================================================
 Unit               Function
 =================  ============================================================
-``dve_lane_ctl``   Lane state: idle, fill and load in parallel, decode from the
-                   end of the load, compare from the end of the fill,
-                   verdict, readout of a mismatched chunk.
+``dve_lane_ctl``   Lane state: idle, fill and load in parallel, decode,
+                   compare, verdict, readout of a mismatched chunk.
 ``dve_lane_fill``  Chunk beats into the pending buffer, 16 bytes a cycle.
-``dve_lane_load``  The copy into the history buffer, 16 bytes a cycle. An LZ4
-                   copy of ``len`` bytes is placed from byte 4096 - ``len``; a
-                   raw copy from byte 0.
-``dve_lz4_parse``  Token, literal length, offset and match length from an input
-                   window of at least 64 bytes in registers, refilled from the
-                   history buffer.
-``dve_lz4_copy``   Literals and matches, 8 output bytes a cycle, a 32-byte
-                   output window and 16-byte line writes to the history buffer.
-                   Matches with an offset below 8 use a byte replicator whose
-                   pattern is registered at the start of the match.
+``dve_lane_load``  The copy into the history buffer, 16 bytes a cycle, each
+                   line written a cycle after its beat. An LZ4 copy of ``len``
+                   bytes is placed from byte 4096 - ``len``; a raw copy from
+                   byte 0.
+``dve_lz4_parse``  Token, literal length, offset and match length from a
+                   five-line (80-byte) input window in registers. The window
+                   takes lines straight from the load while the copy arrives,
+                   and is refilled from the history buffer after it. Bytes are
+                   picked with a one-hot ring over the window; a sequence takes
+                   two parser cycles.
+``dve_lz4_copy``   A four-entry operation queue of literal runs and matches.
+                   Each cycle writes one aligned 8-byte group of a 32-byte
+                   output window, from at most two operations, and full
+                   16-byte lines go to the history buffer.
 ``dve_lane_cmp``   Each output line against the pending buffer's line.
 ``dve_lane_rd``    A mismatched chunk from the pending buffer to the readout
                    chain.
 =================  ============================================================
+
+Decoding starts with the first loaded line of an LZ4 copy, rather than at the
+end of the load as the plan first had it, because the parser can follow the
+load as long as it reads only written lines. Compare starts at the end of the
+fill.
 
 Every lane port has a flop at the pin. The lane's ports are:
 
@@ -134,19 +143,45 @@ An LZ4 copy of ``len`` bytes occupies bytes 4096 - ``len`` to 4095 of the
 history buffer, and its output is written from byte 0 upward. Output can run
 ahead of the input that is still unread in memory only by what the parser
 already holds in registers. For a 4 KB block this overshoot is at most 48
-bytes, so a parse window of 64 bytes is enough. The model measures the
+bytes by LZ4's own in-place margin, so a window of 64 bytes is enough, and
+the lane's 80-byte window holds it with whole-line refills. An output line is
+written only after its input line has been read into the window. The model measures the
 overshoot on every test block and on a worst case built for it. A block that
 would overtake its unread input by more than the window is reported as an LZ4
-error.
+error: a literal run that starts at an output byte 65 or more beyond its input
+address, or a match that ends 64 or more beyond the input after its header.
+The largest overshoot the model finds is 17 bytes, on a block built for it
+(one long match followed by a literal tail of 4,063 bytes).
 
 Match sources
 ~~~~~~~~~~~~~
 
-A match source inside the 32-byte output window is read from registers.
-Older bytes are read from the history buffer, or, once the fill has ended,
-from the pending buffer when its port is free. The two buffers hold the same
-bytes up to the first mismatch, and the first mismatching byte is always
-decoded from correct sources, so the compare still finds it.
+Every output byte of a cycle is taken from registers chosen before the cycle,
+so no byte waits on another byte of the same cycle:
+
+- Offsets below 8: each of the 8 output lanes has its own registered index
+  into the output window. The first two cycles of the match use small residue
+  tables. After that each lane copies from a fixed distance back, the
+  smallest multiple of the offset that is at least 8. A short-offset match
+  never shares a cycle with another operation.
+- Offsets 8 to 32: the output window, by the same registered indices.
+- Offsets above 32: three two-line source buffers, fetched ahead for the
+  first two far matches in the operation queue. Before the fill ends a source
+  line comes from the history buffer, and only once written. After it, a
+  line comes from whichever buffer is free. The two buffers hold the same
+  bytes up to the first mismatch, and the first mismatching byte is always
+  decoded from correct sources, so the compare still finds it.
+
+Buffer ports
+~~~~~~~~~~~~
+
+Each buffer has one port. History buffer, first served first: load, window
+refill, output line write, far source, read-back for the compare. Pending
+buffer: fill, far source, compare of a held line, read-back. A line written
+after the fill waits in a 128-bit hold register until the pending port is
+free, so that match sources go first; if the register is full, the line is
+compared at once. Lines decoded before the fill ended are read back from both
+buffers in cycles when both ports are free.
 
 Table pipeline
 --------------
@@ -226,6 +261,27 @@ required one::
 
 The workload run of the testbench reads ``LANES`` from the capability
 register and prints both figures.
+
+As built, a lane turns a write of the model's workload around in about 790
+cycles, of which about 125 are the load, about 110 are lost to the limit of two
+operations a cycle, and about 40 wait for far sources. The workload run at
+commit c6950a5 gives 269.4 cycles per chunk at three lanes, a ratio of 0.986
+against the limit of 273.1 cycles (4096/15), and 255.9 at four lanes.
+
+Size and lane count
+-------------------
+
+The plan estimated 8,500 placed cells per lane and 16,000 for the top, which
+with four lanes gives about 50,000. The first synthesis counted 22,233 mapped
+cells in the lane and 35,837 in the top (lanes and SRAMs as black boxes).
+With these counts three lanes give about 102,000 synthesized cells, four about
+125,000 and five about 147,000, so ``LANES`` is 3, the choice nearest 50,000.
+The count is still about twice the plan's. No function was added or removed
+to move it: the lane's decoder needs its windows, source buffers and byte
+selects for 8 output bytes a cycle, and the top's flops (about 9,100) are the
+queues, buses, table captures and counter copies of the plan. At three lanes
+the engine holds 14 SRAMs: 6 lane buffers and the 8 table ways.
+Placed counts stand in the README with the run that gave them.
 
 Clocks, resets and test
 -----------------------
