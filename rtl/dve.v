@@ -2,7 +2,7 @@
 module dve #(
   parameter LANES = 3,
   parameter TOP_CHAINS = 12,
-  parameter LANE_CHAINS = 3
+  parameter LANE_CHAINS = 4              // must equal the lane's own default
 ) (
   // CLOCKS, RESETS AND TEST
   input                                   clk,

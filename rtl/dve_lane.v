@@ -1,6 +1,6 @@
 // Verify lane: holds one write, decodes its stored copy and compares it with the chunk.
 module dve_lane #(
-  parameter LANE_CHAINS = 3
+  parameter LANE_CHAINS = 4
 ) (
   input                    clk,
   input                    rst_in,
