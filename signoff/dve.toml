@@ -4,7 +4,7 @@ design = "designs/dve.json"
 
 [vars]
 outline = "base"
-lane_views = "build/dve_lane/views"
+lane_views = "build/dve_lane/handoff"
 
 # The netlist is frozen at the base outline's synthesis and serves both outlines.
 [files]
@@ -43,9 +43,11 @@ name = "fakeram_256x128"
 model = ["tb/sram/fakeram_256x128.v"]
 
 # HARDENED LANE
+# The top is placed with the placed lane's abstract, which the routed lane's
+# abstract must equal. The timing views are the routed lane's.
 [[macro]]
 name = "dve_lane"
-lef = "$lane_views/dve_lane.lef"
+lef = "build/dve_lane/views/dve_lane.lef"
 gds = "build/dve_lane/final.gds"
 lib = { slow = "$lane_views/dve_lane_ss.lib", typical = "$lane_views/dve_lane_tt.lib", fast = "$lane_views/dve_lane_ff.lib" }
 

@@ -1,0 +1,97 @@
+# CLOCK TREE, ROUTING AND FINISHING
+# Each stage starts from the database of the stage before it. The top's
+# stages after placement write to build/dve-base.
+BASE := build/dve-base
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KLAYOUT := klayout -zz
+BACKEND := flow/common/backend.tcl flow/common/platform.tcl
+NICE_OPENROAD := nice $(OPENROAD)
+
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach ram,fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(PLATFORM)/lef/$(ram).lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM := $(KLAYOUT) -r flow/gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt
+PICTURE := $(KLAYOUT) -r flow/picture.py -rd layers=$(PLATFORM)/KLayout/asap7.lyp -rd width=480
+
+# LANE
+$(LANE)/cts.odb: $(LANE)/place.odb flow/dve_lane/cts.tcl $(BACKEND)
+	$(NICE_OPENROAD) flow/dve_lane/cts.tcl 2>&1 | tee $(LANE)/cts.log
+
+$(LANE)/grt.odb: $(LANE)/cts.odb flow/dve_lane/global_route.tcl
+	$(NICE_OPENROAD) flow/dve_lane/global_route.tcl 2>&1 | tee $(LANE)/grt.log
+
+$(LANE)/route.odb: $(LANE)/grt.odb flow/dve_lane/route.tcl
+	$(NICE_OPENROAD) flow/dve_lane/route.tcl 2>&1 | tee $(LANE)/route.log
+
+$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(LANE)/route.odb flow/dve_lane/finish.tcl
+	$(NICE_OPENROAD) flow/dve_lane/finish.tcl 2>&1 | tee $(LANE)/finish.log
+
+$(LANE)/final.gds: $(LANE)/final.def flow/gds.py
+	$(STREAM) -rd design=dve_lane -rd def_file=$< -rd lef_files="$(KIT_LEFS)" \
+	  -rd gds_files="$(KIT_GDS)" -rd out_file=$@ 2>&1 | tee $(LANE)/gds.log
+
+# HAND-OFF VIEWS
+# The routed lane's timing views, one corner a session, and its abstract,
+# which must equal the placed lane's abstract that the top was built with.
+# Netlist and parasitics are final.v and final.spef.
+$(LANE)/handoff/dve_lane_%.lib: $(LANE)/final.odb $(LANE)/final.spef flow/dve_lane/views_corner.tcl
+	mkdir -p $(@D)
+	CORNER=$* $(NICE_OPENROAD) flow/dve_lane/views_corner.tcl 2>&1 | tee $(LANE)/handoff_$*.log
+
+LANE_VIEWS := $(foreach corner,ss tt ff,$(LANE)/handoff/dve_lane_$(corner).lib)
+
+lane-handoff: $(LANE_VIEWS) $(LANE)/final.gds
+	diff $(LANE)/handoff/dve_lane.lef $(LANE)/views/dve_lane.lef
+
+runs/dve_lane.png: $(LANE)/final.gds flow/picture.py
+	$(PICTURE) -rd gds_file=$< -rd out_file=$@
+
+# TOP
+$(BASE)/cts.odb: $(TOP)/place.odb $(LANE_VIEWS) flow/dve/cts.tcl $(BACKEND)
+	mkdir -p $(@D)
+	$(NICE_OPENROAD) flow/dve/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+$(BASE)/grt.odb: $(BASE)/cts.odb flow/dve/global_route.tcl
+	$(NICE_OPENROAD) flow/dve/global_route.tcl 2>&1 | tee $(@D)/grt.log
+
+$(BASE)/route.odb: $(BASE)/grt.odb flow/dve/route.tcl
+	$(NICE_OPENROAD) flow/dve/route.tcl 2>&1 | tee $(@D)/route.log
+
+$(BASE)/final.odb $(BASE)/final.def $(BASE)/final.v $(BASE)/final.spef &: $(BASE)/route.odb flow/dve/finish.tcl
+	$(NICE_OPENROAD) flow/dve/finish.tcl 2>&1 | tee $(BASE)/finish.log
+
+# The lanes' layout comes from their own GDS, and their LEF is the one that
+# the top was placed with.
+$(BASE)/final.gds: $(BASE)/final.def $(LANE)/final.gds flow/gds.py
+	$(STREAM) -rd design=dve -rd def_file=$< -rd lef_files="$(KIT_LEFS) $(LANE)/views/dve_lane.lef" \
+	  -rd gds_files="$(KIT_GDS) $(LANE)/final.gds" -rd out_file=$@ 2>&1 | tee $(BASE)/gds.log
+
+runs/dve-base.png: $(BASE)/final.gds flow/picture.py
+	$(PICTURE) -rd gds_file=$< -rd out_file=$@
+
+# SIGN-OFF
+# A whole run takes many minutes, and each run empties its own folder.
+signoff-lane: $(LANE)/final.odb $(LANE)/final.gds
+	signoff run signoff/dve_lane.toml 2>&1 | tee build/signoff-lane.log
+
+signoff-top: $(BASE)/final.odb $(BASE)/final.gds $(LANE_VIEWS)
+	signoff run signoff/dve.toml -D outline=base 2>&1 | tee build/signoff-top-base.log
+
+# TARGETS
+.PHONY: lane-cts lane-grt lane-route lane-final lane-gds lane-handoff lane-picture \
+  top-cts top-grt top-route top-final top-gds top-picture signoff-lane signoff-top
+lane-cts: $(LANE)/cts.odb
+lane-grt: $(LANE)/grt.odb
+lane-route: $(LANE)/route.odb
+lane-final: $(LANE)/final.odb
+lane-gds: $(LANE)/final.gds
+lane-picture: runs/dve_lane.png
+top-cts: $(BASE)/cts.odb
+top-grt: $(BASE)/grt.odb
+top-route: $(BASE)/route.odb
+top-final: $(BASE)/final.odb
+top-gds: $(BASE)/final.gds
+top-picture: runs/dve-base.png
+
+.PRECIOUS: $(LANE)/cts.odb $(LANE)/grt.odb $(LANE)/route.odb $(BASE)/cts.odb $(BASE)/grt.odb $(BASE)/route.odb
