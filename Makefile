@@ -70,3 +70,10 @@ clean-top:
 .PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/pdn.odb build/%/global_place.odb build/%/place.odb
 
 include flow/backend.mk
+
+# LANDING CHECKS
+# The test command of the project: own tests, sign-off function and early
+# runs, and the flow through placement.
+.PHONY: ci
+ci:
+	tests/ci.sh
