@@ -434,6 +434,8 @@ def group_copy_errors(group):
     group.add(data, "released hit whose notice says raw", hit_ref=group.store(data, "raw"),
               expect=(MATCH, CAUSE_NONE))
 
+    short_blocks_after_fill(group)
+
 
 def group_waiters(group):
     rng = group.rng
@@ -684,6 +686,22 @@ def group_random(group):
     for name, shape in shapes:
         data, block = typical_block(rng, **shape)
         group.add(data, "edge: " + name, hit_ref=group.store(data, "lz4", block), expect=(MATCH, CAUSE_NONE))
+
+
+def short_blocks_after_fill(group):
+    """Blocks of a few beats that arrive after the chunk, so the load ends before any line is decoded
+    and the compare starts with no written line to read back."""
+    rng = group.rng
+    for index, period in enumerate([1, 2, 3, 5, 16, 24, 40, 64, 100, 7]):
+        unit = random_bytes(rng, period)
+        data = (unit * (CHUNK // period + 1))[:CHUNK]
+        group.add(data, "%d-byte pattern, short block after the fill" % period,
+                  hit_ref=group.store(data, "lz4"), copy_delay=290 + 7 * index, notice_gap=100,
+                  expect=(MATCH, CAUSE_NONE))
+    data = pattern_chunk(rng)
+    group.add(data, "miss owner of a short block", own=group.store(data, "lz4"), notice_gap=100,
+              ack_delay=3000, expect=(UNIQUE, CAUSE_NONE))
+    group.add(data, "waiter released to a short block", expect=(MATCH, CAUSE_NONE))
 
 
 def exactly_full_block(rng):

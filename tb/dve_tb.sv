@@ -1866,7 +1866,9 @@ module dve_tb;
   task automatic scenario_workload();
     int first;
     int span;
+    int bytes_per_cycle;
     real interval;
+    real ratio;
     traffic_on = 1'b1;
     wait_quiet();
     for (int i = 0; i < accepted_count; i++)
@@ -1879,8 +1881,14 @@ module dve_tb;
       return;
     end
     interval = real'(final_cycles[final_count - 1] - final_cycles[first]) / real'(span);
+    bytes_per_cycle = (5 * lanes < 16) ? 5 * lanes : 16;
+    ratio = interval * real'(bytes_per_cycle) / 4096.0;
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE cycles_per_chunk %0.1f", interval);
+    $display("FIGURE throughput_ratio %0.3f", ratio);
+    if (ratio > 1.0)
+      fail($sformatf("%0.1f cycles per chunk at %0d lanes is slower than the %0.1f cycles that %0d bytes a cycle allow",
+                     interval, lanes, 4096.0 / real'(bytes_per_cycle), bytes_per_cycle));
   endtask
 
   task automatic scenario_misses();
