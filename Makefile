@@ -77,3 +77,26 @@ include flow/backend.mk
 .PHONY: ci
 ci:
 	tests/ci.sh
+
+# PLACED PICTURES
+# Metal of the placed stage, streamed with the kit's cells; the top's lanes
+# come from the placed lane's own stream.
+build/%/place.def: build/%/place.odb flow/common/write_def.tcl
+	ODB=$< DEF=$@ $(OPENROAD) flow/common/write_def.tcl > $(@D)/write_def.log 2>&1
+
+$(LANE)/place.gds: $(LANE)/place.def flow/gds.py
+	$(STREAM) -rd design=dve_lane -rd def_file=$< -rd lef_files="$(KIT_LEFS)" \
+	  -rd gds_files="$(KIT_GDS)" -rd out_file=$@ > $(LANE)/place_gds.log 2>&1
+
+$(TOP)/place.gds: $(TOP)/place.def $(LANE)/place.gds flow/gds.py
+	$(STREAM) -rd design=dve -rd def_file=$< -rd lef_files="$(KIT_LEFS) $(abspath $(LANE)/views/dve_lane.lef)" \
+	  -rd gds_files="$(KIT_GDS) $(abspath $(LANE)/place.gds)" -rd out_file=$@ > $(TOP)/place_gds.log 2>&1
+
+runs/dve_lane-placed.png: $(LANE)/place.gds flow/picture.py
+	$(PICTURE) -rd gds_file=$< -rd out_file=$@
+
+runs/dve-placed.png: $(TOP)/place.gds flow/picture.py
+	$(PICTURE) -rd gds_file=$< -rd out_file=$@
+
+.PHONY: placed-pictures
+placed-pictures: runs/dve_lane-placed.png runs/dve-placed.png

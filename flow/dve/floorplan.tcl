@@ -49,6 +49,9 @@ initialize_floorplan -site $site \
   -core_area "$core_left $core_bottom $core_right $core_top"
 source $platform/openRoad/make_tracks.tcl
 
+# Signals stay on M2 to M7; M8 and M9 carry power only.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 # LANES
 # The lanes stand side by side on the south edge, flush with the east edge,
 # lane 0 to the west nearest the steering logic. Their pins face north into
