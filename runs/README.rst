@@ -1,0 +1,44 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with 5% OCV and the
+30 ps setup and 8 ps hold uncertainty. Placed runs have ideal clocks and
+estimated parasitics, so their hold figures say little. The table SRAMs have
+typical views only, so every figure through them is an estimate. Cells are
+placed instances of the level (the top's count leaves out the lanes).
+Records of the runs that decided something are beside this file.
+
+Lane (``dve_lane``)
+-------------------
+
+==========  =========  =========  ==========  =========  ========  =====  ======  =====
+RTL commit  Stage      WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Cells   Util
+==========  =========  =========  ==========  =========  ========  =====  ======  =====
+f9aae3c     placed     -250.5     -143,017    +2.3       n/a       n/a    24,793  75.8%
+c47e2b3     placed     -53.4      -2,900      n/a        n/a       n/a    25,470  n/a
+ab56f25     placed     -10.9      -160        n/a        n/a       n/a    27,190  n/a
+85e3959     placed     +22.2      0           -8.3       n/a       n/a    28,117  73.3%
+b758bcd     placed     +10.6      0           n/a        n/a       n/a    28,651  n/a
+eb322e0     placed     -12.8      -32.9       -9.9       n/a       n/a    28,596  72.9%
+==========  =========  =========  ==========  =========  ========  =====  ======  =====
+
+Top (``dve``)
+-------------
+
+==========  =====  =========  =========  ==========  =========  ========  =====  ======  =====
+RTL commit  Lanes  Stage      WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Cells   Util
+==========  =====  =========  =========  ==========  =========  ========  =====  ======  =====
+22dfbd0     4      placed     -19.4      -19.4       -102.8     n/a       n/a    38,970  51.5%
+eb05993     3      placed     -0.8       -1.1        n/a        n/a       n/a    36,941  n/a
+a0bc38f     3      placed     -56.4      -4,554      n/a        n/a       n/a    38,791  n/a
+bf957ee     3      placed     -22.9      -22.9       n/a        n/a       n/a    35,407  n/a
+bf957ee     3      placed     +33.7      0           n/a        n/a       n/a    35,642  n/a
+c6950a5     3      placed     +17.4      0           -122.4     n/a       n/a    35,872  n/a
+eb322e0     3      placed     +22.8      0           -122.1     n/a       n/a    35,865  51.3%
+==========  =====  =========  =========  ==========  =========  ========  =====  ======  =====
+
+The second bf957ee row differs from the first by the flow alone (global
+placement and scan stitching as a stage of their own, commit 0ffa100).
+Utilization is all levels' cells and SRAMs over the top's core, by
+``checks/utilization.tcl``. The last rows of both tables are the figures that
+the README quotes; their reports are ``placed-eb322e0.txt``.

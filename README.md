@@ -1,0 +1,92 @@
+# Warmouth-DVE: dedup byte-verify engine
+
+`dve` is the dedup byte-verify engine of an all-flash array controller. When a
+4 KB chunk's fingerprint hits the dedup index, firmware stages the stored copy
+(raw or an LZ4 block), and the engine proves the two chunks byte-identical
+before a reference is committed; misses pass straight through. It holds an
+in-flight fingerprint table (64 sets by 4 ways in 8 SRAMs) and `LANES` verify
+lanes (`dve_lane`, hardened once and placed `LANES` times, two 256x128 SRAMs
+each), in ASAP7 at 1.0 GHz. It is built with `LANES` = 3.
+
+![Placed top level: three lanes along the south edge, the four fingerprint ways along the north edge](runs/dve-placed.png)
+
+The design is **not signed off**. It has been taken through placement at both
+levels. Clock tree, routing and the whole sign-off run are the next work.
+
+## Targets and results
+
+Figures are from RTL commit eb322e0 unless another run is named; each run's
+record is under `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS, placed (plan's acceptance bound) | at least -50 ps | lane -12.8 ps, top +22.8 ps | placed, eb322e0 |
+| Setup and hold at SS and FF, routed | 0 ps | not measured | open |
+| Throughput, `cycles_per_chunk * min(16, 5*LANES) / 4096` | at most 1 | 0.986 (269.4 cycles at 3 lanes) | bench workload run, eb322e0 |
+| Pass-through latency without contention | at most 4 cycles | 4 | bench misses run |
+| Outline, width to height | 1.4:1 | 299.376 x 213.84 um (1.40) | placed, eb322e0 |
+| Utilization at the base outline | 50% | 51.3% | `checks/utilization.tcl`, placed |
+| West and east pins in the northern 80% of the south outline | at most 155.5 um from north | west 125.0 um, east 53.0 um | floorplan |
+| SLVT share | at most 25% | 0% at both levels | `checks/slvt_share.tcl`, placed |
+| Static IR drop | at most 3% (lane 1%, top 2%) | not measured | open |
+| Signal layers | M1 to M7 | M2 to M7 set in the flow | floorplan |
+| Size | about 50,000 placed instances | 121,653 (top 35,865 and 3 lanes of 28,596) | placed, eb322e0 |
+| Testbench, 11 runs | all pass | 11 of 11 | `tb/run.sh`, eb322e0 |
+| Coverage (lines, branches) | 90% | top 99.7%, 99.5%; lane 99.5%, 99.3% | sign-off function runs, 161eb22 |
+| Mutants (all, control) | 26 of 30, 14 of 20 | top 29 and 19; lane 24 and 20 (open) | sign-off function runs, 161eb22 |
+
+The cell count is about twice the plan's estimate at any lane count; the
+record `runs/2026-12-22-lane-count.rst` gives the counts and why `LANES` is 3.
+The throughput limit at three lanes is one chunk per 273.1 cycles.
+
+## What is closed and what is open
+
+Closed at placement: the specification, interface and review table in `doc/`,
+the model and vectors, the RTL of both levels, the testbench with every review
+finding covered by a named run, constraints for both modes, synthesis, scan,
+floorplan, power grid and placement at both levels, and placed timing within
+the plan's bound.
+
+Open, each with its row in `signoff/pending`:
+
+- Clock tree, routing, GDS, hand-off views and every layout, timing and deck
+  check of the sign-off command, at both levels.
+- The south outline, and the pin-offset comparison between the two outlines.
+- The lane's mutants bar (24 of 30 caught, 26 needed).
+- Gate-level simulation, equivalence, crossings and static IR drop, which need
+  the final netlists and databases.
+- Cell count above the estimate (see above).
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls: the model's own tests,
+the project's checks on their own bad inputs, the testbench, the four-state
+check in Icarus, the flow through placement with the sign-off command's early
+runs and the floorplan and scan target check, and the sign-off function checks
+(lock, design, bench, mutants) at both levels. It ends with a line
+`N passed, M failed`.
+
+`make` builds the placed top (and the lane first). Stage targets are
+`lane-synth`, `lane-floorplan`, `lane-pdn`, `lane-global-place`, `lane-place`,
+`lane-views`, and the same with `top-`; `placed-pictures` draws the pictures in
+`runs/`. Databases go to `build/`, which is not committed.
+
+Tools: OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 (standard
+library only), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
+`lz4` (for two model tests), and the `signoff` command, which is the project's
+sign-off. Only SIGNOFF PASS is signed off.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `doc/` | specification, interface, design review |
+| `rtl/` | Verilog, one module per file |
+| `tb/` | testbench and SRAM models |
+| `model/` | transaction model and LZ4 codec; writes `tests/cases/` |
+| `tests/` | vectors, the four-state check, CI script |
+| `constraints/` | SDC by level and mode |
+| `flow/` | synthesis, scan, floorplan, power grid, placement and later stages |
+| `checks/` | the project's own measurements (utilization, SLVT, pins, floorplan targets) |
+| `designs/`, `signoff/` | sign-off configurations, locked limits and open items |
+| `runs/` | run table, run records, pictures and report excerpts |
