@@ -407,4 +407,5 @@ specification; each run is a group of scenarios checked against the model and
 against the bench's own scoreboard. The runs are ``workload``, ``misses``,
 ``waiters``, ``mismatch``, ``raw``, ``copy_errors``, ``backpressure``,
 ``reset_main``, ``reset_reg``, ``registers`` and ``random``. Each review
-finding is covered by a named run, as the design review table lists.
+finding is covered by a named run, as the design review table lists. The
+workload run fails when the throughput ratio of section Throughput is above 1.

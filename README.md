@@ -33,7 +33,7 @@ record is under `runs/`.
 | Size | about 50,000 placed instances | 121,653 (top 35,865 and 3 lanes of 28,596) | placed, eb322e0 |
 | Testbench, 11 runs | all pass | 11 of 11 | `tb/run.sh`, eb322e0 |
 | Coverage (lines, branches) | 90% | top 99.7%, 99.5%; lane 99.5%, 99.3% | sign-off function runs, 161eb22 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | top 29 and 19; lane 24 and 20 (open) | sign-off function runs, 161eb22 |
+| Mutants (all, control) | 26 of 30, 14 of 20 | top 28 and 19; lane 25 and 20 (open) | sign-off function runs, adce216 |
 
 The cell count is about twice the plan's estimate at any lane count; the
 record `runs/2026-12-22-lane-count.rst` gives the counts and why `LANES` is 3.
@@ -52,7 +52,8 @@ Open, each with its row in `signoff/pending`:
 - Clock tree, routing, GDS, hand-off views and every layout, timing and deck
   check of the sign-off command, at both levels.
 - The south outline, and the pin-offset comparison between the two outlines.
-- The lane's mutants bar (24 of 30 caught, 26 needed).
+- The lane's mutants bar (25 of 30 caught, 26 needed). The five survivors
+  are listed in `signoff/pending` with the reason no legal traffic shows each.
 - Gate-level simulation, equivalence, crossings and static IR drop, which need
   the final netlists and databases.
 - Cell count above the estimate (see above).
