@@ -1,3 +1,4 @@
+import os
 import sys
 
 import pya
@@ -11,11 +12,12 @@ import pya
 # The technology's layer map is kept (metal on datatype 0, pins on 251,
 # labels on 2), but its LEF list is replaced: the .lyt names the technology
 # LEF relative to the DEF's folder, and a DEF read from anywhere else loses
-# its vias with only a warning.
+# its vias with only a warning. Relative LEF names would count from the
+# DEF's folder too, so they are made absolute here.
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lef_files.split()
+options.lefdef_config.lef_files = [os.path.abspath(name) for name in lef_files.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
