@@ -51,7 +51,8 @@ step fourstate tests/fourstate/run.sh
 step lane-place make lane-place lane-views
 step top-global-place make top-global-place
 step early-lane signoff run signoff/dve_lane.toml --early build/dve_lane/place.odb
-step early-top signoff run signoff/dve.toml --early build/dve/global_place.odb
+# The top's early run reads the placed lane's views, since CI routes nothing.
+step early-top signoff run signoff/dve.toml --early build/dve/global_place.odb -D lane_views=build/dve_lane/views
 step floorplan-targets make -f checks/checks.mk check-floorplan TOP_PLACED=build/dve/global_place.odb
 
 wait $lane_function
