@@ -10,8 +10,10 @@ each), in ASAP7 at 1.0 GHz. It is built with `LANES` = 3.
 
 ![Placed top level: three lanes along the south edge, the four fingerprint ways along the north edge](runs/dve-placed.png)
 
-The design is **not signed off**. It has been taken through placement at both
-levels. Clock tree, routing and the whole sign-off run are the next work.
+The design is **not signed off**. Both levels are placed within the plan's
+timing bound. The lane has been through a first pass of clock tree, routing,
+GDS and the whole sign-off run (record `runs/2026-12-22-lane-route.rst`); the
+top's routing and sign-off run are the next work.
 
 ## Targets and results
 
@@ -21,14 +23,18 @@ record is under `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, placed (plan's acceptance bound) | at least -50 ps | lane -12.8 ps, top +22.8 ps | placed, eb322e0 |
-| Setup and hold at SS and FF, routed | 0 ps | not measured | open |
+| Setup at SS, routed lane (sign-off extraction) | 0 ps | -29.1 ps on 69 endpoints | lane sign-off run, first pass |
+| Hold at FF, routed lane | 0 ps | +1.3 ps | lane sign-off run, first pass |
+| Routing and DRC, lane | clean | 0 router violations; no DRC rule beyond a stock block's | lane sign-off run, first pass |
+| Static IR drop, lane | at most 1% | 0.33% | lane sign-off run, first pass |
+| Setup and hold, routed top | 0 ps | not measured | open |
 | Throughput, `cycles_per_chunk * min(16, 5*LANES) / 4096` | at most 1 | 0.986 (269.4 cycles at 3 lanes) | bench workload run, eb322e0 |
 | Pass-through latency without contention | at most 4 cycles | 4 | bench misses run |
 | Outline, width to height | 1.4:1 | 299.376 x 213.84 um (1.40) | placed, eb322e0 |
 | Utilization at the base outline | 50% | 51.3% | `checks/utilization.tcl`, placed |
 | West and east pins in the northern 80% of the south outline | at most 155.5 um from north | west 125.0 um, east 53.0 um | floorplan |
 | SLVT share | at most 25% | 0% at both levels | `checks/slvt_share.tcl`, placed |
-| Static IR drop | at most 3% (lane 1%, top 2%) | not measured | open |
+| Static IR drop, top and in total | top 2%, total 3% | not measured | open |
 | Signal layers | M1 to M7 | M2 to M7 set in the flow | floorplan |
 | Size | about 50,000 placed instances | 121,653 (top 35,865 and 3 lanes of 28,596) | placed, eb322e0 |
 | Testbench, 11 runs | all pass | 11 of 11 | `tb/run.sh`, eb322e0 |
@@ -49,8 +55,11 @@ the plan's bound.
 
 Open, each with its row in `signoff/pending`:
 
-- Clock tree, routing, GDS, hand-off views and every layout, timing and deck
-  check of the sign-off command, at both levels.
+- The lane's first routed pass: setup 29 ps short at SS, slew over the limit
+  on 40 pins, cell count over the size bar, one unread input (`chk_last`),
+  and registers that the RTL check cannot pair by name.
+- Clock tree, routing, GDS and every layout, timing and deck check of the
+  sign-off command at the top.
 - The south outline, and the pin-offset comparison between the two outlines.
 - The lane's mutants bar (25 of 30 caught, 26 needed). The five survivors
   are listed in `signoff/pending` with the reason no legal traffic shows each.
