@@ -390,7 +390,7 @@ module dve_tb;
   logic         reg_expect;
   bit           reg_judge;
 
-  // SHARED TASKS AND FUNCTIONS
+  // COMMON TASKS AND FUNCTIONS
   function automatic void fail(input string message);
     errors = errors + 1;
     $display("BENCH FAIL %s: %s (clk edge %0d)", test_name, message, cycle);
