@@ -51,7 +51,7 @@ estimate at the clock tree stage showed 130 ps between the two groups.
 Sign-off run
 ------------
 
-``make signoff-lane`` on this database and GDS (commit of this record):
+``signoff run signoff/dve_lane.toml`` on this database and GDS:
 
 =====  ======  ==============  =============
 Mode   Corner  Setup (ps)      Hold (ps)
