@@ -11,9 +11,10 @@ each), in ASAP7 at 1.0 GHz. It is built with `LANES` = 3.
 ![Placed top level: three lanes along the south edge, the four fingerprint ways along the north edge](runs/dve-placed.png)
 
 The design is **not signed off**. Both levels are placed within the plan's
-timing bound. The lane has been through a first pass of clock tree, routing,
-GDS and the whole sign-off run (record `runs/2026-12-22-lane-route.rst`); the
-top's routing and sign-off run are the next work.
+timing bound. Both levels have been through a first pass of clock tree, routing, GDS and
+the whole sign-off run (records `runs/2026-12-22-lane-route.rst` and
+`runs/2026-12-22-top-route.rst`, at commit f8a34b8); every failure is listed
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,14 +28,15 @@ record is under `runs/`.
 | Hold at FF, routed lane | 0 ps | +1.3 ps | lane sign-off run, first pass |
 | Routing and DRC, lane | clean | 0 router violations; no DRC rule beyond a stock block's | lane sign-off run, first pass |
 | Static IR drop, lane | at most 1% | 0.33% | lane sign-off run, first pass |
-| Setup and hold, routed top | 0 ps | not measured | open |
+| Setup at SS and hold at FF, routed top | 0 ps | setup -31.7 ps (9 endpoints), hold -5.7 ps (32) | top sign-off run, first pass |
+| Clock insertion and skew over both levels | 300 ps, 40 ps at SS | about 400 ps, 100.8 ps skew at the top | top sign-off run, first pass |
 | Throughput, `cycles_per_chunk * min(16, 5*LANES) / 4096` | at most 1 | 0.986 (269.4 cycles at 3 lanes) | bench workload run, eb322e0 |
 | Pass-through latency without contention | at most 4 cycles | 4 | bench misses run |
 | Outline, width to height | 1.4:1 | 299.376 x 213.84 um (1.40) | placed, eb322e0 |
 | Utilization at the base outline | 50% | 51.3% | `checks/utilization.tcl`, placed |
 | West and east pins in the northern 80% of the south outline | at most 155.5 um from north | west 125.0 um, east 53.0 um | floorplan |
 | SLVT share | at most 25% | 0% at both levels | `checks/slvt_share.tcl`, placed |
-| Static IR drop, top and in total | top 2%, total 3% | not measured | open |
+| Static IR drop, top | at most 2% | VDD 3.05%, VSS 2.56%, fed at every M9 pin (bump sites not yet set) | top sign-off run, first pass |
 | Signal layers | M1 to M7 | M2 to M7 set in the flow | floorplan |
 | Size | about 50,000 placed instances | 121,653 (top 35,865 and 3 lanes of 28,596) | placed, eb322e0 |
 | Testbench, 11 runs | all pass | 11 of 11 | `tb/run.sh`, eb322e0 |
@@ -58,8 +60,10 @@ Open, each with its row in `signoff/pending`:
 - The lane's first routed pass: setup 29 ps short at SS, slew over the limit
   on 40 pins, cell count over the size bar, one unread input (`chk_last`),
   and registers that the RTL check cannot pair by name.
-- Clock tree, routing, GDS and every layout, timing and deck check of the
-  sign-off command at the top.
+- The top's first routed pass: setup, hold and shift-output misses, 4 M4
+  spacing markers at the meta SRAMs, IR drop over 2%, clock insertion and
+  skew over target, slew, unread inputs, and a chain ending on a `reg_clk`
+  flop. No hand-off views of the top yet.
 - The south outline, and the pin-offset comparison between the two outlines.
 - The lane's mutants bar (25 of 30 caught, 26 needed). The five survivors
   are listed in `signoff/pending` with the reason no legal traffic shows each.
