@@ -55,53 +55,93 @@ runs/dve_lane-routed.png: $(LANE)/final.gds flow/picture.py
 	$(PICTURE) -rd gds_file=$< -rd out_file=$@
 
 # TOP
-$(BASE)/cts.odb: $(TOP)/place.odb $(LANE_VIEWS) flow/dve/cts.tcl $(BACKEND)
-	mkdir -p $(@D)
-	$(NICE_OPENROAD) flow/dve/cts.tcl 2>&1 | tee $(@D)/cts.log
+# The same stages serve both outlines: $(1) is base or south, $(2) the folder
+# of that outline's placed database. Each stage writes to build/dve-$(1).
+define top_backend
+build/dve-$(1)/cts.odb: $(2)/place.odb $$(LANE_VIEWS) flow/dve/cts.tcl $$(BACKEND)
+	mkdir -p $$(@D)
+	OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/cts.tcl 2>&1 | tee $$(@D)/cts.log
 
-$(BASE)/grt.odb: $(BASE)/cts.odb flow/dve/global_route.tcl
-	$(NICE_OPENROAD) flow/dve/global_route.tcl 2>&1 | tee $(@D)/grt.log
+build/dve-$(1)/grt.odb: build/dve-$(1)/cts.odb flow/dve/global_route.tcl
+	OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/global_route.tcl 2>&1 | tee $$(@D)/grt.log
 
-$(BASE)/route.odb: $(BASE)/grt.odb flow/dve/route.tcl
-	$(NICE_OPENROAD) flow/dve/route.tcl 2>&1 | tee $(@D)/route.log
+build/dve-$(1)/route.odb: build/dve-$(1)/grt.odb flow/dve/route.tcl
+	OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/route.tcl 2>&1 | tee $$(@D)/route.log
 
-$(BASE)/eco.odb: $(BASE)/route.odb $(LANE_VIEWS) flow/dve/eco.tcl flow/common/eco.tcl
-	ECO_STEP=extract $(NICE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $(BASE)/eco_extract.log
-	ECO_STEP=repair $(NICE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $(BASE)/eco_repair.log
+build/dve-$(1)/eco.odb: build/dve-$(1)/route.odb $$(LANE_VIEWS) flow/dve/eco.tcl flow/common/eco.tcl
+	ECO_STEP=extract OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $$(@D)/eco_extract.log
+	ECO_STEP=repair OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $$(@D)/eco_repair.log
 
-$(BASE)/final.odb $(BASE)/final.def $(BASE)/final.v $(BASE)/final.spef &: $(BASE)/eco.odb flow/dve/finish.tcl
-	$(NICE_OPENROAD) flow/dve/finish.tcl 2>&1 | tee $(BASE)/finish.log
+build/dve-$(1)/final.odb build/dve-$(1)/final.def build/dve-$(1)/final.v build/dve-$(1)/final.spef &: build/dve-$(1)/eco.odb flow/dve/finish.tcl
+	OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/finish.tcl 2>&1 | tee $$(@D)/finish.log
 
 # The lanes' layout comes from their own GDS, and their LEF is the one that
 # the top was placed with.
-$(BASE)/final.gds: $(BASE)/final.def $(LANE)/final.gds flow/gds.py
-	$(STREAM) -rd design=dve -rd def_file=$< -rd lef_files="$(KIT_LEFS) $(LANE)/views/dve_lane.lef" \
-	  -rd gds_files="$(KIT_GDS) $(LANE)/final.gds" -rd out_file=$@ 2>&1 | tee $(BASE)/gds.log
+build/dve-$(1)/final.gds: build/dve-$(1)/final.def $$(LANE)/final.gds flow/gds.py
+	$$(STREAM) -rd design=dve -rd def_file=$$< -rd lef_files="$$(KIT_LEFS) $$(LANE)/views/dve_lane.lef" \
+	  -rd gds_files="$$(KIT_GDS) $$(LANE)/final.gds" -rd out_file=$$@ 2>&1 | tee $$(@D)/gds.log
 
 # The top's hand-off: timing views one corner a session, the abstract, and
 # copies of the netlist, parasitics, GDS and constraints beside them.
-$(BASE)/handoff/dve_%.lib: $(BASE)/final.odb $(BASE)/final.spef $(LANE_VIEWS) flow/dve/views_corner.tcl
-	mkdir -p $(@D)
-	CORNER=$* $(NICE_OPENROAD) flow/dve/views_corner.tcl 2>&1 | tee $(BASE)/handoff_$*.log
+build/dve-$(1)/handoff/dve_%.lib: build/dve-$(1)/final.odb build/dve-$(1)/final.spef $$(LANE_VIEWS) flow/dve/views_corner.tcl
+	mkdir -p $$(@D)
+	CORNER=$$* OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/views_corner.tcl 2>&1 | tee build/dve-$(1)/handoff_$$*.log
 
-TOP_VIEWS := $(foreach corner,ss tt ff,$(BASE)/handoff/dve_$(corner).lib)
+top-$(1)-handoff: $$(foreach corner,ss tt ff,build/dve-$(1)/handoff/dve_$$(corner).lib) build/dve-$(1)/final.gds
+	cp build/dve-$(1)/final.v build/dve-$(1)/handoff/dve.v
+	cp build/dve-$(1)/final.spef build/dve-$(1)/handoff/dve.spef
+	cp build/dve-$(1)/final.gds build/dve-$(1)/handoff/dve.gds
+	cp constraints/dve_func.sdc constraints/dve_shift.sdc build/dve-$(1)/handoff/
+	cp $$(LANE)/final.v build/dve-$(1)/handoff/dve_lane.v
+	cp $$(LANE)/final.spef build/dve-$(1)/handoff/dve_lane.spef
 
-top-handoff: $(TOP_VIEWS) $(BASE)/final.gds
-	cp $(BASE)/final.v $(BASE)/handoff/dve.v
-	cp $(BASE)/final.spef $(BASE)/handoff/dve.spef
-	cp $(BASE)/final.gds $(BASE)/handoff/dve.gds
-	cp constraints/dve_func.sdc constraints/dve_shift.sdc $(BASE)/handoff/
-	cp $(LANE)/final.v $(BASE)/handoff/dve_lane.v
-	cp $(LANE)/final.spef $(BASE)/handoff/dve_lane.spef
+runs/dve-$(1)-routed.png: build/dve-$(1)/final.gds flow/picture.py
+	$$(PICTURE) -rd gds_file=$$< -rd max_layer=70 -rd out_file=$$@
 
-runs/dve-base-routed.png: $(BASE)/final.gds flow/picture.py
-	$(PICTURE) -rd gds_file=$< -rd max_layer=70 -rd out_file=$@
-
-# BUMP FEED POINTS
 # The package model's feed points lie on the M9 straps under each pad, so they
 # are read from the power grid. The file is committed for the sign-off runs.
-signoff/dve_bumps_base.toml: $(TOP)/pdn.odb flow/dve/bumps.tcl
-	PDN_DB=$< OUTLINE=base BUMPS_TOML=$@ $(OPENROAD) flow/dve/bumps.tcl
+signoff/dve_bumps_$(1).toml: $(2)/pdn.odb flow/dve/bumps.tcl
+	PDN_DB=$$< OUTLINE=$(1) BUMPS_TOML=$$@ $$(OPENROAD) flow/dve/bumps.tcl
+
+signoff-top-$(1): build/dve-$(1)/final.odb build/dve-$(1)/final.gds $$(LANE_VIEWS) signoff/dve_bumps_$(1).toml
+	signoff run signoff/dve.toml -D outline=$(1) -j 6 --record 2>&1 | tee build/signoff-top-$(1).log
+
+top-$(1)-cts: build/dve-$(1)/cts.odb
+top-$(1)-grt: build/dve-$(1)/grt.odb
+top-$(1)-route: build/dve-$(1)/route.odb
+top-$(1)-eco: build/dve-$(1)/eco.odb
+top-$(1)-final: build/dve-$(1)/final.odb
+top-$(1)-gds: build/dve-$(1)/final.gds
+top-$(1)-picture: runs/dve-$(1)-routed.png
+.PHONY: top-$(1)-cts top-$(1)-grt top-$(1)-route top-$(1)-eco top-$(1)-final top-$(1)-gds \
+  top-$(1)-handoff top-$(1)-picture signoff-top-$(1)
+.PRECIOUS: build/dve-$(1)/cts.odb build/dve-$(1)/grt.odb build/dve-$(1)/route.odb build/dve-$(1)/eco.odb
+endef
+
+# SOUTH OUTLINE PLACEMENT
+# The same frozen netlist, floorplanned, placed and scan-stitched afresh in
+# the south outline; only buffering, sizing and the scan order may differ
+# from the base outline's netlist.
+SOUTH := build/dve-south
+$(SOUTH)/floorplan.odb: $(TOP)/synth.v flow/dve/floorplan.tcl flow/dve/setup.tcl flow/dve/pins.tcl \
+  flow/scan_replace.tcl $(COMMON) constraints/dve_func.sdc $(LANE)/views/dve_lane.lef $(LANE)/views/dve_lane_ss.lib $(LANE)/place.odb
+	mkdir -p $(@D)/reports
+	OUTLINE=south $(OPENROAD) flow/dve/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+
+$(SOUTH)/pdn.odb: $(SOUTH)/floorplan.odb flow/dve/pdn.tcl
+	OUTLINE=south $(OPENROAD) flow/dve/pdn.tcl 2>&1 | tee $(@D)/pdn.log
+
+$(SOUTH)/global_place.odb: $(SOUTH)/pdn.odb flow/dve/global_place.tcl flow/scan_stitch.tcl
+	OUTLINE=south $(OPENROAD) flow/dve/global_place.tcl 2>&1 | tee $(@D)/global_place.log
+
+$(SOUTH)/place.odb: $(SOUTH)/global_place.odb flow/dve/place.tcl
+	OUTLINE=south $(OPENROAD) flow/dve/place.tcl 2>&1 | tee $(@D)/place.log
+
+.PHONY: top-south-place
+top-south-place: $(SOUTH)/place.odb
+
+$(eval $(call top_backend,base,$(TOP)))
+$(eval $(call top_backend,south,$(SOUTH)))
 
 # SCAN FLUSH
 # Shifts every chain of the final netlists against the stitch reports
@@ -126,8 +166,7 @@ scan-flush-placed-cases: $(TOP)/global_place.v $(LANE)/global_place.v
 signoff-lane: $(LANE)/final.odb $(LANE)/final.gds
 	signoff run signoff/dve_lane.toml -j 6 --record 2>&1 | tee build/signoff-lane.log
 
-signoff-top: $(BASE)/final.odb $(BASE)/final.gds $(LANE_VIEWS) signoff/dve_bumps_base.toml
-	signoff run signoff/dve.toml -D outline=base -j 6 --record 2>&1 | tee build/signoff-top-base.log
+signoff-top: signoff-top-base
 
 # TARGETS
 .PHONY: lane-cts lane-grt lane-route lane-eco top-eco lane-final lane-gds lane-handoff lane-picture \
@@ -148,3 +187,5 @@ top-gds: $(BASE)/final.gds
 top-picture: runs/dve-base-routed.png
 
 .PRECIOUS: $(LANE)/cts.odb $(LANE)/grt.odb $(LANE)/route.odb $(LANE)/eco.odb $(BASE)/cts.odb $(BASE)/grt.odb $(BASE)/route.odb $(BASE)/eco.odb
+top-handoff: top-base-handoff
+.PHONY: top-base-handoff

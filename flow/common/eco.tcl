@@ -1,11 +1,11 @@
 # Post-route repair. The level's script sets stage_dir, block_views and
-# max_utilization, and sources this file. With ECO_STEP=extract it extracts
-# the routed database and times it as sign-off does; with ECO_STEP=repair it
-# repairs what that timing failed and routes the changes. They are separate
-# sessions because extraction drops the router's patches from the database
-# that it reads. A fresh global route of the routed database missed pins of
-# some nets (RSZ-0074), so the repair keeps the stored guides and routes its
-# changes incrementally.
+# max_utilization, may set eco_max_wire_um, and sources this file. With
+# ECO_STEP=extract it extracts the routed database and times it as sign-off
+# does; with ECO_STEP=repair it repairs what that timing failed and routes
+# the changes. They are separate sessions because extraction drops the
+# router's patches from the database that it reads. A fresh global route of
+# the routed database missed pins of some nets (RSZ-0074), so the repair
+# keeps the stored guides and routes its changes incrementally.
 source $flow_dir/common/backend.tcl
 source $flow_dir/common/report.tcl
 set ::clock_tree_built 1
@@ -85,7 +85,13 @@ if {$failing} {
   set setup_margin 10
   set hold_margin 10
   eco_summary "extracted, before repair"
-  repair_design -slew_margin 20 -cap_margin 20
+  # A level may bound the length of each net (eco_max_wire_um) where the
+  # router detours wires far beyond their estimate.
+  set wire_bound {}
+  if {[info exists eco_max_wire_um]} {
+    set wire_bound [list -max_wire_length $eco_max_wire_um]
+  }
+  repair_design -slew_margin 20 -cap_margin 20 {*}$wire_bound
   repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
   repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
   # Only new and changed cells move in legalisation.

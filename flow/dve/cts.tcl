@@ -1,10 +1,10 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/backend.tcl
 source $flow_dir/common/report.tcl
-set level dve-base
+set level $backend_level
 set lane_views $build_dir/dve_lane/handoff
 set block_views [dict create SS $lane_views/dve_lane_ss.lib FF $lane_views/dve_lane_ff.lib]
-load_backend_stage $build_dir/dve/place.odb
+load_backend_stage $build_dir/$place_level/place.odb
 set_dont_use $dont_use_cells
 
 # CLOCK TREE
@@ -18,6 +18,96 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# FAR SINKS
+# The tree builder leaves a few registers far from the leaf buffer that it
+# gives them: in the second pass u_fpt.g_way[1].u_way.fp_l2[162]_reg stood
+# 92 um from its leaf, whose net then drew 155.5 ps of clock slew at TT
+# (limit 60), and four fp_wdata registers 46 to 58 um from theirs, while a
+# leaf of the same gated tree at the same depth stood within 6 um of each.
+# Buffering them after routing added a stage and clocked them up to 96 ps
+# late (runs record of the top's far clock sinks). Here each register more
+# than far_sink_um from its leaf moves to the nearest leaf of the same tree
+# and depth, so that its clock keeps the same number of stages.
+set far_sink_um 25.0
+proc clock_root_and_depth {net} {
+  set depth 0
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [list [$net getName] $depth]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    incr depth
+  }
+}
+proc rehang_far_sinks {far_um} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend leaves [list $inst $net {*}[clock_root_and_depth $net]]
+        break
+      }
+    }
+  }
+  set far_dbu [ord::microns_to_dbu $far_um]
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf inst net root depth
+    lassign [$inst getLocation] leaf_x leaf_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance <= $far_dbu} {
+        continue
+      }
+      set best ""
+      set best_distance $distance
+      foreach other $leaves {
+        lassign $other other_inst other_net other_root other_depth
+        if {$other_root ne $root || $other_depth != $depth || $other_inst eq $inst} {
+          continue
+        }
+        lassign [$other_inst getLocation] other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+          set best_inst $other_inst
+        }
+      }
+      set sink [[$iterm getInst] getName]
+      if {$best eq "" || $best_distance > $distance / 2} {
+        puts [format "cts: %s stays %.1f um from %s, no nearer leaf of its tree" \
+          $sink [ord::dbu_to_microns $distance] [$inst getName]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      puts [format "cts: %s moved from %s (%.1f um) to %s (%.1f um), depth %d of %s" \
+        $sink [$inst getName] [ord::dbu_to_microns $distance] [$best_inst getName] \
+        [ord::dbu_to_microns $best_distance] $depth $root]
+      incr moved
+    }
+  }
+  puts "cts: $moved far clock sinks moved to a nearer leaf"
+}
+if {[catch {rehang_far_sinks $far_sink_um} message]} {
+  puts $::errorInfo
+  error "cts: moving far clock sinks failed: $message"
+}
 
 # SRAM CLOCK BUFFERS
 # The table SRAMs' clock pins lie up to 50 um from the nearest leaf buffer,
@@ -141,8 +231,8 @@ read_constraints
 # its buffer limit (RSZ-0060). The post-route repair judges hold again on
 # extracted wires.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 20 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70
+repair_timing -setup -setup_margin 20 -max_utilization $max_utilization
+repair_timing -hold -hold_margin 10 -max_utilization $max_utilization
 detailed_placement
 optimize_mirroring
 check_placement -verbose

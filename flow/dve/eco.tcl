@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
-set level dve-base
+set level $backend_level
 set stage_dir $build_dir/$level
 set lane_views $build_dir/dve_lane/handoff
 set block_views [dict create SS $lane_views/dve_lane_ss.lib FF $lane_views/dve_lane_ff.lib]
-set max_utilization 70
+set eco_max_wire_um $max_wire_um
 source $flow_dir/common/eco.tcl

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-set level dve-base
+set level $backend_level
 read_db $build_dir/$level/eco.odb
 
 # FINAL DATABASE

@@ -36,7 +36,16 @@ set core_area [expr {$top_area / 0.50}]
 set die_height [expr {round(sqrt($core_area / 1.4) / 2.16) * 2.16}]
 set die_width [expr {round(1.4 * $die_height / 0.432) * 0.432}]
 set south_height [expr {round($die_height * 50.0 / 55.0 / 2.16) * 2.16}]
-puts "floorplan: cells and SRAMs [format %.0f $top_area] um2, outline $die_width x $die_height um, south outline height $south_height um"
+puts "floorplan: cells and SRAMs [format %.0f $top_area] um2, base outline $die_width x $die_height um, south outline height $south_height um"
+
+# The south outline keeps the base width and gives up the strip along the
+# south edge. Everything placed from the north edge (the fingerprint row, the
+# pins) keeps its offset from the north-west corner; the lane row stays flush
+# with the south edge and so moves north by the strip's height.
+if {$outline eq "south"} {
+  set die_height $south_height
+}
+puts "floorplan: $outline outline $die_width x $die_height um"
 
 # The rows start one row above the south edge and stop two rows short of the
 # north edge, as in the lane, and 8 sites in from the west and east edges.

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/backend.tcl
 source $flow_dir/common/report.tcl
-set level dve-base
+set level $backend_level
 set lane_views $build_dir/dve_lane/handoff
 set block_views [dict create SS $lane_views/dve_lane_ss.lib FF $lane_views/dve_lane_ff.lib]
 set ::clock_tree_built 1
@@ -17,15 +17,15 @@ global_route -congestion_report_file $build_dir/$level/reports/grt_congestion.rp
 
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_um
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 30 -max_utilization 70
+repair_timing -setup -setup_margin 30 -max_utilization $max_utilization
 # Hold keeps 10 ps, as after the tree.
-repair_timing -hold -hold_margin 10 -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

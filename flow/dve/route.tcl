@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/backend.tcl
-set level dve-base
+set level $backend_level
 set lane_views $build_dir/dve_lane/handoff
 set block_views [dict create SS $lane_views/dve_lane_ss.lib FF $lane_views/dve_lane_ff.lib]
 set ::clock_tree_built 1

@@ -1,4 +1,28 @@
-set level dve
+# OUTLINE
+# OUTLINE=base (the default) or south. The base outline's placement stages
+# write to build/dve and its later stages to build/dve-base; the south
+# outline, shortened from the south edge, keeps all its stages in
+# build/dve-south. Both start from the one frozen netlist, build/dve/synth.v.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+if {$outline ni {base south}} {
+  error "setup: OUTLINE is $outline, not base or south"
+}
+set level [expr {$outline eq "base" ? "dve" : "dve-south"}]
+set place_level $level
+set backend_level dve-$outline
+
+# Timing repair may fill the core to max_utilization, counted as the repair
+# counts it: every lane at its full outline. The base outline reaches 64%
+# after the tree; the south outline, 10% smaller, reaches 71%, and with 70
+# its hold repair stopped before its first buffer (RSZ-0050).
+set max_utilization [expr {$outline eq "base" ? 70 : 80}]
+
+# Wires that cross the fingerprint row were routed up to 2.7 times their
+# estimated length (net7966: 88 um between its pins, 240 um routed, 602 ps
+# of slew at SS against 320), because the SRAMs block M1 to M4 beneath them.
+# The repair estimates a net from its pins, so it sees no such detour; it
+# buffers every net longer than max_wire_um instead.
+set max_wire_um 60
 source [file dirname [file dirname [file normalize [info script]]]]/common/platform.tcl
 
 set sdc [file normalize $flow_dir/../constraints/dve_func.sdc]

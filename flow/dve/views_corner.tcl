@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/backend.tcl
-set level dve-base
+set level $backend_level
 set stage_dir $build_dir/$level
 
 # One corner per session: with several loaded, every view gets the slow
