@@ -52,11 +52,14 @@ module dve_lz4_copy (
 );
 
   // SHORT OFFSETS
+  // The functions here are automatic: each call has its own inputs and
+  // variables, so a call in clocked logic and a call in combinational
+  // logic share no storage.
   // A match with offset d below 8 repeats its last d bytes. From the third
   // cycle of such a match each byte is copied from a fixed distance, the
   // smallest multiple of d that is at least 8. The table gives that distance
   // less d.
-  function [2:0] short_extra;
+  function automatic [2:0] short_extra;
     input [2:0] d;
     begin
       case (d)
@@ -77,7 +80,7 @@ module dve_lz4_copy (
   localparam [47:0] MOD6 = 48'h688b1a22c688;
   localparam [47:0] MOD7 = 48'h2358d11ac688;
 
-  function [2:0] mod_small;
+  function automatic [2:0] mod_small;
     input [3:0] x;
     input [2:0] d;
     begin
@@ -96,7 +99,7 @@ module dve_lz4_copy (
   // INPUT WINDOW SLOTS
   // The parser keeps input line L in window slot L mod 5, and line -1 in
   // slot 4. Literal addresses carry their slot in a register.
-  function [2:0] slot_of;
+  function automatic [2:0] slot_of;
     input [9:0] line;
     reg   [4:0] sum;
     reg   [2:0] rest;
@@ -113,7 +116,7 @@ module dve_lz4_copy (
     end
   endfunction
 
-  function [2:0] slot_after;
+  function automatic [2:0] slot_after;
     input [2:0] slot;
     begin
       slot_after = (slot == 3'd4) ? 3'd0 : slot + 3'd1;
@@ -205,7 +208,7 @@ module dve_lz4_copy (
 
   wire active = running && !error && !stop && !finished;
 
-  function buffered;
+  function automatic buffered;
     input [1:0] valid;
     input [8:0] tag0;
     input [8:0] tag1;

@@ -42,11 +42,14 @@ module dve_lz4_parse (
   output reg         error
 );
 
+  // The functions here are automatic: each call has its own inputs and
+  // variables, so a call in clocked logic and a call in combinational
+  // logic share no storage.
   // LINE SLOT
   // Line L sits in window slot L mod 5. Since 16 = 1 mod 5, L mod 5 is the
   // sum of its two nibbles mod 5. Line -1 (a literal address below byte 0)
   // maps to slot 4, the slot before line 0.
-  function [2:0] slot_of;
+  function automatic [2:0] slot_of;
     input [9:0] line;
     reg   [4:0] sum;
     reg   [2:0] rest;
@@ -63,14 +66,14 @@ module dve_lz4_parse (
     end
   endfunction
 
-  function [2:0] slot_after;
+  function automatic [2:0] slot_after;
     input [2:0] slot;
     begin
       slot_after = (slot == 3'd4) ? 3'd0 : slot + 3'd1;
     end
   endfunction
 
-  function [127:0] slot_line;
+  function automatic [127:0] slot_line;
     input [639:0] lines;
     input [2:0]   slot;
     begin
@@ -87,7 +90,7 @@ module dve_lz4_parse (
   // RING POSITION
   // The window is a ring of 80 bytes, and input byte A sits at ring
   // position A mod 80, which is its slot times 16 plus its byte in the line.
-  function [79:0] ring_of;
+  function automatic [79:0] ring_of;
     input [13:0] address;
     reg   [2:0]  slot;
     integer      ring_slot;

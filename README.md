@@ -107,8 +107,16 @@ Open, each with its row in `signoff/pending`:
 
 ## RTL freeze and base outline
 
-The RTL is frozen at commit ef8c7fb. Later RTL changes need a reason from a
-report, a review or a failing test. The floorplan script
+The RTL was frozen at commit ef8c7fb. Later RTL changes need a reason from a
+report, a review or a failing test. One change has been made since, at the
+commit that follows a0231a4: the functions of the LZ4 parser and copy engine
+are declared automatic. The reason is the synthesis log, in which Yosys
+reported multiple conflicting drivers on the functions' variables
+(`u_parse.slot_of.line`, `u_copy.mod_small.x` and others), since a static
+function called from clocked and from combinational logic shares one set of
+variables between them. The bench and the four-state check pass unchanged;
+the lane's synthesis grows from 27,072 to 27,834 cells with the same 3,786
+flops (Yosys statistics of both versions, same script). The floorplan script
 (`flow/dve/floorplan.tcl`) sizes the base outline from 50% utilization at
 1.4:1: 299.376 um wide and 213.84 um high, a die area of 64,018.6 um2.
 
