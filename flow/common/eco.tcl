@@ -76,13 +76,16 @@ if {$failing} {
   }
 
   # The repair reads the extracted wires of the routed nets and estimates
-  # only the nets that it makes, so 10 ps in hand serve.
+  # only the nets that it makes. Hold keeps 10 ps in hand. Setup keeps 30:
+  # routing every net again moves the slack, and on the lane it went from
+  # +14.9 ps estimated to -2.7 ps at sign-off with a setup margin of 10
+  # (RTL 3fb275d).
   read_spef -corner slow $route_spef
   read_spef -corner fast $route_spef
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -start_incremental
-  set setup_margin 10
+  set setup_margin 30
   set hold_margin 10
   eco_summary "extracted, before repair"
   # A level may bound the length of each net (eco_max_wire_um) where the
