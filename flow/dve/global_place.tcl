@@ -6,7 +6,11 @@ set_dont_use $dont_use_cells
 buffer_ports
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.70
+set place_options {-timing_driven -density 0.70}
+if {$routability_driven} {
+  lappend place_options -routability_driven
+}
+global_placement {*}$place_options
 
 # SCAN CHAINS
 # The chains are stitched in the database, so repair starts in a new session

@@ -23,6 +23,15 @@ set max_utilization [expr {$outline eq "base" ? 70 : 80}]
 # The repair estimates a net from its pins, so it sees no such detour; it
 # buffers every net longer than max_wire_um instead.
 set max_wire_um 60
+
+# The south outline's band between the lane row and the fingerprint row is
+# 24 um high against 35 in the base. Placed with the base's settings, its
+# standard cells there stood at 60 to 67% of each 10 um bin, while the strip
+# west of the lanes stayed empty, and global routing did not clear its
+# overflow in 100 extra iterations. The south outline's global placement is
+# therefore routability-driven: it spreads cells where the router's own
+# estimate overflows.
+set routability_driven [expr {$outline eq "south"}]
 source [file dirname [file dirname [file normalize [info script]]]]/common/platform.tcl
 
 set sdc [file normalize $flow_dir/../constraints/dve_func.sdc]
