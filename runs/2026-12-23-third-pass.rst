@@ -97,6 +97,28 @@ A first detailed route of this database was killed by the machine's memory
 limit while the lane's second repair routed beside it; it was started again
 alone.
 
+Top, base outline: detailed route and post-route repair
+-------------------------------------------------------
+
+Detailed route: 23,361 violations after the first pass, 0 after the last,
+with 0 antenna violations (``route.log``), in about an hour on 8 threads.
+
+The post-route repair's extraction (``eco_extracted.txt``,
+``reports/eco_before_setup.txt``) read setup -47.2 ps at SS
+(``u_fpt.g_way[0].u_way.meta[9]_reg`` to ``dec_stage_reg``; then
+``u_ntc_q.rt_ptr[1]_reg`` to ``u_fpt.g_way[0].u_way.fp_wdata[45]_reg``,
+-13.5 ps), hold +5.1 ps at FF and 9 pins over the slew limit at SS. Eight of
+the nine are the inputs of the leaf buffers ``clkbuf_leaf_63`` to ``_83`` of
+the tree ``u_fpt.g_way[0].u_way.gclk`` (359.8 to 362.9 ps against 320): their
+driver ``clkbuf_4_13__f_u_fpt.g_way[0].u_way.gclk`` stands at
+(144.9, 201.4) um, west of way 2's SRAM, and all eight leaves stand east of
+it, at x = 182.8 to 201.9 um, so their net crosses the SRAM, where the clock
+layers M4 to M7 have only M6 for horizontal wires. The ninth is
+``wire17541/A`` (339.5 ps). The repair leaves clock nets alone: it buffered
+181 other nets for length and slew, repaired 24 setup endpoints and 138 hold
+endpoints, estimated +30.7 ps setup and +10.0 ps hold, and still counted the
+9 slew violations.
+
 Top, south outline
 ------------------
 
@@ -137,9 +159,11 @@ columns, x = 90 to 130 um and x = 140 to 180 um, from y = 100 um to the
 north edge, which are the two inner fingerprint ways (x = 97.7 to 130.9 and
 146.9 to 180.2 um), the band beneath them and the lanes' north edge
 (``dve-south-grt-overflow.txt``). Over the SRAMs only M6 carries horizontal
-wires, and the wires that cross the middle of the die from west to east
-there include the fingerprint write data, which
-``u_fpt.g_way[0].u_way.fp_wdata`` sends to all four ways' SRAMs. The outer
+wires. The report's entries name 89,850 nets in all, most of them nets that
+the repair named (``netN``, 60,624); of the nets that keep their RTL names the
+fingerprint write data (``u_fpt.g_way[*].u_way.fp_wdata``) is named most
+often (5,348), then the readout chain's feed data (1,863) and the meta SRAMs'
+read data (999). The outer
 ways and the pair gap between the inner ones have no overflow. In the base
 outline the band carries that traffic beneath the SRAM row.
 

@@ -10,32 +10,33 @@ each), in ASAP7 at 1.0 GHz. It is built with `LANES` = 3.
 
 ![Placed top level: three lanes along the south edge, the four fingerprint ways along the north edge](runs/dve-placed.png)
 
-The design is **not signed off**. Both levels are routed, repaired after
-routing, streamed to GDS and judged by complete sign-off runs in both modes
-(second pass, RTL ef8c7fb). The lane's run is open on two items: its cell
-count over the size bar and its mutant score one short (flow 1418cb5). The
-top's run (outline base, flow 30dc938) left small remainders: hold -0.017 ps
-on one scan input, 4 register clock pins over the clock slew limit at TT, 2
-data pins over the slew limit at SS, and the lane's open run. Its other two
-failures (the shift mode's reset bounds, 29 unread register inputs) are fixed
-since and pass in partial runs on the same database. A post-route step that
-buffered far clock sinks was tried and not kept (`runs/2026-12-22-top-far-clock-sinks.rst`).
-Every open item is listed in `signoff/pending`. The south outline is not
-built.
+The design is **not signed off**. The third pass (RTL 3fb275d, runs of
+2026-12-23, record `runs/2026-12-23-third-pass.rst`) rebuilt both levels from
+an empty build folder. The lane is routed, repaired after routing, streamed
+to GDS and judged by a complete sign-off run, which is open on two items
+only: its cell count over the size bar and its mutant score one short. The
+top in the base outline is routed with 0 router and 0 antenna violations and
+repaired after routing; its figures below that name the third pass come from
+that database. The south outline is placed and clock-tree'd, but its global
+route does not converge (20,953 overflow, over the two inner fingerprint
+ways and the band beneath them), so it is not routed. The second pass's
+figures (RTL ef8c7fb) stand where the third pass has none yet, each row
+naming its run. Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from RTL commit eb322e0 unless another run is named; each run's
-record is under `runs/`.
+Each row names the run that gave its figures; each run's record is under
+`runs/`. The third pass is RTL 3fb275d (`runs/2026-12-23-third-pass.rst`),
+the second RTL ef8c7fb.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, placed (plan's acceptance bound) | at least -50 ps | lane -12.8 ps, top +22.8 ps | placed, eb322e0 |
-| Setup at SS, routed lane (sign-off extraction) | 0 ps | +20.2 ps | lane sign-off run, second pass, ef8c7fb |
-| Hold at FF, routed lane | 0 ps | +3.9 ps | lane sign-off run, second pass, ef8c7fb |
-| Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, lane | clean | all pass | lane sign-off run, second pass, ef8c7fb |
-| Lane power at TT | | 31.4 mW | lane sign-off run, second pass, ef8c7fb |
-| Static IR drop, lane | at most 1% | 0.33% (2.31 mV) | lane sign-off run, second pass, ef8c7fb |
+| Setup at SS, placed (plan's acceptance bound) | at least -50 ps | lane -0.9 ps, top +2.3 ps (base), +42.7 ps (south) | placed, third pass, 3fb275d |
+| Setup at SS, routed lane (sign-off extraction) | 0 ps | +6.8 ps | lane sign-off run, third pass, 3fb275d |
+| Hold at FF, routed lane | 0 ps | +8.6 ps | lane sign-off run, third pass, 3fb275d |
+| Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, lane | clean | all pass | lane sign-off run, third pass, 3fb275d |
+| Lane power at TT | | 31.5 mW | lane sign-off run, third pass, 3fb275d |
+| Static IR drop, lane | at most 1% | 0.27% (1.88 mV) | lane sign-off run, third pass, 3fb275d |
 | Setup at SS and hold at FF, routed top | 0 ps | setup +15.4 ps, hold -0.017 ps (1 of 20,309 endpoints, a scan input) | top sign-off run, second pass, ef8c7fb |
 | Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | slew: 2 pins over at SS (388.2 ps against 320), 4 clock pins over at TT (155.5 ps against 60); the rest pass | top sign-off run, second pass, ef8c7fb |
 | Top power at TT (three lanes counted at their own run) | | 162.2 mW | top sign-off run, second pass, ef8c7fb |
@@ -44,18 +45,20 @@ record is under `runs/`.
 | Clock insertion and skew over both levels | 300 ps, 40 ps at SS | insertion 475.4 ps (mean 394.4), skew 120.4 ps at SS | `make -f checks/levels.mk clock-tree`, second pass |
 | Throughput, `cycles_per_chunk * min(16, 5*LANES) / 4096` | at most 1 | 0.986 (269.4 cycles at 3 lanes) | bench workload run, eb322e0 |
 | Pass-through latency without contention | at most 4 cycles | 4 | bench misses run |
-| Outline, width to height | 1.4:1 | 299.376 x 213.84 um (1.40) | placed, eb322e0 |
-| Utilization at the base outline | 50% | 51.3% placed, 54.5% final (over by 1.5 points beyond the check's 3) | `checks/utilization.tcl`, placed eb322e0; final, second pass |
+| Outline, width to height | 1.4:1 | 302.4 x 216.0 um (1.40); south 302.4 x 196.56 um | floorplan, third pass, 3fb275d |
+| Utilization at the base outline | 50% | 52.4% placed (third pass, 3fb275d); 54.5% final (second pass, over by 1.5 points beyond the check's 3) | `checks/utilization.tcl` |
+| Utilization at the south outline | 55% | 57.6% placed | `checks/utilization.tcl`, third pass, 3fb275d |
+| Pins at the same offsets from the north-west corner in both outlines | 0 moved | 1,004 compared, 0 moved | `checks/pin_offsets.tcl` on the placed databases, third pass |
 | West and east pins in the northern 80% of the south outline | at most 155.5 um from north | west 125.0 um, east 53.0 um | floorplan |
 | SLVT share | at most 25% | top 0.3%, lane 2.0%, total 1.5% | `checks/slvt_share.tcl`, final, second pass |
 | Static IR drop, top, fed at the package model's bump sites | at most 2% | VDD 0.75%, VSS 1.33% | top sign-off run, second pass, ef8c7fb |
 | Static IR drop, levels summed | at most 3% | VDD 1.05%, VSS 1.66% | `make -f checks/levels.mk ir-total`, second pass |
 | Signal layers | M1 to M7 | M2 to M7 set in the flow | floorplan |
-| Size | about 50,000 placed instances | 121,653 (top 35,865 and 3 lanes of 28,596) | placed, eb322e0 |
+| Size | about 50,000 placed instances | 124,945 (top 35,917 and 3 lanes of 29,676) | placed, third pass, 3fb275d |
 | Top cell count (buffers and ties aside) | at most 48,000 (32,000 planned) | 31,659 | top sign-off run, second pass, ef8c7fb |
-| Testbench, 11 runs | all pass | 11 of 11 | `tb/run.sh`, eb322e0 |
-| Coverage (lines, branches) | 90% | top 99.7%, 99.5%; lane 99.5%, 99.3% | sign-off function runs, 161eb22 |
-| Mutants (all, control) | 26 of 30, 14 of 20 | top 28 and 19 (adce216); lane 25 and 20 (open) | sign-off function runs, adce216; lane sign-off run, ef8c7fb |
+| Testbench, 11 runs | all pass | 11 of 11 | `tb/run.sh`, 3fb275d |
+| Coverage (lines, branches) | 90% | top 99.7%, 99.5% (161eb22); lane 99.5%, 99.3% (3fb275d) | sign-off function runs, 161eb22; lane sign-off run, third pass |
+| Mutants (all, control) | 26 of 30, 14 of 20 | top 28 and 19; lane 25 and 20 (open) | sign-off function runs and lane sign-off run, 3fb275d |
 
 The cell count is about twice the plan's estimate at any lane count; the
 record `runs/2026-12-22-lane-count.rst` gives the counts and why `LANES` is 3.
@@ -69,7 +72,7 @@ finding covered by a named run, constraints for both modes, synthesis, scan,
 floorplan, power grid and placement at both levels, and placed timing within
 the plan's bound.
 
-Closed at the lane in the second pass (lane sign-off run, RTL ef8c7fb):
+Closed at the lane in the third pass (lane sign-off run, RTL 3fb275d):
 clock tree, routing, post-route repair, GDS, hand-off views (LEF, Liberty for
 SS, TT and FF each written in a session of its own from constraints without a
 driving cell on the clock), and every sign-off check but size and mutants.
@@ -81,44 +84,58 @@ route without overflow, detailed route and post-route repair with 0 router
 and 0 antenna violations, GDS, hand-off views, and the sign-off checks of
 size, crossings, routing, DRC, LVS, equivalence, gate-level simulation,
 coverage, mutants, power, IR drop at the bump sites, port skew and setup.
-Flat timing over both levels passes in both modes, the summed IR drop is
-within 3%, and the scan chains of the final netlists flush (`make
+Flat timing over both levels passed in both modes, the summed IR drop was
+within 3%, and the scan chains of the final netlists flushed (`make
 scan-flush`: 24 chains, longest 947 flops). The worst paths of each mode and
 corner are in `runs/dve-base-worst-paths-second-pass.txt`, the level checks'
 output in `runs/dve-levels-second-pass.txt`.
 
+In the third pass the top in the base outline went through the tree, global
+route (0 overflow) and detailed route (0 router, 0 antenna violations) on
+RTL 3fb275d; its post-route repair found setup -47.2 ps and 9 pins over the
+slew limit, 8 of them on one clock net of the fingerprint ways' tree that
+crosses an SRAM (record of the third pass).
+
 Open, each with its row in `signoff/pending`:
 
-- The lane's cell count over the size bar (26,935 against 25,500) and its
+- The lane's cell count over the size bar (27,697 against 25,500) and its
   mutant score (25 of 30, 26 needed); the five survivors are listed with the
   reason no legal traffic shows each.
-- The top's remaining sign-off items: hold -0.017 ps on one scan input; 4
-  register clock pins over 60 ps of clock slew at TT (the worst 155.5 ps, a
-  register 93 um from its leaf buffer from the tree stage on); 2 data pins
-  over 320 ps of slew at SS. Buffering the far clock sinks after routing
-  passed the clock slew but broke hold by 55 ps and was not kept; the fix
-  belongs in the tree stage.
+- The top in the base outline: its complete sign-off run on RTL 3fb275d; the
+  clock net of the fingerprint ways' tree whose driver stands west of way 2's
+  SRAM and whose eight leaves stand east of it (360 ps of slew at SS), which
+  the tree stage must fix; the register `fp_wdata[78]` that stays 48.8 um
+  from its leaf buffer.
+- The south outline: its global route does not converge. The overflow lies
+  over the two inner fingerprint ways and the band beneath them
+  (`runs/dve-south-grt-overflow.txt`); neither routability-driven placement
+  nor more capacity on M5 to M7 clears it, so the floorplan must change
+  there. Nothing after the tree is built in the south outline.
 - The plan's clock targets over both levels (insertion 475.4 ps against 300,
-  skew 120.4 ps against 40 at SS) and the lane boundary's kept 100 ps
-  (exceeded on 240 of 1,332 paths).
-- Utilization at the final databases, 54.5% against 50%: the tree, hold
-  buffers and repairs added about 3 points to the placed 51.5%.
-- The south outline, and the pin-offset comparison between the two outlines.
+  skew 120.4 ps against 40 at SS, second pass) and the lane boundary's kept
+  100 ps (exceeded on 240 of 1,332 paths, second pass).
+- Utilization at the final databases, 54.5% against 50% (second pass); the
+  third pass's bound on net length added about 4,100 buffers at global route.
 
 ## RTL freeze and base outline
 
 The RTL was frozen at commit ef8c7fb. Later RTL changes need a reason from a
-report, a review or a failing test. One change has been made since, at the
-commit that follows a0231a4: the functions of the LZ4 parser and copy engine
-are declared automatic. The reason is the synthesis log, in which Yosys
-reported multiple conflicting drivers on the functions' variables
-(`u_parse.slot_of.line`, `u_copy.mod_small.x` and others), since a static
-function called from clocked and from combinational logic shares one set of
-variables between them. The bench and the four-state check pass unchanged;
-the lane's synthesis grows from 27,072 to 27,834 cells with the same 3,786
-flops (Yosys statistics of both versions, same script). The floorplan script
-(`flow/dve/floorplan.tcl`) sizes the base outline from 50% utilization at
-1.4:1: 299.376 um wide and 213.84 um high, a die area of 64,018.6 um2.
+report, a review or a failing test. One change has been made since, at
+commit 3fb275d: the functions of the LZ4 parser and copy engine are declared
+automatic. The reason is the synthesis log, in which Yosys reported multiple
+conflicting drivers on the functions' variables (`u_parse.slot_of.line`,
+`u_copy.mod_small.x` and others, 26 warnings), since a static function called
+from clocked and from combinational logic shares one set of variables
+between them. The bench and the four-state check pass unchanged; the lane's
+synthesis grows from 27,072 to 27,834 cells with the same 3,786 flops (Yosys
+statistics of both versions, same script), and the lane's sign-off run passes
+equivalence and gate-level simulation. The RTL is frozen at 3fb275d.
+
+The floorplan script (`flow/dve/floorplan.tcl`) sizes the base outline from
+50% utilization at 1.4:1. With the lane of 3fb275d that is 302.4 um wide and
+216.0 um high, a die area of 65,318.4 um2 (it was 299.376 x 213.84 um with
+the lane of ef8c7fb). The south outline keeps the width and is 196.56 um
+high (59,439.7 um2).
 
 ## Building and testing
 
@@ -140,6 +157,17 @@ repair), `lane-final`, `lane-gds`, `lane-handoff`, and the same with `top-`;
 both levels, and `levels-cases` their bad cases; `placed-pictures`,
 `lane-picture` and `top-picture` draw the pictures in `runs/`. Databases go to
 `build/`, which is not committed.
+
+The top's stages after placement exist for each outline: `top-base-cts`,
+`top-base-grt`, `top-base-route`, `top-base-eco`, `top-base-final`,
+`top-base-gds`, `top-base-handoff`, `top-base-picture` and `signoff-top-base`
+(the `top-` targets above are these), and the same with `top-south-`, whose
+placement is `top-south-place`; the base outline's stages after placement
+write to `build/dve-base`, the south outline's all to `build/dve-south`. The
+variable `OUTLINE` (base or south) selects the outline in the flow scripts.
+`OUTLINE=south openroad -exit flow/dve/congestion_probe.tcl` routes an
+outline's tree stage with overflow allowed, and `flow/congestion_map.py`
+bins the congestion report that it writes.
 
 Tools: OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 (standard
 library only), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
