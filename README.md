@@ -8,7 +8,7 @@ in-flight fingerprint table (64 sets by 4 ways in 8 SRAMs) and `LANES` verify
 lanes (`dve_lane`, hardened once and placed `LANES` times, two 256x128 SRAMs
 each), in ASAP7 at 1.0 GHz. It is built with `LANES` = 3.
 
-![Placed top level: three lanes along the south edge, the four fingerprint ways along the north edge](runs/dve-placed.png)
+![Routed top level in the base outline, third pass (RTL 3fb275d): three lanes along the south edge, the four fingerprint ways along the north edge, metal up to M7](runs/dve-base-routed.png)
 
 The design is **not signed off**. The third pass (RTL 3fb275d, runs of
 2026-12-23, record `runs/2026-12-23-third-pass.rst`) rebuilt both levels from
@@ -37,20 +37,20 @@ the second RTL ef8c7fb.
 | Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, lane | clean | all pass | lane sign-off run, third pass, 3fb275d |
 | Lane power at TT | | 31.5 mW | lane sign-off run, third pass, 3fb275d |
 | Static IR drop, lane | at most 1% | 0.27% (1.88 mV) | lane sign-off run, third pass, 3fb275d |
-| Setup at SS and hold at FF, routed top | 0 ps | setup +15.4 ps, hold -0.017 ps (1 of 20,309 endpoints, a scan input) | top sign-off run, second pass, ef8c7fb |
-| Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | slew: 2 pins over at SS (388.2 ps against 320), 4 clock pins over at TT (155.5 ps against 60); the rest pass | top sign-off run, second pass, ef8c7fb |
+| Setup at SS and hold at FF, routed top | 0 ps | setup +5.4 ps, hold +8.3 ps, both modes | top sign-off run, third pass, 3fb275d |
+| Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | slew: 10 pins over at SS (363.6 ps against 320), 8 of them the leaf buffers on one clock net that crosses an SRAM; clock slew 1 pin at TT (71.9 ps against 60); port skew 141.4 ps at SS against 50; routing, LVS, equivalence, gate-level simulation pass | top sign-off run, third pass, 3fb275d |
 | Top power at TT (three lanes counted at their own run) | | 162.2 mW | top sign-off run, second pass, ef8c7fb |
-| Flat timing over both levels | 0 ps | setup +12.0 ps at SS, hold +3.9 ps at FF, both modes | `make -f checks/levels.mk flat-timing`, second pass |
-| Lane boundary budget (review finding R8): lane 250 ps, top 650 ps, 100 ps kept | each held | lane 220.4 ps, top 605.6 ps; kept 100 ps exceeded on 240 of 1,332 paths (largest 119.5 ps) | `flat-timing`, second pass |
-| Clock insertion and skew over both levels | 300 ps, 40 ps at SS | insertion 475.4 ps (mean 394.4), skew 120.4 ps at SS | `make -f checks/levels.mk clock-tree`, second pass |
+| Flat timing over both levels | 0 ps | setup +4.9 ps at SS, hold +6.3 ps at FF, both modes | `make -f checks/levels.mk flat-timing`, third pass |
+| Lane boundary budget (review finding R8): lane 250 ps, top 650 ps, 100 ps kept | each held | lane 185.3 ps, top 617.5 ps; kept 100 ps exceeded on 134 of 1,332 paths (largest 111.6 ps) | `flat-timing`, third pass |
+| Clock insertion and skew over both levels | 300 ps, 40 ps at SS | insertion 545.6 ps (mean 399.7), skew 173.3 ps at SS | `make -f checks/levels.mk clock-tree`, third pass |
 | Throughput, `cycles_per_chunk * min(16, 5*LANES) / 4096` | at most 1 | 0.986 (269.4 cycles at 3 lanes) | bench workload run, eb322e0 |
 | Pass-through latency without contention | at most 4 cycles | 4 | bench misses run |
 | Outline, width to height | 1.4:1 | 302.4 x 216.0 um (1.40); south 302.4 x 196.56 um | floorplan, third pass, 3fb275d |
-| Utilization at the base outline | 50% | 52.4% placed (third pass, 3fb275d); 54.5% final (second pass, over by 1.5 points beyond the check's 3) | `checks/utilization.tcl` |
+| Utilization at the base outline | 50% | 52.4% placed, 54.8% final (over by 1.8 points beyond the check's 3) | `checks/utilization.tcl`, third pass, 3fb275d |
 | Utilization at the south outline | 55% | 57.6% placed | `checks/utilization.tcl`, third pass, 3fb275d |
 | Pins at the same offsets from the north-west corner in both outlines | 0 moved | 1,004 compared, 0 moved | `checks/pin_offsets.tcl` on the placed databases, third pass |
 | West and east pins in the northern 80% of the south outline | at most 155.5 um from north | west 125.0 um, east 53.0 um | floorplan |
-| SLVT share | at most 25% | top 0.3%, lane 2.0%, total 1.5% | `checks/slvt_share.tcl`, final, second pass |
+| SLVT share | at most 25% | top 0.7%, lane 2.0%, total 1.6% | `checks/slvt_share.tcl`, final, third pass |
 | Static IR drop, top, fed at the package model's bump sites | at most 2% | VDD 0.75%, VSS 1.33% | top sign-off run, second pass, ef8c7fb |
 | Static IR drop, levels summed | at most 3% | VDD 1.05%, VSS 1.66% | `make -f checks/levels.mk ir-total`, second pass |
 | Signal layers | M1 to M7 | M2 to M7 set in the flow | floorplan |
@@ -90,22 +90,31 @@ scan-flush`: 24 chains, longest 947 flops). The worst paths of each mode and
 corner are in `runs/dve-base-worst-paths-second-pass.txt`, the level checks'
 output in `runs/dve-levels-second-pass.txt`.
 
-In the third pass the top in the base outline went through the tree, global
-route (0 overflow) and detailed route (0 router, 0 antenna violations) on
-RTL 3fb275d; its post-route repair found setup -47.2 ps and 9 pins over the
-slew limit, 8 of them on one clock net of the fingerprint ways' tree that
-crosses an SRAM (record of the third pass).
+Closed at the top in the third pass (outline base, RTL 3fb275d; record
+`runs/2026-12-23-third-pass.rst`): clock tree, global route without overflow,
+detailed route and post-route repair with 0 router and 0 antenna violations,
+GDS, hand-off views, setup (+5.4 ps at SS) and hold (+8.3 ps at FF) in both
+modes at sign-off, and the sign-off checks of size, structure, placement,
+grid, crossings, coverage, equivalence, RTL and gate-level simulation,
+parasitics, corners, macros, power, IR drop at the bump sites, constraints,
+exceptions, SDC, routing, LVS and mutants. Flat timing over both levels
+passes in both modes, and the scan chains of the final netlists flush (`make
+scan-flush`: 24 chains, longest 947 flops). The worst paths of each mode and
+corner are in `runs/dve-base-worst-paths-third-pass.txt`, the level checks'
+output in `runs/dve-levels-third-pass.txt`.
 
 Open, each with its row in `signoff/pending`:
 
 - The lane's cell count over the size bar (27,697 against 25,500) and its
   mutant score (25 of 30, 26 needed); the five survivors are listed with the
   reason no legal traffic shows each.
-- The top in the base outline: its complete sign-off run on RTL 3fb275d; the
-  clock net of the fingerprint ways' tree whose driver stands west of way 2's
-  SRAM and whose eight leaves stand east of it (360 ps of slew at SS), which
-  the tree stage must fix; the register `fp_wdata[78]` that stays 48.8 um
-  from its leaf buffer.
+- The top in the base outline: one net of the fingerprint ways' clock tree
+  whose driver stands west of way 2's SRAM and whose eight leaf buffers stand
+  east of it crosses the SRAM; its leaves read 363.6 ps of slew at SS against
+  320, and the registers under them are clocked up to 141.4 ps after the port
+  registers' mean (port skew limit 50). One register stands 24.6 um from its
+  leaf and reads 71.9 ps of clock slew at TT against 60. The tree stage must
+  place that buffer with its leaves.
 - The south outline: its global route does not converge. The overflow lies
   over the two inner fingerprint ways and the band beneath them
   (`runs/dve-south-grt-overflow.txt`); neither routability-driven placement
