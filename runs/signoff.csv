@@ -2,20 +2,20 @@ name,figure,value
 dve-base,bench_cycles_per_chunk,269.4
 dve-base,bench_lanes,3
 dve-base,bench_throughput_ratio,0.987
-dve-base,cell_area_um2,6917.85
+dve-base,cell_area_um2,7452.8
 dve-base,chunk_interval_ratio,0.986572
-dve-base,core_area_um2,63592
-dve-base,die_area_um2,64018.6
-dve-base,excepted_endpoints,4224
-dve-base,exceptions,17
-dve-base,hold_slack_ns,-1.7e-05
-dve-base,max_delays_ns,6
+dve-base,core_area_um2,64806.1
+dve-base,die_area_um2,65318.4
+dve-base,excepted_endpoints,6370
+dve-base,exceptions,20
+dve-base,hold_slack_ns,0.008294
+dve-base,max_delays_ns,16
 dve-base,period_ns,1
-dve-base,power_mw,162.184
-dve-base,setup_slack_ns,0.015369
+dve-base,power_mw,163.246
+dve-base,setup_slack_ns,0.005384
 dve-base,synth_cells,31895
 dve-base,timed_endpoints,41139
-dve-base,wire_length_um,529404
+dve-base,wire_length_um,550282
 dve_lane,bench_cycles_per_chunk,269.4
 dve_lane,bench_lanes,3
 dve_lane,bench_throughput_ratio,0.987

@@ -15,13 +15,15 @@ The design is **not signed off**. The third pass (RTL 3fb275d, runs of
 an empty build folder. The lane is routed, repaired after routing, streamed
 to GDS and judged by a complete sign-off run, which is open on two items
 only: its cell count over the size bar and its mutant score one short. The
-top in the base outline is routed with 0 router and 0 antenna violations and
-repaired after routing; its figures below that name the third pass come from
-that database. The south outline is placed and clock-tree'd, but its global
-route does not converge (20,953 overflow, over the two inner fingerprint
-ways and the band beneath them), so it is not routed. The second pass's
-figures (RTL ef8c7fb) stand where the third pass has none yet, each row
-naming its run. Every open item is listed in `signoff/pending`.
+top in the base outline is routed, repaired after routing, streamed to GDS
+and judged by a complete sign-off run in both modes: setup and hold pass,
+and it is open on the clock slew, port skew and data slew of one clock net
+of the fingerprint ways' tree that crosses an SRAM, and on the lane's open
+run. That run's one failure was a pending row of the second pass under which
+nothing failed any more; the row is removed. The south outline is placed and
+clock-tree'd, but its global route does not converge (20,953 overflow, over
+the two inner fingerprint ways and the band beneath them), so it is not
+routed. Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -38,8 +40,8 @@ the second RTL ef8c7fb.
 | Lane power at TT | | 31.5 mW | lane sign-off run, third pass, 3fb275d |
 | Static IR drop, lane | at most 1% | 0.27% (1.88 mV) | lane sign-off run, third pass, 3fb275d |
 | Setup at SS and hold at FF, routed top | 0 ps | setup +5.4 ps, hold +8.3 ps, both modes | top sign-off run, third pass, 3fb275d |
-| Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | slew: 10 pins over at SS (363.6 ps against 320), 8 of them the leaf buffers on one clock net that crosses an SRAM; clock slew 1 pin at TT (71.9 ps against 60); port skew 141.4 ps at SS against 50; routing, LVS, equivalence, gate-level simulation pass | top sign-off run, third pass, 3fb275d |
-| Top power at TT (three lanes counted at their own run) | | 162.2 mW | top sign-off run, second pass, ef8c7fb |
+| Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | slew: 10 pins over at SS (363.6 ps against 320), 8 of them the leaf buffers on one clock net that crosses an SRAM; clock slew 1 pin at TT (71.9 ps against 60); port skew 141.4 ps at SS against 50; routing, DRC, LVS, equivalence, gate-level simulation pass | top sign-off run, third pass, 3fb275d |
+| Top power at TT (three lanes counted at their own run) | | 163.2 mW | top sign-off run, third pass, 3fb275d |
 | Flat timing over both levels | 0 ps | setup +4.9 ps at SS, hold +6.3 ps at FF, both modes | `make -f checks/levels.mk flat-timing`, third pass |
 | Lane boundary budget (review finding R8): lane 250 ps, top 650 ps, 100 ps kept | each held | lane 185.3 ps, top 617.5 ps; kept 100 ps exceeded on 134 of 1,332 paths (largest 111.6 ps) | `flat-timing`, third pass |
 | Clock insertion and skew over both levels | 300 ps, 40 ps at SS | insertion 545.6 ps (mean 399.7), skew 173.3 ps at SS | `make -f checks/levels.mk clock-tree`, third pass |
@@ -51,11 +53,11 @@ the second RTL ef8c7fb.
 | Pins at the same offsets from the north-west corner in both outlines | 0 moved | 1,004 compared, 0 moved | `checks/pin_offsets.tcl` on the placed databases, third pass |
 | West and east pins in the northern 80% of the south outline | at most 155.5 um from north | west 125.0 um, east 53.0 um | floorplan |
 | SLVT share | at most 25% | top 0.7%, lane 2.0%, total 1.6% | `checks/slvt_share.tcl`, final, third pass |
-| Static IR drop, top, fed at the package model's bump sites | at most 2% | VDD 0.75%, VSS 1.33% | top sign-off run, second pass, ef8c7fb |
-| Static IR drop, levels summed | at most 3% | VDD 1.05%, VSS 1.66% | `make -f checks/levels.mk ir-total`, second pass |
+| Static IR drop, top, fed at the package model's bump sites | at most 2% | VDD 0.82%, VSS 1.45% | top sign-off run, third pass, 3fb275d |
+| Static IR drop, levels summed | at most 3% | VDD 1.09%, VSS 1.71% | `make -f checks/levels.mk ir-total`, third pass |
 | Signal layers | M1 to M7 | M2 to M7 set in the flow | floorplan |
 | Size | about 50,000 placed instances | 124,945 (top 35,917 and 3 lanes of 29,676) | placed, third pass, 3fb275d |
-| Top cell count (buffers and ties aside) | at most 48,000 (32,000 planned) | 31,659 | top sign-off run, second pass, ef8c7fb |
+| Top cell count (buffers and ties aside) | at most 48,000 (32,000 planned) | 31,659 | top sign-off run, third pass, 3fb275d |
 | Testbench, 11 runs | all pass | 11 of 11 | `tb/run.sh`, 3fb275d |
 | Coverage (lines, branches) | 90% | top 99.7%, 99.5% (161eb22); lane 99.5%, 99.3% (3fb275d) | sign-off function runs, 161eb22; lane sign-off run, third pass |
 | Mutants (all, control) | 26 of 30, 14 of 20 | top 28 and 19; lane 25 and 20 (open) | sign-off function runs and lane sign-off run, 3fb275d |
@@ -97,7 +99,8 @@ GDS, hand-off views, setup (+5.4 ps at SS) and hold (+8.3 ps at FF) in both
 modes at sign-off, and the sign-off checks of size, structure, placement,
 grid, crossings, coverage, equivalence, RTL and gate-level simulation,
 parasitics, corners, macros, power, IR drop at the bump sites, constraints,
-exceptions, SDC, routing, LVS and mutants. Flat timing over both levels
+exceptions, SDC, routing, DRC, LVS and mutants. The summed IR drop is
+within 3% (VDD 1.09%, VSS 1.71%). Flat timing over both levels
 passes in both modes, and the scan chains of the final netlists flush (`make
 scan-flush`: 24 chains, longest 947 flops). The worst paths of each mode and
 corner are in `runs/dve-base-worst-paths-third-pass.txt`, the level checks'
