@@ -24,7 +24,17 @@ ef8c7fb     placed     +2.7       0           -9.7       n/a       n/a    28,891
 ef8c7fb     tree       +6.9       0           +13.4      n/a       n/a    32,046  76.7%
 ef8c7fb     grt        +27.4      0           +14.4      0         n/a    32,161  76.8%
 ef8c7fb     routed     +18.9      0           +5.6       0         0      32,161  76.8%
+3fb275d     placed     -0.9       -0.9        -8.9       n/a       n/a    29,676  73.1%
+3fb275d     tree       -38.7      -249.5      +13.8      n/a       n/a    32,860  76.4%
+3fb275d     grt        +13.6      0           +15.0      0         n/a    32,956  76.5%
+3fb275d     routed     +14.9      0           +9.1       0         0      32,969  76.5%
 ==========  =========  =========  ==========  =========  ========  =====  ======  =====
+
+The 3fb275d rows are the third pass (record ``2026-12-23-third-pass.rst``),
+utilization the stage reports'. Its routed row is the post-route repair's own
+extraction before repair; with 30 ps of setup in hand (flow 31c612c) the
+repair routed the lane again with 0 router and 0 antenna violations, and the
+sign-off run read setup +6.8 ps and hold +8.6 ps.
 
 The ef8c7fb rows are the second pass (flow at commit 1418cb5). Its routed row
 is the post-route repair's own extraction (``eco_extracted.txt``), which also
@@ -49,7 +59,20 @@ ef8c7fb     3      placed     +8.4       0           -122.1     n/a       n/a   
 ef8c7fb     3      tree       +24.4      0           +8.1       n/a       n/a    43,118  52.5%
 ef8c7fb     3      grt        +30.0      0           +9.3       0         n/a    44,950  52.9%
 ef8c7fb     3      routed     +3.4       0           +2.4       0         0      45,342  54.5%
+3fb275d     3      placed     +2.3       0           -123.1     n/a       n/a    35,917  52.4%
+3fb275d     3      tree       +52.1      0           +4.4       n/a       n/a    43,054  52.0%
+3fb275d     3      grt        -6.0       -10.6       -1.5       0         n/a    49,805  53.3%
+3fb275d     3      routed     -47.2      n/a         +5.1       0         0      50,125  54.8%
 ==========  =====  =========  =========  ==========  =========  ========  =====  ======  =====
+
+The 3fb275d rows are the third pass in the base outline (record
+``2026-12-23-third-pass.rst``): placed utilization ``checks/utilization.tcl``'s
+with the final lanes, tree and grt the stage reports'. The routed row is the
+post-route repair's own extraction before repair, with the final database's
+cell count and utilization; the repair then routed every net again with 0
+router and 0 antenna violations, and the sign-off run read setup +5.4 ps and
+hold +8.3 ps (``dve-base-signoff-third-pass.txt``). The south outline has no
+row past its tree (its figures are in the record).
 
 The ef8c7fb tree and grt rows are the top's second pass with flow commit b882b8e
 (the SRAM clock feed of the tree stage, hold kept at 10 ps) built against
