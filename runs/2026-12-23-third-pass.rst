@@ -173,3 +173,37 @@ outline needs a floorplan change that gives the middle of the die more
 horizontal room or less horizontal traffic, for example the write data's
 register between the inner ways, or the meta SRAMs out of the band. It has
 not been made.
+
+Top, base outline: sign-off
+---------------------------
+
+The repair routed every net again with 0 router and 0 antenna violations.
+``make signoff-top-base`` (excerpt ``dve-base-signoff-third-pass.txt``):
+25 checks passed, among them size (31,659 logic cells against 48,000), DRC,
+LVS, equivalence, gate-level simulation, RTL, coverage, mutants, power
+(163.2 mW at TT, the lanes at their own run) and IR drop at the bump sites
+(VDD 0.82%, VSS 1.45%). Setup +5.4 ps at SS (``u_ntc_q.rt_ptr[1]_reg`` to
+``u_fpt.g_way[0].u_way.fp_wdata[37]_reg``) and hold +8.3 ps at FF, both
+modes (``dve-base-worst-paths-third-pass.txt``). Open:
+
+- electrical: 10 pins over the 320 ps slew limit at SS, 9 at TT and FF;
+  8 are the leaf buffers of the clock net described above (worst 363.6 ps
+  at SS).
+- clocks: port skew 141.4 ps at SS against 50 (``fp_l2[238]`` of way 2,
+  under one of those leaves, 545.5 ps against a mean of 404.1), 133.5 at TT,
+  129.4 at FF; clock slew 71.9 ps at TT against 60 at
+  ``u_fpt.s4_set[1]_reg``, which stands 24.6 um from its leaf, just inside
+  the 25 um at which the tree stage moves a register.
+- levels: the lane's run is open.
+
+Its verdict was FAIL on one item: the second pass's pending row for slack,
+under which nothing failed any more. The row is removed.
+
+Level checks (``dve-levels-third-pass.txt``): flat timing passes in both
+modes (setup +4.9 ps at SS, hold +6.3 ps at FF); the lane boundary's kept
+100 ps is exceeded on 134 of 1,332 paths (largest 111.6 ps), the lane's
+250 ps and the top's 650 ps hold (185.3 and 617.5 ps); clk insertion 545.6 ps
+at SS and skew 173.3 ps against 300 and 40; summed IR drop VDD 1.09%, VSS
+1.71% against 3%; utilization 54.8% of the base core, more than 3 points from
+50%; SLVT 1.6% in total; ``make scan-flush`` passes (24 chains, longest 947
+flops).
