@@ -178,8 +178,7 @@ Top, base outline: sign-off
 ---------------------------
 
 The repair routed every net again with 0 router and 0 antenna violations.
-``make signoff-top-base`` (excerpt ``dve-base-signoff-third-pass.txt``):
-25 checks passed, among them size (31,659 logic cells against 48,000), DRC,
+``make signoff-top-base``: 25 checks passed, among them size (31,659 logic cells against 48,000), DRC,
 LVS, equivalence, gate-level simulation, RTL, coverage, mutants, power
 (163.2 mW at TT, the lanes at their own run) and IR drop at the bump sites
 (VDD 0.82%, VSS 1.45%). Setup +5.4 ps at SS (``u_ntc_q.rt_ptr[1]_reg`` to
@@ -196,8 +195,11 @@ modes (``dve-base-worst-paths-third-pass.txt``). Open:
   the 25 um at which the tree stage moves a register.
 - levels: the lane's run is open.
 
-Its verdict was FAIL on one item: the second pass's pending row for slack,
-under which nothing failed any more. The row is removed.
+That run's verdict was FAIL on one item: the second pass's pending row for
+slack, under which nothing failed any more. With the row removed, the same
+command run again on the same database (``--out build/signoff-rerun``,
+``-j 8``) gave SIGNOFF OPEN: 26 passed; open: clocks, electrical, levels,
+with the same figures; ``dve-base-signoff-third-pass.txt`` is that run.
 
 Level checks (``dve-levels-third-pass.txt``): flat timing passes in both
 modes (setup +4.9 ps at SS, hold +6.3 ps at FF); the lane boundary's kept

@@ -19,8 +19,7 @@ top in the base outline is routed, repaired after routing, streamed to GDS
 and judged by a complete sign-off run in both modes: setup and hold pass,
 and it is open on the clock slew, port skew and data slew of one clock net
 of the fingerprint ways' tree that crosses an SRAM, and on the lane's open
-run. That run's one failure was a pending row of the second pass under which
-nothing failed any more; the row is removed. The south outline is placed and
+run (SIGNOFF OPEN, 26 checks passed). The south outline is placed and
 clock-tree'd, but its global route does not converge (20,953 overflow, over
 the two inner fingerprint ways and the band beneath them), so it is not
 routed. Every open item is listed in `signoff/pending`.
