@@ -84,6 +84,14 @@ include flow/backend.mk
 ci:
 	tests/ci.sh
 
+# WHOLE SIGN-OFF
+# Lane and both outlines from their netlists to GDS, the sign-off command at
+# each level and outline, hand-off views, pictures and the project's own
+# checks on the final databases (flow/release.sh; about six hours).
+.PHONY: signoff
+signoff:
+	flow/release.sh
+
 # MODEL
 # The table protocol's Murphi models, outside CI.
 .PHONY: model

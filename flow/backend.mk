@@ -6,6 +6,10 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 KLAYOUT := klayout -zz
 BACKEND := flow/common/backend.tcl flow/common/platform.tcl
 NICE_OPENROAD := nice $(OPENROAD)
+# Sessions that run the detailed router hold up to about 28 GB each at the
+# top, so with 47 GB on this machine they run one at a time: each takes this
+# lock for the whole session. The other stages run beside them.
+ROUTE_LOCK := flock build/detailed_route.lock
 
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -24,20 +28,20 @@ $(LANE)/grt.odb: $(LANE)/cts.odb flow/dve_lane/global_route.tcl
 	$(NICE_OPENROAD) flow/dve_lane/global_route.tcl 2>&1 | tee $(LANE)/grt.log
 
 $(LANE)/route.odb: $(LANE)/grt.odb flow/dve_lane/route.tcl
-	$(NICE_OPENROAD) flow/dve_lane/route.tcl 2>&1 | tee $(LANE)/route.log
+	$(ROUTE_LOCK) $(NICE_OPENROAD) flow/dve_lane/route.tcl 2>&1 | tee $(LANE)/route.log
 
 # Post-route repair: extraction in one session, repair and routing of the
 # changes in the next (flow/common/eco.tcl).
 $(LANE)/eco.odb: $(LANE)/route.odb flow/dve_lane/eco.tcl flow/common/eco.tcl
 	ECO_STEP=extract $(NICE_OPENROAD) flow/dve_lane/eco.tcl 2>&1 | tee $(LANE)/eco_extract.log
-	ECO_STEP=repair $(NICE_OPENROAD) flow/dve_lane/eco.tcl 2>&1 | tee $(LANE)/eco_repair.log
+	ECO_STEP=repair $(ROUTE_LOCK) $(NICE_OPENROAD) flow/dve_lane/eco.tcl 2>&1 | tee $(LANE)/eco_repair.log
 
 # Last repair on the routed database: extraction as sign-off extracts, then
 # Vt swaps for setup, buffers for slew and larger clock buffers, with only
 # the changed nets routed again (flow/common/patch.tcl).
 $(LANE)/patch.odb: $(LANE)/eco.odb flow/dve_lane/patch.tcl flow/common/patch.tcl
 	ECO_STEP=extract $(NICE_OPENROAD) flow/dve_lane/patch.tcl 2>&1 | tee $(LANE)/patch_extract.log
-	ECO_STEP=patch $(NICE_OPENROAD) flow/dve_lane/patch.tcl 2>&1 | tee $(LANE)/patch.log
+	ECO_STEP=patch $(ROUTE_LOCK) $(NICE_OPENROAD) flow/dve_lane/patch.tcl 2>&1 | tee $(LANE)/patch.log
 
 $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(LANE)/patch.odb flow/dve_lane/finish.tcl
 	$(NICE_OPENROAD) flow/dve_lane/finish.tcl 2>&1 | tee $(LANE)/finish.log
@@ -93,21 +97,21 @@ build/dve-$(1)/grt.odb: build/dve-$(1)/cts.odb $$(LANE_VIEWS_SUM) flow/dve/globa
 	OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/global_route.tcl 2>&1 | tee $$(@D)/grt.log
 
 build/dve-$(1)/route.odb: build/dve-$(1)/grt.odb $$(LANE_VIEWS_SUM) flow/dve/route.tcl
-	OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/route.tcl 2>&1 | tee $$(@D)/route.log
+	OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/route.tcl 2>&1 | tee $$(@D)/route.log
 
 build/dve-$(1)/eco.odb: build/dve-$(1)/route.odb $$(LANE_VIEWS_SUM) flow/dve/eco.tcl flow/common/eco.tcl
 	ECO_STEP=extract OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $$(@D)/eco_extract.log
-	ECO_STEP=repair OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $$(@D)/eco_repair.log
+	ECO_STEP=repair OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $$(@D)/eco_repair.log
 
 build/dve-$(1)/patch.odb: build/dve-$(1)/eco.odb $$(LANE_VIEWS_SUM) flow/dve/patch.tcl flow/common/patch.tcl
 	ECO_STEP=extract OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch_extract.log
-	ECO_STEP=patch OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch.log
+	ECO_STEP=patch OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch.log
 
 # A second round on the first round's routed database: the top's first
 # round left one slew pin and two clock pins over their limits.
 build/dve-$(1)/patch2.odb: build/dve-$(1)/patch.odb flow/dve/patch.tcl flow/common/patch.tcl
 	PATCH_ROUND=2 ECO_STEP=extract OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch2_extract.log
-	PATCH_ROUND=2 ECO_STEP=patch OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch2.log
+	PATCH_ROUND=2 ECO_STEP=patch OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch2.log
 
 build/dve-$(1)/final.odb build/dve-$(1)/final.def build/dve-$(1)/final.v build/dve-$(1)/final.spef &: build/dve-$(1)/patch2.odb flow/dve/finish.tcl
 	OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/finish.tcl 2>&1 | tee $$(@D)/finish.log
@@ -186,9 +190,12 @@ $(eval $(call top_backend,south,$(SOUTH)))
 # Shifts every chain of the final netlists against the stitch reports
 # (tests/scan/run.sh); scan-flush-cases must see each broken netlist fail.
 SCAN_FLUSH_INPUTS = $(BASE)/final.v $(LANE)/final.v $(TOP)/scan_chains.txt $(LANE)/scan_chains.txt
-.PHONY: scan-flush scan-flush-cases scan-flush-placed-cases
+.PHONY: scan-flush scan-flush-south scan-flush-cases scan-flush-placed-cases
 scan-flush: $(BASE)/final.v $(LANE)/final.v
 	tests/scan/run.sh --out build/scan/flush $(SCAN_FLUSH_INPUTS)
+
+scan-flush-south: $(SOUTH)/final.v $(LANE)/final.v
+	tests/scan/run.sh --out build/scan/flush-south $(SOUTH)/final.v $(LANE)/final.v $(SOUTH)/scan_chains.txt $(LANE)/scan_chains.txt
 
 scan-flush-cases: $(BASE)/final.v $(LANE)/final.v
 	tests/scan/run.sh --expect-fail --out build/scan/cases $(SCAN_FLUSH_INPUTS)
