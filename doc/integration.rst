@@ -296,7 +296,16 @@ lanes' layout, ``dve_func.sdc``, ``dve_shift.sdc``, and the lane's
 ``dve_lane.v`` and ``dve_lane.spef`` for flat timing.
 ``make top-south-handoff`` writes the same into ``build/dve-south/handoff/``,
 and ``top-handoff`` is the base outline's. The top's Liberty views, like the
-lane's, are written one corner a session, with both modes in one model.
+lane's, are written one corner a session, with both modes in one model. The
+kit's extraction rules have one RC set, so one SPEF serves SS, TT and FF, as
+it does in sign-off.
+
+``make signoff`` runs all of it from the netlists on: the lane and both
+outlines to GDS, the sign-off command at each level and outline with
+``--record``, the hand-off views, the routed pictures and the project's own
+checks on the final databases; ``build/release/summary.txt`` lists each step
+with its result and the wall time. Detailed routes run one at a time, since
+a top's route holds up to about 28 GB.
 
 Sign-off is run from the repository's root:
 

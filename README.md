@@ -186,6 +186,10 @@ broken netlists on the placed netlists, and the sign-off function checks
 `lane-views`, then `lane-cts`, `lane-grt`, `lane-route`, `lane-eco` (post-route
 repair), `lane-patch` (the patch stage on the repaired database), `lane-final`, `lane-gds`, `lane-handoff`, and the same with `top-`;
 `signoff-lane` and `signoff-top` run the sign-off command with `--record`;
+`make signoff` builds the lane and both outlines to GDS, runs the sign-off
+command at each level and outline, the hand-off views, the pictures and the
+own checks on the final databases, and lists each step's result and the wall
+time in `build/release/summary.txt` (`flow/release.sh`);
 `make model` runs the two Murphi models of the table protocol (outside CI, about six minutes);
 `scan-flush` and `scan-flush-cases` shift the final netlists' chains;
 `make -f checks/levels.mk flat-timing clock-tree ir-total` runs the checks over
