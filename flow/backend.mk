@@ -32,14 +32,14 @@ $(LANE)/route.odb: $(LANE)/grt.odb flow/dve_lane/route.tcl
 
 # Post-route repair: extraction in one session, repair and routing of the
 # changes in the next (flow/common/eco.tcl).
-$(LANE)/eco.odb: $(LANE)/route.odb flow/dve_lane/eco.tcl flow/common/eco.tcl
+$(LANE)/eco.odb: $(LANE)/route.odb flow/dve_lane/eco.tcl flow/common/eco.tcl flow/common/route_changed.tcl
 	ECO_STEP=extract $(NICE_OPENROAD) flow/dve_lane/eco.tcl 2>&1 | tee $(LANE)/eco_extract.log
 	ECO_STEP=repair $(ROUTE_LOCK) $(NICE_OPENROAD) flow/dve_lane/eco.tcl 2>&1 | tee $(LANE)/eco_repair.log
 
 # Last repair on the routed database: extraction as sign-off extracts, then
 # Vt swaps for setup, buffers for slew and larger clock buffers, with only
 # the changed nets routed again (flow/common/patch.tcl).
-$(LANE)/patch.odb: $(LANE)/eco.odb flow/dve_lane/patch.tcl flow/common/patch.tcl
+$(LANE)/patch.odb: $(LANE)/eco.odb flow/dve_lane/patch.tcl flow/common/patch.tcl flow/common/route_changed.tcl
 	ECO_STEP=extract $(NICE_OPENROAD) flow/dve_lane/patch.tcl 2>&1 | tee $(LANE)/patch_extract.log
 	ECO_STEP=patch $(ROUTE_LOCK) $(NICE_OPENROAD) flow/dve_lane/patch.tcl 2>&1 | tee $(LANE)/patch.log
 
@@ -89,7 +89,7 @@ define top_backend
 # restitched the chains crashed in repair_design (signal 11).
 build/dve-$(1)/cts.odb: $(2)/place.odb $$(LANE_VIEWS_SUM) flow/dve/cts.tcl flow/dve/clock_trunk.tcl \
   flow/dve/clock_balance.tcl flow/dve/clock_trunk_report.tcl flow/dve/cts_repair.tcl flow/scan_reorder.tcl $$(BACKEND)
-	mkdir -p $$(@D)
+	mkdir -p $$(@D)/reports
 	OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/cts.tcl 2>&1 | tee $$(@D)/cts.log
 	OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/cts_repair.tcl 2>&1 | tee $$(@D)/cts_repair.log
 
@@ -99,17 +99,17 @@ build/dve-$(1)/grt.odb: build/dve-$(1)/cts.odb $$(LANE_VIEWS_SUM) flow/dve/globa
 build/dve-$(1)/route.odb: build/dve-$(1)/grt.odb $$(LANE_VIEWS_SUM) flow/dve/route.tcl
 	OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/route.tcl 2>&1 | tee $$(@D)/route.log
 
-build/dve-$(1)/eco.odb: build/dve-$(1)/route.odb $$(LANE_VIEWS_SUM) flow/dve/eco.tcl flow/common/eco.tcl
+build/dve-$(1)/eco.odb: build/dve-$(1)/route.odb $$(LANE_VIEWS_SUM) flow/dve/eco.tcl flow/common/eco.tcl flow/common/route_changed.tcl
 	ECO_STEP=extract OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $$(@D)/eco_extract.log
 	ECO_STEP=repair OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $$(@D)/eco_repair.log
 
-build/dve-$(1)/patch.odb: build/dve-$(1)/eco.odb $$(LANE_VIEWS_SUM) flow/dve/patch.tcl flow/common/patch.tcl
+build/dve-$(1)/patch.odb: build/dve-$(1)/eco.odb $$(LANE_VIEWS_SUM) flow/dve/patch.tcl flow/common/patch.tcl flow/common/route_changed.tcl
 	ECO_STEP=extract OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch_extract.log
 	ECO_STEP=patch OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch.log
 
 # A second round on the first round's routed database: the top's first
 # round left one slew pin and two clock pins over their limits.
-build/dve-$(1)/patch2.odb: build/dve-$(1)/patch.odb flow/dve/patch.tcl flow/common/patch.tcl
+build/dve-$(1)/patch2.odb: build/dve-$(1)/patch.odb flow/dve/patch.tcl flow/common/patch.tcl flow/common/route_changed.tcl
 	PATCH_ROUND=2 ECO_STEP=extract OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch2_extract.log
 	PATCH_ROUND=2 ECO_STEP=patch OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch2.log
 

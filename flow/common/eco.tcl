@@ -1,6 +1,6 @@
 # Post-route repair. The level's script sets stage_dir, block_views and
-# max_utilization, may set eco_max_wire_um and layer_adjustments (as layer
-# and adjustment pairs), and sources this file. With
+# max_utilization, may set eco_max_wire_um, layer_adjustments (as layer
+# and adjustment pairs) and eco_reroute (below), and sources this file. With
 # ECO_STEP=extract it extracts the routed database and times it as sign-off
 # does; with ECO_STEP=repair it repairs what that timing failed and routes
 # the changes. They are separate sessions because extraction drops the
@@ -9,6 +9,7 @@
 # keeps the stored guides and routes its changes incrementally.
 source $flow_dir/common/backend.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/route_changed.tcl
 set ::clock_tree_built 1
 set route_spef $stage_dir/route.spef
 
@@ -132,12 +133,23 @@ if {$failing} {
       }
     }
   }
-  # Routing only the changed nets stopped on a pin of an untouched net that
-  # found no access point (DRT-1231, on the routed lane). So every signal
-  # net is routed again along its kept guides, which also takes the changed
-  # nets' new guides.
+  # The level's eco_reroute chooses which nets lose their wires: "changed"
+  # (the default) routes only the changed nets again, and the others keep
+  # their wires (flow/common/route_changed.tcl, which also handles DRT-1231
+  # on a pin of an unchanged net); "all" routes every signal net again along
+  # its kept guides, which also takes the changed nets' new guides.
+  if {![info exists eco_reroute]} {
+    set eco_reroute changed
+  }
   set rerouted 0
-  foreach net [$block getNets] {
+  if {$eco_reroute eq "changed"} {
+    set nets [dict values $touched]
+  } elseif {$eco_reroute eq "all"} {
+    set nets [$block getNets]
+  } else {
+    error "eco: eco_reroute is $eco_reroute, not changed or all"
+  }
+  foreach net $nets {
     if {[$net isSpecial]} {
       continue
     }
@@ -163,7 +175,8 @@ if {$failing} {
   filler_placement $fillers
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set retries [route_changed_nets $reports/eco_drc.rpt]
+  puts "eco: detailed route ended after $retries restarts"
   check_antennas -report_file $reports/eco_antennas.txt
   save_stage eco
 } else {

@@ -19,6 +19,7 @@
 # its first registers changes its timing views, and with them every stage of
 # the level above from the tree on.
 source $flow_dir/common/backend.tcl
+source $flow_dir/common/route_changed.tcl
 set ::clock_tree_built 1
 set reports $stage_dir/reports
 file mkdir $reports
@@ -447,51 +448,7 @@ foreach vt {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-# The incremental detailed route can stop with DRT-1231 on a pin of a net
-# that was not touched (a pin next to a moved or new cell loses its access
-# point). The database keeps its wires when the router stops, so the wires of
-# every net on that pin's cell are taken off too, and the route runs again,
-# up to four times. Any other error, or DRT-1231 on a pin already handled,
-# stops the stage.
-proc access_point_pins {text} {
-  set pins {}
-  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] {
-    lappend pins [string map {\\ {}} $pin]
-  }
-  return $pins
-}
 if {[dict size $touched] > 0} {
-  set freed {}
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/${patch_name}_drc.rpt -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [access_point_pins "$route_log\n$message"]
-    if {[llength $pins] == 0 || $attempt >= 4} {
-      error "patch: detailed route stopped (attempt $attempt): $message"
-    }
-    foreach pin $pins {
-      if {[dict exists $freed $pin]} {
-        error "patch: DRT-1231 again on $pin after its cell's nets were taken off"
-      }
-      dict set freed $pin 1
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        error "patch: DRT-1231 names $pin, whose cell is not in the database"
-      }
-      set names {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          lappend names [$net getName]
-        }
-      }
-      puts "patch: DRT-1231 on $pin (attempt $attempt): wires taken off [llength $names] nets of [$inst getName]: $names"
-    }
-  }
+  route_changed_nets $reports/${patch_name}_drc.rpt
 }
 write_db $stage_dir/$patch_name.odb
