@@ -176,7 +176,24 @@ if {$failing} {
   global_connect
   check_placement -verbose
   set retries [route_changed_nets $reports/eco_drc.rpt]
-  puts "eco: detailed route ended after $retries restarts"
+  set violations [drc_violations $reports/eco_drc.rpt]
+  puts "eco: detailed route ended after $retries restarts with $violations violations"
+  # Routing only the changed nets can leave violations that the router does
+  # not clear (the lane, probed so: 139 shorts, unchanged over 60
+  # iterations). Then every signal net is routed again along its guides.
+  if {$violations > 0 && $eco_reroute eq "changed"} {
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    puts "eco: $violations violations left, so all $rerouted routed nets are routed again"
+    set retries [route_changed_nets $reports/eco_drc.rpt]
+    set violations [drc_violations $reports/eco_drc.rpt]
+    puts "eco: full detailed route ended after $retries restarts with $violations violations"
+  }
   check_antennas -report_file $reports/eco_antennas.txt
   save_stage eco
 } else {

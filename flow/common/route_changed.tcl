@@ -23,6 +23,8 @@ proc route_changed_nets {drc_report} {
   set block [ord::get_db_block]
   set freed {}
   for {set attempt 1} {1} {incr attempt} {
+    # A report left from an earlier run must not be read as this one's.
+    file delete -force $drc_report
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
     set route_log [utl::teeStringEnd]
@@ -59,4 +61,16 @@ proc route_changed_nets {drc_report} {
       puts "route_changed_nets: DRT-1231 on $pin (attempt $attempt): wires taken off [llength $names] nets of [$inst getName]: $names"
     }
   }
+}
+
+# The number of violations in a report of detailed_route -output_drc; a
+# missing report is an error.
+proc drc_violations {report} {
+  if {![file exists $report]} {
+    error "drc_violations: no report $report"
+  }
+  set input [open $report]
+  set count [regexp -all -line {^violation type:} [read $input]]
+  close $input
+  return $count
 }
