@@ -180,8 +180,9 @@ if {$failing} {
   puts "eco: detailed route ended after $retries restarts with $violations violations"
   # Routing only the changed nets can leave violations that the router does
   # not clear (the lane, probed so: 139 shorts, unchanged over 60
-  # iterations). Then every signal net is routed again along its guides.
-  if {$violations > 0 && $eco_reroute eq "changed"} {
+  # iterations). Then every signal net is routed again along its guides,
+  # unless route_changed_nets has already done so after DRT-1231.
+  if {$violations > 0 && $eco_reroute eq "changed" && $retries == 0} {
     set rerouted 0
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {

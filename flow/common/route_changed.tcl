@@ -4,12 +4,15 @@
 # wires, every other net keeps its own.
 #
 # The detailed router can stop with DRT-1231 ("Pin ... does not have access
-# point") on a pin of a net that was not changed, next to a moved or new
-# cell. The router writes its wires into the database only when it ends, so
-# after such a stop the wires of every net on the named pin's cell are taken
-# off as well, keeping their global-route guides, and the router runs again,
-# up to four times. Any other error, and DRT-1231 again on a pin already
-# handled, stops the stage.
+# point") on a scan input whose net was changed, of a cell that was not. The
+# router writes its wires into the database only when it ends. Taking off
+# the wires of the named cells' nets and routing again was tried on the
+# lane's repair and the south outline's: each new attempt stopped on other
+# pins (u_parse.window[451]_reg/SI; then fp_l2[172]_reg/SI, then
+# lane_cpy_data[96]_reg/SI and fp_l2[75]_reg/SI). So after DRT-1231 every
+# signal net loses its wires, keeping its global-route guides, and the router
+# runs once more, as a full route of the same guides, which has not stopped
+# so. Any other error, and DRT-1231 in that full route, stops the stage.
 
 proc access_point_pins {text} {
   set pins {}
@@ -21,7 +24,6 @@ proc access_point_pins {text} {
 
 proc route_changed_nets {drc_report} {
   set block [ord::get_db_block]
-  set freed {}
   for {set attempt 1} {1} {incr attempt} {
     # A report left from an earlier run must not be read as this one's.
     file delete -force $drc_report
@@ -32,34 +34,17 @@ proc route_changed_nets {drc_report} {
       return [expr {$attempt - 1}]
     }
     set pins [access_point_pins "$route_log\n$message"]
-    if {[llength $pins] == 0 || $attempt >= 4} {
+    if {[llength $pins] == 0 || $attempt >= 2} {
       error "route_changed_nets: detailed route stopped (attempt $attempt): $message"
     }
-    foreach pin $pins {
-      if {[dict exists $freed $pin]} {
-        error "route_changed_nets: DRT-1231 again on $pin after its cell's nets were taken off"
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
       }
-      dict set freed $pin 1
-      # The router prints the name with its brackets escaped, as the
-      # database may hold it; the plain name is tried next.
-      set cell_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $cell_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $cell_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "route_changed_nets: DRT-1231 names $pin, whose cell is not in the database"
-      }
-      set names {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          lappend names [$net getName]
-        }
-      }
-      puts "route_changed_nets: DRT-1231 on $pin (attempt $attempt): wires taken off [llength $names] nets of [$inst getName]: $names"
     }
+    puts "route_changed_nets: DRT-1231 on [join $pins {, }]; every routed signal net ($rerouted) loses its wires and is routed again"
   }
 }
 
