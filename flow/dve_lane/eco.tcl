@@ -4,8 +4,7 @@ set block_views {}
 set max_utilization 85
 # As in the lane's global route.
 set layer_adjustments {M2 0.25 M3-M5 0.15}
-# The lane routes every net again after its repair, as in the run that
-# signed it off; only the top routes just the changed nets, to save an hour
-# of detailed routing for each outline.
+# Every net is routed again after the repair: routing only the changed nets
+# stopped with DRT-1231 and then left 139 shorts (probe of the sixth pass).
 set eco_reroute all
 source $flow_dir/common/eco.tcl
