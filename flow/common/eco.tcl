@@ -58,7 +58,14 @@ set_dont_use $dont_use_cells
 set input [open $measured]
 lassign [read $input] extracted_setup extracted_hold extracted_electrical
 close $input
-set failing [expr {$extracted_setup < 0 || $extracted_hold < 0 || $extracted_electrical > 0}]
+# A few slew or capacitance pins, with setup and hold met, are left to the
+# patch stage, which puts a repeater on each such net and routes only its
+# wires. The repair would also bring hold up to its margin: on the south
+# outline (sixth pass: 2 slew pins, hold +6.1 ps) that changed 4,016 nets,
+# and the hold buffers at the fingerprint SRAMs' pins left 530 violations
+# that 60 iterations of the router did not reduce.
+set patch_electrical_pins 20
+set failing [expr {$extracted_setup < 0 || $extracted_hold < 0 || $extracted_electrical > $patch_electrical_pins}]
 
 if {$failing} {
   # Cells that the repair adds, resizes, moves or reconnects lose the wires
@@ -198,6 +205,6 @@ if {$failing} {
   check_antennas -report_file $reports/eco_antennas.txt
   save_stage eco
 } else {
-  puts "eco: nothing to repair, the routed database stands"
+  puts "eco: setup and hold met and $extracted_electrical electrical pins (at most $patch_electrical_pins, left to the patch stage): the routed database stands"
   file copy -force $stage_dir/route.odb $stage_dir/eco.odb
 }
