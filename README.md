@@ -18,12 +18,20 @@ off**: SIGNOFF PASS at both levels, fifth pass, runs of 2026-12-23 (record
 base outline passes 29 (`runs/dve-base-signoff-fifth-pass.txt`, flow commit
 bfcd7a0, RTL 79fb8d0): setup +13.6 ps at SS, hold +6.3 ps at FF, clock slew,
 port skew, DRC, LVS, IR and mutants; its `signoff run --release` passes 30
-(`runs/dve-base-signoff-release.txt`). Both were built by stages that `make`
-runs, but not from one clean build. The **south outline is not signed off**:
-its fingerprint ways now stand as a column along the west edge, and it is
-detail-routed with 0 violations, but its patch stage stopped (DRT-1231) and
-it has no final database or sign-off run. Every open item is
-listed in `signoff/pending`.
+(`runs/dve-base-signoff-release.txt`).
+
+The sixth pass (record `runs/2026-12-24-sixth-pass.rst`) started
+`make signoff` from an empty build. The **lane was rebuilt and passes
+again** with the same figures (SIGNOFF PASS, 27 passed, setup +6.3 ps, hold
++9.9 ps; `runs/dve_lane-signoff-sixth-pass.txt`, build started at
+cfeaa54). The base outline's rebuild stopped at its first stage on a folder
+that only an older build had made (fixed in d012812) and was not run again
+to the end in the session, so **the base outline's sign-off is not yet from
+one clean build**. The **south outline is not signed off**: see its row in
+`signoff/pending`. A whole `make signoff` has not run to its end: with the
+detailed routes one at a time (about 24 GB each at the top), this pass's
+stage times add up to well over six hours. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and results
 
