@@ -141,3 +141,28 @@ The incremental route of the 465 nets stopped with ``DRT-1231`` on
 ``u_fpt.g_way[1].u_way.fp_l2[172]_reg/SI`` in its second iteration, as in
 the fifth pass, and ``route_changed_nets`` routed every net again from
 05:10.
+
+That route of every net ended at 05:54 after 46.5 minutes (peak 29.9 GB)
+with 93 violations, unchanged over its last 25 iterations
+(``build/dve-south/reports/patch_drc.rpt``: 64 metal spacing, 18 shorts,
+11 others), many of them between clock nets of the ways' channel
+(``clknet_clkbuf_tap_channel_south``, ``..._channel_north`` and their
+``u_fpt`` taps) and the VDD and VSS rails, at x = 30 to 100 um. The first
+route of the same placement, from global route, had ended with 0. Both
+routes of every net that followed a stopped route in the same session
+(repair: 530, patch: 93) ended with violations that the router did not
+clear; whether the stopped route leaves state behind, or the session's
+own settings differ from the route stage's (the clock nets' rule, the
+layer settings), is not yet known. The south's patch round 2 was stopped
+at 06:08 to end the session between runs.
+
+Whole-build time
+----------------
+
+From this pass's stage times: lane 1 h 43 min to its final database; the
+tops' trees and global routes about 11 minutes, beside each other; then
+the detailed-route sessions one at a time: south route 39 min, south patch
+about 60 min (with the route of every net), base route about 60 min, base
+repair about 55 min and patch about 20 min (fifth pass's times); then the
+last sign-off run about 40 min and the own checks about 20 min. That is
+about seven hours, against the six that the release asks for.
