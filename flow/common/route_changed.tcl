@@ -13,6 +13,10 @@
 # signal net loses its wires, keeping its global-route guides, and the router
 # runs once more, as a full route of the same guides, which has not stopped
 # so. Any other error, and DRT-1231 in that full route, stops the stage.
+# In the sixth pass both such routes on the south outline ended with
+# violations that the router did not clear (530 after the repair, 93 after
+# the patch), where the route stage's own full route had ended with 0; the
+# stage reports them, and sign-off judges them.
 
 proc access_point_pins {text} {
   set pins {}
