@@ -166,3 +166,13 @@ about 60 min (with the route of every net), base route about 60 min, base
 repair about 55 min and patch about 20 min (fifth pass's times); then the
 last sign-off run about 40 min and the own checks about 20 min. That is
 about seven hours, against the six that the release asks for.
+
+Build dates
+-----------
+
+The repair's and the patch stage's scripts were changed while the build
+ran (d012812 to 48da02a); the lane's path through them stayed the same (it
+routes every net again after its repair, and its patch made no wire
+change), so the lane's database dates from the repair on were moved
+forward by hand each time, to keep make from redoing a signed-off lane.
+A later build from committed files redoes them.
