@@ -42,7 +42,7 @@ the second RTL ef8c7fb.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, placed (plan's acceptance bound) | at least -50 ps | lane -0.9 ps, top +2.3 ps (base), +42.7 ps (south) | placed, third pass, 3fb275d |
-| Setup at SS, routed lane (sign-off extraction) | 0 ps | +6.3 ps (after 6 SLVT swaps of the patch stage) | lane sign-off run, fifth pass (`runs/dve_lane-signoff-fifth-pass.txt`) |
+| Setup at SS, routed lane (sign-off extraction) | 0 ps | +6.3 ps (after 6 SLVT swaps of the patch stage) | lane sign-off run, fifth pass (`runs/dve_lane-signoff-fifth-pass.txt`); the same from an empty build, sixth pass (`runs/dve_lane-signoff-sixth-pass.txt`) |
 | Hold at FF, routed lane | 0 ps | +9.9 ps | lane sign-off run, fifth pass |
 | Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, lane | clean | all pass; signals on M2 to M5 only (0 um on M6 and M7) | lane sign-off run, fifth pass |
 | Lane power at TT | | 31.8 mW | lane sign-off run, fifth pass |
