@@ -11,6 +11,17 @@ NICE_OPENROAD := nice $(OPENROAD)
 # lock for the whole session. The other stages run beside them.
 ROUTE_LOCK := flock build/detailed_route.lock
 
+# A repair session (eco, patch) whose route of its changed nets stops with
+# DRT-1231 or ends with violations exits with status 3 and leaves
+# <stage>_full_route_input.odb; a session of its own then routes every
+# signal net of it (flow/common/route_changed.tcl says why). $(1) is the
+# level's flow folder, $(2) the stage, $(3) its build folder, $(4) the
+# environment of the stage's sessions.
+full_route = if [ -f $(3)/$(2)_full_route_input.odb ]; then \
+  FULL_ROUTE_STAGE=$(2) $(4) $(ROUTE_LOCK) $(NICE_OPENROAD) $(1)/full_route.tcl 2>&1 | tee $(3)/$(2)_full_route.log; fi; \
+  test -f $(3)/$(2).odb
+REPAIR_ROUTE := flow/common/route_changed.tcl flow/common/full_route.tcl
+
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach ram,fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(PLATFORM)/lef/$(ram).lef)
@@ -32,16 +43,20 @@ $(LANE)/route.odb: $(LANE)/grt.odb flow/dve_lane/route.tcl
 
 # Post-route repair: extraction in one session, repair and routing of the
 # changes in the next (flow/common/eco.tcl).
-$(LANE)/eco.odb: $(LANE)/route.odb flow/dve_lane/eco.tcl flow/common/eco.tcl flow/common/route_changed.tcl
+$(LANE)/eco.odb: $(LANE)/route.odb flow/dve_lane/eco.tcl flow/common/eco.tcl $(REPAIR_ROUTE) flow/dve_lane/full_route.tcl
+	rm -f $@
 	ECO_STEP=extract $(NICE_OPENROAD) flow/dve_lane/eco.tcl 2>&1 | tee $(LANE)/eco_extract.log
-	ECO_STEP=repair $(ROUTE_LOCK) $(NICE_OPENROAD) flow/dve_lane/eco.tcl 2>&1 | tee $(LANE)/eco_repair.log
+	ECO_STEP=repair $(ROUTE_LOCK) $(NICE_OPENROAD) flow/dve_lane/eco.tcl 2>&1 | tee $(LANE)/eco_repair.log || test $$? -eq 3
+	$(call full_route,flow/dve_lane,eco,$(LANE),)
 
 # Last repair on the routed database: extraction as sign-off extracts, then
 # Vt swaps for setup, buffers for slew and larger clock buffers, with only
 # the changed nets routed again (flow/common/patch.tcl).
-$(LANE)/patch.odb: $(LANE)/eco.odb flow/dve_lane/patch.tcl flow/common/patch.tcl flow/common/route_changed.tcl
+$(LANE)/patch.odb: $(LANE)/eco.odb flow/dve_lane/patch.tcl flow/common/patch.tcl $(REPAIR_ROUTE) flow/dve_lane/full_route.tcl
+	rm -f $@
 	ECO_STEP=extract $(NICE_OPENROAD) flow/dve_lane/patch.tcl 2>&1 | tee $(LANE)/patch_extract.log
-	ECO_STEP=patch $(ROUTE_LOCK) $(NICE_OPENROAD) flow/dve_lane/patch.tcl 2>&1 | tee $(LANE)/patch.log
+	ECO_STEP=patch $(ROUTE_LOCK) $(NICE_OPENROAD) flow/dve_lane/patch.tcl 2>&1 | tee $(LANE)/patch.log || test $$? -eq 3
+	$(call full_route,flow/dve_lane,patch,$(LANE),)
 
 $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(LANE)/patch.odb flow/dve_lane/finish.tcl
 	$(NICE_OPENROAD) flow/dve_lane/finish.tcl 2>&1 | tee $(LANE)/finish.log
@@ -99,19 +114,25 @@ build/dve-$(1)/grt.odb: build/dve-$(1)/cts.odb $$(LANE_VIEWS_SUM) flow/dve/globa
 build/dve-$(1)/route.odb: build/dve-$(1)/grt.odb $$(LANE_VIEWS_SUM) flow/dve/route.tcl
 	OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/route.tcl 2>&1 | tee $$(@D)/route.log
 
-build/dve-$(1)/eco.odb: build/dve-$(1)/route.odb $$(LANE_VIEWS_SUM) flow/dve/eco.tcl flow/common/eco.tcl flow/common/route_changed.tcl
+build/dve-$(1)/eco.odb: build/dve-$(1)/route.odb $$(LANE_VIEWS_SUM) flow/dve/eco.tcl flow/common/eco.tcl $$(REPAIR_ROUTE) flow/dve/full_route.tcl
+	rm -f $$@
 	ECO_STEP=extract OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $$(@D)/eco_extract.log
-	ECO_STEP=repair OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $$(@D)/eco_repair.log
+	ECO_STEP=repair OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $$(@D)/eco_repair.log || test $$$$? -eq 3
+	$$(call full_route,flow/dve,eco,$$(@D),OUTLINE=$(1))
 
-build/dve-$(1)/patch.odb: build/dve-$(1)/eco.odb $$(LANE_VIEWS_SUM) flow/dve/patch.tcl flow/common/patch.tcl flow/common/route_changed.tcl
+build/dve-$(1)/patch.odb: build/dve-$(1)/eco.odb $$(LANE_VIEWS_SUM) flow/dve/patch.tcl flow/common/patch.tcl $$(REPAIR_ROUTE) flow/dve/full_route.tcl
+	rm -f $$@
 	ECO_STEP=extract OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch_extract.log
-	ECO_STEP=patch OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch.log
+	ECO_STEP=patch OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch.log || test $$$$? -eq 3
+	$$(call full_route,flow/dve,patch,$$(@D),OUTLINE=$(1))
 
 # A second round on the first round's routed database: the top's first
 # round left one slew pin and two clock pins over their limits.
-build/dve-$(1)/patch2.odb: build/dve-$(1)/patch.odb flow/dve/patch.tcl flow/common/patch.tcl flow/common/route_changed.tcl
+build/dve-$(1)/patch2.odb: build/dve-$(1)/patch.odb flow/dve/patch.tcl flow/common/patch.tcl $$(REPAIR_ROUTE) flow/dve/full_route.tcl
+	rm -f $$@
 	PATCH_ROUND=2 ECO_STEP=extract OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch2_extract.log
-	PATCH_ROUND=2 ECO_STEP=patch OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch2.log
+	PATCH_ROUND=2 ECO_STEP=patch OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch2.log || test $$$$? -eq 3
+	$$(call full_route,flow/dve,patch2,$$(@D),OUTLINE=$(1))
 
 build/dve-$(1)/final.odb build/dve-$(1)/final.def build/dve-$(1)/final.v build/dve-$(1)/final.spef &: build/dve-$(1)/patch2.odb flow/dve/finish.tcl
 	OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/finish.tcl 2>&1 | tee $$(@D)/finish.log

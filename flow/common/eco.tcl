@@ -182,26 +182,12 @@ if {$failing} {
   filler_placement $fillers
   global_connect
   check_placement -verbose
-  set retries [route_changed_nets $reports/eco_drc.rpt]
-  set violations [drc_violations $reports/eco_drc.rpt]
-  puts "eco: detailed route ended after $retries restarts with $violations violations"
-  # Routing only the changed nets can leave violations that the router does
-  # not clear (the lane, probed so: 139 shorts, unchanged over 60
-  # iterations). Then every signal net is routed again along its guides,
-  # unless route_changed_nets has already done so after DRT-1231.
-  if {$violations > 0 && $eco_reroute eq "changed" && $retries == 0} {
-    set rerouted 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
-    }
-    puts "eco: $violations violations left, so all $rerouted routed nets are routed again"
-    set retries [route_changed_nets $reports/eco_drc.rpt]
-    set violations [drc_violations $reports/eco_drc.rpt]
-    puts "eco: full detailed route ended after $retries restarts with $violations violations"
-  }
+  # Routing only the changed nets can stop with DRT-1231 or leave violations
+  # that the router does not clear (the lane, probed so: 139 shorts,
+  # unchanged over 60 iterations); then route_changed_nets ends this session
+  # and the next one routes every signal net (flow/common/full_route.tcl).
+  set violations [route_changed_nets $stage_dir eco [expr {$eco_reroute eq "changed"}]]
+  puts "eco: detailed route ended with $violations violations"
   check_antennas -report_file $reports/eco_antennas.txt
   save_stage eco
 } else {

@@ -449,6 +449,7 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 if {[dict size $touched] > 0} {
-  route_changed_nets $reports/${patch_name}_drc.rpt
+  set violations [route_changed_nets $stage_dir $patch_name]
+  puts "patch: the detailed route of the changed nets ended with $violations violations"
 }
 write_db $stage_dir/$patch_name.odb

@@ -10,9 +10,9 @@
 # the foot of the gap, and the spine on a root buffer under the clock pin, so
 # that no trunk wire crosses an SRAM. A clock gate stands at the centroid of
 # its own registers; where they lie on both sides of an SRAM, it stands in the
-# band and drives one tap a side. The lanes' clock pins hang on the hubs. Each
-# tap, gate and lane pin is then delayed to the latest one's arrival
-# (clock_balance.tcl).
+# band and drives one tap a side. The lanes' clock pins hang on the hubs, a
+# far one through a buffer beside it. Each tap, gate and lane pin is then
+# delayed to the latest one's arrival (clock_balance.tcl).
 
 # PLACEMENT HELPERS
 proc um {dbu} {
@@ -395,6 +395,29 @@ foreach index [lsort -integer [dict keys $hub_loads]] {
   }
   lappend trunk_buffers $hub
   puts [format "clock_trunk: hub %d at (%.1f, %.1f) drives %d taps and lane pins" $index [um $hub_x] [um $hub_y] [llength $loads]]
+  # A lane pin more than trunk_span_um from its hub gets a buffer beside it,
+  # as a far hub or gate gets a repeater, so that the lane's clock input
+  # sees a short wire. On the south outline lane 0's pin stood 70.8 um from
+  # hub 0, on a net that also runs to the channel's south tap, and read
+  # 91.7 ps of clock slew at TT against 60 (sixth pass); the lanes whose
+  # balance chain stands beside the pin read 26.5 ps. In the base outline
+  # the lane pins stand 38.3 um or less from their hubs.
+  foreach pin $loads {
+    if {[[[$pin getInst] getMaster] getName] ne "dve_lane"} {
+      continue
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set distance [expr {abs($pin_x - $hub_x) + abs($pin_y - $hub_y)}]
+    if {$distance <= [dbu $trunk_span_um]} {
+      continue
+    }
+    set lane_buffer [clock_buffer clkbuf_trunk_lane$index $trunk_tap_master $pin_x $pin_y]
+    drive $lane_buffer [list $pin]
+    [$lane_buffer findITerm A] connect [[$hub findITerm Y] getNet]
+    lassign [$lane_buffer getLocation] buffer_x buffer_y
+    puts [format "clock_trunk: lane pin %s, %.1f um from hub %d, on its own buffer at (%.1f, %.1f)" \
+      [[$pin getInst] getName] [um $distance] $index [um $buffer_x] [um $buffer_y]]
+  }
 }
 foreach gate $gates {
   lassign [$gate getLocation] gate_x gate_y
