@@ -35,6 +35,17 @@ check-pins:
 	PIN_DB=$(SOUTH_FINAL) PIN_ORDER=$(CHECK_BUILD)/dve-south-pin-order.txt $(CHECK_OPENROAD) checks/pin_order.tcl
 	BASE_PINS=$(CHECK_BUILD)/dve-base-pin-order.txt SOUTH_PINS=$(CHECK_BUILD)/dve-south-pin-order.txt $(CHECK_OPENROAD) checks/pin_offsets.tcl
 
+# The frozen netlist: each outline's final netlist against the synthesized
+# netlist, allowing only buffering, sizing, Vt swaps, scan flops and the
+# scan order (checks/frozen_netlist.py; it stands in for the sign-off
+# command's frozen logic check, which counts the scan reorder as logic).
+BASE_NETLIST ?= build/dve-base/final.v
+SOUTH_NETLIST ?= build/dve-south/final.v
+.PHONY: check-frozen
+check-frozen:
+	python3 checks/frozen_netlist.py $(TOP_NETLIST) $(BASE_NETLIST)
+	python3 checks/frozen_netlist.py $(TOP_NETLIST) $(SOUTH_NETLIST)
+
 # CHECKS ON THEIR OWN CASES
 # Each check runs on small placed designs: it must pass on the good ones,
 # and fail on each bad one with the fault that the case was made to show.
@@ -75,7 +86,20 @@ expect_fail = if env $(2) $(CHECK_OPENROAD) checks/$(1).tcl > $(CHECK_BUILD)/out
     cat $(CHECK_BUILD)/out.txt; echo "FAIL: $(1) fails on $(2) without printing: $(3)"; exit 1; \
   else echo "ok: $(1) fails on $(2): $(3)"; fi
 
+# frozen_case: final netlist of tests/cases/frozen, expected exit status,
+# text that the output must print.
+FROZEN_CASES := tests/cases/frozen
+frozen_case = python3 checks/frozen_netlist.py $(FROZEN_CASES)/start.v $(FROZEN_CASES)/$(1).v > $(CHECK_BUILD)/out.txt 2>&1; \
+  status=$$?; if [ $$status -eq $(2) ] && grep -q "$(3)" $(CHECK_BUILD)/out.txt; then echo "ok: frozen_netlist on $(1): $(3)"; \
+  else cat $(CHECK_BUILD)/out.txt; echo "FAIL: frozen_netlist on $(1) exits $$status without printing: $(3)"; exit 1; fi
+
 check-cases: $(CHECK_CASE_DBS) $(CHECK_CASE_PINS)
+	@mkdir -p $(CHECK_BUILD)
+	@$(call frozen_case,good,0,PASS frozen_netlist)
+	@$(call frozen_case,bad_rewired,1,r0/D: ('g1/Y', 0) became ('r1/QN', 0))
+	@$(call frozen_case,bad_added,1,extra (AND2x2_ASAP7_75t_R))
+	@$(call frozen_case,bad_renamed,1,removed or renamed: 1)
+	@$(call frozen_case,missing,1,No such file)
 	@$(call expect_pass,utilization,TOP_DB=$(CHECK_BUILD)/top_base.odb LANE_DB=$(CHECK_BUILD)/lane_good.odb TARGET_PCT=50)
 	@$(call expect_pass,utilization,TOP_DB=$(CHECK_BUILD)/top_south.odb LANE_DB=$(CHECK_BUILD)/lane_good.odb TARGET_PCT=55)
 	@$(call expect_fail,utilization,TOP_DB=$(CHECK_BUILD)/top_sparse.odb LANE_DB=$(CHECK_BUILD)/lane_good.odb TARGET_PCT=50,more than 3 points from 50%)
