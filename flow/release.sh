@@ -47,13 +47,16 @@ step() {
 
 # BUILDS AND SIGN-OFF RUNS
 # One make, three jobs: the lane first, then both outlines side by side,
-# with their detailed routes one at a time (flow/backend.mk). Each sign-off
-# run starts as soon as its level is built. -k carries on past a failure, so
-# that every target that can be built is.
+# with their detailed routes one at a time (flow/backend.mk); the lane's
+# sign-off run goes beside the tops' builds. The tops' sign-off runs come
+# after it: their levels check reads the lane's own run, which a run
+# started beside them empties (seventh pass). -k carries on past a failure,
+# so that every target that can be built is.
 step build make -k -j3 \
-  signoff-lane signoff-top-base signoff-top-south \
+  signoff-lane \
   lane-handoff top-base-handoff top-south-handoff \
   lane-picture top-base-picture top-south-picture
+step signoff-tops make -k -j2 signoff-top-base signoff-top-south
 for level in lane top-base top-south; do
   log=build/signoff-$level.log
   if [ -f "$log" ] && grep -q '^SIGNOFF PASS' "$log"; then
@@ -78,6 +81,7 @@ step floorplan-south make -f checks/checks.mk check-floorplan-south
 step scan-flush-base make scan-flush
 step scan-flush-south make scan-flush-south
 step scan-flush-cases make scan-flush-cases
+step frozen-netlist make -f checks/checks.mk check-frozen
 
 elapsed=$(( $(date +%s) - start ))
 printf '# wall time %d h %02d min; %d passed, %d failed\n' $((elapsed / 3600)) $(( (elapsed % 3600) / 60 )) \

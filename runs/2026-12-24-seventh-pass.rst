@@ -63,6 +63,11 @@ peak 29.2 GB (``eco_repair.log``). The sixth pass's route of every net
 after the same kind of repair, which followed a stopped route in the same
 session, had ended with 530.
 
+Patch stage (09:45) on the repaired database: its extraction reads setup
++12.3 ps at SS, hold +8.2 ps at FF, 0 slew pins and no clock pin over 60 ps
+at TT, so it changes nothing (``build/dve-south/patch.log``); the second
+round reads the same (``patch2.log``). Final database and GDS at 10:17.
+
 Base outline
 ------------
 
@@ -78,4 +83,59 @@ Post-route repair: the extraction read setup +3.4 ps, hold -3.7 ps and 86
 slew pins (``eco_extract.log``); the repair made 132 buffers and 22 resized
 cells for slew, 283 hold buffers, by its estimate setup +31.3 ps and hold
 +10.1 ps, with 12 slew pins left; 5,076 nets changed and all 43,637 routed
-again. TODO
+again, the session's first detailed route: 0 violations in 48.1 min, peak
+28.9 GB (``eco_repair.log``).
+
+Patch stage (09:50 to 10:15): its extraction reads setup +33.4 ps, hold
++7.4 ps and 15 slew pins; 9 repeaters, registers moved next to their clock
+buffers, 30 cells added, moved or resized and 62 nets routed again by
+themselves: 0 violations in 25.0 min, no ``DRT-1231``
+(``build/dve-base/patch.log``). The second round reads setup +34.3 ps,
+hold +7.8 ps, 0 slew pins and changes nothing (``patch2.log``). Final
+database and GDS at 10:19.
+
+South outline, frozen netlist
+-----------------------------
+
+The south's sign-off run (``signoff/dve_south.toml``, ``[frozen]`` start
+``build/dve/synth.v``, keep logic) fails ``frozen``: "9364 changes:
+ack_entry[0]_reg (its cell or an input differs), ..."
+(``build/signoff-top-south.log``). The south's final netlist holds 9,352
+scan flops, each a DFFHQN of the synthesized netlist swapped for the SDFH
+of the same drive and threshold voltage at the floorplan
+(``flow/scan_replace.tcl``), which the configuration declares in its
+``[[inserted]]`` table (scan added at layout, compared with scan_en = 0).
+Two runs with ``--only frozen``, each in a folder of its own, with the
+start moved to narrow the cause:
+
+- start ``build/dve-base/final.v`` (the base outline's final netlist):
+  8,918 changes;
+- start ``build/dve-south/global_place.v`` (the south's own netlist after
+  placement, scan flops stitched, before the tree): 4,103 changes. Between
+  that netlist and the final one, traced through buffers, 4,095 scan flops
+  take their SI from another register (the chains' reorder after the tree)
+  and no other input of any cell changes its source.
+
+So the frozen logic check counts the scan flop swap and the scan order as
+logic changes ("only sizes, buffers, inverter pairs, cloned gates and swaps
+of like pins may differ", ``signoff help logic``), while the outline
+revision allows scan reordering and the configuration declares the scan
+flops as inserted at layout; the command cannot serve this design's start
+netlist. The 12 and 8 changes beyond the scan flops that the command
+counts are not named in its output and were not identified. The item is
+pending with a reason starting 'tool:'.
+
+The stand-in is ``checks/frozen_netlist.py`` (``make -f checks/checks.mk
+check-frozen``): each non-buffer cell of the synthesized netlist keeps its
+name and function (drive and threshold voltage aside, or DFFHQN to SDFH),
+each of its inputs keeps its source through buffers and inverter pairs, SE
+comes from ``scan_en`` and SI from a scan flop or ``scan_in``, and the only
+added cells are buffers, inverters, tap, decap and fill. On the south's
+final netlist: 30,213 cells compared, 20,833 kept, 28 resized or swapped
+(17 AO21, 4 NAND2, 4 OR2, ...), 9,352 scan flops, added 8,334 buffers, 20
+inverters and 10 clock inverters; PASS. On the base's: 21 resized, 9,181
+buffers, 41 inverters, 27 clock inverters; PASS. It fails on three bad
+cases in ``tests/cases/frozen`` (a rewired D input, an added AND gate, a
+renamed flop) and on a missing netlist (``check-cases``). Equivalence with
+the synthesized netlist and with the RTL is sign-off's (``equiv``, ``rtl``),
+which pass on the south.

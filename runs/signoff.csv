@@ -2,20 +2,37 @@ name,figure,value
 dve-base,bench_cycles_per_chunk,269.4
 dve-base,bench_lanes,3
 dve-base,bench_throughput_ratio,0.987
-dve-base,cell_area_um2,6642.72
+dve-base,cell_area_um2,6627.95
 dve-base,chunk_interval_ratio,0.986572
 dve-base,core_area_um2,64806.1
 dve-base,die_area_um2,65318.4
 dve-base,excepted_endpoints,6882
 dve-base,exceptions,20
-dve-base,hold_slack_ns,0.006292
+dve-base,hold_slack_ns,0.004641
 dve-base,max_delays_ns,16
 dve-base,period_ns,1
-dve-base,power_mw,159.496
-dve-base,setup_slack_ns,0.013642
+dve-base,power_mw,64.2036
+dve-base,setup_slack_ns,0.02812
 dve-base,synth_cells,32866
 dve-base,timed_endpoints,42163
-dve-base,wire_length_um,510338
+dve-base,wire_length_um,511311
+dve-south,bench_cycles_per_chunk,269.4
+dve-south,bench_lanes,3
+dve-south,bench_throughput_ratio,0.987
+dve-south,cell_area_um2,6450.57
+dve-south,chunk_interval_ratio,0.986572
+dve-south,core_area_um2,59025.7
+dve-south,die_area_um2,59439.7
+dve-south,excepted_endpoints,6882
+dve-south,exceptions,20
+dve-south,hold_slack_ns,0.005932
+dve-south,max_delays_ns,16
+dve-south,period_ns,1
+dve-south,power_mw,63.7712
+dve-south,setup_slack_ns,0.012288
+dve-south,synth_cells,32866
+dve-south,timed_endpoints,42163
+dve-south,wire_length_um,496918
 dve_lane,bench_cycles_per_chunk,269.4
 dve_lane,bench_lanes,3
 dve_lane,bench_throughput_ratio,0.987
