@@ -20,18 +20,24 @@ bfcd7a0, RTL 79fb8d0): setup +13.6 ps at SS, hold +6.3 ps at FF, clock slew,
 port skew, DRC, LVS, IR and mutants; its `signoff run --release` passes 30
 (`runs/dve-base-signoff-release.txt`).
 
-The sixth pass (record `runs/2026-12-24-sixth-pass.rst`) started
-`make signoff` from an empty build. The **lane was rebuilt and passes
-again** with the same figures (SIGNOFF PASS, 27 passed, setup +6.3 ps, hold
-+9.9 ps; `runs/dve_lane-signoff-sixth-pass.txt`, build started at
-cfeaa54). The base outline's rebuild stopped at its first stage on a folder
-that only an older build had made (fixed in d012812) and was not run again
-to the end in the session, so **the base outline's sign-off is not yet from
-one clean build**. The **south outline is not signed off**: see its row in
-`signoff/pending`. A whole `make signoff` has not run to its end: with the
-detailed routes one at a time (about 24 GB each at the top), this pass's
-stage times add up to well over six hours. Every open item is listed in
-`signoff/pending`.
+The seventh pass (record `runs/2026-12-24-seventh-pass.rst`, flow commit
+906c5c7, RTL 79fb8d0) rebuilt both outlines from the tree on, on the sixth
+pass's empty-build placements, and ran `make signoff`'s sign-off runs and
+own checks (`runs/release-summary-seventh-pass.txt`). **Neither outline is
+signed off in this pass.** Base outline: 28 checks passed, setup +28.1 ps at
+SS, hold +4.6 ps at FF, power 64.2 mW; `levels` failed because the lane's
+run of the same release was rewriting its folder (now run in order,
+`flow/release.sh`). South outline, for the first time routed to a final
+database and GDS: 0 router violations after route and repair, 28 checks
+passed, setup +12.3 ps, hold +5.9 ps, power 63.8 mW; `levels` failed as the
+base's, and `frozen` is a 'tool:' row (the command counts the scan flops and
+the scan order as logic; `checks/frozen_netlist.py` stands in and passes).
+The pin comparison passes on both final databases and the hand-off views of
+both outlines build. Open from this pass: the south's scan flush (chain 11
+ends on a crossing's first stage), flat timing in the flat view, and a whole
+`make signoff` in one run within six hours (about seven by stage times).
+Every open item is listed in `signoff/pending`. The base's SIGNOFF PASS of
+the fifth pass stands on that pass's build.
 
 ## Targets and results
 
