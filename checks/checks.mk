@@ -11,7 +11,7 @@ TOP_NETLIST ?= build/dve/synth.v
 LANE_NETLIST ?= build/dve_lane/synth.v
 
 # DESIGN CHECKS
-.PHONY: check-floorplan check-floorplan-south check-utilization check-slvt check-pins check-cases
+.PHONY: check-floorplan check-floorplan-south check-utilization check-utilization-base check-utilization-south check-slvt check-pins check-cases
 check-floorplan:
 	TOP_DB=$(TOP_PLACED) LANE_DB=$(LANE_PLACED) $(CHECK_OPENROAD) checks/floorplan_targets.tcl
 
@@ -19,8 +19,12 @@ SOUTH_PLACED ?= build/dve-south/place.odb
 check-floorplan-south:
 	OUTLINE=south TOP_DB=$(SOUTH_PLACED) LANE_DB=$(LANE_PLACED) $(CHECK_OPENROAD) checks/floorplan_targets.tcl
 
-check-utilization:
+# Each outline is judged on its own, so that a miss in one leaves the
+# other's figure in the log (make -k).
+check-utilization: check-utilization-base check-utilization-south
+check-utilization-base:
 	TOP_DB=$(BASE_FINAL) LANE_DB=$(LANE_FINAL) TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) TARGET_PCT=50 $(CHECK_OPENROAD) checks/utilization.tcl
+check-utilization-south:
 	TOP_DB=$(SOUTH_FINAL) LANE_DB=$(LANE_FINAL) TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) TARGET_PCT=55 $(CHECK_OPENROAD) checks/utilization.tcl
 
 check-slvt:

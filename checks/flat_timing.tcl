@@ -205,6 +205,92 @@ proc read_levels {view corner lane_dir top_dir out_dir} {
 # CONSTRAINTS
 # An object that the SDC names and the netlist lacks is only a warning to
 # the timer, so it stops the check here.
+#
+# The port budgets count from the register that at_mean_arrival picks: the
+# one nearest the mean clock arrival over the registers that the session
+# sees. In the abstract view these are the top's own registers, as in the
+# top's sign-off and in the top's hand-off views, which are the contract
+# with the chip. In the flat view the lanes' registers would join the mean
+# (about 16 ps earlier at FF, seventh pass, base) and move every port's
+# delay with it. So the abstract session records the register that it
+# picked for each clock, and the flat session of the same mode and corner
+# counts the port budgets from that register too. A flat session whose SDC
+# calls at_mean_arrival stops if no abstract session has recorded one.
+proc reference_file {out_dir mode corner} {
+  return [file join $out_dir sessions [session_name abstract $mode $corner].reference]
+}
+
+# Each clock that the SDC hands to at_mean_arrival gets a line: the pin that
+# it picked, or "-" where it picked none (a clock that reaches no register
+# here, which at_mean_arrival counts from the ideal edge).
+proc mean_arrival_clocks {sdc} {
+  set source [open $sdc]
+  set text [read $source]
+  close $source
+  return [regexp -all -inline {\[at_mean_arrival ([^\]\s]+)\]} $text]
+}
+
+proc record_references {sdc path} {
+  set lines {}
+  foreach {call clock} [mean_arrival_clocks $sdc] {
+    set picked [expr {[array exists ::clock_arrival::chosen] ? [array names ::clock_arrival::chosen $clock,*] : {}}]
+    if {[llength $picked] > 1} {
+      error "at_mean_arrival picked [llength $picked] registers for $clock"
+    }
+    set label [expr {[llength $picked] ? [string range [lindex $picked 0] [string length $clock,] end] : "-"}]
+    lappend lines "$clock $label"
+  }
+  write_text $path [join [lsort -unique $lines] \n]\n
+}
+
+proc reference_pin {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} {
+    error "the reference register pin $name matches [llength $pins] pins in the flat view"
+  }
+  # The abstract view counts a lane's clock pin as a register's. In the flat
+  # view that pin is hierarchical, and the timer crashes on it as a
+  # reference (signal 11).
+  if {[get_property $pins is_hierarchical]} {
+    error "the reference register pin $name is a lane's pin, which the flat view cannot count from"
+  }
+  return $pins
+}
+
+proc referenced_sdc {sdc reference out_path} {
+  set calls [mean_arrival_clocks $sdc]
+  if {![llength $calls]} {
+    return $sdc
+  }
+  set source [open $sdc]
+  set text [read $source]
+  close $source
+  if {![file isfile $reference]} {
+    error "$sdc counts port budgets from at_mean_arrival, and no abstract session recorded its reference register ($reference)"
+  }
+  set pins [dict create]
+  set handle [open $reference]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 2} {
+      dict set pins [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $handle
+  foreach {call clock} $calls {
+    if {![dict exists $pins $clock]} {
+      error "the abstract session recorded no reference register for $clock ($reference)"
+    }
+    set pin [dict get $pins $clock]
+    if {$pin eq "-"} {
+      set text [string map [list $call "\[list -clock $clock\]"] $text]
+    } else {
+      set text [string map [list $call "\[list -clock $clock -reference_pin \[reference_pin {$pin}\]\]"] $text]
+    }
+  }
+  write_text $out_path $text
+  return $out_path
+}
+
 proc read_mode_sdc {sdc view} {
   global repo_root
   require_file $sdc
@@ -437,7 +523,17 @@ proc run_session {view mode corner lane_dir top_dir out_dir sdc} {
   set started [clock seconds]
 
   set lanes [read_levels $view $corner $lane_dir $top_dir $out_dir]
+  set reference [reference_file $out_dir $mode $corner]
+  set given_sdc $sdc
+  if {$view eq "flat"} {
+    set sdc [referenced_sdc $sdc $reference [file join $session_dir $name.sdc]]
+  } else {
+    file delete -force $reference
+  }
   read_mode_sdc $sdc $view
+  if {$view eq "abstract"} {
+    record_references $sdc $reference
+  }
   puts "loaded in [expr {[clock seconds] - $started}] s"
 
   set rows {}
@@ -445,7 +541,17 @@ proc run_session {view mode corner lane_dir top_dir out_dir sdc} {
   if {[info commands mean_clock_arrival] ne ""} {
     set mean [mean_clock_arrival clk]
     lappend rows [list mean_arrival clk $mean]
-    append text "mean clk arrival at the registers, the port budgets' reference: [ps $mean] ps\n"
+    append text "mean clk arrival at the registers that this view sees: [ps $mean] ps\n"
+  }
+  if {$view eq "abstract" || $sdc ne $given_sdc} {
+    set handle [open $reference]
+    foreach line [split [string trim [read $handle]] \n] {
+      if {[llength $line] != 2} {
+        continue
+      }
+      append text "port budgets of [lindex $line 0] count from [lindex $line 1]\n"
+    }
+    close $handle
   }
   set boundary {}
   if {$view eq "flat"} {

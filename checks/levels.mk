@@ -4,6 +4,9 @@ LEVELS_OUT ?= build/levels
 LANE_REPORT ?= build/signoff/$(notdir $(LANE_DIR))/report.json
 TOP_REPORT ?= build/signoff/$(notdir $(TOP_DIR))/report.json
 FLAT_SESSIONS ?= func:SS func:FF shift:SS shift:FF
+# The abstract view first: the flat view takes its port budgets' reference
+# registers from it (checks/flat_timing.tcl, CONSTRAINTS).
+FLAT_VIEWS ?= abstract flat
 CLOCK_CORNERS ?= SS TT FF
 LEVELS_SDC ?=
 
@@ -25,7 +28,7 @@ levels_status = verdict=$$(grep -E '^(PASS|FAIL|ERROR|MEASURED) ' $(1).log | tai
 .PHONY: flat-timing clock-tree ir-total levels-cases
 flat-timing:
 	@mkdir -p $(LEVELS_OUT)/sessions $(dir $(LEVELS_LOCK))
-	@for view in flat abstract; do \
+	@for view in $(FLAT_VIEWS); do \
 	  for session in $(FLAT_SESSIONS); do \
 	    mode=$${session%:*}; corner=$${session#*:}; log=$(LEVELS_OUT)/sessions/$${view}_$${mode}_$$corner; \
 	    VIEW=$$view MODE=$$mode CORNER=$$corner $(LEVELS_INPUTS) \
@@ -78,8 +81,15 @@ levels-cases:
 	@rm -rf $(LEVELS_CASES_OUT)
 	@mkdir -p $(LEVELS_CASES_OUT)
 	@$(call levels_expect_pass,flat-good,$(call levels_case,flat-timing,lane,good) FLAT_SESSIONS=func:SS LEVELS_SDC=$(LEVELS_CASES)/dve_func.sdc)
-	@$(call levels_expect_fail,flat-truncated-spef,$(call levels_case,flat-timing,lane_truncated,truncated) FLAT_SESSIONS=func:SS LEVELS_SDC=$(LEVELS_CASES)/dve_func.sdc,loaded nets without full parasitics)
-	@$(call levels_expect_fail,flat-no-lane-module,$(call levels_case,flat-timing,lane_unlinked,unlinked) FLAT_SESSIONS=func:SS LEVELS_SDC=$(LEVELS_CASES)/dve_func.sdc,does not define dve_lane)
+	@$(call levels_expect_fail,flat-truncated-spef,$(call levels_case,flat-timing,lane_truncated,truncated) FLAT_VIEWS=flat FLAT_SESSIONS=func:SS LEVELS_SDC=$(LEVELS_CASES)/dve_func.sdc,loaded nets without full parasitics)
+	@$(call levels_expect_fail,flat-no-lane-module,$(call levels_case,flat-timing,lane_unlinked,unlinked) FLAT_VIEWS=flat FLAT_SESSIONS=func:SS LEVELS_SDC=$(LEVELS_CASES)/dve_func.sdc,does not define dve_lane)
+	@$(call levels_expect_pass,flat-mean-reference,$(call levels_case,flat-timing,lane,mean) FLAT_SESSIONS=func:SS LEVELS_SDC=$(LEVELS_CASES)/dve_func_mean.sdc)
+	@grep -q "port budgets of reg_clk count from reg_reg/CLK" $(LEVELS_CASES_OUT)/mean/sessions/flat_func_SS.txt \
+	  && echo "ok: flat-mean-reference counts the flat view's port budgets from the abstract session's register" \
+	  || { echo "FAIL: flat-mean-reference names no reference register"; exit 1; }
+	@$(call levels_expect_fail,flat-mean-no-reference,VIEW=flat MODE=func CORNER=SS LANE_DIR=$(LEVELS_CASES)/lane TOP_DIR=$(LEVELS_CASES)/top \
+	  OUT_DIR=$(LEVELS_CASES_OUT)/mean_alone SDC=$(LEVELS_CASES)/dve_func_mean.sdc sta -no_splash -exit checks/flat_timing.tcl,no abstract session recorded its reference register)
+	@$(call levels_expect_fail,flat-mean-lane-pin,$(call levels_case,flat-timing,lane,mean_lane) FLAT_SESSIONS=func:SS LEVELS_SDC=$(LEVELS_CASES)/dve_func_mean_lane.sdc,is a lane's pin)
 	@$(call levels_expect_fail,flat-setup,$(call levels_session,SS,tight,dve_func_tight.sdc),FAIL flat_timing flat_func_SS)
 	@$(call levels_expect_fail,flat-hold,$(call levels_session,FF,tight,dve_func_tight.sdc),FAIL flat_timing flat_func_FF)
 	@$(call levels_expect_fail,flat-missing-session,VIEW=summary SESSIONS=func:FF OUT_DIR=$(LEVELS_CASES_OUT)/good sta -no_splash -exit checks/flat_timing.tcl,no results of the flat session at func FF)

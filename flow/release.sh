@@ -70,10 +70,10 @@ done
 
 # OWN CHECKS ON THE FINAL DATABASES
 for outline in base south; do
-  step levels-$outline make -f checks/levels.mk flat-timing clock-tree ir-total \
+  step levels-$outline make -k -f checks/levels.mk flat-timing clock-tree ir-total \
     TOP_DIR=build/dve-$outline LEVELS_OUT=build/levels-$outline
 done
-step utilization make -f checks/checks.mk check-utilization
+step utilization make -k -f checks/checks.mk check-utilization
 step slvt-share make -f checks/checks.mk check-slvt
 step pin-comparison make -f checks/checks.mk check-pins
 step floorplan-base make -f checks/checks.mk check-floorplan

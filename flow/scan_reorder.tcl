@@ -4,7 +4,7 @@
 # buffer that clocks them, the groups are taken in the order of their mean
 # place in the placement order, and each group in that order, so that most
 # shift paths start and end under one leaf, where the tree adds no skew.
-# A chain still never ends on a synchronizer's first stage.
+# A chain still never ends on the first stage of a crossing.
 set block [ord::get_db_block]
 
 proc load_pins {net} {
@@ -66,25 +66,50 @@ proc clock_root {net} {
   }
 }
 
-# A synchronizer's first stage takes D from a flop of another clock.
+# The first stage of a crossing: a flop or an SRAM of another clock lies in
+# the data cone of its D pin. This is the rule of the scan flush check
+# (tests/scan/chains.py, capture_sources): a reset synchronizer's first
+# stage takes D from a flop of another clock directly, and a held word's
+# capture register (snapshot, say) through its enable's mux.
+proc clock_pin_of {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match *DF* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[string match fakeram* $master] || [[$inst getMaster] isBlock]} {
+    return [$inst findITerm clk]
+  }
+  return ""
+}
+
 proc first_stage {inst} {
-  set net [[$inst findITerm D] getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set source [$driver getInst]
-    if {[is_buffer $source]} {
-      set net [[$source findITerm A] getNet]
+  set own [clock_root [[$inst findITerm CLK] getNet]]
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  while {[llength $pending] && [dict size $seen] < 4000} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
       continue
     }
-    if {![string match *DF* [[$source getMaster] getName]]} {
-      return 0
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
     }
-    set own [clock_root [[$inst findITerm CLK] getNet]]
-    set other [clock_root [[$source findITerm CLK] getNet]]
-    return [expr {$own ne $other}]
+    set source [$driver getInst]
+    set clock_pin [clock_pin_of $source]
+    if {$clock_pin ne ""} {
+      if {[clock_root [$clock_pin getNet]] ne $own} {
+        return 1
+      }
+      continue
+    }
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
   }
   return 0
 }
