@@ -11,7 +11,7 @@ dve-base,exceptions,20
 dve-base,hold_slack_ns,0.004641
 dve-base,max_delays_ns,16
 dve-base,period_ns,1
-dve-base,power_mw,64.2036
+dve-base,power_mw,159.481
 dve-base,setup_slack_ns,0.02812
 dve-base,synth_cells,32866
 dve-base,timed_endpoints,42163
@@ -28,7 +28,7 @@ dve-south,exceptions,20
 dve-south,hold_slack_ns,0.005932
 dve-south,max_delays_ns,16
 dve-south,period_ns,1
-dve-south,power_mw,63.7712
+dve-south,power_mw,159.048
 dve-south,setup_slack_ns,0.012288
 dve-south,synth_cells,32866
 dve-south,timed_endpoints,42163
