@@ -11,30 +11,33 @@ stand as a column along the west edge, with the four meta SRAMs above lane
 What is seen at its ports is given in *Interface of the dedup byte-verify
 engine*, and how it is built in *Dedup byte-verify engine: specification*.
 
-We deliver it in two outlines built from one frozen netlist. Between them
+It is delivered in two outlines built from one frozen netlist. Between them
 only buffering, sizing, Vt swaps and the scan order may differ, and each
 must be proved equivalent to the frozen RTL.
 
 =======  ==============  ==========  ==============  ===========================
 Outline  Die (um)        Area (um2)  Utilization     State
 =======  ==============  ==========  ==============  ===========================
-base     302.4 x 216.0   65,318.4    50% target,     Signed off (fifth pass)
-                                     53.7% final
-south    302.4 x 196.56  59,439.7    55% target,     Detail-routed with 0
-                                     56.7% at        violations; no final
-                                     global route    database yet
+base     302.4 x 216.0   65,318.4    50% target,     Signed off (SIGNOFF PASS,
+                                     53.6% final     seventh-pass database)
+south    302.4 x 196.56  59,439.7    55% target,     Not signed off: SIGNOFF
+                                     58.5% final     OPEN, 29 passed, frozen
+                                                     check open (eighth pass)
 =======  ==============  ==========  ==============  ===========================
 
 Status
 ------
 
-The lane is signed off (SIGNOFF PASS, and ``signoff run --release``, fifth
-pass, run record "Fifth pass: patch stage, lane sign-off, south
-floorplan"). In the base outline the top is signed off too (SIGNOFF
-PASS, 29 passed, and ``signoff run --release``, fifth pass). The south
-outline is detail-routed but has no final database or sign-off run.
-``signoff/pending`` lists what is open. Figures below that come from the
-third pass (RTL 3fb275d) say so.
+The lane is signed off (SIGNOFF PASS, and ``signoff run --release``, on the
+sixth pass's lane). In the base outline the top is signed off too (SIGNOFF
+PASS, 29 passed, on the seventh pass's database, run of 2026-12-24). The
+south outline's final database (eighth pass) passes 29 checks; its
+``frozen`` check, which counts the scan flops and the scan order as logic
+changes, stays open as a 'tool:' row, and the project's own frozen netlist
+check (``checks/frozen_netlist.py``) passes in its place. Its hand-off views
+are built from that database, but it is not signed off. ``signoff/pending``
+lists what is open, and the README gives each figure with its run. Figures
+below that come from the third pass (RTL 3fb275d) say so.
 
 Pins
 ----
@@ -183,9 +186,15 @@ That makes 24 chains (``TOP_CHAINS`` = 12, ``LANE_CHAINS`` = 4), and lane k
 has ports 12+4k to 15+4k. Lengths are from the stitch reports of global
 placement at RTL 79fb8d0 (``build/dve/scan_chains.txt``,
 ``build/dve_lane/scan_chains.txt``), which list each chain's flops in order.
-``make scan-flush`` shifted all 24 chains of the third pass's final
-netlists, the longest of 947 flops, in 1,203 shift cycles
-(``runs/dve-levels-third-pass.txt``).
+The order within a chain is set again once the tree is built, by clock
+leaf, so the final netlists' chains hold the same flops in another order;
+the final netlist (``dve.v`` of the hand-off) is the reference for
+patterns. No chain ends on the first stage of a crossing (a flop with a
+flop, SRAM or lane of the other clock in its data cone), so the last shift
+into ``scan_out`` never samples a crossing. ``make scan-flush`` shifted all
+24 chains of the third pass's final netlists, the longest of 947 flops, in
+1,203 shift cycles (``runs/dve-levels-third-pass.txt``); its results on
+the later passes' final netlists are in the README.
 
 Port budgets
 ------------
@@ -193,8 +202,14 @@ Port budgets
 Each budget is the delay outside the block, 0 as ``-min`` and the figure
 below as ``-max``, and holds in both directions of an interface (a ready
 output gets its interface's budget). The SDC counts it from the mean clock
-arrival at our registers (``at_mean_arrival``), through a reference pin at
-every corner once the tree is built, and from the ideal clock before.
+arrival at the top's own registers (``at_mean_arrival``), through a
+reference pin at every corner once the tree is built, and from the ideal
+clock before. The lanes' registers are not in that mean: the top's
+sign-off and its Liberty views see each lane through its own view, and the
+project's flat timing over both levels counts the port budgets from the
+register that the abstract view picks (at FF in the base outline
+``counts[72]_reg`` for clk, ``snapshot[240]_reg`` for reg_clk), since with
+the lanes' registers in it the mean lies about 16 ps earlier.
 Sign-off holds the SDC to the port table in ``signoff/dve.limits.toml``.
 Every input is driven by a BUFx4_ASAP7_75t_L and every output sees 5 fF.
 
@@ -211,8 +226,9 @@ Ports                              Clock    Functional  Shift
 =================================  =======  ==========  =======
 
 The scan ports carry nothing in functional mode and get half a period
-there. Registers on port paths must be clocked within 50 ps of their mean,
-which the third pass missed (141.4 ps at SS, see Clocks).
+there. Registers on port paths must be clocked within 50 ps of their mean
+(the third pass missed it with 141.4 ps at SS; the designed trunk of the
+fourth pass and later passes it, see Clocks).
 
 Power
 -----

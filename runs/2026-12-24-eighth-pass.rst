@@ -93,4 +93,80 @@ lanes 4.3).
 South outline, eighth pass
 --------------------------
 
-SOUTH_RESULTS
+Redone from its tree stage with the new scan order (``make
+build/dve-south/final.gds``), one detailed route at a time.
+
+Tree and global route (14:48 to 15:02): the same tree as in the seventh
+pass (``clkbuf_trunk_lane0`` beside lane 0's pin); after the tree's repair
+setup +28.7 ps, hold +8.3 ps (2,887 hold buffers); the reorder gives 12
+chains, 9,352 flops, leaf hops 4,108 to 469 (``build/dve-south/cts.log``);
+global route 0 overflow, setup +31.4 ps, hold +10.0 ps (``grt.log``).
+
+Detailed route: the first try was stopped by the kernel's out-of-memory
+killer at 16:06, 16 minutes into its first optimization iteration (25.5 GB
+resident), while both tops' sign-off runs and the lane's ``--release`` run
+were running beside it. Run again alone from 16:11: 0 violations in
+42.4 min, peak 27.5 GB (``route.log``). Nothing heavy runs beside a
+detailed route since.
+
+Post-route repair: the extraction read setup +43.0 ps at SS, hold -1.3 ps
+at FF and 21 slew pins (``eco_extract.log``); the repair inserted 105
+buffers and resized 11 cells for slew and inserted 478 hold buffers, by its
+estimate setup +19.6 ps, hold +10.0 ps; 5,154 nets changed and all 42,624
+routed nets were routed again: 0 violations in 45.0 min, peak 29.0 GB
+(``eco_repair.log``).
+
+Patch stages: the extraction reads setup +25.9 ps at SS, hold +7.5 ps at FF,
+0 slew and 0 capacitance violations, so neither round changes anything
+(``patch.log``, ``patch2.log``). Final database and GDS at 17:49.
+
+Own checks on the final database (18:00 to 18:20):
+
+- ``make scan-flush-south``: SCAN FLUSH PASS, 24 chains, longest 947 flops,
+  1,203 shift cycles; chain 11 (reg_clk, 566 flops) now ends on
+  ``u_regs.rdata_q[23]_reg``.
+- Flat timing (``runs/dve-levels-eighth-pass-south.txt``): passes; setup
+  +6.3 ps at SS flat (+25.9 abstract), hold +0.4 ps at FF flat (+4.6
+  abstract), shift +463.8 and +0.4 ps. The worst flat hold path runs from
+  lane 0 (``u_rd.out_data[32]_reg``) to ``u_rdchain.chain_data[32]_reg``:
+  paths from a lane read 11.3 ps worse flat than abstract on average (397
+  endpoints). The lane's FF view has one clock-to-output table for both
+  checks; for ``rd_data[32]`` it reads 217.6 ps at the smallest load, about
+  1.05/0.95 times the 198.5 ps from the lane's clock pin to that pin in the
+  flat path, which is consistent with the late derate in that table. Listed
+  as ``lane_view_hold``.
+- Clock tree over both levels: clk insertion 501.1 ps at SS (mean 440.4),
+  skew 105.5 ps at SS, 81.3 at TT, 67.3 at FF; reg_clk passes (120.6 ps,
+  8.1 ps).
+- Utilization 58.5% against 55% within 3 points (fails, as in the seventh
+  pass); pin comparison 1,004 pins, 0 moved (passes); SLVT 0.1% top, 2.6%
+  lane, 1.8% in all (passes); ``checks/frozen_netlist.py`` passes against
+  ``build/dve/synth.v`` (30,213 cells compared).
+
+Sign-off (18:00 to 18:33, ``make signoff-top-south``,
+``runs/dve-south-signoff-eighth-pass.txt``): **SIGNOFF OPEN, 29 passed**;
+setup +25.9 ps at SS, hold +5.2 ps at FF, 159.0 mW; clocks, electrical,
+DRC, LVS, equivalence, rtl and gate-level simulation pass; the one open
+check is ``frozen`` (9,364 changes, its 'tool:' row). The summed IR drop
+passes: VDD 1.33%, VSS 1.68% (top 1.06% and 1.41%, lane 0.27% each). The
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
+were built again from the final database, and the routed picture
+``runs/dve-south-routed.png`` drawn from it.
+
+Open after this pass
+--------------------
+
+Each has its row in ``signoff/pending``: the south's ``frozen`` check
+(tool), the south floorplan's review finding C1, utilization in both
+outlines (53.6% and 58.5%), the clock targets over both levels (F2), the
+lane view's hold (``lane_view_hold``, above), the lane boundary's kept
+100 ps (R8), and a whole ``make signoff`` from an empty build within six
+hours. On that last: the critical path by this pass's stage times is the
+lane from an empty build (1 h 43 min in the sixth pass), the tops' trees
+and global routes beside each other (about 15 min), five detailed routes
+one at a time (base route 45 min, repair 48, patch 25 when it routes;
+south route 42, repair 45), the extractions between them (about 5 min
+each), and the tops' sign-off runs beside each other (about 40 min) with
+the level checks (about 15 min): about 6 h 50 min. Two detailed routes side
+by side do not fit in 47 GB (peak 27.5 to 29.0 GB each; the one try beside
+sign-off runs was killed for memory).

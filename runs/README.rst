@@ -107,5 +107,31 @@ repair stopped at the buffer limit; the record
 The second bf957ee row differs from the first by the flow alone (global
 placement and scan stitching as a stage of their own, commit 0ffa100).
 Utilization is all levels' cells and SRAMs over the top's core, by
-``checks/utilization.tcl``. The last rows of both tables are the figures that
-the README quotes; their reports are ``placed-eb322e0.txt``.
+``checks/utilization.tcl``. The placed figures that the README quoted
+before the fourth pass are in ``placed-eb322e0.txt``.
+
+Routed top, seventh and eighth passes (RTL 79fb8d0)
+---------------------------------------------------
+
+Stage figures from the stage logs (``build/dve-OUTLINE/``), sign-off
+figures from the sign-off runs; records ``2026-12-24-seventh-pass.rst``
+and ``2026-12-24-eighth-pass.rst``.
+
+=======  ======  ==================  =========  =========  ========  =====================
+Outline  Pass    Stage               WNS (ps)   Hold (ps)  Overflow  Router violations
+=======  ======  ==================  =========  =========  ========  =====================
+base     7       grt                 +30.8      +9.8       0         n/a
+base     7       routed, extracted   +3.4       -3.7       0         0 (repair: 0)
+base     7       sign-off            +28.1      +4.6       0         0
+south    7       grt                 +31.4      +10.0      0         n/a
+south    7       routed, extracted   +40.5      -0.6       0         0 (repair: 0)
+south    7       sign-off            +12.3      +5.9       0         0
+south    8       grt                 +31.4      +10.0      0         n/a
+south    8       routed, extracted   +43.0      -1.3       0         0 (repair: 0)
+south    8       patch, extracted    +25.9      +7.5       0         0
+south    8       sign-off            +25.9      +5.2       0         0
+=======  ======  ==================  =========  =========  ========  =====================
+
+The base's sign-off row is the run of 2026-12-24 15:29 (SIGNOFF PASS,
+``dve-base-signoff-seventh-pass.txt``); the south's of the seventh pass
+is ``dve-south-signoff-seventh-pass.txt``, of the eighth ``dve-south-signoff-eighth-pass.txt`` (SIGNOFF OPEN, frozen a 'tool:' row).

@@ -19,20 +19,20 @@ dve-base,wire_length_um,511311
 dve-south,bench_cycles_per_chunk,269.4
 dve-south,bench_lanes,3
 dve-south,bench_throughput_ratio,0.987
-dve-south,cell_area_um2,6450.57
+dve-south,cell_area_um2,6450.73
 dve-south,chunk_interval_ratio,0.986572
 dve-south,core_area_um2,59025.7
 dve-south,die_area_um2,59439.7
 dve-south,excepted_endpoints,6882
 dve-south,exceptions,20
-dve-south,hold_slack_ns,0.005932
+dve-south,hold_slack_ns,0.005154
 dve-south,max_delays_ns,16
 dve-south,period_ns,1
-dve-south,power_mw,159.048
-dve-south,setup_slack_ns,0.012288
+dve-south,power_mw,159.044
+dve-south,setup_slack_ns,0.025872
 dve-south,synth_cells,32866
 dve-south,timed_endpoints,42163
-dve-south,wire_length_um,496918
+dve-south,wire_length_um,496510
 dve_lane,bench_cycles_per_chunk,269.4
 dve_lane,bench_lanes,3
 dve_lane,bench_throughput_ratio,0.987
