@@ -30,7 +30,8 @@ Status
 
 The lane is signed off (SIGNOFF PASS, and ``signoff run --release``, on the
 sixth pass's lane). In the base outline the top is signed off too (SIGNOFF
-PASS, 29 passed, on the seventh pass's database, run of 2026-12-24). The
+PASS, 29 passed, and ``signoff run --release``, 30 passed, on the seventh
+pass's database, runs of 2026-12-24). The
 south outline's final database (eighth pass) passes 29 checks; its
 ``frozen`` check, which counts the scan flops and the scan order as logic
 changes, stays open as a 'tool:' row, and the project's own frozen netlist

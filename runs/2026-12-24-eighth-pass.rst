@@ -23,6 +23,9 @@ row" (and the same for dve-south). The rows were removed.
 - Base, run again from 15:29 to 16:08 with the rows removed: **SIGNOFF
   PASS, 29 passed**, setup +28.1 ps at SS, hold +4.6 ps at FF, 159.5 mW
   (``runs/dve-base-signoff-seventh-pass.txt``).
+- Base, ``signoff run signoff/dve.toml -D outline=base --release`` in its
+  own folder, 18:00 to 18:58: **SIGNOFF PASS, 30 passed**
+  (``runs/dve-base-signoff-release.txt``).
 - Lane: ``signoff run signoff/dve_lane.toml --release`` in its own folder,
   15:48 to 16:08: **SIGNOFF PASS, 28 passed**
   (``runs/dve_lane-signoff-release.txt``).
@@ -131,9 +134,13 @@ Own checks on the final database (18:00 to 18:20):
   lane 0 (``u_rd.out_data[32]_reg``) to ``u_rdchain.chain_data[32]_reg``:
   paths from a lane read 11.3 ps worse flat than abstract on average (397
   endpoints). The lane's FF view has one clock-to-output table for both
-  checks; for ``rd_data[32]`` it reads 217.6 ps at the smallest load, about
-  1.05/0.95 times the 198.5 ps from the lane's clock pin to that pin in the
-  flat path, which is consistent with the late derate in that table. Listed
+  checks; for ``rd_data[32]`` falling it reads 217.6 ps at the smallest
+  load, where the flat path takes 198.5 ps from the lane's clock pin to that
+  pin. A trial outside the flow (the view script with the SDC's derates
+  unset before ``write_timing_model``) wrote the same table, so the
+  derates are not the cause; the cause is not found. The lane alone, with
+  an ideal clock edge at its pin, times that pin's earliest arrival at
+  208.7 ps (rising, 5 fF, early derate). Listed
   as ``lane_view_hold``.
 - Clock tree over both levels: clk insertion 501.1 ps at SS (mean 440.4),
   skew 105.5 ps at SS, 81.3 at TT, 67.3 at FF; reg_clk passes (120.6 ps,

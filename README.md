@@ -13,7 +13,8 @@ each), in ASAP7 at 1.0 GHz. It is built with `LANES` = 3.
 **Signed off:** the lane `dve_lane` (SIGNOFF PASS, 27 passed, and `signoff
 run --release`, 28 passed, on the sixth pass's lane rebuilt from an empty
 build) and the top `dve` in the **base outline** (SIGNOFF PASS, 29 passed,
-on the seventh pass's database; `runs/dve-base-signoff-seventh-pass.txt`,
+and `signoff run --release`, 30 passed, on the seventh pass's database;
+`runs/dve-base-signoff-seventh-pass.txt`, `runs/dve-base-signoff-release.txt`,
 `runs/dve_lane-signoff-release.txt`, runs of 2026-12-24, flow commit 906c5c7
 for the databases, RTL 79fb8d0).
 
@@ -97,7 +98,7 @@ Open, each with its row in `signoff/pending`:
   both levels, against the plan's 300 ps and 40 ps (review finding F2).
 - `lane_view_hold`: the lane's FF view reads paths from a lane about 11 ps
   later than flat timing; flat timing passes (south +0.4 ps), but the
-  top's hold repair keeps no margin for it.
+  top's hold repair keeps no margin for it; its cause is not found.
 - `lane_boundary_budget`: review finding R8, the kept 100 ps is exceeded.
 - `whole_build`: `make signoff` from an empty build has not run to its end
   in one run; by stage times it takes about seven hours, against six.
