@@ -24,7 +24,7 @@ row" (and the same for dve-south). The rows were removed.
   PASS, 29 passed**, setup +28.1 ps at SS, hold +4.6 ps at FF, 159.5 mW
   (``runs/dve-base-signoff-seventh-pass.txt``).
 - Base, ``signoff run signoff/dve.toml -D outline=base --release`` in its
-  own folder, 18:00 to 18:58: **SIGNOFF PASS, 30 passed**
+  own folder, 18:00 to 18:50: **SIGNOFF PASS, 30 passed**
   (``runs/dve-base-signoff-release.txt``).
 - Lane: ``signoff run signoff/dve_lane.toml --release`` in its own folder,
   15:48 to 16:08: **SIGNOFF PASS, 28 passed**
