@@ -140,7 +140,10 @@ Own checks on the final database (18:00 to 18:20):
   unset before ``write_timing_model``) wrote the same table, so the
   derates are not the cause; the cause is not found. The lane alone, with
   an ideal clock edge at its pin, times that pin's earliest arrival at
-  208.7 ps (rising, 5 fF, early derate). Listed
+  208.7 ps (rising, 5 fF, early derate), and the top's abstract session
+  times the view's arc at 209.5 ps (3.8 fF, derated like a cell; slack
+  +12.9 ps on that endpoint against +0.4 flat), so the lane alone and its
+  view agree and the flat path is the earlier one. Listed
   as ``lane_view_hold``.
 - Clock tree over both levels: clk insertion 501.1 ps at SS (mean 440.4),
   skew 105.5 ps at SS, 81.3 at TT, 67.3 at FF; reg_clk passes (120.6 ps,
