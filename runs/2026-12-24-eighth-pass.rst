@@ -143,7 +143,12 @@ Own checks on the final database (18:00 to 18:20):
   208.7 ps (rising, 5 fF, early derate), and the top's abstract session
   times the view's arc at 209.5 ps (3.8 fF, derated like a cell; slack
   +12.9 ps on that endpoint against +0.4 flat), so the lane alone and its
-  view agree and the flat path is the earlier one. Listed
+  view agree on the rising edge and the flat path is the earlier one. The
+  view's cell_fall and cell_rise for that pin are nearly equal (217.645
+  and 217.632 ps at the smallest load), while inside the lane the falling
+  output is about 7 ps faster than the rising one (INV 9.5 against
+  11.6 ps, BUF 16.0 against 19.7 ps, flat and lane-alone paths): the
+  larger part of the gap, not proved to be its cause. Listed
   as ``lane_view_hold``.
 - Clock tree over both levels: clk insertion 501.1 ps at SS (mean 440.4),
   skew 105.5 ps at SS, 81.3 at TT, 67.3 at FF; reg_clk passes (120.6 ps,
