@@ -87,7 +87,7 @@ ci:
 # WHOLE SIGN-OFF
 # Lane and both outlines from their netlists to GDS, the sign-off command at
 # each level and outline, hand-off views, pictures and the project's own
-# checks on the final databases (flow/release.sh; about six hours).
+# checks on the final databases (flow/release.sh; about seven hours by the stage times of the eighth pass, not yet run whole).
 .PHONY: signoff
 signoff:
 	flow/release.sh
