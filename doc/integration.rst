@@ -280,6 +280,24 @@ TT and FF), because with several corners loaded every view gets the slow
 corner's clock-to-output, which hides hold at the top. Their constraints put
 no driving cell on the clock.
 
+The FF view is the lane's hold view. ``write_timing_model`` gives each
+clock-to-output arc the latest arrival at its output, and in the lane the
+earliest arrival is 5.8 to 9.2 ps sooner at FF, because the kit's pins have
+a smaller capacitance for the min check than for the max check. The top
+times hold against the FF view, so ``flow/dve_lane/hold_view.tcl`` moves the
+FF view's clock-to-output tables to the earliest arrival (each pin's shift
+is in ``build/dve_lane/reports/handoff_hold_view_ff.txt``), and setup at FF
+reads those arcs early by as much. The SS and TT views keep the latest
+arrival. On the eighth pass's south database this took the top's hold on
+paths from a lane from 11.3 ps better than flat on average to 3.7 ps better
+(396 endpoints, func mode at FF, a trial run of ``flat-timing``); the rest
+is not explained.
+
+The top's own views are not moved so: they have combinational arcs, whose
+arrivals the shift would mix with the registers'. Their clock-to-output
+arcs at FF give the latest arrival, so hold at the chip level against them
+reads a few picoseconds better than it is; by how much is not measured.
+
 A path across the lane's edge gets 250 ps in the lane and 650 ps in the
 top, and 100 ps is kept between them. In the third pass the largest were
 185.3 and 617.5 ps, and the kept 100 ps was exceeded on 134 of 1,332 paths

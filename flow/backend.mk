@@ -10,6 +10,14 @@ NICE_OPENROAD := nice $(OPENROAD)
 # top, so with 47 GB on this machine they run one at a time: each takes this
 # lock for the whole session. The other stages run beside them.
 ROUTE_LOCK := flock build/detailed_route.lock
+# Those sessions are the whole build's critical path, so they take 14 of the
+# 15 cores and run without nice, ahead of the stages beside them. The router
+# gives the same result at any thread count here (the south's route from its
+# global route ended its first iteration with 16,967 violations on 8 threads
+# and on 14), in 8 min 50 s on 14 against 13 min 33 s on 8, holding 27.1 GB
+# against 25.6.
+ROUTE_THREADS := 14
+ROUTE_OPENROAD := openroad -exit -no_init -threads $(ROUTE_THREADS)
 
 # A repair session (eco, patch) whose route of its changed nets stops with
 # DRT-1231 or ends with violations exits with status 3 and leaves
@@ -18,7 +26,7 @@ ROUTE_LOCK := flock build/detailed_route.lock
 # level's flow folder, $(2) the stage, $(3) its build folder, $(4) the
 # environment of the stage's sessions.
 full_route = if [ -f $(3)/$(2)_full_route_input.odb ]; then \
-  FULL_ROUTE_STAGE=$(2) $(4) $(ROUTE_LOCK) $(NICE_OPENROAD) $(1)/full_route.tcl 2>&1 | tee $(3)/$(2)_full_route.log; fi; \
+  FULL_ROUTE_STAGE=$(2) $(4) $(ROUTE_LOCK) $(ROUTE_OPENROAD) $(1)/full_route.tcl 2>&1 | tee $(3)/$(2)_full_route.log; fi; \
   test -f $(3)/$(2).odb
 REPAIR_ROUTE := flow/common/route_changed.tcl flow/common/full_route.tcl
 
@@ -39,14 +47,14 @@ $(LANE)/grt.odb: $(LANE)/cts.odb flow/dve_lane/global_route.tcl
 	$(NICE_OPENROAD) flow/dve_lane/global_route.tcl 2>&1 | tee $(LANE)/grt.log
 
 $(LANE)/route.odb: $(LANE)/grt.odb flow/dve_lane/route.tcl
-	$(ROUTE_LOCK) $(NICE_OPENROAD) flow/dve_lane/route.tcl 2>&1 | tee $(LANE)/route.log
+	$(ROUTE_LOCK) $(ROUTE_OPENROAD) flow/dve_lane/route.tcl 2>&1 | tee $(LANE)/route.log
 
 # Post-route repair: extraction in one session, repair and routing of the
 # changes in the next (flow/common/eco.tcl).
 $(LANE)/eco.odb: $(LANE)/route.odb flow/dve_lane/eco.tcl flow/common/eco.tcl $(REPAIR_ROUTE) flow/dve_lane/full_route.tcl
 	rm -f $@
 	ECO_STEP=extract $(NICE_OPENROAD) flow/dve_lane/eco.tcl 2>&1 | tee $(LANE)/eco_extract.log
-	ECO_STEP=repair $(ROUTE_LOCK) $(NICE_OPENROAD) flow/dve_lane/eco.tcl 2>&1 | tee $(LANE)/eco_repair.log || test $$? -eq 3
+	ECO_STEP=repair $(ROUTE_LOCK) $(ROUTE_OPENROAD) flow/dve_lane/eco.tcl 2>&1 | tee $(LANE)/eco_repair.log || test $$? -eq 3
 	$(call full_route,flow/dve_lane,eco,$(LANE),)
 
 # Last repair on the routed database: extraction as sign-off extracts, then
@@ -55,7 +63,7 @@ $(LANE)/eco.odb: $(LANE)/route.odb flow/dve_lane/eco.tcl flow/common/eco.tcl $(R
 $(LANE)/patch.odb: $(LANE)/eco.odb flow/dve_lane/patch.tcl flow/common/patch.tcl $(REPAIR_ROUTE) flow/dve_lane/full_route.tcl
 	rm -f $@
 	ECO_STEP=extract $(NICE_OPENROAD) flow/dve_lane/patch.tcl 2>&1 | tee $(LANE)/patch_extract.log
-	ECO_STEP=patch $(ROUTE_LOCK) $(NICE_OPENROAD) flow/dve_lane/patch.tcl 2>&1 | tee $(LANE)/patch.log || test $$? -eq 3
+	ECO_STEP=patch $(ROUTE_LOCK) $(ROUTE_OPENROAD) flow/dve_lane/patch.tcl 2>&1 | tee $(LANE)/patch.log || test $$? -eq 3
 	$(call full_route,flow/dve_lane,patch,$(LANE),)
 
 $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(LANE)/patch.odb flow/dve_lane/finish.tcl
@@ -70,7 +78,7 @@ $(LANE)/final.gds: $(LANE)/final.def flow/gds.py
 # whose size and pins must equal those of the placed lane's abstract that the
 # top was built with. Their obstructions differ only on the implant layers,
 # which fill reaches. Netlist and parasitics are final.v and final.spef.
-$(LANE)/handoff/dve_lane_%.lib: $(LANE)/final.odb $(LANE)/final.spef flow/dve_lane/views_corner.tcl
+$(LANE)/handoff/dve_lane_%.lib: $(LANE)/final.odb $(LANE)/final.spef flow/dve_lane/views_corner.tcl flow/dve_lane/hold_view.tcl
 	mkdir -p $(@D)
 	CORNER=$* $(NICE_OPENROAD) flow/dve_lane/views_corner.tcl 2>&1 | tee $(LANE)/handoff_$*.log
 
@@ -112,18 +120,18 @@ build/dve-$(1)/grt.odb: build/dve-$(1)/cts.odb $$(LANE_VIEWS_SUM) flow/dve/globa
 	OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/global_route.tcl 2>&1 | tee $$(@D)/grt.log
 
 build/dve-$(1)/route.odb: build/dve-$(1)/grt.odb $$(LANE_VIEWS_SUM) flow/dve/route.tcl
-	OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/route.tcl 2>&1 | tee $$(@D)/route.log
+	OUTLINE=$(1) $$(ROUTE_LOCK) $$(ROUTE_OPENROAD) flow/dve/route.tcl 2>&1 | tee $$(@D)/route.log
 
 build/dve-$(1)/eco.odb: build/dve-$(1)/route.odb $$(LANE_VIEWS_SUM) flow/dve/eco.tcl flow/common/eco.tcl $$(REPAIR_ROUTE) flow/dve/full_route.tcl
 	rm -f $$@
 	ECO_STEP=extract OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $$(@D)/eco_extract.log
-	ECO_STEP=repair OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $$(@D)/eco_repair.log || test $$$$? -eq 3
+	ECO_STEP=repair OUTLINE=$(1) $$(ROUTE_LOCK) $$(ROUTE_OPENROAD) flow/dve/eco.tcl 2>&1 | tee $$(@D)/eco_repair.log || test $$$$? -eq 3
 	$$(call full_route,flow/dve,eco,$$(@D),OUTLINE=$(1))
 
 build/dve-$(1)/patch.odb: build/dve-$(1)/eco.odb $$(LANE_VIEWS_SUM) flow/dve/patch.tcl flow/common/patch.tcl $$(REPAIR_ROUTE) flow/dve/full_route.tcl
 	rm -f $$@
 	ECO_STEP=extract OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch_extract.log
-	ECO_STEP=patch OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch.log || test $$$$? -eq 3
+	ECO_STEP=patch OUTLINE=$(1) $$(ROUTE_LOCK) $$(ROUTE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch.log || test $$$$? -eq 3
 	$$(call full_route,flow/dve,patch,$$(@D),OUTLINE=$(1))
 
 # A second round on the first round's routed database: the top's first
@@ -131,7 +139,7 @@ build/dve-$(1)/patch.odb: build/dve-$(1)/eco.odb $$(LANE_VIEWS_SUM) flow/dve/pat
 build/dve-$(1)/patch2.odb: build/dve-$(1)/patch.odb flow/dve/patch.tcl flow/common/patch.tcl $$(REPAIR_ROUTE) flow/dve/full_route.tcl
 	rm -f $$@
 	PATCH_ROUND=2 ECO_STEP=extract OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch2_extract.log
-	PATCH_ROUND=2 ECO_STEP=patch OUTLINE=$(1) $$(ROUTE_LOCK) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch2.log || test $$$$? -eq 3
+	PATCH_ROUND=2 ECO_STEP=patch OUTLINE=$(1) $$(ROUTE_LOCK) $$(ROUTE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch2.log || test $$$$? -eq 3
 	$$(call full_route,flow/dve,patch2,$$(@D),OUTLINE=$(1))
 
 build/dve-$(1)/final.odb build/dve-$(1)/final.def build/dve-$(1)/final.v build/dve-$(1)/final.spef &: build/dve-$(1)/patch2.odb flow/dve/finish.tcl

@@ -65,7 +65,15 @@ close $input
 # and the hold buffers at the fingerprint SRAMs' pins left 530 violations
 # that 60 iterations of the router did not reduce.
 set patch_electrical_pins 20
-set failing [expr {$extracted_setup < 0 || $extracted_hold < 0 || $extracted_electrical > $patch_electrical_pins}]
+# A setup miss of a few picoseconds is left to the patch stage too, whose Vt
+# swaps change no wire. The lane's routed database reads -1.7 ps at SS here;
+# the repair and its route of every net took about 45 minutes and gave +6.3
+# ps after the patch's 6 swaps, while the patch alone on the routed database
+# swapped 10 cells to SLVT for +6.5 ps at SS and kept hold at +13.0 ps at FF
+# (a trial of 2026-12-24 on the eighth pass's lane). The patch stage fails no
+# run by itself: sign-off judges what it leaves.
+set patch_setup_floor -5.0
+set failing [expr {$extracted_setup < $patch_setup_floor || $extracted_hold < 0 || $extracted_electrical > $patch_electrical_pins}]
 
 if {$failing} {
   # Cells that the repair adds, resizes, moves or reconnects lose the wires
@@ -191,6 +199,6 @@ if {$failing} {
   check_antennas -report_file $reports/eco_antennas.txt
   save_stage eco
 } else {
-  puts "eco: setup and hold met and $extracted_electrical electrical pins (at most $patch_electrical_pins, left to the patch stage): the routed database stands"
+  puts "eco: setup [format %.1f $extracted_setup] ps (at least $patch_setup_floor), hold met and $extracted_electrical electrical pins (at most $patch_electrical_pins), left to the patch stage: the routed database stands"
   file copy -force $stage_dir/route.odb $stage_dir/eco.odb
 }

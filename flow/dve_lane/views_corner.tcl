@@ -37,6 +37,22 @@ unset_case_analysis [get_ports test_mode]
 
 # VIEWS
 write_timing_model -library_name dve_lane_$suffix $views/dve_lane_$suffix.lib
+
+# HOLD VIEW
+# write_timing_model gives every clock-to-output arc the latest arrival at its
+# output: OpenSTA's model maker keeps the max of the paths' arrivals, with the
+# SDC's derates set aside, and a Liberty arc has one table for both checks.
+# In the lane the earliest arrival is about 9 ps sooner, since the kit's pins
+# have a smaller capacitance for the min check than for the max check (at FF,
+# rd_data[32]: clock pin to output 208.9 ps min, 217.5 ps max, without
+# derates). The top times hold at FF against this view, so the FF view's
+# clock-to-output tables are moved to the earliest arrival, rise and fall
+# apart; setup at FF reads them up to that much early. The SS and TT views
+# keep the latest arrival, which setup needs.
+if {$kit_corner eq "FF"} {
+  source $flow_dir/dve_lane/hold_view.tcl
+  hold_view $views/dve_lane_$suffix.lib $build_dir/dve_lane/reports/handoff_hold_view_$suffix.txt
+}
 if {$kit_corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/dve_lane.lef
 }
