@@ -87,7 +87,8 @@ ci:
 # WHOLE SIGN-OFF
 # Lane and both outlines from their netlists to GDS, the sign-off command at
 # each level and outline, hand-off views, pictures and the project's own
-# checks on the final databases (flow/release.sh; about seven hours by the stage times of the eighth pass, not yet run whole).
+# checks on the final databases (flow/release.sh; 5 h 26 min from an empty build
+# on 15 cores and 47 GB, ninth pass, commit adf4768).
 .PHONY: signoff
 signoff:
 	flow/release.sh

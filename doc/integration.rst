@@ -19,20 +19,22 @@ must be proved equivalent to the frozen RTL.
 Outline  Die (um)        Area (um2)  Utilization     State
 =======  ==============  ==========  ==============  ===========================
 base     302.4 x 216.0   65,318.4    50% target,     Signed off (SIGNOFF PASS,
-                                     53.6% final     seventh-pass database)
+                                     53.7% final     release 1.0)
 south    302.4 x 196.56  59,439.7    55% target,     Not signed off: SIGNOFF
-                                     58.5% final     OPEN, 29 passed, frozen
-                                                     check open (eighth pass)
+                                     58.5% final     OPEN, 28 passed, frozen
+                                                     check open (release 1.0)
 =======  ==============  ==========  ==============  ===========================
 
 Status
 ------
 
-The lane is signed off (SIGNOFF PASS, and ``signoff run --release``, on the
-sixth pass's lane). In the base outline the top is signed off too (SIGNOFF
-PASS, 29 passed, and ``signoff run --release``, 30 passed, on the seventh
-pass's database, runs of 2026-12-24). The
-south outline's final database (eighth pass) passes 29 checks; its
+Release 1.0 is commit adf4768: ``make signoff`` from an empty build rebuilt
+the lane and both outlines from it in 5 h 26 min (ninth pass, runs of
+2026-12-24 and 25). The lane is signed off (SIGNOFF PASS, and ``signoff run
+--release``, 27 passed). In the base outline the top is signed off too
+(SIGNOFF PASS, 28 passed, and ``signoff run --release``, 29 passed; the
+locked-limits check passes in the repository and does not apply in the
+clean clone). The south outline's final database passes 28 checks; its
 ``frozen`` check, which counts the scan flops and the scan order as logic
 changes, stays open as a 'tool:' row, and the project's own frozen netlist
 check (``checks/frozen_netlist.py``) passes in its place. Its hand-off views
@@ -290,8 +292,11 @@ is in ``build/dve_lane/reports/handoff_hold_view_ff.txt``), and setup at FF
 reads those arcs early by as much. The SS and TT views keep the latest
 arrival. On the eighth pass's south database this took the top's hold on
 paths from a lane from 11.3 ps better than flat on average to 3.7 ps better
-(396 endpoints, func mode at FF, a trial run of ``flat-timing``); the rest
-is not explained.
+(396 endpoints, func mode at FF, a trial run of ``flat-timing``). In release
+1.0 the worst hold at FF reads the same flat and against the views in both
+outlines (base +0.9 ps, south +8.1 ps), and paths from a lane read 2.8 ps
+(base) and 3.7 ps (south) better against the views on average; that rest is
+not explained.
 
 The top's own views are not moved so: they have combinational arcs, whose
 arrivals the shift would mix with the registers'. Their clock-to-output

@@ -121,5 +121,52 @@ Sign-off of the tops (01:27 to 02:06, side by side):
 Own checks on the final databases
 ---------------------------------
 
-Running after the sign-off runs, from 02:06 (levels of the base, then of
-the south, utilization, SLVT, pins, floorplans, scan flush, frozen netlist).
+From 02:06 to 02:42 (``build/release/*.log`` of the run):
+
+- Flat timing over both levels passes in both outlines
+  (``runs/dve-levels-ninth-pass-base.txt``, ``-south.txt``): base setup
+  +7.6 ps at SS flat (+31.1 against the views), hold +0.9 ps at FF flat and
+  against the views; south setup +7.6 ps (+33.2), hold +8.1 ps both ways;
+  shift mode +512.0 / +0.9 ps (base) and +458.5 / +8.2 ps (south). Paths
+  from a lane read 2.8 ps (base, 390 endpoints, largest 5.7 ps) and 3.7 ps
+  (south, 394 endpoints, largest 6.1 ps) better against the views than flat
+  on average, from the sessions' endpoint tables. The lane boundary budget
+  prints "over" in both (R8).
+- Summed IR drop passes: base VDD 1.087%, VSS 1.726%; south VDD 1.326%,
+  VSS 1.677%.
+- Clock tree over both levels misses the plan's targets, as before (F2):
+  base clk insertion 513.9 ps at SS (mean 446.9), skew 106.6 ps at SS, 81.5
+  at TT, 64.9 at FF; south 500.3 ps (mean 440.8), skew 102.9, 83.8 and
+  71.0 ps; reg_clk passes in both.
+- Utilization fails in both, as before: base 53.7% against 50%, south
+  58.5% against 55% (within 3 points asked).
+- SLVT share passes (top 0.1%, lane 2.3%, 1.6% in all, base); the pin
+  comparison passes (1,004 pins, 0 moved); the base floorplan check passes
+  and the south's fails on review finding C1 (meta SRAMs of ways 2 and 3);
+  the scan flush passes on both final netlists (24 chains, longest 947
+  flops) and its broken-netlist cases fail as they should; the frozen
+  netlist check passes (30,213 cells compared).
+
+Wall time and result
+--------------------
+
+``build/release/summary.txt``: **5 h 26 min**, 11 steps passed and 5
+failed. The failed steps are the south's sign-off (``frozen``), the level
+checks of each outline (the clock tree, F2), utilization, and the south
+floorplan (C1), each with its row in ``signoff/pending``. The critical path
+was the lane (48 min from the empty build, against 1 h 43 min in the sixth
+pass, with no route of every net after its repair), the tops' trees and
+global routes (13 min), five detailed-route sessions one at a time (2 h
+45 min, the base's patch stage among them with its stopped route of the
+changed nets and its route of every net), the tops' sign-off runs side by
+side (38 min) and the own checks (36 min). The router sessions peaked at
+30.2 to 31.9 GB, so two of them still do not fit side by side in 47 GB.
+
+Beside the run, ``signoff run --release`` on the lane (01:31 to 01:50) and
+on the base outline (02:09 to 02:36) passed: 27 and 29 checks
+(``runs/dve_lane-signoff-release.txt``, ``runs/dve-base-signoff-release.txt``).
+
+Release 1.0 is commit adf4768, the commit that this run judged. The
+``whole_build`` row is removed from ``signoff/pending``. The south outline
+is not signed off while its ``frozen`` row (tool) stays open; its hand-off
+views are built from this run's final database.

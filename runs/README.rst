@@ -110,8 +110,8 @@ Utilization is all levels' cells and SRAMs over the top's core, by
 ``checks/utilization.tcl``. The placed figures that the README quoted
 before the fourth pass are in ``placed-eb322e0.txt``.
 
-Routed top, seventh and eighth passes (RTL 79fb8d0)
----------------------------------------------------
+Routed top, seventh to ninth passes (RTL 79fb8d0)
+-------------------------------------------------
 
 Stage figures from the stage logs (``build/dve-OUTLINE/``), sign-off
 figures from the sign-off runs; records ``2026-12-24-seventh-pass.rst``
@@ -130,7 +130,22 @@ south    8       grt                 +31.4      +10.0      0         n/a
 south    8       routed, extracted   +43.0      -1.3       0         0 (repair: 0)
 south    8       patch, extracted    +25.9      +7.5       0         0
 south    8       sign-off            +25.9      +5.2       0         0
+base     9       grt                 +33.2      +9.6       0         n/a
+base     9       routed, extracted   +17.8      -10.9      0         0 (repair: 0)
+base     9       patch2, extracted   +31.1      +0.9       0         0
+base     9       sign-off            +31.1      +0.9       0         0
+south    9       grt                 +20.0      +9.1       0         n/a
+south    9       routed, extracted   +29.0      -7.4       0         0 (repair: 0)
+south    9       patch, extracted    +33.2      +4.9       0         0
+south    9       sign-off            +33.2      +8.1       0         0
 =======  ======  ==================  =========  =========  ========  =====================
+
+The ninth pass (commit adf4768, record ``2026-12-24-ninth-pass.rst``) is
+``make signoff`` from an empty build, release 1.0: base SIGNOFF PASS
+(``dve-base-signoff-ninth-pass.txt``, and ``--release`` in
+``dve-base-signoff-release.txt``), south SIGNOFF OPEN on frozen only
+(``dve-south-signoff-ninth-pass.txt``); the lane's sign-off in that run read
+setup +6.9 ps and hold +13.0 ps (``dve_lane-signoff-ninth-pass.txt``).
 
 The base's sign-off row is the run of 2026-12-24 15:29 (SIGNOFF PASS,
 ``dve-base-signoff-seventh-pass.txt``); the south's of the seventh pass

@@ -8,63 +8,71 @@ in-flight fingerprint table (64 sets by 4 ways in 8 SRAMs) and `LANES` verify
 lanes (`dve_lane`, hardened once and placed `LANES` times, two 256x128 SRAMs
 each), in ASAP7 at 1.0 GHz. It is built with `LANES` = 3.
 
-![Routed top level in the base outline, seventh pass (RTL 79fb8d0): the lanes and SRAMs outlined, logic cells in grey, the clock trunk in dark red and the clock leaves in light red](runs/dve-base-routed.png)
+![Routed top level in the base outline, release 1.0 (make signoff from an empty build, commit adf4768): the lanes and SRAMs outlined, logic cells in grey, the clock trunk in dark red and the clock leaves in light red](runs/dve-base-routed.png)
 
-**Signed off:** the lane `dve_lane` (SIGNOFF PASS, 27 passed, and `signoff
-run --release`, 28 passed, on the sixth pass's lane rebuilt from an empty
-build) and the top `dve` in the **base outline** (SIGNOFF PASS, 29 passed,
-and `signoff run --release`, 30 passed, on the seventh pass's database;
-`runs/dve-base-signoff-seventh-pass.txt`, `runs/dve-base-signoff-release.txt`,
-`runs/dve_lane-signoff-release.txt`, runs of 2026-12-24, flow commit 906c5c7
-for the databases, RTL 79fb8d0).
+**Release 1.0 is commit adf4768.** `make signoff` in a fresh clone of it,
+with an empty build folder, rebuilt the lane and both outlines to GDS and
+ran the sign-off command at each level and outline and the project's own
+checks in **5 h 26 min** on this machine (15 cores, 47 GB), from 2026-12-24
+21:15 UTC (`runs/release-summary-ninth-pass.txt`, record
+`runs/2026-12-24-ninth-pass.rst`). The figures below come from that run
+unless a row says otherwise.
 
-**Not signed off:** the top in the **south outline**. Its eighth pass (flow commit 6a17a05, RTL 79fb8d0) ends
-SIGNOFF OPEN: 29 checks pass, setup +25.9 ps at SS, hold +5.2 ps at FF,
-159.0 mW (`runs/dve-south-signoff-eighth-pass.txt`), and the one open check
-is `frozen`, a 'tool:' row: the command counts the scan flops and the scan
+**Signed off:** the lane `dve_lane` (SIGNOFF PASS, 26 passed, and `signoff
+run --release`, 27 passed) and the top `dve` in the **base outline**
+(SIGNOFF PASS, 28 passed, and `signoff run --release`, 29 passed)
+(`runs/dve_lane-signoff-ninth-pass.txt`, `runs/dve_lane-signoff-release.txt`,
+`runs/dve-base-signoff-ninth-pass.txt`, `runs/dve-base-signoff-release.txt`).
+The locked-limits check (`lock`) does not apply in the clean clone, which
+has no locked limits beside it; in the repository it passes at both levels
+(`signoff run ... --only lock`, 2026-12-25).
+
+**Not signed off:** the top in the **south outline**: SIGNOFF OPEN, 28
+checks pass, setup +33.2 ps at SS, hold +8.1 ps at FF, 159.0 mW
+(`runs/dve-south-signoff-ninth-pass.txt`), and the one open check is
+`frozen`, a 'tool:' row: the command counts the scan flops and the scan
 order, which the outline revision allows, as logic changes.
-`checks/frozen_netlist.py` stands in and passes on both outlines.
+`checks/frozen_netlist.py` stands in and passes on both outlines. Its
+hand-off views are built from that database.
 
-**Release 1.0 is not named.** A whole `make signoff` from an empty build
-has not run to its end in one run (about seven hours by stage times,
-against six). Every open item is listed in `signoff/pending` and below.
-The records of this status are `runs/2026-12-24-seventh-pass.rst` and
-`runs/2026-12-24-eighth-pass.rst`.
+Of the release run's 16 steps, 11 pass; the 5 that fail are the south's
+sign-off (`frozen`), the clock tree over both levels in each outline (the
+level checks), utilization and the south floorplan's review finding C1,
+each listed in `signoff/pending` and below.
 
 ## Targets and results
 
 Each row names the run that gave its figures; each run's record is under
-`runs/`. The seventh pass built both outlines' databases from the tree on
-(flow commit 906c5c7), the eighth redid the south's from its tree on (flow
-commit 6a17a05); both on RTL 79fb8d0. Base means the base outline, south
-the south outline.
+`runs/`. "Release run" is the ninth pass: `make signoff` from an empty build
+at commit adf4768 (RTL 79fb8d0), 2026-12-24 21:15 to 2026-12-25 02:42.
+Base means the base outline, south the south outline.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed lane (sign-off extraction) | 0 ps | +6.3 ps | lane sign-off run, sixth pass (`runs/dve_lane-signoff-sixth-pass.txt`) |
-| Hold at FF, routed lane | 0 ps | +9.9 ps | lane sign-off run, sixth pass |
-| Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, lane | clean | all pass; signals on M2 to M5 only | lane sign-off run, sixth pass; `--release` run of 2026-12-24 |
-| Lane power at TT | | 31.8 mW | lane sign-off run, sixth pass |
-| Static IR drop, lane | at most 1% | VDD 0.27%, VSS 0.27% | lane sign-off run, sixth pass |
-| Setup at SS and hold at FF, routed top, both modes | 0 ps | base +28.1 ps, +4.6 ps; south +25.9 ps, +5.2 ps | base: top sign-off run, seventh-pass database (`runs/dve-base-signoff-seventh-pass.txt`); south: top sign-off run, eighth pass (`runs/dve-south-signoff-eighth-pass.txt`) |
+| Setup at SS, routed lane (sign-off extraction) | 0 ps | +6.9 ps | lane sign-off run, release run (`runs/dve_lane-signoff-ninth-pass.txt`) |
+| Hold at FF, routed lane | 0 ps | +13.0 ps | lane sign-off run, release run |
+| Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, lane | clean | all pass; signals on M2 to M5 only | lane sign-off run and its `--release` run, release run |
+| Lane power at TT | | 31.7 mW | lane sign-off run, release run |
+| Static IR drop, lane | at most 1% | VDD 0.27%, VSS 0.27% | lane sign-off run, release run |
+| Setup at SS and hold at FF, routed top, both modes | 0 ps | base +31.1 ps, +0.9 ps; south +33.2 ps, +8.1 ps | top sign-off runs, release run (`runs/dve-base-signoff-ninth-pass.txt`, `runs/dve-south-signoff-ninth-pass.txt`; worst paths of each mode and corner in `runs/*-worst-paths-ninth-pass.txt`) |
 | Slew, capacitance, clock slew, port skew, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | all pass in both outlines | the same runs |
 | Top power at TT (three lanes counted at their own run) | | base 159.5 mW, south 159.0 mW | the same runs |
 | Static IR drop, top, fed at the package model's bump sites | at most 2% | base VDD 0.82%, VSS 1.46%; south VDD 1.06%, VSS 1.41% | the same runs |
-| Flat timing over both levels | 0 ps | base: setup +6.3 ps at SS, hold +4.3 ps at FF; south setup +6.3 ps, hold +0.4 ps (paths from a lane read 11.3 ps better in the abstract view, listed as `lane_view_hold`) | `make -f checks/levels.mk flat-timing`, base on the seventh-pass database (`runs/dve-levels-seventh-pass-base.txt`), south south on the eighth-pass database (`runs/dve-levels-eighth-pass-south.txt`) |
-| Static IR drop, levels summed | at most 3% | base VDD 1.09%, VSS 1.73%; south VDD 1.33%, VSS 1.68% | `ir-total`, the same runs |
-| Clock insertion and skew over both levels | 300 ps, 40 ps at SS | base: insertion 502.3 ps (mean 442.6), skew 104.5 ps at SS, 79.4 at TT, 63.2 at FF; south insertion 501.1 ps (mean 440.4), skew 105.5 ps at SS, 81.3 at TT, 67.3 at FF | `clock-tree`, the same runs |
+| Flat timing over both levels | 0 ps | base: setup +7.6 ps at SS, hold +0.9 ps at FF; south: setup +7.6 ps, hold +8.1 ps; the worst hold reads the same flat and against the lane's views (listed weakness `lane_view_hold`) | `make -f checks/levels.mk flat-timing`, release run (`runs/dve-levels-ninth-pass-base.txt`, `runs/dve-levels-ninth-pass-south.txt`) |
+| Static IR drop, levels summed | at most 3% | base VDD 1.09%, VSS 1.73%; south VDD 1.33%, VSS 1.68% | `ir-total`, release run |
+| Clock insertion and skew over both levels | 300 ps, 40 ps at SS | base: insertion 513.9 ps (mean 446.9), skew 106.6 ps at SS, 81.5 at TT, 64.9 at FF; south: insertion 500.3 ps (mean 440.8), skew 102.9 ps at SS, 83.8 at TT, 71.0 at FF | `clock-tree`, release run |
 | Lane boundary budget (review finding R8): lane 250 ps, top 650 ps, 100 ps kept | each held | kept 100 ps exceeded (third pass: on 134 of 1,332 paths, largest 111.6 ps); the flat check prints "over" on every pass since | `flat-timing`, third pass and later |
 | Throughput, `cycles_per_chunk * min(16, 5*LANES) / 4096` | at most 1 | 0.987 (269.4 cycles at 3 lanes) | sign-off bench, every run above |
 | Pass-through latency without contention | at most 4 cycles | 4 | bench misses run |
 | Outline, width to height | 1.4:1 | base 302.4 x 216.0 um (1.40); south 302.4 x 196.56 um | floorplan |
 | Die area | at most 65,318.5 um2 | base 65,318 um2, south 59,440 um2 | sign-off runs |
-| Utilization, base | 50% within 3 points | 53.6% (frozen netlist 46.9%, closure cells 6.7 points) | `check-utilization-base`, seventh-pass database |
-| Utilization, south | 55% within 3 points | 58.5% (frozen netlist 51.5%, closure cells 7.0 points) | `check-utilization-south`, eighth-pass database |
-| West, east and north pins at the same offsets from the north-west corner in both outlines; none on the south edge; west and east in the northern 80% | 0 moved | 1,004 compared, 0 moved | `check-pins` on both final databases, base seventh pass, south eighth pass |
-| SLVT share | at most 25% | top 0.1%, lane 2.6%, total 1.8% (both outlines) | `check-slvt`, final databases |
-| Scan flush of the final netlists | every chain delivers its pattern, none ends on a crossing's first stage | base: 24 chains pass; south 24 chains pass; no chain ends on a crossing's first stage | `make scan-flush`, seventh pass; `make scan-flush-south`, eighth pass |
-| Final netlist against the frozen netlist (buffering, sizing, Vt, scan only) | no other change | both outlines pass | `checks/frozen_netlist.py` (`check-frozen`), `make -f checks/checks.mk check-frozen`, eighth pass |
-| Size | about 50,000 placed instances | base 141,457 (top 41,893 and 3 lanes of 33,188) | `check-slvt`'s cell count, seventh-pass database |
+| Utilization, base | 50% within 3 points | 53.7% | `check-utilization-base`, release run |
+| Utilization, south | 55% within 3 points | 58.5% | `check-utilization-south`, release run |
+| West, east and north pins at the same offsets from the north-west corner in both outlines; none on the south edge; west and east in the northern 80% | 0 moved | 1,004 compared, 0 moved | `check-pins` on both final databases, release run |
+| SLVT share | at most 25% | top 0.1%, lane 2.3%, total 1.6% (base) | `check-slvt`, release run |
+| Scan flush of the final netlists | every chain delivers its pattern, none ends on a crossing's first stage | base and south: 24 chains pass, longest 947 flops; the broken-netlist cases fail as they should | `make scan-flush`, `make scan-flush-south`, `make scan-flush-cases`, release run |
+| Final netlist against the frozen netlist (buffering, sizing, Vt, scan only) | no other change | both outlines pass (south: 30,213 cells compared) | `checks/frozen_netlist.py` (`make -f checks/checks.mk check-frozen`), release run |
+| Size | about 50,000 placed instances | base 142,257 (top 42,780 and 3 lanes of 33,159) | `check-slvt`'s cell count, release run |
 | Cell count (buffers and ties aside) | lane at most 56,000, top at most 64,000 (twice the full-size synthesis) | lane 27,832, top 32,866 (synthesis) | sign-off runs |
 | Testbench, 12 runs | all pass | 12 of 12 | `tb/run.sh`, 79fb8d0 |
 | Protocol model check (ownership, data, order, deadlock) | no error | both models pass (168 s, 174 s); both fail on 3fb275d | `make model`, c31ab64 |
@@ -83,26 +91,29 @@ scan, floorplan, power grid, placement, clock tree, routing, post-route
 repair as scripted ECO stages, GDS and hand-off views at both levels and in
 both outlines; sign-off of the lane and of the base outline; the pin
 comparison on both final databases; `doc/integration.rst` for the chip
-team.
+team; a whole `make signoff` from an empty build (5 h 26 min), which judged
+release 1.0.
 
 Open, each with its row in `signoff/pending`:
 
 - `dve-south:frozen` (tool): the south is not signed off while the
   sign-off's frozen logic check counts the scan flop swap and the scan
-  reorder as logic changes (9,364 against the synthesized netlist).
+  reorder as logic changes (9,364 against the synthesized netlist; tried
+  again on 2026-12-24 on the eighth pass's database, the same count).
 - `floorplan_south`: review finding C1, the meta SRAMs of ways 2 and 3 stand
   more than 50 um from their ways in the south outline.
-- `utilization`: base 53.6% against 50% and south 58.5% against 55%, each
-  within 3 points asked; closure cells add 6.7 and 7.0 points.
-- `clock_tree`: insertion about 500 ps and skew about 105 ps at SS over
-  both levels, against the plan's 300 ps and 40 ps (review finding F2).
-- `lane_view_hold`: the lane's FF view reads paths from a lane about 11 ps
-  later than flat timing; flat timing passes (south +0.4 ps), but the
-  top's hold repair keeps no margin for it; its cause is not found.
+- `utilization`: base 53.7% against 50% and south 58.5% against 55%, each
+  within 3 points asked.
+- `clock_tree`: insertion about 500 to 514 ps and skew about 103 to 107 ps
+  at SS over both levels, against the plan's 300 ps and 40 ps (review
+  finding F2).
+- `lane_view_hold` (a weakness): `write_timing_model` gives each
+  clock-to-output arc the latest arrival; the lane's FF view is now moved
+  to the earliest (`flow/dve_lane/hold_view.tcl`), and the worst hold reads
+  the same flat and against the views, but paths from a lane still read
+  about 3 ps better against the views on average, which is not explained,
+  and the top's own FF view is not moved.
 - `lane_boundary_budget`: review finding R8, the kept 100 ps is exceeded.
-- `whole_build`: `make signoff` from an empty build has not run to its end
-  in one run; by stage times it takes about seven hours, against six.
-  Release 1.0 waits for that run.
 
 ## RTL freeze and base outline
 
