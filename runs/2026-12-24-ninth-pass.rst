@@ -156,10 +156,10 @@ checks of each outline (the clock tree, F2), utilization, and the south
 floorplan (C1), each with its row in ``signoff/pending``. The critical path
 was the lane (48 min from the empty build, against 1 h 43 min in the sixth
 pass, with no route of every net after its repair), the tops' trees and
-global routes (13 min), five detailed-route sessions one at a time (2 h
-45 min, the base's patch stage among them with its stopped route of the
-changed nets and its route of every net), the tops' sign-off runs side by
-side (38 min) and the own checks (36 min). The router sessions peaked at
+global routes (13 min), six router sessions one at a time from 22:16 to
+01:26 (3 h 10 min: both routes, both repairs, and the base's patch with its
+stopped route of the changed nets and its route of every net), the tops'
+sign-off runs side by side (38 min) and the own checks (36 min). The router sessions peaked at
 30.2 to 31.9 GB, so two of them still do not fit side by side in 47 GB.
 
 Beside the run, ``signoff run --release`` on the lane (01:31 to 01:50) and
