@@ -170,3 +170,9 @@ Release 1.0 is commit adf4768, the commit that this run judged. The
 ``whole_build`` row is removed from ``signoff/pending``. The south outline
 is not signed off while its ``frozen`` row (tool) stays open; its hand-off
 views are built from this run's final database.
+
+``make ci`` in a fresh clone of commit ee972f4 with an empty
+build folder and an empty HOME, 2026-12-25 02:54 to 03:14: 13 passed, 0
+failed. (A first try with the whole environment cleared failed 8 steps on
+``FLOW_HOME``, which the machine sets and ``.ci/run`` does not strip; it
+judged the environment, not the commit.)
