@@ -174,5 +174,6 @@ views are built from this run's final database.
 ``make ci`` in a fresh clone of commit ee972f4 with an empty
 build folder and an empty HOME, 2026-12-25 02:54 to 03:14: 13 passed, 0
 failed. (A first try with the whole environment cleared failed 8 steps on
-``FLOW_HOME``, which the machine sets and ``.ci/run`` does not strip; it
-judged the environment, not the commit.)
+``FLOW_HOME``, which the machine's environment sets; ``.ci/run`` neither
+sets nor clears it, so that try judged the cleared environment, not the
+commit.)
