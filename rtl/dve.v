@@ -120,6 +120,7 @@ module dve #(
   wire [7:0]        ack_tag;
   wire [7:0]        ack_entry;
   wire [35:0]       ack_ref;
+  wire              ack_behind;
 
   wire              route_sure;
   wire              dec_route;
@@ -249,6 +250,7 @@ module dve #(
     .ack_entry   (ack_entry),
     .ack_ref     (ack_ref),
     .ack_done    (dec_ack),
+    .ack_behind  (ack_behind),
     .ev_ack      (ev_ack)
   );
 
@@ -269,6 +271,7 @@ module dve #(
     .ack_valid   (ack_valid),
     .ack_tag     (ack_tag),
     .ack_entry   (ack_entry),
+    .ack_behind  (ack_behind),
     .lane_free   (lane_free),
     .lane_tag    (lane_tag),
     .lane_entry  (lane_entry),

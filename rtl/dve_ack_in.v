@@ -17,6 +17,7 @@ module dve_ack_in (
   output [7:0]  ack_entry,
   output [35:0] ack_ref,
   input         ack_done,
+  output        ack_behind,    // a second acknowledge waits behind the one the table holds
 
   output        ev_ack
 );
@@ -57,6 +58,7 @@ module dve_ack_in (
   assign ack_tag = main_data[7:0];
   assign ack_entry = main_data[15:8];
   assign ack_ref = main_data[51:16];
+  assign ack_behind = skid_valid;
 
   assign ev_ack = accept;
 

@@ -19,6 +19,7 @@ module dve_fpt #(
   input                ack_valid,
   input  [7:0]         ack_tag,
   input  [7:0]         ack_entry,
+  input                ack_behind,     // a second acknowledge waits in the intake
 
   // LANES
   input  [LANES-1:0]   lane_free,
@@ -91,11 +92,17 @@ module dve_fpt #(
   // ISSUE AT L0
   // At most one notice and one acknowledge are in flight, and never two on one set, so an
   // operation always reads a set that no operation ahead of it will still write.
+  // A notice is visible here at the earliest one cycle after its acceptance, and every
+  // acknowledge accepted by then is either the oldest acknowledge, which issues ahead of
+  // any notice, or waits behind it in the intake. A notice therefore does not issue while
+  // an acknowledge waits behind the oldest one, so that it sees every acknowledge accepted
+  // in the same cycle as it or earlier.
   wire [5:0] ack_set = ack_entry[7:2];
   wire slot_free = ~clear_q & ~l4_write;
   wire ack_first = ack_valid & ~ack_busy;
   wire ack_go = slot_free & ack_first & ~(ntc_busy & (op_fp[5:0] == ack_set));
-  wire ntc_go = slot_free & ~ack_go & ntc_valid & ~ntc_hold & ~ntc_busy & ~(ack_busy & (ack_set_q == ntc_set));
+  wire ntc_go = slot_free & ~ack_go & ~ack_behind & ntc_valid & ~ntc_hold & ~ntc_busy &
+                ~(ack_busy & (ack_set_q == ntc_set));
   wire read_go = ack_go | ntc_go;
 
   always @(posedge clk) begin
