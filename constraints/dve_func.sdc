@@ -114,8 +114,9 @@ set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[11]}]
 
 # RESETS
 # Both resets are asynchronous at the pins. Each is bounded to one period of
-# its own clock, so that assertion takes effect within the 4 cycles that the
-# interface promises, and its hold and removal checks are dropped because the
+# its own clock from the pin to its synchronizer. Counted from its arrival
+# there, assertion takes effect on the second or third edge and release on
+# the fourth or fifth. The hold and removal checks are dropped because the
 # synchronizer releases the reset on its own edge.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -135,10 +135,10 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins.
 Each passes ``dve_rst_sync`` and two plain flops, so assertion and release
-both reach the logic on an edge of their own clock, the fourth or fifth
-after the pin changes. Hold each reset low for at least 8 cycles of its
-clock. The SDC bounds ``rst_n`` to 1 ns and ``reg_rst_n`` to 5 ns from the
-pin, without a hold check.
+both reach the logic on an edge of their own clock. *Interface of the dedup
+byte-verify engine*, section Clocks and resets, gives the edges. Hold each
+reset low for at least 8 cycles of its clock. The SDC bounds ``rst_n`` to
+1 ns and ``reg_rst_n`` to 5 ns from the pin, without a hold check.
 
 ========================  ====================================================
 Event                     Outcome
@@ -156,9 +156,10 @@ before ``rst_n``          name a cleared entry, and those whose tag no notice
 ``reg_rst_n`` alone       ``LANE_EN`` returns to all ones and the register
                           port is idle. Traffic continues and the counters
                           are kept.
-First cycle after either  A request is handled once its ready is high. On
-                          the register port, a request sampled on the fifth
-                          ``reg_clk`` edge after release is answered.
+First cycle after either  A request is handled once its ready is high, and
+                          on the register port once its domain is out of
+                          reset (*Interface of the dedup byte-verify
+                          engine*, section North edge, register port).
 ========================  ====================================================
 
 Firmware resends lost writes under new tags, and it never reuses a tag whose

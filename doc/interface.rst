@@ -32,10 +32,11 @@ synchronous to ``reg_clk``. All valid/ready ports follow the AXI4-Stream rule:
 a transfer happens in a cycle where both valid and ready are high, and a
 source never withdraws valid or changes its payload before the transfer.
 
-Both resets are asserted asynchronously at the pins and take effect inside
-the engine on the fourth or fifth edge of their own clock, and are released
-the same way: each passes a synchronizer and two further stages, so that
-assertion and release both reach the logic on a clock edge. The engine must be given at
+Both resets are asynchronous at the pins. Each passes a synchronizer and two
+further stages, so that assertion and release both reach the logic on a
+clock edge. Assertion takes effect on the second or third edge of the
+domain's clock after the pin falls, and release on the fourth or fifth edge
+after it rises, because the pin is asynchronous. The engine must be given at
 least 8 cycles of its clock with the reset low.
 
 Ports
@@ -169,10 +170,11 @@ reg_rdata[31:0]    out   Read data, valid while ``reg_ack`` is high
 ``reg_ack`` rises 1 to 3 cycles after ``reg_req``. A new request may be made
 in the cycle after ``reg_ack``. Requests made while the register domain is in
 reset, or while a previous request is unanswered, are ignored. The register
-domain is in reset while ``reg_rst_n`` is low and until the fourth rising edge
-of ``reg_clk`` after it rises: a request sampled on the fifth edge or later is
-answered, and one sampled on the third edge or earlier is ignored. On the
-fourth edge either can happen, because the pin is asynchronous.
+domain is in reset from the second or third rising edge of ``reg_clk`` after
+``reg_rst_n`` falls until the fourth or fifth after it rises. A request
+sampled on the first edge after the fall, or on the sixth edge after the rise
+or later, is answered. One sampled from the third edge after the fall to the
+fourth after the rise is ignored.
 
 Processing a write
 ------------------
@@ -310,9 +312,9 @@ Event                         Outcome
                               register port is idle. Traffic continues; the
                               counters are kept.
 First cycle after a reset     A request on any port is handled normally once
-ends                          its ready is high. On the register port, a
-                              request sampled on the fifth ``reg_clk`` edge
-                              after ``reg_rst_n`` rises is answered.
+ends                          its ready is high, and on the register port
+                              once its domain is out of reset (section North
+                              edge, register port).
 ============================  =================================================
 
 Registers
