@@ -75,8 +75,8 @@ First review
      - medium
      - Lanes read out against credits from a FIFO at the output. The east
        buffer is sized to the round trip of ``m_out_tready``. A readout beat
-       is presented only when no pass-through beat waits or arrives next
-       cycle.
+       enters the two-beat output stage only when no pass-through beat waits
+       or arrives next cycle, and beats leave the stage in order.
      - ``mismatch`` under back-pressure; ``misses`` with readouts competing
    * - R7
      - Choosing ``LANES`` by cell count could give 3, for which 256 cycles per

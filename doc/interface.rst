@@ -119,6 +119,7 @@ m_out_tuser        out   0: passed through (UNIQUE), 1: mismatched chunk
 
 Each chunk leaves as 256 beats in order. Beats of a passed-through chunk and
 of a mismatched chunk can interleave, and are told apart by ``m_out_tid``.
+Two mismatched chunks never interleave.
 
 East edge, verdict records (``m_vrd_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,13 +270,16 @@ Two fingerprints in one set         Independent. A fifth fingerprint in a
 One tag on a copy that no lane      The copy is drained through ``tlast``
 holds                               and counted (``COPY_DRAIN``).
 A chunk whose tag is not that of    The chunk is drained through ``tlast``
-the oldest accepted notice, or      and counted (``CHUNK_DRAIN``). A chunk
-with no accepted notice             whose tag matches is held until its
-                                    notice is routed.
-Output port, pass-through and a     A pass-through beat always goes first.
-mismatched chunk                    A mismatched chunk's beat is offered
-                                    only in a cycle where no pass-through
-                                    beat waits or arrives next.
+the oldest accepted notice, or      and counted (``CHUNK_DRAIN``). It may
+with no accepted notice             wait until the oldest notice is routed.
+                                    A chunk whose tag matches is held until
+                                    its notice is routed. Of a hit's chunk,
+                                    the first two beats may be taken before.
+Output port, pass-through and a     A mismatched chunk's beat enters the
+mismatched chunk                    two-beat output stage only in a cycle
+                                    where no pass-through beat waits or
+                                    arrives next. Beats leave the stage in
+                                    order.
 Verdict port, several records       Any order within the rule on final
                                     records; none is lost while
                                     ``m_vrd_ready`` is low.
@@ -286,7 +290,8 @@ All lanes disabled                  Notices that need a lane wait; misses of
 ==================================  ==========================================
 
 A pass-through beat accepted on ``s_chk_`` leaves on ``m_out_`` at most 4
-cycles later when ``m_out_tready`` has been high.
+cycles later when ``m_out_tready`` is high from its acceptance on and no
+pass-through beat accepted before it is still in the engine.
 
 Resets
 ------

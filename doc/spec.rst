@@ -211,11 +211,12 @@ acknowledge and a notice offered in the same cycle enter the pipeline with the
 acknowledge first. No notice is issued while a UNIQUE record waits for the
 record port, because the record unit holds only one.
 
-A notice's route is known 4 cycles after its acceptance when it is certain at
-L2 (a hit, or a miss that finds a free way and a free lane), and the chunk's
-first beat is then taken without waiting for L4, so a chunk 4 cycles behind its
-notice streams without a bubble. Otherwise the first beat waits for the
-routed decision.
+A hit's chunk goes to a lane whatever the lookup finds, so its first two
+beats are taken at once and wait in the chunk registers until the notice is
+routed. A miss's route is known 4 cycles after its acceptance when it finds a
+free way and a free lane at L2, and the chunk's first beat is then taken
+without waiting for L4, so a chunk 4 cycles behind its notice streams without
+a bubble. Otherwise the first beat waits for the routed decision.
 
 A notice that needs a lane or a way and cannot have one changes nothing in the
 table and is issued again, as a fresh lookup with its allocate or append.
