@@ -143,10 +143,12 @@ reset low for at least 8 cycles of its clock. The SDC bounds ``rst_n`` to
 ========================  ====================================================
 Event                     Outcome
 ========================  ====================================================
-``rst_n`` alone           Main-domain state is cleared and writes in flight
-                          are lost. The table is then cleared over 64 cycles,
-                          during which ``s_ntc_ready``, ``s_chk_tready``,
-                          ``s_cpy_tready`` and ``s_ack_ready`` stay low.
+``rst_n`` alone           Main-domain state is cleared, and the writes that
+                          *Interface of the dedup byte-verify engine*,
+                          section Resets, names are lost. The table is then
+                          cleared over 64 cycles, during which
+                          ``s_ntc_ready``, ``s_chk_tready``, ``s_cpy_tready``
+                          and ``s_ack_ready`` stay low.
                           ``m_out_tvalid`` and ``m_vrd_valid`` are low, and
                           chunk and copy beats that follow are drained.
                           ``LANE_EN`` is kept.
@@ -162,9 +164,10 @@ First cycle after either  A request is handled once its ready is high, and
                           engine*, section North edge, register port).
 ========================  ====================================================
 
-Firmware resends lost writes under new tags, and it never reuses a tag whose
-acknowledge is still owed, across a reset of the main domain too. The third
-pass's databases predate the rule that drops those acknowledges.
+Firmware resends lost writes, and reuses tags only as the interface's
+section West edge notices allows, across a reset of the main domain too. The
+third pass's databases predate the rule that drops acknowledges owed from
+before the reset.
 
 Modes and scan
 --------------

@@ -61,7 +61,8 @@ s_ntc_len[12:0] in    Stored copy length in bytes for a hit (1 to 4096)
 ``s_ntc_lz4``, ``s_ntc_ref`` and ``s_ntc_len`` are ignored for a miss. A write
 is in flight from its notice until its acknowledge has been sent, so a tag
 whose acknowledge is still owed is not reused, across a reset of the main
-domain too.
+domain too. The tag of a write lost at ``rst_n`` is not reused while beats of
+its chunk or copy are still to come.
 A notice must be accepted at least 4 cycles before the first beat of its
 chunk is offered. The notice queue holds 4 notices.
 
@@ -300,14 +301,19 @@ Resets
 Event                         Outcome
 ============================  =================================================
 ``rst_n`` alone               All main-domain state is cleared: notices,
-                              table, lanes, queues, counters. Writes in
-                              flight are lost and firmware sends them again
-                              under new tags. The table is then cleared over
-                              64 cycles; ``s_ntc_ready``, ``s_chk_tready``,
-                              ``s_cpy_tready`` and ``s_ack_ready`` stay low
-                              until it ends. ``m_out_tvalid`` and
-                              ``m_vrd_valid`` are low. Chunk and copy beats
-                              that follow are drained and counted.
+                              table, lanes, queues, counters. A write is lost
+                              when its final record has not arrived, or when
+                              its chunk was to leave on ``m_out_`` (UNIQUE or
+                              MISMATCH) and has not left in full. Firmware
+                              sends lost writes again. The acknowledges of
+                              other writes may still be sent. The table is
+                              then cleared over 64 cycles; ``s_ntc_ready``,
+                              ``s_chk_tready``, ``s_cpy_tready`` and
+                              ``s_ack_ready`` stay low until it ends.
+                              ``m_out_tvalid`` and ``m_vrd_valid`` are low.
+                              Chunk and copy beats that follow are drained,
+                              and each cut chunk or copy counts once in
+                              ``CHUNK_DRAIN`` or ``COPY_DRAIN``.
                               Acknowledges owed from before the reset are
                               dropped and counted: those that name a cleared
                               entry, and those whose tag no notice has carried

@@ -563,12 +563,12 @@ lanes, writes whose fingerprints and hit flags are drawn at the start, commit
 acknowledges in any order, and one ``rst_n`` at any point. The start states
 with and without the reset are both explored, so a stall before the reset
 is never hidden by the reset that would clear it. Firmware gives each notice
-any free tag, one used before included. A tag is free once its write's
-acknowledge has been sent, or once the write is lost at ``rst_n``. An
-acknowledge owed from before ``rst_n`` is sent after it like any other. The
-table keeps one bit per tag, as ``dve_fpt`` keeps ``tag_seen``: cleared by
-``rst_n``, set when the table takes a notice at L3, and read by every
-acknowledge.
+any tag that *Interface of the dedup byte-verify engine*, section West edge
+notices, lets it reuse, one used before included, and a write sent again
+after ``rst_n`` may take its own lost one. An acknowledge owed from before
+``rst_n`` is sent after it like any other. The table keeps one bit per tag,
+as ``dve_fpt`` keeps ``tag_seen``: cleared by ``rst_n``, set when the table
+takes a notice at L3, and read by every acknowledge.
 
 The message model (``dve_messages.m``) has 4 writes and 4 tags, with
 fingerprints drawn up to renaming among three names, and a hit's notice
@@ -619,16 +619,10 @@ Interlock       Pipeline model only: at most one notice and one acknowledge in
 
 Where the RTL and the interface are silent we decided:
 
-- A tag is reused only as *Interface of the dedup byte-verify engine*,
-  section West edge notices, allows: never while its acknowledge is owed,
-  across ``rst_n`` too. A write sent again after ``rst_n`` takes a tag by
-  the same rule, which may be its own lost one. The tag of a lost write is
-  not reused while a copy that carries it is still on the copy stream.
-- At ``rst_n`` a write is lost when its final record has not arrived, or when
-  it is a MISMATCH whose chunk has not left in full. Firmware sends lost writes
-  again in their first order, drops copies not yet started and lets a started
-  copy finish, to be drained. An acknowledge accepted but not yet applied
-  counts as sent.
+- Firmware sends the writes lost at ``rst_n`` (*Interface of the dedup
+  byte-verify engine*, section Resets) again in their first order, drops
+  copies not yet started and lets a started copy finish, to be drained. An
+  acknowledge accepted but not yet applied counts as sent.
 - Firmware acknowledges a MISMATCH only after its chunk has left, and stores
   a UNIQUE or MISMATCH chunk in either format.
 - A copy of the right data may still give MISMATCH (a damaged copy), so both
@@ -639,8 +633,9 @@ Where the RTL and the interface are silent we decided:
 
 The models leave out lane enables, the register port, chunk steering and
 chunk drains, the pass-through path and ``m_out_``, decoding and the byte
-compare, and more than one reset, so an acknowledge owed from two resets back
-is not explored. The notice queue is never full at these sizes, and the
+compare, and more than one reset, so a UNIQUE write whose record has arrived
+is never lost in them, and an acknowledge owed from two resets back is not
+explored. The notice queue is never full at these sizes, and the
 acknowledge intake holds 2. The tag pool is as large as the writes, so a
 notice always finds a free tag, and the seen bits cover that pool rather than
 256 tags. With one set, the pipeline model exercises the interlock's set

@@ -517,8 +517,8 @@ end;
 end;
 
 -- MAIN RESET
--- Everything in the main domain is cleared. Writes without a final record are sent again under fresh
--- tags, and copies not yet started for them are dropped; a copy on the stream is drained.
+-- Everything in the main domain is cleared. Writes without a final record, or still in a lane, are sent
+-- again under any free tag, and copies not yet started for them are dropped; a copy on the stream is drained.
 rule "rst_n"
   reset_allowed & !reset_done
 ==>

@@ -708,8 +708,8 @@ end;
 end;
 
 -- MAIN RESET
--- rst_n takes effect at a clock edge. Writes without a final record are sent again under fresh tags,
--- and the table is cleared before any port is ready again.
+-- rst_n takes effect at a clock edge. Writes without a final record, or still in a lane, are sent again
+-- under any free tag, and the table is cleared before any port is ready again.
 rule "rst_n"
   reset_allowed & !reset_done
 ==>
