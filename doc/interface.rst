@@ -91,7 +91,7 @@ s_cpy_tvalid       in    Beat offered
 s_cpy_tready       out   Beat accepted
 s_cpy_tdata[127:0] in    16 copy bytes, byte 0 in bits 7:0
 s_cpy_tkeep[15:0]  in    Valid bytes; all ones but on the last beat, where
-                         the valid bytes are the lowest ones
+                         the valid bytes are the lowest ones, at least one
 s_cpy_tlast        in    Last beat of the copy
 s_cpy_tid[7:0]     in    Tag of the write that the copy is for
 s_cpy_tuser[13:0]  in    {lz4, len[12:0]}: format and length of the copy,
@@ -252,8 +252,9 @@ owner's acknowledge. A released write's copy is judged by its ``tuser``
 format and length alone, never against its own notice.
 
 Final records (MATCH, UNIQUE, MISMATCH) of one fingerprint leave in the order
-in which their notices were accepted. Records of different fingerprints, and
-STAGE records against final records, may leave in any order.
+in which their notices were accepted. Records of different fingerprints,
+STAGE records against final records, and the STAGE records of one release
+among themselves may leave in any order.
 
 Meeting on one resource
 -----------------------
@@ -338,11 +339,13 @@ and ignore writes.
 Address  Name          Type  Contents
 =======  ============  ====  =================================================
 0x00     CAP           RO    [7:0] LANES, [15:8] ways (4), [23:16] sets (64)
-0x04     LANE_EN       RW    [LANES-1:0] lane enables, reset all ones
+0x04     LANE_EN       RW    [LANES-1:0] lane enables, reset all ones. Bits
+                             above ``LANES``-1 read 0 and ignore writes
 0x08     SNAP          RW    Write bit 0 = 1: take a snapshot of the counters.
                              Read bit 0: snapshot in progress
 0x40     NOTICES       RO    Notices accepted
-0x44     HITS          RO    Notices with ``s_ntc_hit`` = 1
+0x44     HITS          RO    Notices with ``s_ntc_hit`` = 1, counted at
+                             acceptance, like ``NOTICES``
 0x48     WAITERS       RO    Writes that joined a waiter list
 0x4C     MATCHES       RO    MATCH records
 0x50     UNIQUES       RO    UNIQUE records
@@ -355,12 +358,15 @@ Address  Name          Type  Contents
 0x6C     COPY_DRAIN    RO    Copies drained
 0x70     ACKS          RO    Acknowledges accepted
 0x74     ACK_STALE     RO    Acknowledges dropped
-0x78     NO_LANE       RO    Cycles a notice waited for a lane
+0x78     NO_LANE       RO    Cycles a notice waited for a lane. A notice
+                             whose set is full and that also needs a lane,
+                             with none free, counts in ``SET_FULL`` alone
 0x7C     SET_FULL      RO    Cycles a notice waited for a free way
 =======  ============  ====  =================================================
 
 The counters count in the main domain, wrap at 2^32 and are cleared by
-``rst_n``. A read returns the value of the last snapshot. A snapshot is taken
+``rst_n``. A read returns the value of the last snapshot, and a counter reads
+0 until the first snapshot after ``reg_rst_n``. A snapshot is taken
 within 16 ``reg_clk`` cycles of the write to ``SNAP``; software polls bit 0
 until it reads 0. Writing ``SNAP`` while bit 0 is 1 has no effect. A snapshot
 that meets a reset of either domain completes or is abandoned, and bit 0
