@@ -206,10 +206,16 @@ acknowledge are in the pipeline at a time, and never two operations on the
 same set, so no operation reads state that an earlier one has yet to write.
 This meets the plan's rule that an operation sees the result of every earlier
 one, at a rate of one notice about every 5 cycles, far above the one chunk per
-256 cycles that ingest allows. The decision is registered at L4. An
-acknowledge and a notice offered in the same cycle enter the pipeline with the
-acknowledge first. No notice is issued while a UNIQUE record waits for the
-record port, because the record unit holds only one.
+256 cycles that ingest allows. The decision is registered at L4. No notice
+is issued while a UNIQUE record waits for the record port, because the record
+unit holds only one.
+
+The acknowledge intake holds the oldest acknowledge in its main register
+until its operation reaches L4, and a second one in its skid register. The
+oldest acknowledge issues at L0 ahead of any notice not yet issued, and no
+notice is issued while a second acknowledge waits. A notice reaches L0 one
+cycle after its acceptance at the earliest, so it sees every acknowledge
+accepted in the same cycle as it or earlier.
 
 A hit's chunk goes to a lane whatever the lookup finds, so its first two
 beats are taken at once and wait in the chunk registers until the notice is
@@ -639,11 +645,12 @@ explored. The notice queue is never full at these sizes, and the
 acknowledge intake holds 2. The tag pool is as large as the writes, so a
 notice always finds a free tag, and the seen bits cover that pool rather than
 256 tags. With one set, the pipeline model exercises the interlock's set
-compare only in its same-set outcome. A waiter joining an ownerless entry
-(the full S1 case) needs 4 writes of one fingerprint, so only the message
-model reaches it. The pipeline model has no data or copies, which the message
-model covers, and the message model has no cycles, which the pipeline model
-covers.
+compare only in its same-set outcome. No notice issues there while any
+acknowledge waits in the intake, so the wait on a second acknowledge changes
+nothing in it. A waiter joining an ownerless entry (the full S1 case) needs 4
+writes of one fingerprint, so only the message model reaches it. The
+pipeline model has no data or copies, which the message model covers, and the
+message model has no cycles, which the pipeline model covers.
 
 Both models found one fault, which the reset rule of *Interface of the dedup
 byte-verify engine*, section Resets, did not then foresee. An acknowledge
