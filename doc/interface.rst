@@ -34,9 +34,10 @@ source never withdraws valid or changes its payload before the transfer.
 
 Both resets are asynchronous at the pins. Each passes a synchronizer and two
 further stages, so that assertion and release both reach the logic on a
-clock edge. Assertion takes effect on the second or third edge of the
-domain's clock after the pin falls, and release on the fourth or fifth edge
-after it rises, because the pin is asynchronous. The engine must be given at
+clock edge. Assertion takes effect on the second edge of the domain's clock
+after the pin falls (the third when the pin falls just before an edge), and
+release on the fourth or fifth edge after it rises, because the pin is
+asynchronous. The engine must be given at
 least 8 cycles of its clock with the reset low.
 
 Ports
@@ -172,8 +173,9 @@ reg_rdata[31:0]    out   Read data, valid while ``reg_ack`` is high
 ``reg_ack`` rises 1 to 3 cycles after ``reg_req``. A new request may be made
 in the cycle after ``reg_ack``. Requests made while the register domain is in
 reset, or while a previous request is unanswered, are ignored. The register
-domain is in reset from the second or third rising edge of ``reg_clk`` after
-``reg_rst_n`` falls until the fourth or fifth after it rises. A request
+domain is in reset from the second rising edge of ``reg_clk`` after
+``reg_rst_n`` falls (the third when it falls just before an edge) until the
+fourth or fifth after it rises. A request
 sampled on the first edge after the fall, or on the sixth edge after the rise
 or later, is answered. One sampled from the third edge after the fall to the
 fourth after the rise is ignored.
