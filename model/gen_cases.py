@@ -65,6 +65,28 @@ def typical_mix(rng):
             return data, block
 
 
+def worked_block(rng, nearest=64, far=2048):
+    """The specification's worked case: 3 literals and an 8-byte match at an offset from nearest to far.
+
+    The first sequence has 64 literals, so that the first match finds its offset.
+    """
+    out = bytearray()
+    block = bytearray()
+    literal_count = 64
+    while len(out) + literal_count + 8 <= CHUNK - lz4block.LAST_LITERALS:
+        text = random_bytes(rng, literal_count)
+        out += text
+        offset = rng.randint(nearest, min(len(out), far))
+        for _ in range(8):
+            out.append(out[-offset])
+        lz4block.put_sequence(block, text, offset, 8)
+        literal_count = 3
+    tail = random_bytes(rng, CHUNK - len(out))
+    out += tail
+    lz4block.put_sequence(block, tail)
+    return bytes(out), bytes(block)
+
+
 def text_chunk(rng):
     words = [random_bytes(rng, rng.randint(2, 9)) for _ in range(40)]
     out = bytearray()
@@ -152,6 +174,7 @@ class Group:
         self.writes = []
         self.tags = set()
         self.counters_known = True
+        self.streams = []        # name, first write and count of each measured stream
 
     def chunk(self, data):
         assert len(data) == CHUNK
@@ -233,12 +256,38 @@ class Group:
 # GROUPS
 
 def group_workload(group):
+    # STREAMS
+    # Each stream starts once everything before it has finished, and the bench
+    # measures its chunk interval alone.
     rng = group.rng
-    for index in range(48):
-        data, block = typical_mix(rng)
-        stored = group.store(data, "lz4", block)
-        group.add(data, "typical %d" % index, hit_ref=stored, copy_delay=0, ack_delay=8,
-                  expect=(MATCH, CAUSE_NONE))
+
+    def stream(name, count, make):
+        gap = group.quiet_after()
+        group.streams.append((name, len(group.writes), count))
+        for index in range(count):
+            write = make("%s %d" % (name, index))
+            write.copy_delay = 0
+            write.ack_delay = 8
+            if index == 0:
+                write.notice_gap = gap
+
+    def lz4_hit(name, chunk):
+        data, block = chunk
+        return group.add(data, name, hit_ref=group.store(data, "lz4", block), expect=(MATCH, CAUSE_NONE))
+
+    def raw_hit(name):
+        data = random_bytes(rng, CHUNK)
+        return group.add(data, name, hit_ref=group.store(data, "raw"), expect=(MATCH, CAUSE_NONE))
+
+    def miss(name):
+        return group.add(random_bytes(rng, CHUNK), name, expect=(UNIQUE, CAUSE_NONE))
+
+    stream("typical", 48, lambda name: lz4_hit(name, typical_mix(rng)))
+    stream("worked_case", 40, lambda name: lz4_hit(name, worked_block(rng)))
+    stream("worked_case_offset_8", 40, lambda name: lz4_hit(name, worked_block(rng, nearest=8)))
+    stream("general", 40, lambda name: lz4_hit(name, typical_block(rng, literals=(1, 12), matches=(6, 40))))
+    stream("raw_hits", 40, raw_hit)
+    stream("misses", 40, miss)
 
 
 def mixed_chunk(rng):
@@ -882,6 +931,12 @@ def write_group(group, folder, runs):
     for name, text in files.items():
         with open(os.path.join(folder, name), "w") as handle:
             handle.write(HEADER + "\n" + text)
+
+    if group.streams:
+        with open(os.path.join(folder, "streams.txt"), "w") as handle:
+            handle.write(HEADER + "\n")
+            for name, first, count in group.streams:
+                handle.write("%s %d %d\n" % (name, first, count))
 
     with open(os.path.join(folder, "scenarios.txt"), "w") as handle:
         handle.write("index tag kind cause lanes scenario\n")

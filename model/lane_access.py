@@ -7,7 +7,7 @@ from dataclasses import dataclass
 
 import lz4block
 from dve_model import LANES
-from gen_cases import GROUPS, in_place_worst
+from gen_cases import GROUPS, in_place_worst, worked_block
 
 CHUNK = lz4block.CHUNK_BYTES
 LINES = CHUNK // 16
@@ -208,25 +208,11 @@ def run_raw():
 
 def worked_case(seed=1):
     """The specification's worked case: 3 literals and an 8-byte match at offset 64 or more."""
-    rng = random.Random(seed)
-    out = bytearray()
-    block = bytearray()
-    literal_count = 64
-    while len(out) + literal_count + 8 <= CHUNK - lz4block.LAST_LITERALS:
-        text = bytes(rng.getrandbits(8) for _ in range(literal_count))
-        out += text
-        offset = rng.randint(64, min(len(out), 2048))
-        for _ in range(8):
-            out.append(out[-offset])
-        lz4block.put_sequence(block, text, offset, 8)
-        literal_count = 3
-    tail = bytes(rng.getrandbits(8) for _ in range(CHUNK - len(out)))
-    lz4block.put_sequence(block, tail)
-    return bytes(block)
+    return worked_block(random.Random(seed))[1]
 
 
-def read_blobs(folder):
-    """Every blob of a vector folder, and the copies staged for its hits."""
+def read_blobs(folder, stream=None):
+    """Every blob of a vector folder, and the copies staged for its hits, or for one stream's hits."""
     def words(name):
         with open(os.path.join(folder, name)) as handle:
             return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
@@ -240,8 +226,14 @@ def read_blobs(folder):
         first = (word >> 48) & 0xFFFF
         payload = b"".join(data_lines[first + index].to_bytes(16, "little") for index in range((sent + 15) // 16))
         blobs[address] = (lz4, payload[:sent])
+    writes = words("writes.hex")
+    if stream is not None:
+        with open(os.path.join(folder, "streams.txt")) as handle:
+            rows = [line.split() for line in handle if not line.startswith("//")]
+        first, count = next((int(row[1]), int(row[2])) for row in rows if row[0] == stream)
+        writes = writes[first:first + count]
     staged = []
-    for word in words("writes.hex"):
+    for word in writes:
         if (word >> 247) & 1:
             staged.append(blobs[(word >> 210) & ((1 << 36) - 1)])
     return list(blobs.values()), staged
@@ -277,7 +269,7 @@ def main():
     arguments = parser.parse_args()
 
     workload = [run_lz4(payload) if lz4 else run_raw()
-                for lz4, payload in read_blobs(os.path.join(arguments.cases, "workload"))[1]]
+                for lz4, payload in read_blobs(os.path.join(arguments.cases, "workload"), "typical")[1]]
     rows = [("workload", summary(workload)), ("worked case", summary([run_lz4(worked_case())])),
             ("raw copy", summary([run_raw()]))]
     names = list(rows[0][1])

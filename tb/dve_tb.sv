@@ -304,7 +304,6 @@ module dve_tb;
   int           copy_next;
   int           ack_list [0:MAX_WRITES-1];
   int           ack_count;
-  int           final_cycles [0:MAX_WRITES-1];
   int           final_count;
 
   // SOURCES
@@ -983,7 +982,6 @@ module dve_tb;
     write_final[w] = kind;
     write_final_ref[w] = final_ref;
     write_final_cycle[w] = cycle;
-    final_cycles[final_count] = cycle;
     final_count = final_count + 1;
     if (lane_limit >= 0 && write_accept_order[w] < lane_limit_order)
       lane_limit_pending = lane_limit_pending - 1;
@@ -1904,32 +1902,58 @@ module dve_tb;
     wait_quiet();
   endtask
 
+  // Each stream of the workload is measured alone, as the mean interval between its chunks taken (first beat
+  // accepted) from its ninth chunk to its last. The largest interval over the streams is the run's figure.
   task automatic scenario_workload();
-    int first;
-    int span;
-    int bytes_per_cycle;
-    real interval;
-    real ratio;
+    int    handle;
+    string line;
+    string name;
+    int    first;
+    int    count;
+    int    streams;
+    int    bytes_per_cycle;
+    real   interval;
+    real   worst;
     traffic_on = 1'b1;
     wait_quiet();
-    for (int i = 0; i < accepted_count; i++)
-      if (write_final[accepted[i]] != MATCH)
-        fail($sformatf("workload write %0d ended with kind %0d, not MATCH", accepted[i], write_final[accepted[i]]));
-    first = 8;
-    span = final_count - 1 - first;
-    if (span < 32) begin
-      fail($sformatf("the workload gives %0d final records, too few for 32 intervals after the first 8", final_count));
+    bytes_per_cycle = (5 * lanes < 16) ? 5 * lanes : 16;
+    handle = $fopen({"tests/cases/", test_name, "/streams.txt"}, "r");
+    if (handle == 0) begin
+      fail("streams.txt is missing");
       return;
     end
-    interval = real'(final_cycles[final_count - 1] - final_cycles[first]) / real'(span);
-    bytes_per_cycle = (5 * lanes < 16) ? 5 * lanes : 16;
-    ratio = interval * real'(bytes_per_cycle) / 4096.0;
+
+    // streams
+    streams = 0;
+    worst = 0.0;
+    while ($fgets(line, handle) > 0) begin
+      if ($sscanf(line, "%s %d %d", name, first, count) != 3)
+        continue;
+      streams = streams + 1;
+      if (first < 0 || count < 40 || first + count > write_count) begin
+        fail($sformatf("stream %s holds writes %0d to %0d, not 40 or more of the %0d", name, first, first + count - 1,
+                       write_count));
+        continue;
+      end
+      for (int w = first; w < first + count; w++)
+        if (write_chunk_beats[w] != 256)
+          fail($sformatf("stream %s: write %0d has %0d chunk beats accepted", name, w, write_chunk_beats[w]));
+      interval = real'(beat_accept_cycle[(first + count - 1) * 256] - beat_accept_cycle[(first + 8) * 256])
+                 / real'(count - 9);
+      $display("NOTE %s: stream %s, %0d writes, %0.1f cycles per chunk, ratio %0.3f", test_name, name, count, interval,
+               interval * real'(bytes_per_cycle) / 4096.0);
+      if (interval > worst)
+        worst = interval;
+    end
+    $fclose(handle);
+    if (streams == 0) begin
+      fail("streams.txt names no stream");
+      return;
+    end
+
     $display("FIGURE lanes %0d", lanes);
-    $display("FIGURE cycles_per_chunk %0.1f", interval);
-    $display("FIGURE throughput_ratio %0.3f", ratio);
-    if (ratio > 1.0)
-      fail($sformatf("%0.1f cycles per chunk at %0d lanes is slower than the %0.1f cycles that %0d bytes a cycle allow",
-                     interval, lanes, 4096.0 / real'(bytes_per_cycle), bytes_per_cycle));
+    $display("FIGURE cycles_per_chunk %0.1f", worst);
+    $display("FIGURE throughput_ratio %0.3f", worst * real'(bytes_per_cycle) / 4096.0);
   endtask
 
   task automatic scenario_misses();
