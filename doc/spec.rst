@@ -254,29 +254,70 @@ Ingest is bound at 16 bytes a cycle, one chunk per 256 cycles. A lane is busy
 for the fill (256 cycles on the pending port), the load (``c``/16 cycles on the
 history port for a copy of ``c`` bytes) and the decode and compare that
 follow. For the plan's worked case (3 literals and an 8-byte match at an
-offset of 64 or more, ``c`` = 2,234 bytes) each buffer sees about 600
-accesses after the fill, so a lane is busy for about 256 + 600 + 20 = 880
-cycles, and four lanes give one chunk per 220 cycles. A raw hit takes about
-512 cycles. The limit is stated as the ratio of the measured interval to the
-required one::
+offset of 64 or more, ``c`` = 2,234 bytes) the plan counted about 600
+accesses on each buffer after the fill, which makes a lane busy for about
+256 + 600 + 20 = 880 cycles and gives one chunk per 220 cycles at four lanes.
+A raw hit takes about 512 cycles. The limit is stated as the ratio of the measured
+interval to the required one::
 
     cycles_per_chunk * min(16, 5 * LANES) / 4096 <= 1
 
+At three lanes the limit is 273.1 cycles a chunk (4096/15).
+
 The workload run of the testbench reads ``LANES`` from the capability
-register and prints both figures.
+register and sends the streams below one after another, each once the engine
+is idle. Every write has a fingerprint of its own. Each notice leads its chunk
+by 4 cycles, chunks follow back to back, each copy is sent as soon as its
+STAGE record leaves, each acknowledge follows its final record by 8 cycles,
+and ``m_out_tready`` and ``m_vrd_ready`` stay high. A stream's interval is the
+mean interval between its chunks taken (first beat accepted), from its ninth
+chunk to its last. The run prints a line for each stream, and
+``FIGURE cycles_per_chunk`` is the largest interval over the streams. Figures
+from ``tb/run.sh workload`` at commit 9faa5b3, ``LANES`` = 3:
 
-As built, a lane turns a write of the model's workload around in about 790
-cycles, of which about 125 are the load, about 110 are lost to the limit of two
-operations a cycle, and about 40 wait for far sources. The workload run at
-commit c6950a5 gives 269.4 cycles per chunk at three lanes, a ratio of 0.986
-against the limit of 273.1 cycles (4096/15), and 255.9 at four lanes.
+====================  ======  ====================================  ======  ========  =====
+Stream                Writes  Content                               Copy    Interval  Ratio
+                                                                    bytes
+====================  ======  ====================================  ======  ========  =====
+typical               48      LZ4 hits of the model's mix: literal  1,908   269.5     0.987
+                              runs of 1 to at most 22 bytes,
+                              matches of 8 to at most 30 bytes,
+                              15% of matches at offsets 1 to 7 and
+                              the rest at 8 to 2,048, blocks
+                              compressed by 1.5 to 3
+worked_case           40      LZ4 hits of the plan's worked case:   2,268   310.4     1.137
+                              64 literals, then 3 literals and an
+                              8-byte match at an offset of 64 to
+                              2,048 bytes, then the last literals
+worked_case_offset_8  40      The same with offsets of 8 to 2,048   2,268   309.8     1.135
+general               40      LZ4 hits with literal runs of 1 to    1,419   260.4     0.954
+                              12 bytes and matches of 6 to 40
+                              bytes, offsets as in typical
+raw_hits              40      Raw hits of random chunks             4,096   256.0     0.938
+misses                40      Misses of random chunks               none    256.0     0.938
+====================  ======  ====================================  ======  ========  =====
 
-Weakness: a probe outside the bench's runs, on a stream whose matches have
-offsets from 8 to 2,048 bytes rather than the plan's worked case, measured a
-ratio of 1.129 at three lanes, over the limit. Its cause was not traced. The
-stream is not among the bench's runs,
-so no committed test reproduces the figure; the limit is met on the worked
-case and the model's workload only.
+The worked case misses the limit at three lanes, with offsets from 64 and
+from 8 alike. A lane takes about 931 cycles from its start to the verdict of
+a worked-case write, where three lanes need 819 or fewer. A trace of the
+lanes in the same run gives the cause:
+
+- The parser takes two cycles a sequence, because a literal run and a match
+  are two operations and one is pushed a cycle. The block's 367 sequences
+  (the last without a match) take 733 cycles, where the output at 8 bytes a
+  cycle would need 512.
+- The parser waits about 133 cycles more during the load. The load holds the
+  history port for the copy's 142 lines, and once the first five lines fill
+  the parse window, neither window refills nor output line writes are
+  granted until the load ends.
+- The compare ends about 20 cycles after the decode.
+
+The typical stream is bound by the output instead. The run record
+Throughput at three lanes (commit c6950a5) found a lane turning its writes
+around in about 790 cycles, of which about 125 are the load, about 110 are
+lost to the limit of two operations a cycle and about 40 wait for far
+sources. The workload run on a copy of the RTL with ``LANES`` = 4 gives 256.0
+cycles a chunk on every stream.
 
 Size and lane count
 -------------------

@@ -119,7 +119,7 @@ Base means the base outline, south the south outline.
 | Static IR drop, levels summed | at most 3% | base VDD 1.09%, VSS 1.73%; south VDD 1.33%, VSS 1.68% | `ir-total`, release run |
 | Clock insertion and skew over both levels | 300 ps, 40 ps at SS | base: insertion 513.9 ps (mean 446.9), skew 106.6 ps at SS, 81.5 at TT, 64.9 at FF; south: insertion 500.3 ps (mean 440.8), skew 102.9 ps at SS, 83.8 at TT, 71.0 at FF | `clock-tree`, release run |
 | Lane boundary budget (review finding R8): lane 250 ps, top 650 ps, 100 ps kept | each held | kept 100 ps exceeded (third pass: on 134 of 1,332 paths, largest 111.6 ps); the flat check prints "over" on every pass since | `flat-timing`, third pass and later |
-| Throughput, `cycles_per_chunk * min(16, 5*LANES) / 4096` | at most 1 | 0.987 (269.4 cycles at 3 lanes) | sign-off bench, every run above |
+| Throughput, `cycles_per_chunk * min(16, 5*LANES) / 4096` | at most 1 | missed: 1.137 (310.4 cycles a chunk at 3 lanes) on the worked-case stream, the worst of the workload run's six; listed in `signoff/pending` | `tb/run.sh workload`, 9faa5b3 |
 | Pass-through latency without contention | at most 4 cycles | 4 | bench misses run |
 | Outline, width to height | 1.4:1 | base 302.4 x 216.0 um (1.40); south 302.4 x 196.56 um | floorplan |
 | Die area | at most 65,318.5 um2 | base 65,318 um2, south 59,440 um2 | sign-off runs |
