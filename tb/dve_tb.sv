@@ -207,6 +207,7 @@ module dve_tb;
   bit          jitter;                 // idle cycles inside chunks and copies, longer notice gaps
   bit          align_acks;             // offer an acknowledge together with a notice of its fingerprint
   bit          check_latency;          // pass-through latency is checked on every beat
+  int          ack_case;               // the case that an ack_order run plays (+case=N)
 
   // VECTORS
   logic [95:0]  meta [0:0];
@@ -275,6 +276,8 @@ module dve_tb;
   int           write_ack_due [0:MAX_WRITES-1];   // -1 until the acknowledge may be scheduled
   bit           write_ack_hold [0:MAX_WRITES-1];
   bit           write_stale [0:MAX_WRITES-1];
+  int           write_ack_cycle [0:MAX_WRITES-1];
+  int           write_after [0:MAX_WRITES-1];     // -1, or a write whose acknowledge comes before any record of this one
   int           beat_accept_cycle [0:MAX_WRITES*256-1];
 
   // FINGERPRINT CLASSES
@@ -364,6 +367,21 @@ module dve_tb;
   bit           hold_next_ack;       // keep the next final record's acknowledge back until a reset
   bit           stale_late;          // after a main reset, a stale acknowledge follows a new write to its entry
   int           late_write;          // that new write, -1 when none
+
+  // PLANNED OFFERS
+  // In a scripted run the scenario gives the clock edge at which each notice and acknowledge is to be accepted, and
+  // the sources offer them from the edge before, in the order planned.
+  bit           scripted;
+  int           plan_ntc_write [0:15];
+  int           plan_ntc_edge [0:15];
+  int           plan_ntc_count;
+  int           plan_ntc_next;
+  int           plan_ack_write [0:15];
+  int           plan_ack_edge [0:15];
+  int           plan_ack_count;
+  int           plan_ack_next;
+  int           stored_next;         // the stored copy that the next stored miss takes
+  string        case_now;            // the case under way, named in its failures
 
   // LANE ENABLE CHECK
   int           open_stages;           // writes with a STAGE record and no final record yet
@@ -518,6 +536,8 @@ module dve_tb;
     write_ack_due[w] = -1;
     write_ack_hold[w] = 1'b0;
     write_stale[w] = 1'b0;
+    write_ack_cycle[w] = -1;
+    write_after[w] = -1;
     write_unjudged[w] = 1'b0;
     for (int k = 0; k < 256; k++)
       beat_accept_cycle[w * 256 + k] = -1;
@@ -650,14 +670,15 @@ module dve_tb;
     file_writes = int'(meta[0][95:64]);
     chunk_count = int'(meta[0][63:32]);
     blob_count = int'(meta[0][31:0]);
-    if (file_writes < 1 || file_writes > MAX_WRITES / 2 || chunk_count < 1 || chunk_count * 256 > MAX_CHUNK_LINES
+    if (file_writes < 0 || file_writes > MAX_WRITES / 2 || chunk_count < 1 || chunk_count * 256 > MAX_CHUNK_LINES
         || blob_count > MAX_BLOBS) begin
       fail($sformatf("meta.hex gives %0d writes, %0d chunks, %0d blobs, outside what the bench holds",
                      file_writes, chunk_count, blob_count));
       return;
     end
 
-    $readmemh({folder, "writes.hex"}, write_word, 0, file_writes - 1);
+    if (file_writes > 0)
+      $readmemh({folder, "writes.hex"}, write_word, 0, file_writes - 1);
     $readmemh({folder, "chunks.hex"}, chunk_data, 0, chunk_count * 256 - 1);
     if (blob_count > 0)
       $readmemh({folder, "blobs.hex"}, blob_word, 0, blob_count - 1);
@@ -794,6 +815,13 @@ module dve_tb;
     copy_ready_seen = 1'b0;
     hold_next_ack = 1'b0;
     judge = 1'b0;
+    scripted = 1'b0;
+    plan_ntc_count = 0;
+    plan_ntc_next = 0;
+    plan_ack_count = 0;
+    plan_ack_next = 0;
+    stored_next = 0;
+    case_now = "";
 
     open_stages = 0;
     lane_limit = -1;
@@ -1106,6 +1134,10 @@ module dve_tb;
       fail($sformatf("record of kind %0d for tag %0d after its final record", m_vrd_kind, m_vrd_tag));
       return;
     end
+    if (write_after[w] >= 0 && !write_acked[write_after[w]])
+      fail($sformatf("%s%srecord of kind %0d for tag %0d (write %0d) before the acknowledge of tag %0d (write %0d), which it waits behind",
+                     case_now, (case_now.len() > 0) ? ": " : "", m_vrd_kind, m_vrd_tag, w, write_tag[write_after[w]],
+                     write_after[w]));
 
     // entry echo
     if (m_vrd_entry[7:2] != write_fp[w][5:0])
@@ -1134,6 +1166,7 @@ module dve_tb;
     ack_active = 1'b0;
     remove_ack(w);
     write_ack_queued[w] = 1'b0;
+    write_ack_cycle[w] = cycle;
     if (write_stale[w]) begin
       write_stale[w] = 1'b0;
       write_acked[w] = 1'b1;
@@ -1334,6 +1367,13 @@ module dve_tb;
     end
     open_stages = 0;
 
+    // a scripted run offers only the writes that its scenario plans
+    if (scripted) begin
+      $display("NOTE %s: rst_n asserted at clk edge %0d, %0d writes lost, %0d stale acknowledges", test_name, cycle,
+               lost_count, stale_count);
+      return;
+    end
+
     // a miss in a set that no stale acknowledge names goes first, then the lost writes, then the rest
     set = random_below(64);
     while (stale_set[set])
@@ -1423,6 +1463,25 @@ module dve_tb;
   endtask
 
   // SOURCES
+  task automatic drive_planned_notice();
+    int w;
+    int tag;
+    if (notice_active || !rst_level || plan_ntc_next >= plan_ntc_count || cycle < plan_ntc_edge[plan_ntc_next] - 1)
+      return;
+    w = plan_ntc_write[plan_ntc_next];
+    plan_ntc_next = plan_ntc_next + 1;
+    tag = pick_tag(w);
+    if (tag < 0) begin
+      fail($sformatf("no free tag for the notice of write %0d", w));
+      return;
+    end
+    write_tag[w] = 8'(tag);
+    write_offered[w] = 1'b1;
+    tag_write[tag] = w;
+    notice_active = 1'b1;
+    notice_write = w;
+  endtask
+
   function automatic bit notice_waits_for_ack(input int w);
     int v;
     for (int i = 0; i < ack_count; i++) begin
@@ -1437,6 +1496,10 @@ module dve_tb;
   task automatic drive_notice();
     int w;
     int tag;
+    if (scripted) begin
+      drive_planned_notice();
+      return;
+    end
     if (notice_active || !rst_level || !traffic_on || pause_notices || order_next >= order_count)
       return;
     if (hold_after_first && first_offered && stale_count > 0)
@@ -1464,6 +1527,14 @@ module dve_tb;
     int v;
     if (ack_active || !rst_level)
       return;
+    if (scripted) begin
+      if (plan_ack_next < plan_ack_count && cycle >= plan_ack_edge[plan_ack_next] - 1) begin
+        ack_active = 1'b1;
+        ack_write = plan_ack_write[plan_ack_next];
+        plan_ack_next = plan_ack_next + 1;
+      end
+      return;
+    end
     best = -1;
     for (int i = 0; i < ack_count; i++) begin
       v = ack_list[i];
@@ -2249,6 +2320,370 @@ module dve_tb;
       fail("the limit of enabled lanes was never in force");
   endtask
 
+  // ORDER OF ACKNOWLEDGES AND NOTICES
+  // A notice sees every acknowledge accepted in the same cycle as it or earlier (Interface, Meeting on one resource),
+  // also while a second acknowledge waits behind one that the table is still applying. In each case an acknowledge
+  // on another set is accepted first, the acknowledge of the case d cycles later and a notice e cycles after that.
+  // Each case is run at every d from 1 to 3 and e from 0 to 2 with d + e at most 3.
+  function automatic void plan_notice(input int w, input int at);
+    if (plan_ntc_next == plan_ntc_count) begin
+      plan_ntc_count = 0;
+      plan_ntc_next = 0;
+    end
+    if (plan_ntc_count == 16) begin
+      fail("more than 16 notices planned");
+      return;
+    end
+    plan_ntc_write[plan_ntc_count] = w;
+    plan_ntc_edge[plan_ntc_count] = at;
+    plan_ntc_count = plan_ntc_count + 1;
+  endfunction
+
+  function automatic void plan_ack(input int w, input int at);
+    if (plan_ack_next == plan_ack_count) begin
+      plan_ack_count = 0;
+      plan_ack_next = 0;
+    end
+    if (plan_ack_count == 16) begin
+      fail("more than 16 acknowledges planned");
+      return;
+    end
+    plan_ack_write[plan_ack_count] = w;
+    plan_ack_edge[plan_ack_count] = at;
+    plan_ack_count = plan_ack_count + 1;
+  endfunction
+
+  // A miss whose own address holds a stored copy of its chunk, so that a write released against its acknowledge
+  // gives MATCH.
+  function automatic int make_stored_miss(input int set);
+    int w;
+    int b;
+    int k;
+    w = make_miss(set);
+    b = -1;
+    for (int i = 0; i < blob_count && b < 0; i++) begin
+      k = (stored_next + i) % blob_count;
+      if (blob_chunk[k] >= 0 && blob_sent[k] == blob_len[k] && (blob_lz4[k] || blob_len[k] == 4096))
+        b = k;
+    end
+    if (b < 0) begin
+      fail("the vectors hold no stored copy that decodes cleanly");
+      return w;
+    end
+    stored_next = b + 1;
+    write_chunk[w] = blob_chunk[b];
+    write_own_addr[w] = blob_addr[b];
+    return w;
+  endfunction
+
+  // A later miss of the fingerprint of write from, which waits behind it and is released with MATCH.
+  function automatic int make_follower(input int from);
+    int w;
+    w = copy_write_entry(from);
+    write_kind[w] = MATCH;
+    write_after[w] = from;
+    return w;
+  endfunction
+
+  task automatic wait_final(input int w, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (write_final[w] == 0 && waited < limit && !finished) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (write_final[w] == 0)
+      fail($sformatf("%s: write %0d (tag %0d) has no final record %0d cycles on", what, w, write_tag[w], limit));
+  endtask
+
+  // Waits until the chunk of a passed-through write has left, so that a reset finds the write complete.
+  task automatic wait_passed(input int w, input string what);
+    int waited;
+    waited = 0;
+    while (write_out_beats[w] < 256 && waited < 2000 && !finished) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (write_out_beats[w] < 256)
+      fail($sformatf("%s: the chunk of write %0d (tag %0d) has not left 2000 cycles on", what, w, write_tag[w]));
+  endtask
+
+  // Waits until every accepted chunk and every copy asked for has been sent, so that the notice queue has room.
+  task automatic wait_streams(input string what);
+    int waited;
+    waited = 0;
+    while ((chunk_next < accepted_count || chunk_active || copy_next < stage_count || copy_active) && waited < 4000
+           && !finished) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (waited >= 4000)
+      fail($sformatf("%s: chunks or copies still moving 4000 cycles on", what));
+    wait_cycles(16);
+  endtask
+
+  task automatic expect_counter(input int index, input int expected, input string what);
+    logic [31:0] value;
+    take_snapshot();
+    reg_read(REG_COUNTERS + 8'(4 * index), value);
+    if (value != 32'(expected))
+      fail($sformatf("%s: counter %s reads %0d, expected %0d", what, counter_name[index], value, expected));
+  endtask
+
+  task automatic wait_planned(input string what);
+    int waited;
+    waited = 0;
+    while ((plan_ntc_next < plan_ntc_count || notice_active || plan_ack_next < plan_ack_count || ack_active)
+           && waited < 1000 && !finished) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (waited >= 1000)
+      fail($sformatf("%s: the planned notices and acknowledges were not all accepted within 1000 cycles", what));
+  endtask
+
+  function automatic void expect_ack_at(input int w, input int at, input string what);
+    if (write_ack_cycle[w] != at)
+      fail($sformatf("%s: the acknowledge of tag %0d was accepted at clk edge %0d, the case needs edge %0d", what,
+                     write_tag[w], write_ack_cycle[w], at));
+  endfunction
+
+  function automatic void expect_notice_at(input int w, input int at, input string what);
+    if (write_accept_cycle[w] != at)
+      fail($sformatf("%s: the notice of tag %0d was accepted at clk edge %0d, the case needs edge %0d", what,
+                     write_tag[w], write_accept_cycle[w], at));
+  endfunction
+
+  // The released write's STAGE names the address that the acknowledge releasing it gave.
+  function automatic void expect_released(input int w, input int owner, input string what);
+    if (write_staged[w] && write_stage_ref[w] != write_ack_ref[owner])
+      fail($sformatf("%s: STAGE for tag %0d names %h, the acknowledge of tag %0d gave %h", what, write_tag[w],
+                     write_stage_ref[w], write_tag[owner], write_ack_ref[owner]));
+  endfunction
+
+  // The acknowledge of write w follows that of write other, on another set, by d cycles, and a notice follows it by
+  // e cycles.
+  task automatic meet_ack(input int other, input int w, input int d, input int notice, input int e, input string what);
+    int t;
+    wait_streams(what);
+    t = cycle + 4;
+    plan_ack(other, t);
+    plan_ack(w, t + d);
+    plan_notice(notice, t + d + e);
+    wait_planned(what);
+    expect_ack_at(other, t, what);
+    expect_ack_at(w, t + d, what);
+    expect_notice_at(notice, t + d + e, what);
+    $display("NOTE %s: %s: acknowledges of tags %0d and %0d accepted at clk edges %0d and %0d, notice of tag %0d at %0d",
+             test_name, what, write_tag[other], write_tag[w], write_ack_cycle[other], write_ack_cycle[w],
+             write_tag[notice], write_accept_cycle[notice]);
+  endtask
+
+  task automatic reset_scripted();
+    @(negedge clk);
+    reset_request = 1'b1;
+    while ((reset_request || !rst_level || rst_phase != 0) && !finished)
+      @(negedge clk);
+  endtask
+
+  // Case 1. Writes A and B miss on one fingerprint: A passed through as owner, B waits in a lane. The acknowledge of
+  // A follows that of write X, on another set, and notice C of the fingerprint follows it. C sees A's acknowledge, so
+  // B owns the entry and C joins behind B, with no record until B's acknowledge.
+  task automatic case_owner_ack(input int index, input int d, input int e);
+    string what;
+    int    x;
+    int    a;
+    int    b;
+    int    c;
+    int    t;
+    what = $sformatf("case 1, d = %0d, e = %0d", d, e);
+    case_now = what;
+    x = make_miss(20 + index);
+    a = make_stored_miss(40 + index);
+    b = make_follower(a);
+    c = make_follower(a);
+    write_after[c] = b;
+    t = cycle + 4;
+    plan_notice(x, t);
+    plan_notice(a, t + 1);
+    plan_notice(b, t + 2);
+    wait_final(x, 2000, what);
+    wait_final(a, 2000, what);
+    wait_cycles(64);
+    meet_ack(x, a, d, c, e, what);
+    wait_final(b, 2000, what);
+    expect_released(b, a, what);
+    wait_cycles(200);
+    plan_ack(b, cycle + 4);
+    wait_final(c, 2000, what);
+    expect_released(c, b, what);
+    plan_ack(c, cycle + 4);
+    wait_quiet();
+    check_counters(what);
+  endtask
+
+  // Case 2. Write W0 of fingerprint F passed through before rst_n, and its acknowledge is owed. After the reset W1 of
+  // F takes the same entry. The owed acknowledge follows one of another set, and notice W3 of another fingerprint of
+  // the set follows it under its tag. The owed acknowledge is dropped and counted in ACK_STALE (Interface, Resets),
+  // and W4 of F joins W1 and waits for W1's acknowledge.
+  task automatic case_stale_tag(input int index, input int d, input int e);
+    string what;
+    int    w0;
+    int    w1;
+    int    u;
+    int    w3;
+    int    w4;
+    int    t;
+    what = $sformatf("case 2, d = %0d, e = %0d", d, e);
+    case_now = what;
+    w0 = make_stored_miss(35);
+    plan_notice(w0, cycle + 4);
+    wait_final(w0, 2000, what);
+    wait_passed(w0, what);
+    reset_scripted();
+    if (!write_stale[w0])
+      fail($sformatf("%s: the acknowledge of write %0d is not owed after rst_n", what, w0));
+
+    w1 = copy_write_entry(w0);
+    u = make_miss(1);
+    t = cycle + 4;
+    plan_notice(w1, t);
+    plan_notice(u, t + 1);
+    wait_final(w1, 2000, what);
+    wait_final(u, 2000, what);
+    if (write_entry[w1] != write_entry[w0])
+      fail($sformatf("%s: write %0d took entry %0d, the owed acknowledge names entry %0d", what, w1, write_entry[w1],
+                     write_entry[w0]));
+
+    w3 = make_miss(35);
+    write_file_tag[w3] = write_tag[w0];
+    meet_ack(u, w0, d, w3, e, what);
+    if (write_tag[w3] != write_tag[w0])
+      fail($sformatf("%s: the notice after the owed acknowledge carries tag %0d, not its tag %0d", what, write_tag[w3],
+                     write_tag[w0]));
+    wait_final(w3, 2000, what);
+    wait_cycles(32);
+    expect_counter(ACK_STALE, 1, {what, ", after the owed acknowledge"});
+
+    w4 = make_follower(w1);
+    plan_notice(w4, cycle + 4);
+    wait_cycles(200);
+    plan_ack(w1, cycle + 4);
+    plan_ack(w3, cycle + 6);
+    wait_final(w4, 2000, what);
+    expect_released(w4, w1, what);
+    plan_ack(w4, cycle + 4);
+    wait_quiet();
+    check_counters(what);
+  endtask
+
+  // Case 3. Released writes X1 and X2 of fingerprint X have their MATCH records before rst_n, so two acknowledges
+  // naming their entry are owed. After the reset write 3 of fingerprint F takes the entry and write 4 of F waits
+  // behind it. Each owed acknowledge follows one of another set and a notice under its tag follows it. Both are
+  // dropped (ACK_STALE 2), and write 3's acknowledge releases write 4.
+  task automatic case_stale_pair(input int index, input int d, input int e);
+    string what;
+    int    x0;
+    int    x1;
+    int    x2;
+    int    w3;
+    int    w4;
+    int    u1;
+    int    u2;
+    int    n1;
+    int    n2;
+    int    t;
+    what = $sformatf("case 3, d = %0d, e = %0d", d, e);
+    case_now = what;
+    x0 = make_stored_miss(30);
+    x1 = make_follower(x0);
+    x2 = make_follower(x0);
+    t = cycle + 4;
+    plan_notice(x0, t);
+    plan_notice(x1, t + 1);
+    plan_notice(x2, t + 2);
+    wait_final(x0, 2000, what);
+    wait_cycles(64);
+    plan_ack(x0, cycle + 4);
+    wait_final(x1, 2000, what);
+    wait_final(x2, 2000, what);
+    wait_passed(x0, what);
+    reset_scripted();
+    if (!write_stale[x1] || !write_stale[x2])
+      fail($sformatf("%s: the acknowledges of writes %0d and %0d are not both owed after rst_n", what, x1, x2));
+
+    w3 = make_stored_miss(30);
+    w4 = make_follower(w3);
+    u1 = make_miss(1);
+    u2 = make_miss(2);
+    t = cycle + 4;
+    plan_notice(w3, t);
+    plan_notice(w4, t + 1);
+    plan_notice(u1, t + 2);
+    plan_notice(u2, t + 3);
+    wait_final(w3, 2000, what);
+    wait_final(u1, 2000, what);
+    wait_final(u2, 2000, what);
+    wait_cycles(64);
+    if (write_entry[w3] != write_entry[x1] || write_entry[w3] != write_entry[x2])
+      fail($sformatf("%s: write %0d took entry %0d, the owed acknowledges name entries %0d and %0d", what, w3,
+                     write_entry[w3], write_entry[x1], write_entry[x2]));
+
+    n1 = make_miss(30);
+    write_file_tag[n1] = write_tag[x1];
+    meet_ack(u1, x1, d, n1, e, what);
+    wait_final(n1, 2000, what);
+    n2 = make_miss(30);
+    write_file_tag[n2] = write_tag[x2];
+    meet_ack(u2, x2, d, n2, e, what);
+    wait_final(n2, 2000, what);
+    if (write_tag[n1] != write_tag[x1] || write_tag[n2] != write_tag[x2])
+      fail($sformatf("%s: the notices after the owed acknowledges carry tags %0d and %0d, not their tags %0d and %0d",
+                     what, write_tag[n1], write_tag[n2], write_tag[x1], write_tag[x2]));
+    wait_cycles(32);
+    expect_counter(ACK_STALE, 2, {what, ", after both owed acknowledges"});
+
+    plan_ack(w3, cycle + 4);
+    wait_final(w4, 2000, what);
+    plan_ack(n1, cycle + 4);
+    plan_ack(n2, cycle + 6);
+    if (write_final[w4] == 0) begin
+      // write 4 would hold its lane for good, and a reset frees it for the next run of the case
+      wait_planned(what);
+      reset_scripted();
+      return;
+    end
+    expect_released(w4, w3, what);
+    plan_ack(w4, cycle + 8);
+    wait_quiet();
+    check_counters(what);
+  endtask
+
+  task automatic scenario_ack_order();
+    scripted = 1'b1;
+    traffic_on = 1'b1;
+    if (ack_case == 1) begin
+      case_owner_ack(0, 1, 0);
+      case_owner_ack(1, 2, 0);
+      case_owner_ack(2, 3, 0);
+      case_owner_ack(3, 1, 1);
+      case_owner_ack(4, 2, 1);
+      case_owner_ack(5, 1, 2);
+    end else if (ack_case == 2) begin
+      // A tag is given to a notice from the cycle after its acknowledge on (Specification, Protocol model
+      // check), so the notice follows by 1 or 2 cycles.
+      case_stale_tag(0, 2, 1);
+      case_stale_tag(1, 1, 1);
+      case_stale_tag(2, 1, 2);
+    end else if (ack_case == 3) begin
+      case_stale_pair(0, 2, 1);
+      case_stale_pair(1, 1, 1);
+      case_stale_pair(2, 1, 2);
+    end else begin
+      fail($sformatf("no case %0d of the order of acknowledges and notices", ack_case));
+    end
+  endtask
+
   // A write that the vectors give a decode time is alone in the engine. Its copy is loaded as it arrives and then
   // decodes in that many cycles. The compare reads back at most every line, one a cycle once both the decode and the
   // fill have ended. DECODE_SLACK covers the register stages between the copy port and the load, the parser's first
@@ -2345,12 +2780,15 @@ module dve_tb;
     jitter = test_name == "random";
     align_acks = test_name == "waiters" || test_name == "random";
     stale_late = test_name == "stale_ack";
+    ack_case = 0;
+    if (!$value$plusargs("case=%d", ack_case))
+      ack_case = 0;
     late_write = -1;
     check_latency = !out_backpressure;
     if (test_name != "workload" && test_name != "misses" && test_name != "waiters" && test_name != "mismatch"
         && test_name != "raw" && test_name != "copy_errors" && test_name != "backpressure" && test_name != "reset_main"
         && test_name != "reset_reg" && test_name != "registers" && test_name != "random"
-        && test_name != "stale_ack") begin
+        && test_name != "stale_ack" && test_name != "ack_order") begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -2394,6 +2832,8 @@ module dve_tb;
       scenario_reset_reg();
     else if (test_name == "registers")
       scenario_registers();
+    else if (test_name == "ack_order")
+      scenario_ack_order();
     else
       scenario_plain();
     check_decode_times();
