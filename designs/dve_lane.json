@@ -60,10 +60,7 @@
       "+test=reset_reg",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=stale_ack",
-      "+test=ack_order +case=1",
-      "+test=ack_order +case=2",
-      "+test=ack_order +case=3"
+      "+test=stale_ack"
     ]
   },
   "spec": "doc/spec.rst",

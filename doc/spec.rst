@@ -579,18 +579,17 @@ Verification
 
 The transaction model in ``model/`` (table, waiters, lanes, record order, with
 its own LZ4 block encoder and decoder) writes the testbench's vectors into
-``tests/cases/``, except those of ``tests/cases/ack_order/``, which its own
-script writes. The testbench in ``tb/`` is written from the interface
+``tests/cases/``. The testbench in ``tb/`` is written from the interface
 specification; each run is a group of scenarios checked against the model and
 against the bench's own scoreboard. The runs are ``workload``, ``misses``,
 ``waiters``, ``mismatch``, ``raw``, ``copy_errors``, ``backpressure``,
-``reset_main``, ``reset_reg``, ``stale_ack``, ``registers``, ``random`` and
-the three cases of ``ack_order``. These place each notice and acknowledge on
-a given clock edge, an acknowledge of another set first and the case's own
-acknowledge 1 to 3 cycles later with a notice 0 to 2 cycles after it, and
-check that a notice sees every acknowledge accepted in the same cycle or
-earlier: a waiter gets no record before its owner's acknowledge, and owed
-acknowledges from before ``rst_n`` are dropped and counted in ``ACK_STALE``.
+``reset_main``, ``reset_reg``, ``stale_ack``, ``registers`` and ``random``.
+After its own traffic, the ``stale_ack`` run plays three cases of the issue
+order, each notice and acknowledge on a given clock edge: an acknowledge of
+another set first and the case's own acknowledge 1 to 3 cycles later, with a
+notice 0 to 2 cycles after it. A waiter must get no record before its
+owner's acknowledge, and owed acknowledges from before ``rst_n`` must be
+dropped and counted in ``ACK_STALE``.
 Each review finding is covered by a named run, as the design review table
 lists. The workload run prints the figures of section Throughput and does
 not fail on them, because sign-off reads a run's figures only when the run

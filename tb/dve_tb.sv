@@ -207,7 +207,6 @@ module dve_tb;
   bit          jitter;                 // idle cycles inside chunks and copies, longer notice gaps
   bit          align_acks;             // offer an acknowledge together with a notice of its fingerprint
   bit          check_latency;          // pass-through latency is checked on every beat
-  int          ack_case;               // the case that an ack_order run plays (+case=N)
 
   // VECTORS
   logic [95:0]  meta [0:0];
@@ -2683,29 +2682,26 @@ module dve_tb;
     check_counters(what);
   endtask
 
+  // The three cases of the order of acknowledges and notices follow the stale_ack run's own traffic, each at every
+  // spacing that the plan's issue order could get wrong.
   task automatic scenario_ack_order();
     scripted = 1'b1;
     traffic_on = 1'b1;
-    if (ack_case == 1) begin
-      case_owner_ack(0, 1, 0);
-      case_owner_ack(1, 2, 0);
-      case_owner_ack(2, 3, 0);
-      case_owner_ack(3, 1, 1);
-      case_owner_ack(4, 2, 1);
-      case_owner_ack(5, 1, 2);
-    end else if (ack_case == 2) begin
-      // A tag is given to a notice from the cycle after its acknowledge on (Specification, Protocol model
-      // check), so the notice follows by 1 or 2 cycles.
-      case_stale_tag(0, 2, 1);
-      case_stale_tag(1, 1, 1);
-      case_stale_tag(2, 1, 2);
-    end else if (ack_case == 3) begin
-      case_stale_pair(0, 2, 1);
-      case_stale_pair(1, 1, 1);
-      case_stale_pair(2, 1, 2);
-    end else begin
-      fail($sformatf("no case %0d of the order of acknowledges and notices", ack_case));
-    end
+    case_owner_ack(0, 1, 0);
+    case_owner_ack(1, 2, 0);
+    case_owner_ack(2, 3, 0);
+    case_owner_ack(3, 1, 1);
+    case_owner_ack(4, 2, 1);
+    case_owner_ack(5, 1, 2);
+
+    // A tag is given to a notice from the cycle after its acknowledge on (Specification, Protocol model check), so
+    // the notice follows by 1 or 2 cycles.
+    case_stale_tag(0, 2, 1);
+    case_stale_tag(1, 1, 1);
+    case_stale_tag(2, 1, 2);
+    case_stale_pair(0, 2, 1);
+    case_stale_pair(1, 1, 1);
+    case_stale_pair(2, 1, 2);
   endtask
 
   // A write that the vectors give a decode time is alone in the engine. Its copy is loaded as it arrives and then
@@ -2804,15 +2800,12 @@ module dve_tb;
     jitter = test_name == "random";
     align_acks = test_name == "waiters" || test_name == "random";
     stale_late = test_name == "stale_ack";
-    ack_case = 0;
-    if (!$value$plusargs("case=%d", ack_case))
-      ack_case = 0;
     late_write = -1;
     check_latency = !out_backpressure;
     if (test_name != "workload" && test_name != "misses" && test_name != "waiters" && test_name != "mismatch"
         && test_name != "raw" && test_name != "copy_errors" && test_name != "backpressure" && test_name != "reset_main"
         && test_name != "reset_reg" && test_name != "registers" && test_name != "random"
-        && test_name != "stale_ack" && test_name != "ack_order") begin
+        && test_name != "stale_ack") begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -2850,14 +2843,16 @@ module dve_tb;
       scenario_waiters();
     else if (test_name == "copy_errors")
       scenario_copy_errors();
-    else if (test_name == "reset_main" || test_name == "stale_ack")
+    else if (test_name == "reset_main")
       scenario_reset_main();
+    else if (test_name == "stale_ack") begin
+      scenario_reset_main();
+      scenario_ack_order();
+    end
     else if (test_name == "reset_reg")
       scenario_reset_reg();
     else if (test_name == "registers")
       scenario_registers();
-    else if (test_name == "ack_order")
-      scenario_ack_order();
     else
       scenario_plain();
     check_decode_times();

@@ -21,9 +21,6 @@ runs=(
   "+test=registers"
   "+test=random +seed=1"
   "+test=stale_ack"
-  "+test=ack_order +case=1"
-  "+test=ack_order +case=2"
-  "+test=ack_order +case=3"
 )
 
 # BUILD

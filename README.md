@@ -258,7 +258,7 @@ sign-off. Only SIGNOFF PASS is signed off.
 | `doc/` | specification, interface, design review |
 | `rtl/` | Verilog, one module per file |
 | `tb/` | testbench and SRAM models |
-| `model/` | transaction model and LZ4 codec; writes `tests/cases/` but `ack_order/`, which its own script writes |
+| `model/` | transaction model and LZ4 codec; writes `tests/cases/` |
 | `tests/` | vectors, the four-state check, CI script |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, scan, floorplan, power grid, placement and later stages |
