@@ -394,6 +394,10 @@ def bad_block(kind, rng):
         at = first_match.literals_at + first_match.literal_count
         reach = first_match.output_at + first_match.literal_count + 1
         changed[at:at + 2] = reach.to_bytes(2, "little")
+    elif kind == "offset above 4095":
+        # its low 12 bits reach 16 bytes back into the output
+        reach = middle.output_at + middle.literal_count - 16
+        changed[offset_at:offset_at + 2] = (4096 + reach).to_bytes(2, "little")
     elif kind == "cut in literals":
         last = sequences[-1]
         changed = changed[:last.literals_at + last.literal_count // 2]
@@ -512,6 +516,10 @@ def group_copy_errors(group):
     data, block = overtaking_block(rng)
     group.add(data, "block overtaking its unread input", hit_ref=group.blob(block, 1), expect=(MISMATCH, CAUSE_LZ4))
     good("match after an overtaking block")
+
+    data, bad = bad_block("offset above 4095", rng)
+    group.add(data, "block with an offset above 4095", hit_ref=group.blob(bad, 1), expect=(MISMATCH, CAUSE_LZ4))
+    good("match after an offset above 4095")
 
 
 def group_waiters(group):
