@@ -146,7 +146,18 @@ build/dve-$(1)/patch2.odb: build/dve-$(1)/patch.odb flow/dve/patch.tcl flow/comm
 	PATCH_ROUND=2 ECO_STEP=patch OUTLINE=$(1) $$(ROUTE_LOCK) $$(ROUTE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch2.log || test $$$$? -eq 3
 	$$(call full_route,flow/dve,patch2,$$(@D),OUTLINE=$(1))
 
-build/dve-$(1)/final.odb build/dve-$(1)/final.def build/dve-$(1)/final.v build/dve-$(1)/final.spef &: build/dve-$(1)/patch2.odb flow/dve/finish.tcl
+# A third round on the second's routed database. When a round's route of its
+# changed nets stops with DRT-1231, every net is routed again and may come
+# out longer than the round's extraction read; in the eleventh pass the base
+# outline's second round did so and left two slew pins (348 ps against 320)
+# on one net.
+build/dve-$(1)/patch3.odb: build/dve-$(1)/patch2.odb flow/dve/patch.tcl flow/common/patch.tcl $$(REPAIR_ROUTE) flow/dve/full_route.tcl
+	rm -f $$@
+	PATCH_ROUND=3 ECO_STEP=extract OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch3_extract.log
+	PATCH_ROUND=3 ECO_STEP=patch OUTLINE=$(1) $$(ROUTE_LOCK) $$(ROUTE_OPENROAD) flow/dve/patch.tcl 2>&1 | tee $$(@D)/patch3.log || test $$$$? -eq 3
+	$$(call full_route,flow/dve,patch3,$$(@D),OUTLINE=$(1))
+
+build/dve-$(1)/final.odb build/dve-$(1)/final.def build/dve-$(1)/final.v build/dve-$(1)/final.spef &: build/dve-$(1)/patch3.odb flow/dve/finish.tcl
 	OUTLINE=$(1) $$(NICE_OPENROAD) flow/dve/finish.tcl 2>&1 | tee $$(@D)/finish.log
 
 # The lanes' layout comes from their own GDS, and their LEF is the one that
@@ -191,7 +202,7 @@ top-$(1)-gds: build/dve-$(1)/final.gds
 top-$(1)-picture: runs/dve-$(1)-routed.png
 .PHONY: top-$(1)-cts top-$(1)-grt top-$(1)-route top-$(1)-eco top-$(1)-patch top-$(1)-final top-$(1)-gds \
   top-$(1)-handoff top-$(1)-picture signoff-top-$(1)
-.PRECIOUS: build/dve-$(1)/cts.odb build/dve-$(1)/grt.odb build/dve-$(1)/route.odb build/dve-$(1)/eco.odb build/dve-$(1)/patch.odb build/dve-$(1)/patch2.odb
+.PRECIOUS: build/dve-$(1)/cts.odb build/dve-$(1)/grt.odb build/dve-$(1)/route.odb build/dve-$(1)/eco.odb build/dve-$(1)/patch.odb build/dve-$(1)/patch2.odb build/dve-$(1)/patch3.odb
 endef
 
 # SOUTH OUTLINE PLACEMENT

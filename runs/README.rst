@@ -167,3 +167,13 @@ setup +6.9 ps and hold +13.0 ps (``dve_lane-signoff-ninth-pass.txt``).
 The base's sign-off row is the run of 2026-12-24 15:29 (SIGNOFF PASS,
 ``dve-base-signoff-seventh-pass.txt``); the south's of the seventh pass
 is ``dve-south-signoff-seventh-pass.txt``, of the eighth ``dve-south-signoff-eighth-pass.txt`` (SIGNOFF OPEN, frozen a 'tool:' row).
+
+The eleventh pass (record ``2026-12-25-eleventh-pass.rst``) is ``make
+signoff`` from an empty build with the table's issue order mended (RTL
+a76ed0d): lane SIGNOFF PASS, setup +6.9 ps and hold +11.2 ps
+(``dve_lane-signoff-eleventh-pass.txt``); base SIGNOFF FAIL on two slew pins
+of one net, setup +29.4 ps and hold +2.9 ps
+(``dve-base-signoff-eleventh-pass.txt``); south SIGNOFF OPEN on frozen and
+the throughput goal, setup +40.2 ps and hold +6.2 ps
+(``dve-south-signoff-eleventh-pass.txt``); summary
+``release-summary-eleventh-pass.txt``.

@@ -1,5 +1,5 @@
 # ROUTING EVERY NET AGAIN, IN A SESSION OF ITS OWN
-# The second session of a repair stage (eco, patch or patch2, named by
+# The second session of a repair stage (eco, patch, patch2 or patch3, named by
 # FULL_ROUTE_STAGE) whose route of its changed nets stopped with DRT-1231 or
 # ended with violations (route_changed.tcl says why this is a session of its
 # own). It reads the database that the first session wrote before its
@@ -10,8 +10,8 @@ source $flow_dir/common/backend.tcl
 source $flow_dir/common/route_changed.tcl
 set ::clock_tree_built 1
 set stage $::env(FULL_ROUTE_STAGE)
-if {$stage ni {eco patch patch2}} {
-  error "full_route: FULL_ROUTE_STAGE is $stage, not eco, patch or patch2"
+if {$stage ni {eco patch patch2 patch3}} {
+  error "full_route: FULL_ROUTE_STAGE is $stage, not eco, patch, patch2 or patch3"
 }
 set reports $stage_dir/reports
 set input $stage_dir/${stage}_full_route_input.odb

@@ -24,9 +24,10 @@ set ::clock_tree_built 1
 set reports $stage_dir/reports
 file mkdir $reports
 # PATCH_ROUND=2 patches the first round's database (patch.odb) again, into
-# patch2.odb, with the wires that the first round routed.
+# patch2.odb, with the wires that the first round routed; PATCH_ROUND=3
+# patches patch2.odb into patch3.odb.
 set patch_round [expr {[info exists ::env(PATCH_ROUND)] ? $::env(PATCH_ROUND) : 1}]
-set patch_input [expr {$patch_round == 1 ? "eco" : "patch"}]
+set patch_input [expr {$patch_round == 1 ? "eco" : $patch_round == 2 ? "patch" : "patch[expr {$patch_round - 1}]"}]
 set patch_name [expr {$patch_round == 1 ? "patch" : "patch$patch_round"}]
 set patch_spef $stage_dir/$patch_name.spef
 set setup_target 5.0

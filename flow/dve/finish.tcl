@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 set level $backend_level
-read_db $build_dir/$level/patch2.odb
+read_db $build_dir/$level/patch3.odb
 
 # FINAL DATABASE
 # The database and the DEF are written before extraction, which drops the
