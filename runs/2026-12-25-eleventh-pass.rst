@@ -194,6 +194,26 @@ its final database and sign-off run are not in yet.
 Own checks
 ----------
 
-The release run's own-check steps (flat timing, clock tree, IR summed,
-utilization, SLVT, pins, floorplans, scan flush, frozen netlist) were still
-running at this commit, on the second patch round's databases.
+The own-check steps of the run, on the second patch round's final
+databases (``runs/release-summary-eleventh-pass.txt``; the whole run took
+6 h 01 min, 10 steps passed and 6 failed):
+
+=====================================  =====================================  =====================================
+check                                  base                                   south
+=====================================  =====================================  =====================================
+flat timing, setup at SS / hold at FF  +6.9 / +3.0 ps, pass                   +6.9 / +6.2 ps, pass
+lane boundary budget (R8)              within                                 over
+clk over both levels at SS             377.8 ps (mean 344.7), skew 60.1 ps    382.0 ps (mean 349.5), skew 65.7 ps
+clk skew at TT / FF                    46.3 / 44.4 ps                         58.4 / 56.0 ps
+reg_clk skew at SS / TT / FF           48.2 / 45.2 / 43.1 ps (missed)         10.4 / 8.9 / 8.4 ps
+IR drop summed, VDD / VSS              1.06% / 1.39%                          1.10% / 1.65%
+utilization                            52.6%, pass                            57.3%, pass
+pins, SLVT, scan flush, frozen         pass                                   pass
+floorplan targets                      pass                                   fails (review finding C1)
+=====================================  =====================================  =====================================
+
+The levels steps fail on the clock tree's targets alone
+(``runs/dve-levels-eleventh-pass-base.txt`` and ``-south.txt``). In the
+base reg_clk's skew now misses 40 ps, where the ninth and tenth passes met
+it; its cause is not yet read. Utilization passes in both outlines, so its
+pending row is gone.

@@ -53,9 +53,8 @@ flow changes are in this build.
 
 Each row names the run that gave its figures; each run's record is under
 `runs/`. "Eleventh pass" is `make signoff` from an empty build started at
-commit a76ed0d, the current layout; "ninth pass" is release 1.0's run (commit
-adf4768, RTL 79fb8d0), whose figures stand only where a row says so and are
-not yet measured again on the current layout. Base means the base outline,
+commit a76ed0d, the current layout. The own checks ran on the second patch round's
+databases; the base's third round adds one repeater. Base means the base outline,
 south the south outline.
 
 | Target | Limit | Measured | Run |
@@ -69,21 +68,21 @@ south the south outline.
 | Slew, capacitance, clock slew, port skew, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | south: all pass; base: two slew pins of one net over (348 and 346 ps against 320), the rest pass | the same runs |
 | Top power at TT (three lanes counted at their own run) | | base 137.77 mW, south 137.49 mW (six-stream workload activity) | the same runs |
 | Static IR drop, top, fed at the package model's bump sites | at most 2% | passes in both outlines | the same runs |
-| Flat timing over both levels | 0 ps | base: setup +7.6 ps at SS, hold +0.9 ps at FF; south: setup +7.6 ps, hold +8.1 ps; the worst hold reads the same flat and against the lane's views (listed weakness `lane_view_hold`) | `make -f checks/levels.mk flat-timing`, ninth pass (`runs/dve-levels-ninth-pass-base.txt`, `runs/dve-levels-ninth-pass-south.txt`) |
-| Static IR drop, levels summed | at most 3% | base VDD 1.09%, VSS 1.73%; south VDD 1.33%, VSS 1.68% | `ir-total`, ninth pass |
-| Clock insertion and skew over both levels | 300 ps, 40 ps at SS | base: insertion 513.9 ps (mean 446.9), skew 106.6 ps at SS, 81.5 at TT, 64.9 at FF; south: insertion 500.3 ps (mean 440.8), skew 102.9 ps at SS, 83.8 at TT, 71.0 at FF | `clock-tree`, ninth pass |
-| Lane boundary budget (review finding R8): lane 250 ps, top 650 ps, 100 ps kept | each held | kept 100 ps exceeded (third pass: on 134 of 1,332 paths, largest 111.6 ps); the flat check prints "over" on every pass since | `flat-timing`, third pass and later |
+| Flat timing over both levels | 0 ps | base: setup +6.9 ps at SS, hold +3.0 ps at FF; south: setup +6.9 ps, hold +6.2 ps | `make -f checks/levels.mk flat-timing`, eleventh pass, second patch round's databases (`runs/dve-levels-eleventh-pass-base.txt`, `runs/dve-levels-eleventh-pass-south.txt`) |
+| Static IR drop, levels summed | at most 3% | base VDD 1.06%, VSS 1.39%; south VDD 1.10%, VSS 1.65% | `ir-total`, eleventh pass |
+| Clock insertion and skew over both levels | 300 ps, 40 ps at SS | missed. clk: base insertion 377.8 ps (mean 344.7), skew 60.1 ps at SS, 46.3 at TT, 44.4 at FF; south 382.0 ps (mean 349.5), skew 65.7, 58.4 and 56.0 ps. reg_clk: base skew 48.2, 45.2 and 43.1 ps (missed), south 10.4, 8.9 and 8.4 ps | `clock-tree`, eleventh pass |
+| Lane boundary budget (review finding R8): lane 250 ps, top 650 ps, 100 ps kept | each held | base: within; south: over | `flat-timing`, eleventh pass |
 | Throughput, `cycles_per_chunk * min(16, 5*LANES) / 4096` | at most 1 | missed: 1.137 (310.4 cycles a chunk at 3 lanes) on the worked-case stream, the worst of the workload run's six; listed in `signoff/pending` | `tb/run.sh workload`, 9faa5b3 |
 | Pass-through latency without contention | at most 4 cycles | 4 | bench misses run |
 | Outline, width to height | 1.4:1 | base 302.4 x 216.0 um (1.40); south 302.4 x 196.56 um | floorplan |
 | Die area | at most 65,318.5 um2 | base 65,318 um2, south 59,440 um2 | sign-off runs |
-| Utilization, base | 50% within 3 points | 53.7% | `check-utilization-base`, ninth pass |
-| Utilization, south | 55% within 3 points | 58.5% | `check-utilization-south`, ninth pass |
-| West, east and north pins at the same offsets from the north-west corner in both outlines; none on the south edge; west and east in the northern 80% | 0 moved | 1,004 compared, 0 moved | `check-pins` on both final databases, ninth pass |
-| SLVT share | at most 25% | top 0.1%, lane 2.3%, total 1.6% (base) | `check-slvt`, ninth pass |
-| Scan flush of the final netlists | every chain delivers its pattern, none ends on a crossing's first stage | base and south: 24 chains pass, longest 947 flops; the broken-netlist cases fail as they should | `make scan-flush`, `make scan-flush-south`, `make scan-flush-cases`, ninth pass |
-| Final netlist against the frozen netlist (buffering, sizing, Vt, scan only) | no other change | both outlines pass (south: 30,213 cells compared); the lane, compared since the tenth pass, passes on release 1.0's databases (26,314 cells; 3 pin exchanges on symmetric inputs, the scan stitch's tie cell) | `checks/frozen_netlist.py` (`make -f checks/checks.mk check-frozen`), ninth pass |
-| Size | about 50,000 placed instances | base 142,257 (top 42,780 and 3 lanes of 33,159) | `check-slvt`'s cell count, ninth pass |
+| Utilization, base | 50% within 3 points | 52.6% | `check-utilization`, eleventh pass |
+| Utilization, south | 55% within 3 points | 57.3% | `check-utilization`, eleventh pass |
+| West, east and north pins at the same offsets from the north-west corner in both outlines; none on the south edge; west and east in the northern 80% | 0 moved | 1,004 compared, 0 moved | `check-pins` on both final databases, eleventh pass |
+| SLVT share | at most 25% | top 0.2%, lane 2.1%, total 1.5% (base) | `check-slvt`, eleventh pass |
+| Scan flush of the final netlists | every chain delivers its pattern, none ends on a crossing's first stage | base and south: 24 chains pass, longest 947 flops; the broken-netlist cases fail as they should | `make scan-flush`, `make scan-flush-south`, `make scan-flush-cases`, eleventh pass |
+| Final netlist against the frozen netlist (buffering, sizing, Vt, scan only) | no other change | lane (26,314 cells) and both outlines (30,217 cells each) pass | `checks/frozen_netlist.py` (`make -f checks/checks.mk check-frozen`), eleventh pass |
+| Size | about 50,000 placed instances | base 134,569 (top 41,161 and 3 lanes of 31,136) | `check-slvt`'s cell count, eleventh pass |
 | Cell count (buffers and ties aside) | lane at most 56,000, top at most 64,000 (twice the full-size synthesis) | lane 27,832, top 32,866 (synthesis) | sign-off runs |
 | Testbench, 12 runs | all pass | 12 of 12 | `tb/run.sh`, 1222b4a; the sign-off bench check of each run above |
 | Protocol model check (ownership, data, order, deadlock) | no error | both models pass (168 s, 174 s); both fail on 3fb275d | `make model`, c31ab64 |
@@ -115,14 +114,13 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   scan flop swap and the scan reorder as logic changes (9,364 against the
   synthesized netlist, again in the eleventh pass).
   `checks/frozen_netlist.py` stands in.
-- The project's own checks (flat timing, clock tree, IR summed, utilization,
-  pins, SLVT, scan flush, frozen netlist) on the eleventh pass's final
-  databases: still running at this commit; the rows above that name the
-  ninth pass are its figures.
+- `clock_tree`: clk over both levels 377.8 ps (base) and 382.0 ps (south)
+  at SS with skew 60.1 and 65.7 ps, against 300 ps and 40 ps; reg_clk's
+  skew in the base (48.2 ps) now misses too, cause not yet read.
 - `floorplan_south`: review finding C1, the meta SRAMs of ways 2 and 3 stand
   more than 50 um from their ways in the south outline.
-- `utilization`, `clock_tree`, `lane_boundary_budget`: as measured in the
-  ninth and tenth passes (rows in `signoff/pending`).
+- `lane_boundary_budget`: review finding R8, held in the base and over in
+  the south.
 - `lane_view_hold`, `lane_view_setup` (weaknesses of the lane's timing
   views) and `lane_start_path` (the lane's late decode start is always 0, so
   its cells serve no function; three mutants survive, each with its reason).
