@@ -188,8 +188,26 @@ so the lane's stages were not run again. Its first session was stopped by the ke
 killer at 30.9 GB while both outlines' sign-off runs held their DRC
 sessions; it was run again once they had ended.
 
-At this commit the base's third round is still routing its changed nets;
-its final database and sign-off run are not in yet.
+The third round's route of its six changed nets ended with 0 violations
+(no DRT-1231 this time). The base's sign-off run on the result
+(``runs/dve-base-signoff-eleventh-pass-patch3.txt``, commit 5125de6):
+
+=====================  ==========================  ==========================
+dve-base               second round (make signoff)  third round
+=====================  ==========================  ==========================
+verdict                SIGNOFF FAIL, 26 passed;    SIGNOFF OPEN, 28 passed;
+                       electrical fails, goals     goals open
+                       open
+setup at SS            +29.4 ps                    +29.3 ps
+hold at FF             +2.9 ps                     +3.1 ps
+power at TT            137.77 mW                   137.77 mW
+cell area              6,585.5 um2                 6,585.6 um2
+=====================  ==========================  ==========================
+
+The base's hand-off views, GDS and picture were written again from the
+third round's database. The south's third round changed nothing, so its
+sign-off run on the second round's database stands. The own checks below
+ran on the second round's databases.
 
 Own checks
 ----------

@@ -173,7 +173,9 @@ signoff`` from an empty build with the table's issue order mended (RTL
 a76ed0d): lane SIGNOFF PASS, setup +6.9 ps and hold +11.2 ps
 (``dve_lane-signoff-eleventh-pass.txt``); base SIGNOFF FAIL on two slew pins
 of one net, setup +29.4 ps and hold +2.9 ps
-(``dve-base-signoff-eleventh-pass.txt``); south SIGNOFF OPEN on frozen and
+(``dve-base-signoff-eleventh-pass.txt``), then SIGNOFF OPEN on the
+throughput goal alone after a third patch round, setup +29.3 ps and hold
++3.1 ps (``dve-base-signoff-eleventh-pass-patch3.txt``); south SIGNOFF OPEN on frozen and
 the throughput goal, setup +40.2 ps and hold +6.2 ps
 (``dve-south-signoff-eleventh-pass.txt``); summary
 ``release-summary-eleventh-pass.txt``.

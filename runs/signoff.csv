@@ -2,20 +2,20 @@ name,figure,value
 dve-base,bench_cycles_per_chunk,310.4
 dve-base,bench_lanes,3
 dve-base,bench_throughput_ratio,1.137
-dve-base,cell_area_um2,6585.49
+dve-base,cell_area_um2,6585.6
 dve-base,chunk_interval_ratio,1.13672
 dve-base,core_area_um2,64806.1
 dve-base,die_area_um2,65318.4
 dve-base,excepted_endpoints,6882
 dve-base,exceptions,20
-dve-base,hold_slack_ns,0.002891
+dve-base,hold_slack_ns,0.003094
 dve-base,max_delays_ns,16
 dve-base,period_ns,1
 dve-base,power_mw,137.767
-dve-base,setup_slack_ns,0.029444
+dve-base,setup_slack_ns,0.029291
 dve-base,synth_cells,32852
 dve-base,timed_endpoints,42163
-dve-base,wire_length_um,517577
+dve-base,wire_length_um,517512
 dve-south,bench_cycles_per_chunk,310.4
 dve-south,bench_lanes,3
 dve-south,bench_throughput_ratio,1.137

@@ -23,15 +23,18 @@ unless a row says otherwise.
 - **Lane** `dve_lane`: **SIGNOFF PASS**, 26 passed; setup +6.9 ps at SS,
   hold +11.2 ps at FF, 24.98 mW at TT, cell area 4,091 um2
   (`runs/dve_lane-signoff-eleventh-pass.txt`).
-- **Base outline**: SIGNOFF FAIL, 26 passed; `electrical` fails on two slew
-  pins of one net (348 and 346 ps against 320 at SS), and the throughput
-  goal is open (`dve-*:goals:chunk_interval_ratio`, below). Setup +29.4 ps,
-  hold +2.9 ps, 137.77 mW, cell area 6,585.5 um2
-  (`runs/dve-base-signoff-eleventh-pass.txt`). The net was rewired by the
-  second patch round's route of every net, which nothing checked again; a
-  third patch round (`patch3`, `flow/backend.mk`) now follows, and on this
-  build it puts one repeater on that net.
-  Its final database and sign-off run are not in at this commit.
+- **Base outline**: **SIGNOFF OPEN**, 28 passed; the one open check is the
+  throughput goal (`dve-*:goals:chunk_interval_ratio`, below). Setup
+  +29.3 ps, hold +3.1 ps, 137.77 mW, cell area 6,585.6 um2, after the
+  third patch round (`runs/dve-base-signoff-eleventh-pass-patch3.txt`). In
+  the make signoff run itself the base failed `electrical` on two slew pins
+  of one net (348 and 346 ps against 320;
+  `runs/dve-base-signoff-eleventh-pass.txt`): the second patch round's route
+  of every net had rewired it, and nothing extracted the result again. A
+  third patch round (`patch3`, `flow/backend.mk`) now follows; it put one
+  repeater on that net, and the sign-off run above read the base from it
+  (a copy of the build folder, make from commit 5125de6 running `patch3` and
+  the stages after it).
 - **South outline**: SIGNOFF OPEN, 27 passed; open are `frozen` (the
   'tool:' row) and the throughput goal. Setup +40.2 ps, hold +6.2 ps,
   137.49 mW, cell area 6,370.3 um2
@@ -64,8 +67,8 @@ south the south outline.
 | Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, lane | clean | all pass; signals on M2 to M5 only | lane sign-off run, eleventh pass |
 | Lane power at TT | | 24.98 mW (activity of the six-stream workload run) | lane sign-off run, eleventh pass |
 | Static IR drop, lane | at most 1% | passes | lane sign-off run, eleventh pass |
-| Setup at SS and hold at FF, routed top, both modes | 0 ps | base +29.4 ps, +2.9 ps; south +40.2 ps, +6.2 ps | top sign-off runs, eleventh pass (`runs/dve-base-signoff-eleventh-pass.txt`, `runs/dve-south-signoff-eleventh-pass.txt`) |
-| Slew, capacitance, clock slew, port skew, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | south: all pass; base: two slew pins of one net over (348 and 346 ps against 320), the rest pass | the same runs |
+| Setup at SS and hold at FF, routed top, both modes | 0 ps | base +29.3 ps, +3.1 ps; south +40.2 ps, +6.2 ps | top sign-off runs, eleventh pass (`runs/dve-base-signoff-eleventh-pass-patch3.txt`, `runs/dve-south-signoff-eleventh-pass.txt`) |
+| Slew, capacitance, clock slew, port skew, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | all pass in both outlines (the base after its third patch round) | the same runs |
 | Top power at TT (three lanes counted at their own run) | | base 137.77 mW, south 137.49 mW (six-stream workload activity) | the same runs |
 | Static IR drop, top, fed at the package model's bump sites | at most 2% | passes in both outlines | the same runs |
 | Flat timing over both levels | 0 ps | base: setup +6.9 ps at SS, hold +3.0 ps at FF; south: setup +6.9 ps, hold +6.2 ps | `make -f checks/levels.mk flat-timing`, eleventh pass, second patch round's databases (`runs/dve-levels-eleventh-pass-base.txt`, `runs/dve-levels-eleventh-pass-south.txt`) |
@@ -104,8 +107,6 @@ outlines; sign-off of the lane; `doc/integration.rst` for the chip team.
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
 
-- The base outline's two slew pins (eleventh pass); the third patch round
-  is the scripted repair.
 - `dve-*:goals:chunk_interval_ratio`: throughput at three lanes, 1.137 on
   the plan's worked case (310.4 cycles a chunk against 273.1); the parser
   takes two cycles a sequence and waits while the load holds the history
