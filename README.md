@@ -15,7 +15,8 @@ build folder, started at commit a76ed0d (the table's issue order mended, see
 RTL freeze below) on 2026-12-25 22:53 UTC. Before its first sign-off run the
 checkout moved to 1222b4a, which changes the bench, the documents,
 `signoff/pending` and a comment in the constraints, and no input of a flow
-stage. Its build step took 293 min on this machine (15 cores, 47 GB)
+stage. Its build step took 293 min and the whole run 6 h 01 min on this
+machine (15 cores, 47 GB)
 (`runs/release-summary-eleventh-pass.txt`, record
 `runs/2026-12-25-eleventh-pass.rst`). The figures below come from that run
 unless a row says otherwise.
@@ -23,7 +24,7 @@ unless a row says otherwise.
 - **Lane** `dve_lane`: **SIGNOFF PASS**, 26 passed; setup +6.9 ps at SS,
   hold +11.2 ps at FF, 24.98 mW at TT, cell area 4,091 um2
   (`runs/dve_lane-signoff-eleventh-pass.txt`).
-- **Base outline**: **SIGNOFF OPEN**, 28 passed; the one open check is the
+- **Base outline**: **SIGNOFF OPEN** (not signed off), 28 passed; the one open check is the
   throughput goal (`dve-*:goals:chunk_interval_ratio`, below). Setup
   +29.3 ps, hold +3.1 ps, 137.77 mW, cell area 6,585.6 um2, after the
   third patch round (`runs/dve-base-signoff-eleventh-pass-patch3.txt`). In
@@ -35,7 +36,7 @@ unless a row says otherwise.
   repeater on that net, and the sign-off run above read the base from it
   (a copy of the build folder, make from commit 5125de6 running `patch3` and
   the stages after it).
-- **South outline**: SIGNOFF OPEN, 27 passed; open are `frozen` (the
+- **South outline**: SIGNOFF OPEN (not signed off), 27 passed; open are `frozen` (the
   'tool:' row) and the throughput goal. Setup +40.2 ps, hold +6.2 ps,
   137.49 mW, cell area 6,370.3 um2
   (`runs/dve-south-signoff-eleventh-pass.txt`). Its third patch round
