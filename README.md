@@ -123,6 +123,9 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   more than 50 um from their ways in the south outline.
 - `lane_boundary_budget`: review finding R8, held in the base and over in
   the south.
+- A whole `make signoff` that runs the third patch round itself: the
+  eleventh pass's run predates it, and the round was run on a copy of that
+  build (record, section Sign-off).
 - `lane_view_hold`, `lane_view_setup` (weaknesses of the lane's timing
   views) and `lane_start_path` (the lane's late decode start is always 0, so
   its cells serve no function; three mutants survive, each with its reason).
