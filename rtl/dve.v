@@ -107,6 +107,7 @@ module dve #(
   wire              route_lz4;
   wire [35:0]       route_ref;
   wire [12:0]       route_len;
+  wire              route_behind;
 
   wire              chunk_valid;
   wire [7:0]        chunk_tag;
@@ -224,6 +225,8 @@ module dve #(
     .route_done   (dec_route),
     .route_pass   (dec_pass),
     .route_lane   (dec_lane),
+    .ack_behind   (ack_behind),
+    .route_behind (route_behind),
     .chunk_valid  (chunk_valid),
     .chunk_tag    (chunk_tag),
     .chunk_routed (chunk_routed),
@@ -268,6 +271,7 @@ module dve #(
     .ntc_fp      (route_fp),
     .ntc_set     (route_set),
     .ntc_hit     (route_hit),
+    .ntc_behind  (route_behind),
     .ack_valid   (ack_valid),
     .ack_tag     (ack_tag),
     .ack_entry   (ack_entry),

@@ -14,6 +14,7 @@ module dve_fpt #(
   input  [255:0]       ntc_fp,
   input  [5:0]         ntc_set,
   input                ntc_hit,
+  input                ntc_behind,     // the intake's second acknowledge is not younger than this notice
 
   // OLDEST ACKNOWLEDGE
   input                ack_valid,
@@ -92,16 +93,16 @@ module dve_fpt #(
   // ISSUE AT L0
   // At most one notice and one acknowledge are in flight, and never two on one set, so an
   // operation always reads a set that no operation ahead of it will still write.
-  // A notice is visible here at the earliest one cycle after its acceptance, and every
+  // A notice is visible here at the earliest one cycle after its acceptance. Every
   // acknowledge accepted by then is either the oldest acknowledge, which issues ahead of
   // any notice, or waits behind it in the intake. A notice therefore does not issue while
-  // an acknowledge waits behind the oldest one, so that it sees every acknowledge accepted
-  // in the same cycle as it or earlier.
+  // the intake's second acknowledge was accepted in the same cycle as it or earlier
+  // (ntc_behind), and it does not wait for one accepted later.
   wire [5:0] ack_set = ack_entry[7:2];
   wire slot_free = ~clear_q & ~l4_write;
   wire ack_first = ack_valid & ~ack_busy;
   wire ack_go = slot_free & ack_first & ~(ntc_busy & (op_fp[5:0] == ack_set));
-  wire ntc_go = slot_free & ~ack_go & ~ack_behind & ntc_valid & ~ntc_hold & ~ntc_busy &
+  wire ntc_go = slot_free & ~ack_go & ~(ntc_behind & ack_behind) & ntc_valid & ~ntc_hold & ~ntc_busy &
                 ~(ack_busy & (ack_set_q == ntc_set));
   wire read_go = ack_go | ntc_go;
 

@@ -26,6 +26,8 @@ module dve_ntc_q (
   input          route_done,
   input          route_pass,
   input  [2:0]   route_lane,
+  input          ack_behind,     // the acknowledge intake holds a second acknowledge
+  output         route_behind,   // that acknowledge was accepted no later than the oldest unrouted notice
 
   // OLDEST NOTICE WHOSE CHUNK HAS NOT STARTED
   output         chunk_valid,
@@ -75,6 +77,7 @@ module dve_ntc_q (
   // ENTRIES
   wire [3:0]     used_all;
   wire [3:0]     routed_all;
+  wire [3:0]     behind_all;
   wire [3:0]     pass_all;
   wire [11:0]    lane_all;
   wire [31:0]    tag_all;
@@ -89,6 +92,7 @@ module dve_ntc_q (
     for (k = 0; k < 4; k = k + 1) begin : g_entry
       reg         used;
       reg         routed;
+      reg         behind;
       reg         pass;
       reg [2:0]   lane;
       reg [7:0]   tag;
@@ -107,13 +111,20 @@ module dve_ntc_q (
       // is the one a notice is accepted into.
       wire copy = ~used;
 
+      // Set when the notice is accepted, because an acknowledge that the intake's second
+      // register holds then was accepted in the same cycle or earlier. Cleared in the first
+      // cycle in which that register is empty: any acknowledge it holds later came after.
+      wire behind_next = load | (behind & ack_behind);
+
       always @(posedge clk) begin
         if (rst) begin
           used <= 1'b0;
           routed <= 1'b0;
+          behind <= 1'b0;
           pass <= 1'b0;
           lane <= 3'd0;
         end else begin
+          behind <= behind_next;
           if (load)
             used <= 1'b1;
           else if (free)
@@ -153,6 +164,7 @@ module dve_ntc_q (
 
       assign used_all[k] = used;
       assign routed_all[k] = routed;
+      assign behind_all[k] = behind;
       assign pass_all[k] = pass;
       assign lane_all[k*3 +: 3] = lane;
       assign tag_all[k*8 +: 8] = tag;
@@ -164,29 +176,33 @@ module dve_ntc_q (
     end
   endgenerate
 
-  // VALID, SET AND HIT OF THE OLDEST UNROUTED NOTICE
+  // VALID, SET, HIT AND ORDER BIT OF THE OLDEST UNROUTED NOTICE
   // Registers of their own keep the pointer's wide select out of the table issue path.
   wire [1:0] rt_next = rt_ptr + {1'b0, route_done};
   wire       load_next = accept & (wr_ptr == rt_next);
   reg        route_valid_q;
   reg  [5:0] route_set_q;
   reg        route_hit_q;
+  reg        route_behind_q;
 
   always @(posedge clk) begin
     if (rst) begin
       route_valid_q <= 1'b0;
       route_set_q <= 6'd0;
       route_hit_q <= 1'b0;
+      route_behind_q <= 1'b0;
     end else begin
       route_valid_q <= load_next | (used_all[rt_next] & ~routed_all[rt_next]);
       route_set_q <= load_next ? s_ntc_fp[5:0] : fp_all[rt_next*256 +: 6];
       route_hit_q <= load_next ? s_ntc_hit : hit_all[rt_next];
+      route_behind_q <= load_next | (behind_all[rt_next] & ack_behind);
     end
   end
 
   assign route_valid = route_valid_q;
   assign route_set = route_set_q;
   assign route_hit = route_hit_q;
+  assign route_behind = route_behind_q;
 
   // ROUTING SIDE
   assign route_tag = tag_all[rt_ptr*8 +: 8];
