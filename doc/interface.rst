@@ -294,8 +294,8 @@ All lanes disabled                  Notices that need a lane wait; misses of
 ==================================  ==========================================
 
 A pass-through beat accepted on ``s_chk_`` leaves on ``m_out_`` at most 4
-cycles later when ``m_out_tready`` is high from its acceptance on and no
-pass-through beat accepted before it is still in the engine.
+cycles later if ``m_out_tready`` has not been low since the last cycle in
+which the engine held no pass-through beat.
 
 Resets
 ------

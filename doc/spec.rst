@@ -286,12 +286,16 @@ from ``tb/run.sh workload`` at commit 9faa5b3, ``LANES`` = 3:
 Stream                Writes  Content                               Copy    Interval  Ratio
                                                                     bytes
 ====================  ======  ====================================  ======  ========  =====
-typical               48      LZ4 hits of the model's mix: literal  1,908   269.5     0.987
-                              runs of 1 to at most 22 bytes,
-                              matches of 8 to at most 30 bytes,
-                              15% of matches at offsets 1 to 7 and
-                              the rest at 8 to 2,048, blocks
-                              compressed by 1.5 to 3
+typical               48      LZ4 hits of the model's mix. Each     1,908   269.5     0.987
+                              block draws a target compression
+                              from 1.5 to 3, a longest literal run
+                              from 3 to 22 and a longest match
+                              from 12 to 30, and is kept within
+                              0.1 of its target. Literal runs are
+                              1 byte to the longest, matches 8
+                              bytes to the longest, 15% of
+                              matches at offsets 1 to 7 and the
+                              rest at 8 to 2,048
 worked_case           40      LZ4 hits of the plan's worked case:   2,268   310.4     1.137
                               64 literals, then 3 literals and an
                               8-byte match at an offset of 64 to
