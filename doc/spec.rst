@@ -212,10 +212,15 @@ unit holds only one.
 
 The acknowledge intake holds the oldest acknowledge in its main register
 until its operation reaches L4, and a second one in its skid register. The
-oldest acknowledge issues at L0 ahead of any notice not yet issued, and no
-notice is issued while a second acknowledge waits. A notice reaches L0 one
-cycle after its acceptance at the earliest, so it sees every acknowledge
-accepted in the same cycle as it or earlier.
+oldest acknowledge issues at L0 ahead of any notice not yet issued. A notice
+is not issued while the skid register holds an acknowledge accepted in the
+same cycle as the notice or earlier. Each queued notice keeps a bit for
+this, set at its acceptance and cleared in the first cycle in which the skid
+register is empty, because an acknowledge that the skid register holds after
+that cycle came later. A notice reaches L0 one cycle after its acceptance at
+the earliest, so it sees every acknowledge accepted in the same cycle as it
+or earlier. It does not wait for the skid register's later acknowledges, so
+in a burst of acknowledges notices and acknowledges issue alternately.
 
 A hit's chunk goes to a lane whatever the lookup finds, so its first two
 beats are taken at once and wait in the chunk registers until the notice is
@@ -699,8 +704,8 @@ acknowledge intake holds 2. The tag pool is as large as the writes, so a
 notice always finds a free tag, and the seen bits cover that pool rather than
 256 tags. With one set, the pipeline model exercises the interlock's set
 compare only in its same-set outcome. No notice issues there while any
-acknowledge waits in the intake, so the wait on a second acknowledge changes
-nothing in it. A waiter joining an ownerless entry (the full S1 case) needs 4
+acknowledge waits in the intake, so the notices' order bit changes nothing
+in it. A waiter joining an ownerless entry (the full S1 case) needs 4
 writes of one fingerprint, so only the message model reaches it. The
 pipeline model has no data or copies, which the message model covers, and the
 message model has no cycles, which the pipeline model covers.
