@@ -9,6 +9,7 @@ module dve_tb;
   localparam int MAX_BLOBS = 2048;
   localparam int MAX_BLOB_LINES = 262144;
   localparam int STALL_CYCLES = 20000;
+  localparam int PLAN_SIZE = 64;
   localparam int UNBOUNDED = 32'h7fffffff;
   localparam logic [127:0] UNLOADED = {4{32'hdeadbeef}};
 
@@ -263,6 +264,7 @@ module dve_tb;
   logic [35:0]  write_final_ref [0:MAX_WRITES-1];
   int           write_final_cycle [0:MAX_WRITES-1];
   int           write_chunk_beats [0:MAX_WRITES-1];
+  int           write_chunk_waits [0:MAX_WRITES-1];  // cycles with a beat offered and s_chk_tready low
   int           write_copy_beats [0:MAX_WRITES-1];
   int           write_copy_start [0:MAX_WRITES-1];
   int           write_copy_end [0:MAX_WRITES-1];
@@ -370,12 +372,12 @@ module dve_tb;
   // In a scripted run the scenario gives the clock edge at which each notice and acknowledge is to be accepted, and
   // the sources offer them from the edge before, in the order planned.
   bit           scripted;
-  int           plan_ntc_write [0:15];
-  int           plan_ntc_edge [0:15];
+  int           plan_ntc_write [0:PLAN_SIZE-1];
+  int           plan_ntc_edge [0:PLAN_SIZE-1];
   int           plan_ntc_count;
   int           plan_ntc_next;
-  int           plan_ack_write [0:15];
-  int           plan_ack_edge [0:15];
+  int           plan_ack_write [0:PLAN_SIZE-1];
+  int           plan_ack_edge [0:PLAN_SIZE-1];
   int           plan_ack_count;
   int           plan_ack_next;
   int           stored_next;         // the stored copy that the next stored miss takes
@@ -522,6 +524,7 @@ module dve_tb;
     write_final_ref[w] = '0;
     write_final_cycle[w] = -1;
     write_chunk_beats[w] = 0;
+    write_chunk_waits[w] = 0;
     write_copy_beats[w] = 0;
     write_copy_start[w] = -1;
     write_copy_end[w] = -1;
@@ -1681,6 +1684,8 @@ module dve_tb;
       take_copy_beat();
     if (beat_done || record_done || ack_done || notice_done || chunk_done || copy_done)
       last_progress = cycle;
+    if (s_chk_tvalid && !s_chk_tready && chunk_valid && !chunk_tail)
+      write_chunk_waits[chunk_write] = write_chunk_waits[chunk_write] + 1;
 
     // LANE ENABLE LIMIT
     if (lane_limit >= 0 && lane_limit_pending <= 0) begin
@@ -2353,8 +2358,8 @@ module dve_tb;
       plan_ntc_count = 0;
       plan_ntc_next = 0;
     end
-    if (plan_ntc_count == 16) begin
-      fail("more than 16 notices planned");
+    if (plan_ntc_count == PLAN_SIZE) begin
+      fail($sformatf("more than %0d notices planned", PLAN_SIZE));
       return;
     end
     plan_ntc_write[plan_ntc_count] = w;
@@ -2367,8 +2372,8 @@ module dve_tb;
       plan_ack_count = 0;
       plan_ack_next = 0;
     end
-    if (plan_ack_count == 16) begin
-      fail("more than 16 acknowledges planned");
+    if (plan_ack_count == PLAN_SIZE) begin
+      fail($sformatf("more than %0d acknowledges planned", PLAN_SIZE));
       return;
     end
     plan_ack_write[plan_ack_count] = w;
@@ -2682,8 +2687,87 @@ module dve_tb;
     check_counters(what);
   endtask
 
-  // The three cases of the order of acknowledges and notices follow the stale_ack run's own traffic, each at every
-  // spacing that the plan's issue order could get wrong.
+  // Case 4. Sixty misses of fingerprints of their own, in sets 0 to 31 in turn, pass through while their acknowledges
+  // are held back. The acknowledges are then offered back to back, so that the intake's skid register refills in the
+  // cycle after it empties, and four misses of new fingerprints in sets 32 to 35 are accepted in consecutive cycles
+  // while the burst goes on. A notice waits only for the acknowledges accepted in the same cycle as it or earlier
+  // (Table pipeline), so neither its UNIQUE record nor its chunk may wait for the burst to end.
+  //
+  // The bounds follow section Table pipeline, where an operation takes 5 cycles from L0 to L4 and notices issue about
+  // one every 5 cycles. Notice k of the group, counted from 0, waits at most for the two acknowledges that the intake
+  // holds, 5 cycles each, and for the k notices ahead of it, then takes its own 5 cycles. One cycle brings it to L0
+  // and one brings its record from L4 to m_vrd, so its UNIQUE record leaves within 5 * (3 + k) + 2 cycles of its
+  // acceptance. A miss's route is known at L2, so its chunk waits only as long as its notice waits to issue, at most
+  // 10 cycles.
+  task automatic case_ack_burst();
+    localparam int BURST = 60;
+    localparam int GROUP = 4;
+    localparam int CHUNK_WAIT = 10;
+    string what;
+    int    held [0:BURST-1];
+    int    group [0:GROUP-1];
+    int    t;
+    int    first_ack;
+    int    last_ack;
+    int    took;
+    int    bound;
+    what = "case 4";
+    case_now = what;
+
+    // misses through, acknowledges held
+    for (int i = 0; i < BURST; i++) begin
+      held[i] = make_miss(i % 32);
+      plan_notice(held[i], cycle + 4);
+    end
+    wait_final(held[BURST - 1], 20000, what);
+    wait_streams(what);
+
+    // the burst, with the notices part way through it
+    t = cycle + 4;
+    for (int i = 0; i < BURST; i++)
+      plan_ack(held[i], t);
+    for (int k = 0; k < GROUP; k++) begin
+      group[k] = make_miss(32 + k);
+      plan_notice(group[k], t + 26 + k);
+    end
+    wait_planned(what);
+    for (int k = 0; k < GROUP; k++) begin
+      expect_notice_at(group[k], t + 26 + k, what);
+      wait_final(group[k], 2000, what);
+    end
+    wait_streams(what);
+
+    first_ack = write_ack_cycle[held[0]];
+    last_ack = write_ack_cycle[held[BURST - 1]];
+    $display("NOTE %s: %s: %0d acknowledges accepted from clk edge %0d to %0d", test_name, what, BURST, first_ack,
+             last_ack);
+    for (int k = 0; k < GROUP; k++) begin
+      took = write_final_cycle[group[k]] - write_accept_cycle[group[k]];
+      bound = 5 * (3 + k) + 2;
+      $display("NOTE %s: %s: notice of tag %0d accepted at clk edge %0d, UNIQUE at %0d (%0d cycles), s_chk_tready low for %0d cycles of its chunk",
+               test_name, what, write_tag[group[k]], write_accept_cycle[group[k]], write_final_cycle[group[k]], took,
+               write_chunk_waits[group[k]]);
+      if (took > bound)
+        fail($sformatf("%s: UNIQUE for tag %0d left %0d cycles after its notice, during a burst of acknowledges, bound %0d",
+                       what, write_tag[group[k]], took, bound));
+      if (write_chunk_waits[group[k]] > CHUNK_WAIT)
+        fail($sformatf("%s: s_chk_tready was low for %0d cycles of the chunk of tag %0d, bound %0d", what,
+                       write_chunk_waits[group[k]], write_tag[group[k]], CHUNK_WAIT));
+    end
+
+    // a shorter burst would end before a notice that waits for it breaks its bound
+    bound = 5 * (3 + GROUP - 1) + 2;
+    if (last_ack <= write_accept_cycle[group[GROUP - 1]] + bound)
+      fail($sformatf("%s: the burst ended at clk edge %0d, before the last bound ran out", what, last_ack));
+
+    for (int k = 0; k < GROUP; k++)
+      plan_ack(group[k], cycle + 4);
+    wait_quiet();
+    check_counters(what);
+  endtask
+
+  // The cases of the order of acknowledges and notices follow the stale_ack run's own traffic, the first three at
+  // every spacing that the plan's issue order could get wrong.
   task automatic scenario_ack_order();
     scripted = 1'b1;
     traffic_on = 1'b1;
@@ -2702,6 +2786,7 @@ module dve_tb;
     case_stale_pair(0, 2, 1);
     case_stale_pair(1, 1, 1);
     case_stale_pair(2, 1, 2);
+    case_ack_burst();
   endtask
 
   // A write that the vectors give a decode time is alone in the engine. Its copy is loaded as it arrives and then
