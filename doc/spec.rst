@@ -598,7 +598,10 @@ order, each notice and acknowledge on a given clock edge: an acknowledge of
 another set first and the case's own acknowledge 1 to 3 cycles later, with a
 notice 0 to 2 cycles after it. A waiter must get no record before its
 owner's acknowledge, and owed acknowledges from before ``rst_n`` must be
-dropped and counted in ``ACK_STALE``.
+dropped and counted in ``ACK_STALE``. A fourth case offers 60 acknowledges
+back to back and has four misses accepted during the burst. Their UNIQUE
+records and chunks must not wait for the burst to end, within bounds that the
+bench derives from section Table pipeline.
 Each review finding is covered by a named run, as the design review table
 lists. The workload run prints the figures of section Throughput and does
 not fail on them, because sign-off reads a run's figures only when the run

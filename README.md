@@ -160,8 +160,9 @@ notice could enter the table ahead of an acknowledge that waited in the
 intake's second register, so that a notice joined the old owner's waiter
 list, or an acknowledge owed from before `rst_n` was taken as current and
 retired a live entry or stranded a waiter. The intake now reports a second
-acknowledge, and the table issues no notice while one waits
-(specification, section Table pipeline). The `stale_ack` run plays the
+acknowledge, and the table issues no notice while one accepted in the same
+cycle as the notice or earlier waits (specification, section Table
+pipeline). The `stale_ack` run plays the
 three cases and fails at each of its 12 points on the RTL before the change
 (record `runs/2026-12-25-eleventh-pass.rst`). The top's netlist is frozen
 again at a76ed0d and laid out anew in both outlines; the lane's netlist is
