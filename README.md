@@ -160,13 +160,24 @@ notice could enter the table ahead of an acknowledge that waited in the
 intake's second register, so that a notice joined the old owner's waiter
 list, or an acknowledge owed from before `rst_n` was taken as current and
 retired a live entry or stranded a waiter. The intake now reports a second
-acknowledge, and the table issues no notice while one accepted in the same
-cycle as the notice or earlier waits (specification, section Table
-pipeline). The `stale_ack` run plays the
+acknowledge, and the table issues no notice while one waits
+(specification, section Table pipeline). The `stale_ack` run plays the
 three cases and fails at each of its 12 points on the RTL before the change
-(record `runs/2026-12-25-eleventh-pass.rst`). The top's netlist is frozen
-again at a76ed0d and laid out anew in both outlines; the lane's netlist is
-unchanged.
+(record `runs/2026-12-25-eleventh-pass.rst`).
+
+A fourth change was made at commit cd2dd80, for a failing case of the third:
+in a burst of acknowledges the intake's second register refills in the cycle
+after it empties, so no notice issued until the burst ended (277 cycles for
+a burst of 60). Each notice queue entry now keeps an order bit, set at its
+acceptance and cleared in the first cycle in which that register is empty,
+and a notice waits for the register only while its bit is set. A notice so
+waits for every acknowledge accepted in the same cycle as it or earlier, and
+not for a burst of later ones (specification, section Table pipeline). The
+`stale_ack` run's fourth case times four notices accepted during a burst of
+60 acknowledges. On the RTL before the change their UNIQUE records leave 277
+to 292 cycles after acceptance against bounds of 17 to 32, and on the mend
+12 to 27 (`tb/run.sh` at 39f72e9, on its own RTL and on that of cbd36c3). The top's netlist is frozen again at
+cd2dd80 and laid out anew in both outlines; the lane's netlist is unchanged.
 
 The floorplan script (`flow/dve/floorplan.tcl`) sizes the base outline from
 50% utilization at 1.4:1. With the lane of 3fb275d that is 302.4 um wide and
