@@ -14,7 +14,10 @@
 #  3. setup at SS: cells on failing paths take their SLVT twin, which has the
 #     same footprint and pins, so no wire changes. A swap that would bring a
 #     hold slack below hold_floor is taken back.
-# Cells that 1 and 2 add or resize are legalised with every other cell held,
+#  4. input ports (where the level sets port_buffer_cell): a buffer beside
+#     the pin of a port whose one load is not a buffer, or whose hold at FF
+#     is under hold_floor.
+# Cells that 1, 2 and 4 add or resize are legalised with every other cell held,
 # and only their nets are routed again. A change between a block's ports and
 # its first registers changes its timing views, and with them every stage of
 # the level above from the tree on.
@@ -304,6 +307,60 @@ if {[llength [clock_slew_violators $clock_slew_limit]] > 0} {
   puts "patch: clock pins still over $clock_slew_limit ps at TT after resizing"
 }
 patch_summary "after clock buffer sizing, estimated"
+
+# 4. INPUT PORTS
+# Only where the level sets port_buffer_cell. The scan chains are stitched
+# from their ports after the ports were buffered, so a chain's first register
+# may take its port directly, with only a hold buffer of the tree's repair
+# between them, and sign-off wants a buffer there. Each input port whose one
+# load is not a buffer gets a buffer beside its pin (scan_en and test_mode,
+# held constant at sign-off, drive trees of their own). Sign-off also reads
+# the hold of port paths about 10 ps below this session (it times the port
+# budgets from another register's clock), so a port whose hold at FF is under
+# hold_floor gets a buffer too, where its setup slack leaves room for one.
+proc port_xy {port} {
+  set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc port_slack {port path_delay corner} {
+  set paths [find_timing_paths -from $port -path_delay $path_delay -corner $corner]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+if {[info exists port_buffer_cell]} {
+  set port_buffers 0
+  foreach port [all_inputs -no_clocks] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {[llength $net] == 0} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set reason ""
+    if {[llength $loads] == 1 && ![string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+      set reason "meets [get_full_name $loads]"
+    }
+    if {$reason eq ""} {
+      set hold [port_slack $port min fast]
+      if {$hold < $hold_floor && [port_slack $port max slow] > 100.0} {
+        set reason "hold [format %.1f $hold] ps at FF"
+      }
+    }
+    if {$reason eq ""} {
+      continue
+    }
+    incr port_buffers
+    insert_buffer -buffer_cell $port_buffer_cell -net $net -location [port_xy $port] \
+      -buffer_name patch_port_buffer_$port_buffers -net_name patch_port_net_$port_buffers
+    puts "patch: port buffer patch_port_buffer_$port_buffers on [get_full_name $port], $reason"
+  }
+  patch_summary "after $port_buffers port buffers, estimated"
+}
 
 # LEGALISE AND ROUTE THE CHANGES
 set touched {}
