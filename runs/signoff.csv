@@ -2,37 +2,37 @@ name,figure,value
 dve-base,bench_cycles_per_chunk,310.4
 dve-base,bench_lanes,3
 dve-base,bench_throughput_ratio,1.137
-dve-base,cell_area_um2,6585.6
+dve-base,cell_area_um2,6595.55
 dve-base,chunk_interval_ratio,1.13672
 dve-base,core_area_um2,64806.1
 dve-base,die_area_um2,65318.4
-dve-base,excepted_endpoints,6882
+dve-base,excepted_endpoints,6892
 dve-base,exceptions,20
-dve-base,hold_slack_ns,0.003094
+dve-base,hold_slack_ns,-0.000483
 dve-base,max_delays_ns,16
 dve-base,period_ns,1
-dve-base,power_mw,137.767
-dve-base,setup_slack_ns,0.029291
-dve-base,synth_cells,32852
-dve-base,timed_endpoints,42163
-dve-base,wire_length_um,517512
+dve-base,power_mw,137.914
+dve-base,setup_slack_ns,0.01809
+dve-base,synth_cells,32933
+dve-base,timed_endpoints,42183
+dve-base,wire_length_um,517265
 dve-south,bench_cycles_per_chunk,310.4
 dve-south,bench_lanes,3
 dve-south,bench_throughput_ratio,1.137
-dve-south,cell_area_um2,6370.29
+dve-south,cell_area_um2,6362.38
 dve-south,chunk_interval_ratio,1.13672
 dve-south,core_area_um2,59025.7
 dve-south,die_area_um2,59439.7
-dve-south,excepted_endpoints,6882
+dve-south,excepted_endpoints,6892
 dve-south,exceptions,20
-dve-south,hold_slack_ns,0.006216
+dve-south,hold_slack_ns,0.006237
 dve-south,max_delays_ns,16
 dve-south,period_ns,1
-dve-south,power_mw,137.493
-dve-south,setup_slack_ns,0.040227
-dve-south,synth_cells,32852
-dve-south,timed_endpoints,42163
-dve-south,wire_length_um,499165
+dve-south,power_mw,137.422
+dve-south,setup_slack_ns,0.044075
+dve-south,synth_cells,32933
+dve-south,timed_endpoints,42183
+dve-south,wire_length_um,497300
 dve_lane,bench_cycles_per_chunk,310.4
 dve_lane,bench_lanes,3
 dve_lane,bench_throughput_ratio,1.137

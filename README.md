@@ -8,44 +8,35 @@ in-flight fingerprint table (64 sets by 4 ways in 8 SRAMs) and `LANES` verify
 lanes (`dve_lane`, hardened once and placed `LANES` times, two 256x128 SRAMs
 each), in ASAP7 at 1.0 GHz. It is built with `LANES` = 3.
 
-![Routed top level in the base outline, eleventh pass (make signoff from an empty build, RTL a76ed0d): the lanes and SRAMs outlined, logic cells in grey, the clock trunk in dark red and the clock leaves in light red](runs/dve-base-routed.png)
+![Routed top level in the base outline, twelfth pass (make signoff, RTL cd2dd80): the lanes and SRAMs outlined, logic cells in grey, the clock trunk in dark red and the clock leaves in light red](runs/dve-base-routed.png)
 
-**The current layout is the eleventh pass**: `make signoff` from an empty
-build folder, started at commit a76ed0d (the table's issue order mended, see
-RTL freeze below) on 2026-12-25 22:53 UTC. Before its first sign-off run the
-checkout moved to 1222b4a, which changes the bench, the documents,
-`signoff/pending` and a comment in the constraints, and no input of a flow
-stage. Its build step took 293 min and the whole run 6 h 01 min on this
-machine (15 cores, 47 GB)
-(`runs/release-summary-eleventh-pass.txt`, record
-`runs/2026-12-25-eleventh-pass.rst`). The figures below come from that run
+**The current layout is the twelfth pass**: `make signoff` started at commit
+cd2dd80 (notices no longer wait for a burst of acknowledges, see RTL freeze
+below) on 2026-12-26 06:10 UTC, with the lane's stages taken from the
+eleventh pass's build, since none of their inputs changed in content. Before
+the tops' sign-off runs began the checkout moved to 227c6bb (bench,
+documents and README only). Its build step took 282 min
+(`runs/release-summary-twelfth-pass.txt`, record
+`runs/2026-12-26-twelfth-pass.rst`). The figures below come from that run
 unless a row says otherwise.
 
-- **Lane** `dve_lane`: **SIGNOFF PASS**, 26 passed; setup +6.9 ps at SS,
+- **Lane** `dve_lane`: **SIGNOFF PASS**, 27 passed; setup +6.9 ps at SS,
   hold +11.2 ps at FF, 24.98 mW at TT, cell area 4,091 um2
-  (`runs/dve_lane-signoff-eleventh-pass.txt`).
-- **Base outline**: **SIGNOFF OPEN** (not signed off), 28 passed; the one open check is the
-  throughput goal (`dve-*:goals:chunk_interval_ratio`, below). Setup
-  +29.3 ps, hold +3.1 ps, 137.77 mW, cell area 6,585.6 um2, after the
-  third patch round (`runs/dve-base-signoff-eleventh-pass-patch3.txt`). In
-  the make signoff run itself the base failed `electrical` on two slew pins
-  of one net (348 and 346 ps against 320;
-  `runs/dve-base-signoff-eleventh-pass.txt`): the second patch round's route
-  of every net had rewired it, and nothing extracted the result again. A
-  third patch round (`patch3`, `flow/backend.mk`) now follows; it put one
-  repeater on that net, and the sign-off run above read the base from it
-  (a copy of the build folder, make from commit 5125de6 running `patch3` and
-  the stages after it).
-- **South outline**: SIGNOFF OPEN (not signed off), 27 passed; open are `frozen` (the
-  'tool:' row) and the throughput goal. Setup +40.2 ps, hold +6.2 ps,
-  137.49 mW, cell area 6,370.3 um2
-  (`runs/dve-south-signoff-eleventh-pass.txt`). Its third patch round
-  changes nothing.
+  (`runs/dve_lane-signoff-twelfth-pass.txt`).
+- **Base outline**: **SIGNOFF FAIL** (not signed off), 26 passed. Failed
+  are `electrical` (`scan_in[10]` meets the first register of its scan
+  chain with no buffer between) and `slack` (hold at FF -0.5 ps from
+  `scan_in[0]`); the throughput goal is open. Setup +18.1 ps, 137.91 mW,
+  cell area 6,595.6 um2 (`runs/dve-base-signoff-twelfth-pass.txt`). The
+  patch stage now buffers such ports (step 4 of `flow/common/patch.tcl`,
+  commit c94cd3b); its run on this database is in the record.
+- **South outline**: SIGNOFF OPEN (not signed off), 28 passed; open are
+  `frozen` (the 'tool:' row) and the throughput goal. Setup +44.1 ps, hold
+  +6.2 ps, 137.42 mW, cell area 6,362.4 um2
+  (`runs/dve-south-signoff-twelfth-pass.txt`).
 - **Throughput** at three lanes misses its limit on the plan's worked case:
   310.4 cycles a chunk against 273.1 (ratio 1.137), listed in
-  `signoff/pending` with its cause. Power at sign-off comes from the
-  workload run's activity, which now holds six streams, so the power
-  figures are not comparable with earlier passes.
+  `signoff/pending` with its cause.
 
 Release 1.0 (commit adf4768, RTL 79fb8d0) signed off the lane and the base
 outline with the RTL before the mend; it is not the current design. The
@@ -57,20 +48,20 @@ flow changes are in this build.
 
 Each row names the run that gave its figures; each run's record is under
 `runs/`. "Eleventh pass" is `make signoff` from an empty build started at
-commit a76ed0d, the current layout. The own checks ran on the second patch round's
-databases; the base's third round adds one repeater. Base means the base outline,
-south the south outline.
+commit a76ed0d, the previous layout, whose top held the RTL before cd2dd80;
+rows that name it have not yet been read again on the twelfth pass's
+databases. Base means the base outline, south the south outline.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed lane (sign-off extraction) | 0 ps | +6.9 ps | lane sign-off run, eleventh pass (`runs/dve_lane-signoff-eleventh-pass.txt`) |
-| Hold at FF, routed lane | 0 ps | +11.2 ps | lane sign-off run, eleventh pass |
-| Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, lane | clean | all pass; signals on M2 to M5 only | lane sign-off run, eleventh pass |
-| Lane power at TT | | 24.98 mW (activity of the six-stream workload run) | lane sign-off run, eleventh pass |
-| Static IR drop, lane | at most 1% | passes | lane sign-off run, eleventh pass |
-| Setup at SS and hold at FF, routed top, both modes | 0 ps | base +29.3 ps, +3.1 ps; south +40.2 ps, +6.2 ps | top sign-off runs, eleventh pass (`runs/dve-base-signoff-eleventh-pass-patch3.txt`, `runs/dve-south-signoff-eleventh-pass.txt`) |
-| Slew, capacitance, clock slew, port skew, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | all pass in both outlines (the base after its third patch round) | the same runs |
-| Top power at TT (three lanes counted at their own run) | | base 137.77 mW, south 137.49 mW (six-stream workload activity) | the same runs |
+| Setup at SS, routed lane (sign-off extraction) | 0 ps | +6.9 ps | lane sign-off run, twelfth pass (`runs/dve_lane-signoff-twelfth-pass.txt`) |
+| Hold at FF, routed lane | 0 ps | +11.2 ps | lane sign-off run, twelfth pass |
+| Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, lane | clean | all pass; signals on M2 to M5 only | lane sign-off run, twelfth pass |
+| Lane power at TT | | 24.98 mW (activity of the six-stream workload run) | lane sign-off run, twelfth pass |
+| Static IR drop, lane | at most 1% | passes | lane sign-off run, twelfth pass |
+| Setup at SS and hold at FF, routed top, both modes | 0 ps | base +18.1 ps, hold missed by 0.5 ps (`scan_in[0]`); south +44.1 ps, +6.2 ps | top sign-off runs, twelfth pass (`runs/dve-base-signoff-twelfth-pass.txt`, `runs/dve-south-signoff-twelfth-pass.txt`) |
+| Slew, capacitance, clock slew, port skew, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | all pass in the south; in the base all but the port buffer of `scan_in[10]` (electrical) | the same runs |
+| Top power at TT (three lanes counted at their own run) | | base 137.91 mW, south 137.42 mW (six-stream workload activity) | the same runs |
 | Static IR drop, top, fed at the package model's bump sites | at most 2% | passes in both outlines | the same runs |
 | Flat timing over both levels | 0 ps | base: setup +6.9 ps at SS, hold +3.0 ps at FF; south: setup +6.9 ps, hold +6.2 ps | `make -f checks/levels.mk flat-timing`, eleventh pass, second patch round's databases (`runs/dve-levels-eleventh-pass-base.txt`, `runs/dve-levels-eleventh-pass-south.txt`) |
 | Static IR drop, levels summed | at most 3% | base VDD 1.06%, VSS 1.39%; south VDD 1.10%, VSS 1.65% | `ir-total`, eleventh pass |
