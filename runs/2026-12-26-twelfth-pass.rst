@@ -148,3 +148,29 @@ hold floor (10 ps) where its setup slack exceeds 100 ps. On the base's final
 database it selects exactly ``scan_in[10]`` and ``scan_in[0]``; ``scan_en``
 and ``test_mode``, whose port nets also meet registers, have four and six
 loads and are held constant at sign-off.
+
+Own checks
+----------
+
+The own-check steps of the run, on the final databases before the port step
+(``runs/release-summary-twelfth-pass.txt``, ``runs/dve-levels-twelfth-pass-base.txt``
+and ``-south.txt``):
+
+=====================================  =====================================  =====================================
+check                                  base                                   south
+=====================================  =====================================  =====================================
+flat timing, setup at SS / hold at FF  +6.9 / -0.5 ps, fails (``scan_in[0]``  +6.9 / +6.2 ps, pass
+                                       as sign-off reads it)
+lane boundary budget (R8)              within                                 within
+clk over both levels at SS             394.3 ps (mean 360.8), skew 70.6 ps    391.3 ps (mean 361.3), skew 56.0 ps
+clk skew at TT / FF                    60.8 / 54.3 ps                         51.9 / 49.4 ps
+reg_clk skew at SS / TT / FF           30.8 / 29.7 / 28.6 ps                  7.4 / 6.8 / 7.3 ps
+IR drop summed, VDD / VSS              1.06% / 1.39%                          1.10% / 1.65%
+utilization                            52.7%, pass                            57.3%, pass
+pins, SLVT                             pass                                   pass
+floorplan targets                      pass                                   fails (review finding C1)
+=====================================  =====================================  =====================================
+
+The clock tree misses its insertion and skew targets on clk in both
+outlines; reg_clk now meets them in the base too. The lane boundary budget
+is held in both outlines, so its pending row is gone.

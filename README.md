@@ -63,21 +63,21 @@ databases. Base means the base outline, south the south outline.
 | Slew, capacitance, clock slew, port skew, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | all pass in the south; in the base all but the port buffer of `scan_in[10]` (electrical) | the same runs |
 | Top power at TT (three lanes counted at their own run) | | base 137.91 mW, south 137.42 mW (six-stream workload activity) | the same runs |
 | Static IR drop, top, fed at the package model's bump sites | at most 2% | passes in both outlines | the same runs |
-| Flat timing over both levels | 0 ps | base: setup +6.9 ps at SS, hold +3.0 ps at FF; south: setup +6.9 ps, hold +6.2 ps | `make -f checks/levels.mk flat-timing`, eleventh pass, second patch round's databases (`runs/dve-levels-eleventh-pass-base.txt`, `runs/dve-levels-eleventh-pass-south.txt`) |
-| Static IR drop, levels summed | at most 3% | base VDD 1.06%, VSS 1.39%; south VDD 1.10%, VSS 1.65% | `ir-total`, eleventh pass |
-| Clock insertion and skew over both levels | 300 ps, 40 ps at SS | missed. clk: base insertion 377.8 ps (mean 344.7), skew 60.1 ps at SS, 46.3 at TT, 44.4 at FF; south 382.0 ps (mean 349.5), skew 65.7, 58.4 and 56.0 ps. reg_clk: base skew 48.2, 45.2 and 43.1 ps (missed), south 10.4, 8.9 and 8.4 ps | `clock-tree`, eleventh pass |
-| Lane boundary budget (review finding R8): lane 250 ps, top 650 ps, 100 ps kept | each held | base: within; south: over | `flat-timing`, eleventh pass |
+| Flat timing over both levels | 0 ps | base: setup +6.9 ps at SS, hold missed by 0.5 ps at FF (`scan_in[0]`, as sign-off reads it); south: setup +6.9 ps, hold +6.2 ps | `make -f checks/levels.mk flat-timing`, twelfth pass (`runs/dve-levels-twelfth-pass-base.txt`, `runs/dve-levels-twelfth-pass-south.txt`) |
+| Static IR drop, levels summed | at most 3% | base VDD 1.06%, VSS 1.39%; south VDD 1.10%, VSS 1.65% | `ir-total`, twelfth pass |
+| Clock insertion and skew over both levels | 300 ps, 40 ps at SS | missed on clk. clk: base insertion 394.3 ps (mean 360.8), skew 70.6 ps at SS, 60.8 at TT, 54.3 at FF; south 391.3 ps (mean 361.3), skew 56.0, 51.9 and 49.4 ps. reg_clk: base skew 30.8, 29.7 and 28.6 ps, south 7.4, 6.8 and 7.3 ps (met) | `clock-tree`, twelfth pass |
+| Lane boundary budget (review finding R8): lane 250 ps, top 650 ps, 100 ps kept | each held | within in both outlines | `flat-timing`, twelfth pass |
 | Throughput, `cycles_per_chunk * min(16, 5*LANES) / 4096` | at most 1 | missed: 1.137 (310.4 cycles a chunk at 3 lanes) on the worked-case stream, the worst of the workload run's six; listed in `signoff/pending` | `tb/run.sh workload`, 9faa5b3 |
 | Pass-through latency without contention | at most 4 cycles | 4 | bench misses run |
 | Outline, width to height | 1.4:1 | base 302.4 x 216.0 um (1.40); south 302.4 x 196.56 um | floorplan |
 | Die area | at most 65,318.5 um2 | base 65,318 um2, south 59,440 um2 | sign-off runs |
-| Utilization, base | 50% within 3 points | 52.6% | `check-utilization`, eleventh pass |
-| Utilization, south | 55% within 3 points | 57.3% | `check-utilization`, eleventh pass |
-| West, east and north pins at the same offsets from the north-west corner in both outlines; none on the south edge; west and east in the northern 80% | 0 moved | 1,004 compared, 0 moved | `check-pins` on both final databases, eleventh pass |
-| SLVT share | at most 25% | top 0.2%, lane 2.1%, total 1.5% (base) | `check-slvt`, eleventh pass |
+| Utilization, base | 50% within 3 points | 52.7% | `check-utilization`, twelfth pass |
+| Utilization, south | 55% within 3 points | 57.3% | `check-utilization`, twelfth pass |
+| West, east and north pins at the same offsets from the north-west corner in both outlines; none on the south edge; west and east in the northern 80% | 0 moved | 1,004 compared, 0 moved | `check-pins` on both final databases, twelfth pass |
+| SLVT share | at most 25% | top 0.2%, lane 2.1%, total 1.5% (base) | `check-slvt`, twelfth pass |
 | Scan flush of the final netlists | every chain delivers its pattern, none ends on a crossing's first stage | base and south: 24 chains pass, longest 947 flops; the broken-netlist cases fail as they should | `make scan-flush`, `make scan-flush-south`, `make scan-flush-cases`, eleventh pass |
 | Final netlist against the frozen netlist (buffering, sizing, Vt, scan only) | no other change | lane (26,314 cells) and both outlines (30,217 cells each) pass | `checks/frozen_netlist.py` (`make -f checks/checks.mk check-frozen`), eleventh pass |
-| Size | about 50,000 placed instances | base 134,569 (top 41,161 and 3 lanes of 31,136) | `check-slvt`'s cell count, eleventh pass |
+| Size | about 50,000 placed instances | base 134,771 (top 41,363 and 3 lanes of 31,136) | `check-slvt`'s cell count, twelfth pass |
 | Cell count (buffers and ties aside) | lane at most 56,000, top at most 64,000 (twice the full-size synthesis) | lane 27,832, top 32,866 (synthesis) | sign-off runs |
 | Testbench, 12 runs | all pass | 12 of 12 | `tb/run.sh`, 1222b4a; the sign-off bench check of each run above |
 | Protocol model check (ownership, data, order, deadlock) | no error | both models pass (168 s, 174 s); both fail on 3fb275d | `make model`, c31ab64 |
@@ -104,19 +104,18 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   takes two cycles a sequence and waits while the load holds the history
   port. Meeting it needs an RTL change in the lane.
 - `dve-south:frozen` (tool): the sign-off's frozen logic check counts the
-  scan flop swap and the scan reorder as logic changes (9,364 against the
-  synthesized netlist, again in the eleventh pass).
-  `checks/frozen_netlist.py` stands in.
-- `clock_tree`: clk over both levels 377.8 ps (base) and 382.0 ps (south)
-  at SS with skew 60.1 and 65.7 ps, against 300 ps and 40 ps; reg_clk's
-  skew in the base (48.2 ps) now misses too, cause not yet read.
+  scan flop swap and the scan reorder as logic changes (9,369 against the
+  synthesized netlist in the twelfth pass). `checks/frozen_netlist.py`
+  stands in.
+- `clock_tree`: clk over both levels 394.3 ps (base) and 391.3 ps (south)
+  at SS with skew 70.6 and 56.0 ps, against 300 ps and 40 ps; reg_clk meets
+  both targets in both outlines.
 - `floorplan_south`: review finding C1, the meta SRAMs of ways 2 and 3 stand
   more than 50 um from their ways in the south outline.
-- `lane_boundary_budget`: review finding R8, held in the base and over in
-  the south.
-- A whole `make signoff` that runs the third patch round itself: the
-  eleventh pass's run predates it, and the round was run on a copy of that
-  build (record, section Sign-off).
+- The base outline fails sign-off on the port buffer of `scan_in[10]` and on
+  hold from `scan_in[0]` (-0.5 ps). The patch stage now has a port step
+  for both (commit c94cd3b); its run on this database is in the record,
+  section Sign-off, and a whole `make signoff` with it has not been run.
 - `lane_view_hold`, `lane_view_setup` (weaknesses of the lane's timing
   views) and `lane_start_path` (the lane's late decode start is always 0, so
   its cells serve no function; three mutants survive, each with its reason).
