@@ -159,6 +159,7 @@ and ``-south.txt``):
 =====================================  =====================================  =====================================
 check                                  base                                   south
 =====================================  =====================================  =====================================
+scan flush, frozen netlist             pass (24 chains, 30,265 cells)         pass (24 chains, 30,265 cells)
 flat timing, setup at SS / hold at FF  +6.9 / -0.5 ps, fails (``scan_in[0]``  +6.9 / +6.2 ps, pass
                                        as sign-off reads it)
 lane boundary budget (R8)              within                                 within
@@ -174,3 +175,26 @@ floorplan targets                      pass                                   fa
 The clock tree misses its insertion and skew targets on clk in both
 outlines; reg_clk now meets them in the base too. The lane boundary budget
 is held in both outlines, so its pending row is gone.
+
+The run's own scan flush and frozen steps did not run as steps of it. By
+the time they began, commit c94cd3b had changed ``flow/common/patch.tcl``
+in the checkout, so make took the lane's and the base's patch stages as out
+of date and began to build them again, with the port step, from the first
+round. The run was stopped at 12:53. Its scan flush, broken-netlist and
+frozen checks were then run by their own commands (the targets' recipes) on
+the final netlists of the run, and all pass: the lane against its synthesis
+(26,314 cells) and both outlines against the top's (30,265 cells each).
+
+The port step on the base
+-------------------------
+
+The port step was run as a third patch round on a copy of the build folder
+(commit c94cd3b): the round's extraction of the second round's database,
+then its patch session. It put ``patch_port_buffer_1`` on ``scan_in[0]``
+(hold 9.8 ps at FF in the session) and ``patch_port_buffer_2`` on
+``scan_in[10]``, with estimated setup +18.1 ps and hold +6.5 ps at FF and no
+slew pin; 4 cells changed and 9 nets were to be routed again. Their route
+stopped with DRT-1231 on ``u_ntc_q.fp_all[322]_reg/SE`` once more, so every
+net was to be routed again in a session of its own. That session was killed
+at 12:46 by the out-of-memory killer while the stopped run's patch session
+of the lane (above) held 27 GB beside it, and was started again at 12:53.

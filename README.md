@@ -75,8 +75,8 @@ databases. Base means the base outline, south the south outline.
 | Utilization, south | 55% within 3 points | 57.3% | `check-utilization`, twelfth pass |
 | West, east and north pins at the same offsets from the north-west corner in both outlines; none on the south edge; west and east in the northern 80% | 0 moved | 1,004 compared, 0 moved | `check-pins` on both final databases, twelfth pass |
 | SLVT share | at most 25% | top 0.2%, lane 2.1%, total 1.5% (base) | `check-slvt`, twelfth pass |
-| Scan flush of the final netlists | every chain delivers its pattern, none ends on a crossing's first stage | base and south: 24 chains pass, longest 947 flops; the broken-netlist cases fail as they should | `make scan-flush`, `make scan-flush-south`, `make scan-flush-cases`, eleventh pass |
-| Final netlist against the frozen netlist (buffering, sizing, Vt, scan only) | no other change | lane (26,314 cells) and both outlines (30,217 cells each) pass | `checks/frozen_netlist.py` (`make -f checks/checks.mk check-frozen`), eleventh pass |
+| Scan flush of the final netlists | every chain delivers its pattern, none ends on a crossing's first stage | base and south: 24 chains pass, longest 947 flops; the broken-netlist cases fail as they should | `tests/scan/run.sh` on the final netlists (the recipes of `scan-flush`, `scan-flush-south`, `scan-flush-cases`), twelfth pass |
+| Final netlist against the frozen netlist (buffering, sizing, Vt, scan only) | no other change | lane (26,314 cells) and both outlines (30,265 cells each) pass | `checks/frozen_netlist.py` (`make -f checks/checks.mk check-frozen`), twelfth pass |
 | Size | about 50,000 placed instances | base 134,771 (top 41,363 and 3 lanes of 31,136) | `check-slvt`'s cell count, twelfth pass |
 | Cell count (buffers and ties aside) | lane at most 56,000, top at most 64,000 (twice the full-size synthesis) | lane 27,832, top 32,866 (synthesis) | sign-off runs |
 | Testbench, 12 runs | all pass | 12 of 12 | `tb/run.sh`, 1222b4a; the sign-off bench check of each run above |
