@@ -195,6 +195,6 @@ then its patch session. It put ``patch_port_buffer_1`` on ``scan_in[0]``
 ``scan_in[10]``, with estimated setup +18.1 ps and hold +6.5 ps at FF and no
 slew pin; 4 cells changed and 9 nets were to be routed again. Their route
 stopped with DRT-1231 on ``u_ntc_q.fp_all[322]_reg/SE`` once more, so every
-net was to be routed again in a session of its own. That session was killed
-at 12:46 by the out-of-memory killer while the stopped run's patch session
-of the lane (above) held 27 GB beside it, and was started again at 12:53.
+net was to be routed again in a session of its own. That session ended with
+exit status 137 (killed) while the stopped run's patch sessions (above) held
+about 27 GB beside it, and was started again at 12:53.
