@@ -15,8 +15,8 @@
 #     same footprint and pins, so no wire changes. A swap that would bring a
 #     hold slack below hold_floor is taken back.
 #  4. input ports (where the level sets port_buffer_cell): a buffer beside
-#     the pin of a port whose one load is not a buffer, or whose hold at FF
-#     is under hold_floor.
+#     the pin of a port whose one load is not a buffer, or whose hold at FF,
+#     as sign-off would read it, is under port_hold_floor.
 # Cells that 1, 2 and 4 add or resize are legalised with every other cell held,
 # and only their nets are routed again. A change between a block's ports and
 # its first registers changes its timing views, and with them every stage of
@@ -35,6 +35,7 @@ set patch_name [expr {$patch_round == 1 ? "patch" : "patch$patch_round"}]
 set patch_spef $stage_dir/$patch_name.spef
 set setup_target 5.0
 set hold_floor 10.0
+set port_hold_floor 5.0
 set max_swaps 400
 if {![info exists clock_slew_limit]} {
   error "patch: the level sets no clock_slew_limit"
@@ -314,24 +315,61 @@ patch_summary "after clock buffer sizing, estimated"
 # may take its port directly, with only a hold buffer of the tree's repair
 # between them, and sign-off wants a buffer there. Each input port whose one
 # load is not a buffer gets a buffer beside its pin (scan_en and test_mode,
-# held constant at sign-off, drive trees of their own). Sign-off also reads
-# the hold of port paths about 10 ps below this session (it times the port
-# budgets from another register's clock), so a port whose hold at FF is under
-# hold_floor gets a buffer too, where its setup slack leaves room for one.
+# held constant at sign-off, drive trees of their own). A port whose hold at
+# FF, as sign-off would read it, is under port_hold_floor gets a buffer too,
+# where its setup slack at SS leaves room for one.
+#
+# The constraints time each port budget from the clock pin of the register
+# nearest the mean clock arrival. This session loads three corners, and the
+# register it takes is the one nearest the mean over all three; sign-off
+# loads one corner and takes the one nearest that corner's mean. In the
+# twelfth pass the base's session took u_rdchain.g_slot[2].beat[132]_reg and
+# read scan_in[0] at +9.7 ps at FF, where sign-off took
+# u_ntc_q.fp_all[688]_reg and read -0.5 ps. So a port's hold here is lowered
+# by how far the session's register arrives after the mean at FF (when it
+# arrives before, the hold is left as read). On that database this reads
+# scan_in[0] at -0.2 ps, 0.3 ps above sign-off. A port whose hold so read is
+# under port_hold_floor gets a buffer. That floor is lower than the stage's
+# hold_floor: the tree's hold repair timed the ports against the session's
+# register too, so in the base 46 ports read between 3 and 10 ps so, and a
+# buffer on each would route about 90 nets again for no sign-off miss.
+proc reference_offset {clock corner} {
+  set labels [array names ::clock_arrival::chosen "$clock,*"]
+  if {[llength $labels] != 1} {
+    error "patch: [llength $labels] reference registers recorded for $clock, not 1"
+  }
+  set pin $::clock_arrival::chosen([lindex $labels 0])
+  set mean [mean_clock_arrival $clock $corner]
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $rising $clock $corner]} {
+    error "patch: no arrival of $clock at [get_full_name $pin] at corner $corner"
+  }
+  set arrival [sta::time_sta_ui [dict get $rising $clock $corner]]
+  puts [format "patch: %s reference %s arrives %.1f ps at %s, mean %.1f ps" \
+    $clock [string range [lindex $labels 0] [string length "$clock,"] end] $arrival $corner $mean]
+  return [expr {max(0.0, $arrival - $mean)}]
+}
 proc port_xy {port} {
   set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0] getBBox]
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+proc port_path {port path_delay corner} {
+  return [lindex [find_timing_paths -from $port -path_delay $path_delay -corner $corner] 0]
+}
 proc port_slack {port path_delay corner} {
-  set paths [find_timing_paths -from $port -path_delay $path_delay -corner $corner]
-  if {[llength $paths] == 0} {
+  set path [port_path $port $path_delay $corner]
+  if {$path eq ""} {
     return 1e9
   }
-  return [get_property [lindex $paths 0] slack]
+  return [get_property $path slack]
 }
 if {[info exists port_buffer_cell]} {
   set port_buffers 0
+  set offsets [dict create]
+  foreach clock {clk reg_clk} {
+    dict set offsets $clock [reference_offset $clock fast]
+  }
   foreach port [all_inputs -no_clocks] {
     set net [get_nets -quiet [get_full_name $port]]
     if {[llength $net] == 0} {
@@ -346,9 +384,17 @@ if {[info exists port_buffer_cell]} {
       set reason "meets [get_full_name $loads]"
     }
     if {$reason eq ""} {
-      set hold [port_slack $port min fast]
-      if {$hold < $hold_floor && [port_slack $port max slow] > 100.0} {
-        set reason "hold [format %.1f $hold] ps at FF"
+      set path [port_path $port min fast]
+      if {$path ne ""} {
+        set clock [get_name [get_property $path startpoint_clock]]
+        if {![dict exists $offsets $clock]} {
+          error "patch: [get_full_name $port] is timed for hold against $clock, which has no reference offset"
+        }
+        set read [get_property $path slack]
+        set hold [expr {$read - [dict get $offsets $clock]}]
+        if {$hold < $port_hold_floor && [port_slack $port max slow] > 100.0} {
+          set reason [format "hold %.1f ps at FF as sign-off would read it (%.1f ps here)" $hold $read]
+        }
       }
     }
     if {$reason eq ""} {
