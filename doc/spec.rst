@@ -328,6 +328,47 @@ lanes in the same run gives the cause:
   granted until the load ends.
 - The compare ends about 20 cycles after the decode.
 
+A second trace of the lanes in the workload run (``tb/run.sh workload`` at
+commit 7b3a632) shows that neither the history port's order of priority nor
+the parser alone can bring the worked case within the limit. Its figures are means over the
+stream's writes 9 to 37, in cycles from the lane's start:
+
+============================  ========
+Event                         Cycle
+============================  ========
+Load, first and last line     7, 148
+Fill complete                 263
+Last operation started        907
+Copy engine finished          911
+Compare complete              930
+Verdict                       931
+Next write on the lane        938
+============================  ========
+
+A write makes 843 history accesses (load 142, refills 137, line writes 256,
+match sources 274, read-back 33) and 742 pending accesses (fill 256,
+compare 256, match sources 230).
+
+- The load writes the history buffer in every cycle of the copy, and the
+  lane cannot hold the copy stream, so no order of priority can grant a
+  refill or a line write during the load.
+- The copy engine starts at most one operation a cycle, and only the first
+  of the 733 starts before the load ends. The last operation therefore
+  starts about 880 cycles after the lane's start at the earliest, which is
+  293 cycles a chunk before the last compare and the verdict, whatever the
+  parser and the arbitration do.
+- The two ports must serve about 1,584 accesses a write. Even with both
+  busy in every cycle after the load, the compare would end near cycle 799
+  and the next write start near cycle 807, which is 269 cycles a chunk. The
+  decoder would have to use 98% of the port cycles after the load, where it
+  now uses 83%.
+
+The worked case at three lanes therefore needs a decoder that starts a
+literal run and its match in the same cycle, from the parser through the
+queue to the copy engine, together with fewer buffer accesses a chunk or a
+second history bank. The plan's own estimate of about 880 cycles a write
+gives 293 cycles a chunk at three lanes.
+
 The typical stream is bound by the output instead. The run record
 Throughput at three lanes (commit c6950a5) found a lane turning its writes
 around in about 790 cycles, of which about 125 are the load, about 110 are
