@@ -329,7 +329,8 @@ lanes in the same run gives the cause:
 - The compare ends about 20 cycles after the decode.
 
 A second trace of the lanes in the workload run (``tb/run.sh workload`` at
-commit 7b3a632) shows that neither the history port's order of priority nor
+commit 7b3a632, with a probe added to a copy of the lanes' RTL that is not
+kept in the tree) shows that neither the history port's order of priority nor
 the parser alone can bring the worked case within the limit. Its figures are means over the
 stream's writes 9 to 37, in cycles from the lane's start:
 
