@@ -87,8 +87,10 @@ ci:
 # WHOLE SIGN-OFF
 # Lane and both outlines from their netlists to GDS, the sign-off command at
 # each level and outline, hand-off views, pictures and the project's own
-# checks on the final databases (flow/release.sh; 5 h 26 min from an empty build
-# on 15 cores and 47 GB, ninth pass, commit adf4768).
+# checks on the final databases (flow/release.sh). From an empty build on 15
+# cores and 47 GB it took 5 h 26 min in the ninth pass (commit adf4768); in
+# the thirteenth pass (commit 7b3a632) its build step alone had not ended
+# after 5 h 32 min, with the base in its second patch round.
 .PHONY: signoff
 signoff:
 	flow/release.sh

@@ -10,30 +10,33 @@ each), in ASAP7 at 1.0 GHz. It is built with `LANES` = 3.
 
 ![Routed top level in the base outline, twelfth pass (make signoff, RTL cd2dd80): the lanes and SRAMs outlined, logic cells in grey, the clock trunk in dark red and the clock leaves in light red](runs/dve-base-routed.png)
 
-**The current layout is the twelfth pass**: `make signoff` started at commit
-cd2dd80 (notices no longer wait for a burst of acknowledges, see RTL freeze
-below) on 2026-12-26 06:10 UTC, with the lane's stages taken from the
-eleventh pass's build, since none of their inputs changed in content. Before
-the tops' sign-off runs began the checkout moved to 227c6bb (bench,
-documents and README only). Its build step took 282 min
-(`runs/release-summary-twelfth-pass.txt`, record
-`runs/2026-12-26-twelfth-pass.rst`). The figures below come from that run
-unless a row says otherwise.
+**The thirteenth pass is being built**: `make signoff` from an empty build
+folder at commit 7b3a632 (the patch stage's port step reads a port's hold
+as sign-off does), from 2026-12-26 16:45 UTC (record
+`runs/2026-12-26-thirteenth-pass.rst`). The lane and the south outline are
+built to GDS. The run was stopped at 22:18 in the base's second patch round,
+because the base's remaining rounds and both outlines' sign-off runs could
+not end within the working session; the south's sign-off run was then run
+by its own target. The last base outline signed (and failed) is the twelfth
+pass's (`make signoff` at cd2dd80, record `runs/2026-12-26-twelfth-pass.rst`).
 
 - **Lane** `dve_lane`: **SIGNOFF PASS**, 27 passed; setup +6.9 ps at SS,
-  hold +11.2 ps at FF, 24.98 mW at TT, cell area 4,091 um2
-  (`runs/dve_lane-signoff-twelfth-pass.txt`).
-- **Base outline**: **SIGNOFF FAIL** (not signed off), 26 passed. Failed
-  are `electrical` (`scan_in[10]` meets the first register of its scan
-  chain with no buffer between) and `slack` (hold at FF -0.5 ps from
-  `scan_in[0]`); the throughput goal is open. Setup +18.1 ps, 137.91 mW,
-  cell area 6,595.6 um2 (`runs/dve-base-signoff-twelfth-pass.txt`). The
-  patch stage now buffers such ports (step 4 of `flow/common/patch.tcl`,
-  commit c94cd3b); its run on this database is in the record.
-- **South outline**: SIGNOFF OPEN (not signed off), 28 passed; open are
-  `frozen` (the 'tool:' row) and the throughput goal. Setup +44.1 ps, hold
-  +6.2 ps, 137.42 mW, cell area 6,362.4 um2
-  (`runs/dve-south-signoff-twelfth-pass.txt`).
+  hold +11.2 ps at FF, 24.98 mW at TT, cell area 4,091 um2, the same as the
+  twelfth pass (`runs/dve_lane-signoff-thirteenth-pass.txt`).
+- **Base outline**: not signed off. Thirteenth pass: built through its
+  first patch round (four port buffers); not finished. Twelfth pass:
+  **SIGNOFF FAIL**, 26 passed, on `electrical` (`scan_in[10]` meets the
+  first register of its chain with no buffer between) and `slack` (hold at
+  FF -0.5 ps from `scan_in[0]`), setup +18.1 ps, 137.91 mW
+  (`runs/dve-base-signoff-twelfth-pass.txt`); the port step buffers both
+  ports in the thirteenth pass's first round.
+- **South outline**: not signed off. Twelfth pass: SIGNOFF OPEN, 28
+  passed; open are `frozen` (the 'tool:' row) and the throughput goal.
+  Setup +44.1 ps, hold +6.2 ps, 137.42 mW, cell area 6,362.4 um2
+  (`runs/dve-south-signoff-twelfth-pass.txt`). The thirteenth pass's
+  south database repeats the twelfth's figures at every stage (its port
+  step changes nothing); its sign-off run began at 22:19, and its result
+  is not in this commit.
 - **Throughput** at three lanes misses its limit on the plan's worked case:
   310.4 cycles a chunk against 273.1 (ratio 1.137), listed in
   `signoff/pending` with its cause.
@@ -112,13 +115,25 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   both targets in both outlines.
 - `floorplan_south`: review finding C1, the meta SRAMs of ways 2 and 3 stand
   more than 50 um from their ways in the south outline.
-- The base outline fails sign-off on the port buffer of `scan_in[10]` and on
-  hold from `scan_in[0]` (-0.5 ps). The patch stage now has a port step
-  for both (commit c94cd3b); its run on this database is in the record,
-  section Sign-off, and a whole `make signoff` with it has not been run.
+- The base outline is not signed off. The twelfth pass failed on the port
+  buffer of `scan_in[10]` and on hold from `scan_in[0]` (-0.5 ps). The
+  patch stage's port step (commit 7b3a632) buffers both, and every port
+  whose hold at FF, as sign-off reads it, is under 5 ps; the thirteenth
+  pass's `make signoff` was stopped in the base's second patch round, and
+  the base's sign-off run has not been run on it.
+- A whole `make signoff` from an empty build folder takes longer than a
+  working session: the thirteenth pass's build reached the base's second
+  patch round after 5 h 32 min. The detailed routes of both outlines take
+  turns under one lock (each holds about 30 GB), the base's patch rounds
+  each route every net again after DRT-1231 on a pin that they do not
+  touch, and the south's patch rounds, which change nothing, wait for
+  that lock too.
 - `lane_view_hold`, `lane_view_setup` (weaknesses of the lane's timing
-  views) and `lane_start_path` (the lane's late decode start is always 0, so
-  its cells serve no function; three mutants survive, each with its reason).
+  views), `lane_start_path` (the lane's late decode start is always 0, so
+  its cells serve no function; three mutants of the top's sign-off run
+  survive, each with its reason) and `lane_mutant_survivors` (the four
+  survivors of the lane's sign-off mutants check, which passes at 26 of 30,
+  each with its reason).
 
 ## RTL freeze and base outline
 
