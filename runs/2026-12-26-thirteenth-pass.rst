@@ -111,3 +111,37 @@ that ends the run when the kernel's available memory falls under 2.5 GB,
 so that the route session is not the one killed. The south's sign-off run
 was then started alone by its make target (``make signoff-top-south``,
 22:18).
+
+Sign-off
+--------
+
+=====================  ======================  ======================  ======================
+                       dve_lane                dve-base                dve-south
+=====================  ======================  ======================  ======================
+verdict                **SIGNOFF PASS**, 27    not run (the build was  SIGNOFF OPEN, 28
+                       passed                  stopped in its second   passed; frozen (tool)
+                                               patch round)            and goals open
+setup at SS            +6.9 ps                                         +44.1 ps
+hold at FF             +11.2 ps                                        +6.2 ps
+power at TT            24.98 mW                                        137.42 mW
+cell area              4,091 um2                                       6,362.4 um2
+=====================  ======================  ======================  ======================
+
+(``runs/dve_lane-signoff-thirteenth-pass.txt``, the lane's run within
+``make signoff``, and ``runs/dve-south-signoff-thirteenth-pass.txt``, run by
+``make signoff-top-south`` after the stop.) Both repeat the twelfth pass's
+figures, and both rewrote their rows of ``runs/signoff.csv`` unchanged; the
+routed pictures of the lane and the south, drawn again by the run, are
+byte for byte the committed ones. The south's frozen check, the 'tool:'
+row, was run again and counts the same 9,369 changes. The goals check is
+open in the south on ``chunk_interval_ratio`` (1.1367), the pending row of
+the throughput miss.
+
+What is not run
+---------------
+
+The base's second and third patch rounds, its final database, GDS, hand-off
+views and sign-off run; the flat timing, clock tree and summed IR checks
+over both levels, utilization, pins, SLVT share, floorplan targets, scan
+flush and frozen netlist checks on this pass's final databases. None of
+them has a figure from this pass.

@@ -17,7 +17,7 @@ as sign-off does), from 2026-12-26 16:45 UTC (record
 built to GDS. The run was stopped at 22:18 in the base's second patch round,
 because the base's remaining rounds and both outlines' sign-off runs could
 not end within the working session; the south's sign-off run was then run
-by its own target. The last base outline signed (and failed) is the twelfth
+by its own target, and the base's second round was started again alone. The last base outline signed (and failed) is the twelfth
 pass's (`make signoff` at cd2dd80, record `runs/2026-12-26-twelfth-pass.rst`).
 
 - **Lane** `dve_lane`: **SIGNOFF PASS**, 27 passed; setup +6.9 ps at SS,
@@ -30,13 +30,12 @@ pass's (`make signoff` at cd2dd80, record `runs/2026-12-26-twelfth-pass.rst`).
   FF -0.5 ps from `scan_in[0]`), setup +18.1 ps, 137.91 mW
   (`runs/dve-base-signoff-twelfth-pass.txt`); the port step buffers both
   ports in the thirteenth pass's first round.
-- **South outline**: not signed off. Twelfth pass: SIGNOFF OPEN, 28
-  passed; open are `frozen` (the 'tool:' row) and the throughput goal.
-  Setup +44.1 ps, hold +6.2 ps, 137.42 mW, cell area 6,362.4 um2
-  (`runs/dve-south-signoff-twelfth-pass.txt`). The thirteenth pass's
-  south database repeats the twelfth's figures at every stage (its port
-  step changes nothing); its sign-off run began at 22:19, and its result
-  is not in this commit.
+- **South outline**: SIGNOFF OPEN (not signed off), 28 passed; open are
+  `frozen` (the 'tool:' row, 9,369 changes as before) and the throughput
+  goal. Setup +44.1 ps, hold +6.2 ps, 137.42 mW, cell area 6,362.4 um2, the
+  same as the twelfth pass (`runs/dve-south-signoff-thirteenth-pass.txt`,
+  run by `make signoff-top-south` on the thirteenth pass's database after
+  the stop).
 - **Throughput** at three lanes misses its limit on the plan's worked case:
   310.4 cycles a chunk against 273.1 (ratio 1.137), listed in
   `signoff/pending` with its cause.
@@ -50,19 +49,23 @@ flow changes are in this build.
 ## Targets and results
 
 Each row names the run that gave its figures; each run's record is under
-`runs/`. "Eleventh pass" is `make signoff` from an empty build started at
-commit a76ed0d, the previous layout, whose top held the RTL before cd2dd80;
-rows that name it have not yet been read again on the twelfth pass's
-databases. Base means the base outline, south the south outline.
+`runs/`. "Twelfth pass" is `make signoff` started at cd2dd80, whose
+databases are no longer on the machine; "thirteenth pass" is `make signoff`
+from an empty build at 7b3a632, which built the lane and the south outline
+with the same figures at every stage and was stopped in the base's second
+patch round. The own checks (flat timing, clock tree, IR summed,
+utilization, pins, SLVT, scan flush, frozen netlist) have not been run on
+the thirteenth pass's databases. Base means the base outline, south the
+south outline.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, routed lane (sign-off extraction) | 0 ps | +6.9 ps | lane sign-off run, twelfth pass (`runs/dve_lane-signoff-twelfth-pass.txt`) |
-| Hold at FF, routed lane | 0 ps | +11.2 ps | lane sign-off run, twelfth pass |
-| Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, lane | clean | all pass; signals on M2 to M5 only | lane sign-off run, twelfth pass |
-| Lane power at TT | | 24.98 mW (activity of the six-stream workload run) | lane sign-off run, twelfth pass |
-| Static IR drop, lane | at most 1% | passes | lane sign-off run, twelfth pass |
-| Setup at SS and hold at FF, routed top, both modes | 0 ps | base +18.1 ps, hold missed by 0.5 ps (`scan_in[0]`); south +44.1 ps, +6.2 ps | top sign-off runs, twelfth pass (`runs/dve-base-signoff-twelfth-pass.txt`, `runs/dve-south-signoff-twelfth-pass.txt`) |
+| Setup at SS, routed lane (sign-off extraction) | 0 ps | +6.9 ps | lane sign-off runs, twelfth and thirteenth passes (`runs/dve_lane-signoff-thirteenth-pass.txt`) |
+| Hold at FF, routed lane | 0 ps | +11.2 ps | the same runs |
+| Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, lane | clean | all pass; signals on M2 to M5 only | the same runs |
+| Lane power at TT | | 24.98 mW (activity of the six-stream workload run) | the same runs |
+| Static IR drop, lane | at most 1% | passes | the same runs |
+| Setup at SS and hold at FF, routed top, both modes | 0 ps | base +18.1 ps, hold missed by 0.5 ps (`scan_in[0]`); south +44.1 ps, +6.2 ps | top sign-off runs: base twelfth pass (`runs/dve-base-signoff-twelfth-pass.txt`), south twelfth and thirteenth passes (`runs/dve-south-signoff-thirteenth-pass.txt`) |
 | Slew, capacitance, clock slew, port skew, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | all pass in the south; in the base all but the port buffer of `scan_in[10]` (electrical) | the same runs |
 | Top power at TT (three lanes counted at their own run) | | base 137.91 mW, south 137.42 mW (six-stream workload activity) | the same runs |
 | Static IR drop, top, fed at the package model's bump sites | at most 2% | passes in both outlines | the same runs |
@@ -108,7 +111,7 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   port. Meeting it needs an RTL change in the lane.
 - `dve-south:frozen` (tool): the sign-off's frozen logic check counts the
   scan flop swap and the scan reorder as logic changes (9,369 against the
-  synthesized netlist in the twelfth pass). `checks/frozen_netlist.py`
+  synthesized netlist in the twelfth and thirteenth passes). `checks/frozen_netlist.py`
   stands in.
 - `clock_tree`: clk over both levels 394.3 ps (base) and 391.3 ps (south)
   at SS with skew 70.6 and 56.0 ps, against 300 ps and 40 ps; reg_clk meets
