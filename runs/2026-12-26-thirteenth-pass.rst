@@ -137,11 +137,39 @@ row, was run again and counts the same 9,369 changes. The goals check is
 open in the south on ``chunk_interval_ratio`` (1.1367), the pending row of
 the throughput miss.
 
+Own checks on the south
+-----------------------
+
+Run by their own commands on the south's final databases after the stop
+(``runs/dve-levels-thirteenth-pass-south.txt`` for the first three rows):
+
+=====================================  =====================================
+check                                  south
+=====================================  =====================================
+flat timing, setup at SS / hold at FF  +6.9 / +6.2 ps, pass; lane boundary
+                                       budget (R8) within
+clk over both levels at SS             391.3 ps (mean 361.3), skew 56.0 ps,
+                                       fails; at TT / FF 51.9 / 49.4 ps
+reg_clk skew at SS / TT / FF           7.4 / 6.8 / 7.3 ps, pass
+IR drop summed, VDD / VSS              1.10% / 1.65%, pass
+utilization                            57.3%, pass
+floorplan targets                      fails (review finding C1)
+scan flush (``make scan-flush-south``)  pass, 24 chains, longest 947 flops
+frozen netlist (``checks/              pass: lane 26,314 cells, south
+frozen_netlist.py``)                   30,265 cells
+=====================================  =====================================
+
+Each figure is the twelfth pass's. The checks' output apart from their
+command lines is line for line that of the twelfth pass.
+
 What is not run
 ---------------
 
-The base's second and third patch rounds, its final database, GDS, hand-off
-views and sign-off run; the flat timing, clock tree and summed IR checks
-over both levels, utilization, pins, SLVT share, floorplan targets, scan
-flush and frozen netlist checks on this pass's final databases. None of
-them has a figure from this pass.
+The base's third patch round, its final database, GDS, hand-off views and
+sign-off run; the own checks on the base (flat timing, clock tree, summed
+IR, utilization, floorplan targets, scan flush and its broken-netlist
+cases, frozen netlist), and those that read both outlines (pins, SLVT
+share). None of them has a figure from this pass. The base's second round
+was started again alone at 23:05 (``make build/dve-base/patch2.odb``); its
+route of the changed nets stopped with DRT-1231 on the same pin, and every
+net is routed again from 23:18.

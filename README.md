@@ -53,9 +53,11 @@ Each row names the run that gave its figures; each run's record is under
 databases are no longer on the machine; "thirteenth pass" is `make signoff`
 from an empty build at 7b3a632, which built the lane and the south outline
 with the same figures at every stage and was stopped in the base's second
-patch round. The own checks (flat timing, clock tree, IR summed,
-utilization, pins, SLVT, scan flush, frozen netlist) have not been run on
-the thirteenth pass's databases. Base means the base outline, south the
+patch round. On the thirteenth pass's south outline the flat timing,
+clock tree, summed IR, utilization, floorplan, scan flush and frozen
+netlist checks were run by their own commands and give the twelfth pass's
+figures (record, section Own checks on the south); on its base none has
+been run. Base means the base outline, south the
 south outline.
 
 | Target | Limit | Measured | Run |
