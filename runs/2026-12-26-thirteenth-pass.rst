@@ -172,4 +172,5 @@ cases, frozen netlist), and those that read both outlines (pins, SLVT
 share). None of them has a figure from this pass. The base's second round
 was started again alone at 23:05 (``make build/dve-base/patch2.odb``); its
 route of the changed nets stopped with DRT-1231 on the same pin, and every
-net is routed again from 23:18.
+net was routed again from 23:18 to 00:01 with 0 violations and 0 antenna
+violations (``build/dve-base/patch2.odb``). The third round was not started.

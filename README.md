@@ -17,14 +17,15 @@ as sign-off does), from 2026-12-26 16:45 UTC (record
 built to GDS. The run was stopped at 22:18 in the base's second patch round,
 because the base's remaining rounds and both outlines' sign-off runs could
 not end within the working session; the south's sign-off run was then run
-by its own target, and the base's second round was started again alone. The last base outline signed (and failed) is the twelfth
+by its own target, and the base's second round was run again alone (its
+full route ended at 00:01 with 0 violations; the third round was not run). The last base outline signed (and failed) is the twelfth
 pass's (`make signoff` at cd2dd80, record `runs/2026-12-26-twelfth-pass.rst`).
 
 - **Lane** `dve_lane`: **SIGNOFF PASS**, 27 passed; setup +6.9 ps at SS,
   hold +11.2 ps at FF, 24.98 mW at TT, cell area 4,091 um2, the same as the
   twelfth pass (`runs/dve_lane-signoff-thirteenth-pass.txt`).
 - **Base outline**: not signed off. Thirteenth pass: built through its
-  first patch round (four port buffers); not finished. Twelfth pass:
+  second patch round (six port buffers in all); not finished. Twelfth pass:
   **SIGNOFF FAIL**, 26 passed, on `electrical` (`scan_in[10]` meets the
   first register of its chain with no buffer between) and `slack` (hold at
   FF -0.5 ps from `scan_in[0]`), setup +18.1 ps, 137.91 mW
