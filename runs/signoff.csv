@@ -2,20 +2,20 @@ name,figure,value
 dve-base,bench_cycles_per_chunk,310.4
 dve-base,bench_lanes,3
 dve-base,bench_throughput_ratio,1.137
-dve-base,cell_area_um2,6595.55
+dve-base,cell_area_um2,6596.06
 dve-base,chunk_interval_ratio,1.13672
 dve-base,core_area_um2,64806.1
 dve-base,die_area_um2,65318.4
 dve-base,excepted_endpoints,6892
 dve-base,exceptions,20
-dve-base,hold_slack_ns,-0.000483
+dve-base,hold_slack_ns,0.005812
 dve-base,max_delays_ns,16
 dve-base,period_ns,1
-dve-base,power_mw,137.914
-dve-base,setup_slack_ns,0.01809
+dve-base,power_mw,137.913
+dve-base,setup_slack_ns,0.020203
 dve-base,synth_cells,32933
 dve-base,timed_endpoints,42183
-dve-base,wire_length_um,517265
+dve-base,wire_length_um,516960
 dve-south,bench_cycles_per_chunk,310.4
 dve-south,bench_lanes,3
 dve-south,bench_throughput_ratio,1.137

@@ -8,35 +8,36 @@ in-flight fingerprint table (64 sets by 4 ways in 8 SRAMs) and `LANES` verify
 lanes (`dve_lane`, hardened once and placed `LANES` times, two 256x128 SRAMs
 each), in ASAP7 at 1.0 GHz. It is built with `LANES` = 3.
 
-![Routed top level in the base outline, twelfth pass (make signoff, RTL cd2dd80): the lanes and SRAMs outlined, logic cells in grey, the clock trunk in dark red and the clock leaves in light red](runs/dve-base-routed.png)
+![Routed top level in the base outline, thirteenth pass (make signoff, RTL cd2dd80): the lanes and SRAMs outlined, logic cells in grey, the clock trunk in dark red and the clock leaves in light red](runs/dve-base-routed.png)
 
-**The thirteenth pass is being built**: `make signoff` from an empty build
+**Current layout: the thirteenth pass**, `make signoff` from an empty build
 folder at commit 7b3a632 (the patch stage's port step reads a port's hold
-as sign-off does), from 2026-12-26 16:45 UTC (record
-`runs/2026-12-26-thirteenth-pass.rst`). The lane and the south outline are
-built to GDS. The run was stopped at 22:18 in the base's second patch round,
-because the base's remaining rounds and both outlines' sign-off runs could
-not end within the working session; the south's sign-off run was then run
-by its own target, and the base's second round was run again alone (its
-full route ended at 00:01 with 0 violations; the third round was not run). The last base outline signed (and failed) is the twelfth
-pass's (`make signoff` at cd2dd80, record `runs/2026-12-26-twelfth-pass.rst`).
+as sign-off does; RTL cd2dd80, lane RTL 3fb275d). It ran from 2026-12-26
+16:45 UTC, was stopped at 22:18 in the base's second patch round, which was
+then run alone, and was resumed on 2026-12-27 from the kept build folder at
+ed9dca1 (documents and `signoff/pending` only since 7b3a632), from the
+base's third patch round to the last own check (record
+`runs/2026-12-26-thirteenth-pass.rst`, summary
+`runs/release-summary-thirteenth-pass.txt`). Every stage and check of
+`make signoff` has run on this pass's databases. Nothing is signed off at
+the top: both outlines are SIGNOFF OPEN, the base on the throughput goal
+alone.
 
 - **Lane** `dve_lane`: **SIGNOFF PASS**, 27 passed; setup +6.9 ps at SS,
   hold +11.2 ps at FF, 24.98 mW at TT, cell area 4,091 um2, the same as the
   twelfth pass (`runs/dve_lane-signoff-thirteenth-pass.txt`).
-- **Base outline**: not signed off. Thirteenth pass: built through its
-  second patch round (six port buffers in all); not finished. Twelfth pass:
-  **SIGNOFF FAIL**, 26 passed, on `electrical` (`scan_in[10]` meets the
-  first register of its chain with no buffer between) and `slack` (hold at
-  FF -0.5 ps from `scan_in[0]`), setup +18.1 ps, 137.91 mW
-  (`runs/dve-base-signoff-twelfth-pass.txt`); the port step buffers both
-  ports in the thirteenth pass's first round.
+- **Base outline**: SIGNOFF OPEN (not signed off), 28 passed; open is the
+  throughput goal only. Setup +20.2 ps at SS, hold +5.8 ps at FF, 137.91 mW,
+  cell area 6,596.1 um2 (`runs/dve-base-signoff-thirteenth-pass.txt`). The
+  twelfth pass's two failures (the port buffer of `scan_in[10]`, hold
+  -0.5 ps from `scan_in[0]`) are gone: the patch stage's three rounds
+  buffered seven ports in all, these two among them.
 - **South outline**: SIGNOFF OPEN (not signed off), 28 passed; open are
   `frozen` (the 'tool:' row, 9,369 changes as before) and the throughput
   goal. Setup +44.1 ps, hold +6.2 ps, 137.42 mW, cell area 6,362.4 um2, the
   same as the twelfth pass (`runs/dve-south-signoff-thirteenth-pass.txt`,
   run by `make signoff-top-south` on the thirteenth pass's database after
-  the stop).
+  the stop, and again with the same result by the resumed run).
 - **Throughput** at three lanes misses its limit on the plan's worked case:
   310.4 cycles a chunk against 273.1 (ratio 1.137), listed in
   `signoff/pending` with its cause.
@@ -50,16 +51,12 @@ flow changes are in this build.
 ## Targets and results
 
 Each row names the run that gave its figures; each run's record is under
-`runs/`. "Twelfth pass" is `make signoff` started at cd2dd80, whose
-databases are no longer on the machine; "thirteenth pass" is `make signoff`
-from an empty build at 7b3a632, which built the lane and the south outline
-with the same figures at every stage and was stopped in the base's second
-patch round. On the thirteenth pass's south outline the flat timing,
-clock tree, summed IR, utilization, floorplan, scan flush and frozen
-netlist checks were run by their own commands and give the twelfth pass's
-figures (record, section Own checks on the south); on its base none has
-been run. Base means the base outline, south the
-south outline.
+`runs/`. "Thirteenth pass" is `make signoff` from an empty build at
+7b3a632, stopped on 2026-12-26 and resumed on 2026-12-27 from its kept build
+folder (record `runs/2026-12-26-thirteenth-pass.rst`); its lane and south
+figures repeat those of the twelfth pass (`make signoff` at cd2dd80, whose
+databases are no longer on the machine). Base means the base outline, south
+the south outline.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -68,25 +65,25 @@ south outline.
 | Slew, capacitance, routing, DRC, LVS, equivalence, gate-level simulation, lane | clean | all pass; signals on M2 to M5 only | the same runs |
 | Lane power at TT | | 24.98 mW (activity of the six-stream workload run) | the same runs |
 | Static IR drop, lane | at most 1% | passes | the same runs |
-| Setup at SS and hold at FF, routed top, both modes | 0 ps | base +18.1 ps, hold missed by 0.5 ps (`scan_in[0]`); south +44.1 ps, +6.2 ps | top sign-off runs: base twelfth pass (`runs/dve-base-signoff-twelfth-pass.txt`), south twelfth and thirteenth passes (`runs/dve-south-signoff-thirteenth-pass.txt`) |
-| Slew, capacitance, clock slew, port skew, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | all pass in the south; in the base all but the port buffer of `scan_in[10]` (electrical) | the same runs |
+| Setup at SS and hold at FF, routed top, both modes | 0 ps | base +20.2 ps, +5.8 ps; south +44.1 ps, +6.2 ps | top sign-off runs, thirteenth pass (`runs/dve-base-signoff-thirteenth-pass.txt`, `runs/dve-south-signoff-thirteenth-pass.txt`) |
+| Slew, capacitance, clock slew, port skew, routing, DRC, LVS, equivalence, gate-level simulation, top | clean | all pass in both outlines | the same runs |
 | Top power at TT (three lanes counted at their own run) | | base 137.91 mW, south 137.42 mW (six-stream workload activity) | the same runs |
 | Static IR drop, top, fed at the package model's bump sites | at most 2% | passes in both outlines | the same runs |
-| Flat timing over both levels | 0 ps | base: setup +6.9 ps at SS, hold missed by 0.5 ps at FF (`scan_in[0]`, as sign-off reads it); south: setup +6.9 ps, hold +6.2 ps | `make -f checks/levels.mk flat-timing`, twelfth pass (`runs/dve-levels-twelfth-pass-base.txt`, `runs/dve-levels-twelfth-pass-south.txt`) |
-| Static IR drop, levels summed | at most 3% | base VDD 1.06%, VSS 1.39%; south VDD 1.10%, VSS 1.65% | `ir-total`, twelfth pass |
-| Clock insertion and skew over both levels | 300 ps, 40 ps at SS | missed on clk. clk: base insertion 394.3 ps (mean 360.8), skew 70.6 ps at SS, 60.8 at TT, 54.3 at FF; south 391.3 ps (mean 361.3), skew 56.0, 51.9 and 49.4 ps. reg_clk: base skew 30.8, 29.7 and 28.6 ps, south 7.4, 6.8 and 7.3 ps (met) | `clock-tree`, twelfth pass |
-| Lane boundary budget (review finding R8): lane 250 ps, top 650 ps, 100 ps kept | each held | within in both outlines | `flat-timing`, twelfth pass |
+| Flat timing over both levels | 0 ps | base: setup +6.9 ps at SS, hold +5.7 ps at FF; south: setup +6.9 ps, hold +6.2 ps | `make -f checks/levels.mk flat-timing`, thirteenth pass (`runs/dve-levels-thirteenth-pass-base.txt`, `runs/dve-levels-thirteenth-pass-south.txt`) |
+| Static IR drop, levels summed | at most 3% | base VDD 1.06%, VSS 1.39%; south VDD 1.10%, VSS 1.65% | `ir-total`, thirteenth pass |
+| Clock insertion and skew over both levels | 300 ps, 40 ps at SS | missed on clk. clk: base insertion 396.1 ps (mean 361.6), skew 71.7 ps at SS, 61.6 at TT, 54.6 at FF; south 391.3 ps (mean 361.3), skew 56.0, 51.9 and 49.4 ps. reg_clk: base skew 32.1, 31.1 and 29.8 ps, south 7.4, 6.8 and 7.3 ps (met) | `clock-tree`, thirteenth pass |
+| Lane boundary budget (review finding R8): lane 250 ps, top 650 ps, 100 ps kept | each held | within in both outlines | `flat-timing`, thirteenth pass |
 | Throughput, `cycles_per_chunk * min(16, 5*LANES) / 4096` | at most 1 | missed: 1.137 (310.4 cycles a chunk at 3 lanes) on the worked-case stream, the worst of the workload run's six; listed in `signoff/pending` | `tb/run.sh workload`, 9faa5b3 |
 | Pass-through latency without contention | at most 4 cycles | 4 | bench misses run |
 | Outline, width to height | 1.4:1 | base 302.4 x 216.0 um (1.40); south 302.4 x 196.56 um | floorplan |
 | Die area | at most 65,318.5 um2 | base 65,318 um2, south 59,440 um2 | sign-off runs |
-| Utilization, base | 50% within 3 points | 52.7% | `check-utilization`, twelfth pass |
-| Utilization, south | 55% within 3 points | 57.3% | `check-utilization`, twelfth pass |
-| West, east and north pins at the same offsets from the north-west corner in both outlines; none on the south edge; west and east in the northern 80% | 0 moved | 1,004 compared, 0 moved | `check-pins` on both final databases, twelfth pass |
-| SLVT share | at most 25% | top 0.2%, lane 2.1%, total 1.5% (base) | `check-slvt`, twelfth pass |
-| Scan flush of the final netlists | every chain delivers its pattern, none ends on a crossing's first stage | base and south: 24 chains pass, longest 947 flops; the broken-netlist cases fail as they should | `tests/scan/run.sh` on the final netlists (the recipes of `scan-flush`, `scan-flush-south`, `scan-flush-cases`), twelfth pass |
-| Final netlist against the frozen netlist (buffering, sizing, Vt, scan only) | no other change | lane (26,314 cells) and both outlines (30,265 cells each) pass | `checks/frozen_netlist.py` (`make -f checks/checks.mk check-frozen`), twelfth pass |
-| Size | about 50,000 placed instances | base 134,771 (top 41,363 and 3 lanes of 31,136) | `check-slvt`'s cell count, twelfth pass |
+| Utilization, base | 50% within 3 points | 52.7% | `check-utilization`, thirteenth pass |
+| Utilization, south | 55% within 3 points | 57.3% | `check-utilization`, thirteenth pass |
+| West, east and north pins at the same offsets from the north-west corner in both outlines; none on the south edge; west and east in the northern 80% | 0 moved | 1,004 compared, 0 moved | `check-pins` on both final databases, thirteenth pass |
+| SLVT share | at most 25% | top 0.2%, lane 2.1%, total 1.5% (base; south 0.1%, 2.1%, 1.5%) | `check-slvt`, thirteenth pass |
+| Scan flush of the final netlists | every chain delivers its pattern, none ends on a crossing's first stage | base and south: 24 chains pass, longest 947 flops; the broken-netlist cases fail as they should | `tests/scan/run.sh` on the final netlists (the recipes of `scan-flush`, `scan-flush-south`, `scan-flush-cases`), thirteenth pass |
+| Final netlist against the frozen netlist (buffering, sizing, Vt, scan only) | no other change | lane (26,314 cells) and both outlines (30,265 cells each) pass | `checks/frozen_netlist.py` (`make -f checks/checks.mk check-frozen`), thirteenth pass |
+| Size | about 50,000 placed instances | base 134,778 (top 41,370 and 3 lanes of 31,136); south 133,247 | `check-slvt`'s cell count, thirteenth pass |
 | Cell count (buffers and ties aside) | lane at most 56,000, top at most 64,000 (twice the full-size synthesis) | lane 27,832, top 32,866 (synthesis) | sign-off runs |
 | Testbench, 12 runs | all pass | 12 of 12 | `tb/run.sh`, 1222b4a; the sign-off bench check of each run above |
 | Protocol model check (ownership, data, order, deadlock) | no error | both models pass (168 s, 174 s); both fail on 3fb275d | `make model`, c31ab64 |
@@ -115,21 +112,17 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
 - `dve-south:frozen` (tool): the sign-off's frozen logic check counts the
   scan flop swap and the scan reorder as logic changes (9,369 against the
   synthesized netlist in the twelfth and thirteenth passes). `checks/frozen_netlist.py`
-  stands in.
-- `clock_tree`: clk over both levels 394.3 ps (base) and 391.3 ps (south)
-  at SS with skew 70.6 and 56.0 ps, against 300 ps and 40 ps; reg_clk meets
+  stands in. The base's configuration freezes nothing, so its run does not
+  hold this item.
+- `clock_tree`: clk over both levels 396.1 ps (base) and 391.3 ps (south)
+  at SS with skew 71.7 and 56.0 ps (thirteenth pass), against 300 ps and 40 ps; reg_clk meets
   both targets in both outlines.
 - `floorplan_south`: review finding C1, the meta SRAMs of ways 2 and 3 stand
   more than 50 um from their ways in the south outline.
-- The base outline is not signed off. The twelfth pass failed on the port
-  buffer of `scan_in[10]` and on hold from `scan_in[0]` (-0.5 ps). The
-  patch stage's port step (commit 7b3a632) buffers both, and every port
-  whose hold at FF, as sign-off reads it, is under 5 ps; the thirteenth
-  pass's `make signoff` was stopped in the base's second patch round, and
-  the base's sign-off run has not been run on it.
 - A whole `make signoff` from an empty build folder takes longer than a
-  working session: the thirteenth pass's build reached the base's second
-  patch round after 5 h 32 min. The detailed routes of both outlines take
+  working session: the thirteenth pass ran 5 h 32 min before its stop in the
+  base's second patch round, 56 min for that round alone and 2 h 42 min
+  after it. The detailed routes of both outlines take
   turns under one lock (each holds about 30 GB), the base's patch rounds
   each route every net again after DRT-1231 on a pin that they do not
   touch, and the south's patch rounds, which change nothing, wait for
@@ -214,7 +207,10 @@ repair), `lane-patch` (the patch stage on the repaired database), `lane-final`, 
 `make signoff` builds the lane and both outlines to GDS, runs the sign-off
 command at each level and outline, the hand-off views, the pictures and the
 own checks on the final databases, and lists each step's result and the wall
-time in `build/release/summary.txt` (`flow/release.sh`);
+time in `build/release/summary.txt` (`flow/release.sh`); after a new
+checkout beside a kept build folder, `flow/restore_dates.sh` dates each
+tracked file at its last commit, so that make rebuilds only the stages
+whose inputs were committed after their outputs were written;
 `make model` runs the two Murphi models of the table protocol (outside CI, about six minutes);
 `scan-flush` and `scan-flush-cases` shift the final netlists' chains;
 `make -f checks/levels.mk flat-timing clock-tree ir-total` runs the checks over
