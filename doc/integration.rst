@@ -16,31 +16,47 @@ only buffering, sizing, Vt swaps and the scan order may differ, and each
 must be proved equivalent to the frozen RTL.
 
 =======  ==============  ==========  ==============  ===========================
-Outline  Die (um)        Area (um2)  Utilization     State
+Outline  Die (um)        Area (um2)  Utilization     State (thirteenth pass)
 =======  ==============  ==========  ==============  ===========================
-base     302.4 x 216.0   65,318.4    50% target,     Signed off (SIGNOFF PASS,
-                                     53.7% final     release 1.0)
+base     302.4 x 216.0   65,318.4    50% target,     Not signed off: SIGNOFF
+                                     52.7% final     OPEN, 28 passed, the
+                                                     throughput goal open
 south    302.4 x 196.56  59,439.7    55% target,     Not signed off: SIGNOFF
-                                     58.5% final     OPEN, 28 passed, frozen
-                                                     check open (release 1.0)
+                                     57.3% final     OPEN, 28 passed, frozen
+                                                     check and throughput
+                                                     goal open
 =======  ==============  ==========  ==============  ===========================
+
+Final utilization is ``make -f checks/checks.mk check-utilization`` on the
+thirteenth pass's final databases.
 
 Status
 ------
 
-Release 1.0 is commit adf4768: ``make signoff`` from an empty build rebuilt
-the lane and both outlines from it in 5 h 26 min (ninth pass, runs of
-2026-12-24 and 25). The lane is signed off (SIGNOFF PASS, and ``signoff run
---release``, 27 passed). In the base outline the top is signed off too
-(SIGNOFF PASS, 28 passed, and ``signoff run --release``, 29 passed; the
-locked-limits check passes in the repository and does not apply in the
-clean clone). The south outline's final database passes 28 checks; its
-``frozen`` check, which counts the scan flops and the scan order as logic
-changes, stays open as a 'tool:' row, and the project's own frozen netlist
-check (``checks/frozen_netlist.py``) passes in its place. Its hand-off views
-are built from that database, but it is not signed off. ``signoff/pending``
-lists what is open, and the README gives each figure with its run. Figures
-below that come from the third pass (RTL 3fb275d) say so.
+The hand-off is the thirteenth pass: ``make signoff`` from an empty build
+at commit 7b3a632 (top RTL cd2dd80, lane RTL 3fb275d), stopped in the base
+outline's second patch round and resumed from its kept build folder
+(record ``runs/2026-12-26-thirteenth-pass.rst``). Every stage and check of
+``make signoff`` ran on its databases.
+
+- The lane is signed off: SIGNOFF PASS, 27 passed, setup +6.9 ps at SS,
+  hold +11.2 ps at FF, 24.98 mW at TT.
+- The base outline is SIGNOFF OPEN with 28 passed: setup +20.2 ps, hold
+  +5.8 ps, 137.91 mW. Its one open item is the throughput goal: the
+  worked-case stream takes 310.4 cycles a chunk at three lanes where the
+  limit is 273.1 (*Dedup byte-verify engine: specification*, section
+  Throughput).
+- The south outline is SIGNOFF OPEN with 28 passed: setup +44.1 ps, hold
+  +6.2 ps, 137.42 mW. Open are the same throughput goal and the ``frozen``
+  check, which counts the scan flops and the scan order as logic changes and
+  stays open as a 'tool:' row; the project's own frozen netlist check
+  (``checks/frozen_netlist.py``) passes in its place on both outlines.
+
+Release 1.0 (commit adf4768) signed off the lane and the base outline, but
+its RTL (79fb8d0) predates the two mends of the table's issue order
+(a76ed0d and cd2dd80), so it is not the design to integrate.
+``signoff/pending`` lists what is open, and the README gives each figure
+with its run. Figures below that come from earlier passes say so.
 
 Pins
 ----
@@ -79,10 +95,10 @@ and north pins two M5 tracks (0.096 um) apart.
 name, layer, offsets) from its final database. ``make -f checks/checks.mk
 check-pins`` writes both into ``build/checks/`` and compares them, failing on
 a moved pin, a south-edge pin, or a west or east pin beyond the 80% bound.
-The base outline's file is ``runs/dve-base-pin-order.txt`` (third pass,
-1,004 pins). The south outline has no final database yet, so its file is not
-written. On the third pass's placed databases, 1,004 pins
-were compared and none had moved.
+The outlines' files are ``runs/dve-base-pin-order.txt`` and
+``runs/dve-south-pin-order.txt``, written from the thirteenth pass's final
+databases (the base's is unchanged since the third pass). On those
+databases 1,004 pins were compared and none had moved.
 
 Clocks
 ------
@@ -112,23 +128,26 @@ above each lane; a clock gate more than 70 um from the trunk gets a repeater
 halfway.
 
 The targets over both levels are 300 ps of insertion and 40 ps of skew at
-SS. Neither can be met with the lane as hardened, since its own tree takes
-213 to 257 ps from its pin. Both stay listed as misses.
+SS. clk misses both: the lane's designed tree takes 148.9 to 195.0 ps from
+its pin at SS (five stages from pin to register), and the top reaches the
+lanes' pins in about 130 to 170 ps. Both stay listed as misses. reg_clk
+meets both.
 
 =======================  =====  ==================  ==================
-Figure at SS             Limit  Third pass, stock   Designed trunk
-                                tree
+Figure at SS             Limit  Base                South
 =======================  =====  ==================  ==================
-clk insertion, largest   300    545.6 (mean 399.7)  501.1 (mean 442.0)
-clk skew, both levels    40     173.3               104.8
-Port register skew       50     141.4               passes
-reg_clk insertion        300    137.5 (mean 127.8)  141.4 (mean 133.5)
+clk insertion, largest   300    396.1 (mean 361.6)  391.3 (mean 361.3)
+clk skew, both levels    40     71.7                56.0
+reg_clk insertion        300    160.2 (mean 139.0)  120.8 (mean 117.0)
+reg_clk skew             40     32.1                7.4
+Port register skew       50     passes              passes
 =======================  =====  ==================  ==================
 
-Figures are in ps, from ``runs/dve-levels-third-pass.txt`` and, for port
-skew, ``runs/dve-base-signoff-third-pass.txt``. The trunk's come from the
-fifth pass's level checks (``runs/dve-levels-fifth-pass.txt``) and its
-sign-off run, whose port skew check passes at SS, TT and FF.
+Figures are in ps, from the thirteenth pass's level checks
+(``runs/dve-levels-thirteenth-pass-base.txt``,
+``runs/dve-levels-thirteenth-pass-south.txt``, which also give TT and FF)
+and, for port skew, its sign-off runs, whose port skew check passes at SS,
+TT and FF.
 
 Resets
 ------
@@ -165,9 +184,7 @@ First cycle after either  A request is handled once its ready is high, and
 ========================  ====================================================
 
 Firmware resends lost writes, and reuses tags only as the interface's
-section West edge notices allows, across a reset of the main domain too. The
-third pass's databases predate the rule that drops acknowledges owed from
-before the reset.
+section West edge notices allows, across a reset of the main domain too.
 
 Modes and scan
 --------------
@@ -184,14 +201,14 @@ of an odd number of flops inverts the data.
 ================  ========  =======  ===============
 Ports             Chains    Clock    Flops per chain
 ================  ========  =======  ===============
-scan_*[0:10]      top       clk      798 or 799
+scan_*[0:10]      top       clk      799 or 800
 scan_*[11]        top       reg_clk  566
 scan_*[12:23]     4 a lane  clk      946 or 947
 ================  ========  =======  ===============
 
 That makes 24 chains (``TOP_CHAINS`` = 12, ``LANE_CHAINS`` = 4), and lane k
 has ports 12+4k to 15+4k. Lengths are from the stitch reports of global
-placement at RTL 79fb8d0 (``build/dve/scan_chains.txt``,
+placement at RTL cd2dd80, thirteenth pass (``build/dve/scan_chains.txt``,
 ``build/dve_lane/scan_chains.txt``), which list each chain's flops in order.
 The order within a chain is set again once the tree is built, by clock
 leaf, so the final netlists' chains hold the same flops in another order;
@@ -200,8 +217,9 @@ patterns. No chain ends on the first stage of a crossing (a flop with a
 flop, SRAM or lane of the other clock in its data cone), so the last shift
 into ``scan_out`` never samples a crossing. ``make scan-flush`` shifted all
 24 chains of the third pass's final netlists, the longest of 947 flops, in
-1,203 shift cycles (``runs/dve-levels-third-pass.txt``); its results on
-the later passes' final netlists are in the README.
+1,203 shift cycles (``runs/dve-levels-third-pass.txt``), and the
+thirteenth pass's final netlists of both outlines the same
+(``runs/release-summary-thirteenth-pass.txt``).
 
 Port budgets
 ------------
@@ -214,8 +232,8 @@ reference pin at every corner once the tree is built, and from the ideal
 clock before. The lanes' registers are not in that mean: the top's
 sign-off and its Liberty views see each lane through its own view, and the
 project's flat timing over both levels counts the port budgets from the
-register that the abstract view picks (at FF in the base outline
-``counts[72]_reg`` for clk, ``snapshot[240]_reg`` for reg_clk), since with
+register that the abstract view picks (at FF in the eighth pass's base
+outline ``counts[72]_reg`` for clk, ``snapshot[240]_reg`` for reg_clk), since with
 the lanes' registers in it the mean lies about 16 ps earlier.
 Sign-off holds the SDC to the port table in ``signoff/dve.limits.toml``.
 Every input is driven by a BUFx4_ASAP7_75t_L and every output sees 5 fF.
@@ -256,19 +274,21 @@ each outline's grid into ``signoff/dve_bumps_base.toml`` and
 
 Static IR drop is shared between the levels, since their drops add.
 
-=================================  =====  ========  ========  ==================
-Level                              Share  VDD       VSS       Run
-=================================  =====  ========  ========  ==================
-Lane, at its own pins              1.0%   0.270%    0.266%    Lane sign-off
-Top, bumps to lane pins and cells  2.0%   0.817%    1.460%    Top sign-off, base
-Sum                                3.0%   1.087%    1.726%    ``ir-total``
-=================================  =====  ========  ========  ==================
+=================================  =====  ===============  ===============
+Level                              Share  VDD              VSS
+=================================  =====  ===============  ===============
+Lane, at its own pins              1.0%   0.248%           0.244%
+Top, bumps to lane pins and cells  2.0%   base 0.812%,     base 1.149%,
+                                          south 0.855%     south 1.402%
+Sum                                3.0%   base 1.060%,     base 1.393%,
+                                          south 1.103%     south 1.647%
+=================================  =====  ===============  ===============
 
-All three are fifth-pass runs (``runs/dve-levels-fifth-pass.txt``), with
-the top's M7 straps kept off the lanes. The south outline has no sign-off
-run, so its drop is not measured. Power at
-TT is 31.8 mW a lane and 159.5 mW for the top, with the lanes counted at
-their own run (fifth pass).
+The lane's and the top's drops are those of the thirteenth pass's sign-off
+runs, summed by ``ir-total`` (``runs/dve-levels-thirteenth-pass-base.txt``,
+``runs/dve-levels-thirteenth-pass-south.txt``). Power at TT is 24.98 mW a
+lane and 137.91 mW (base) or 137.42 mW (south) for the top, with the lanes
+counted at their own run.
 
 Hardened lane
 -------------
@@ -355,11 +375,14 @@ outline and +6.0 ps in the south, against +0.9 ps and +8.1 ps flat. Release
 arrival, and both carry the 5 fF.
 
 A path across the lane's edge gets 250 ps in the lane and 650 ps in the
-top, and 100 ps is kept between them. In the third pass the largest were
-185.3 and 617.5 ps, and the kept 100 ps was exceeded on 134 of 1,332 paths
-(``flat-timing``). With its signals on M2 to M5 the lane is signed off
-(fifth pass, ``runs/dve_lane-signoff-fifth-pass.txt``): setup +6.3 ps at SS,
-hold +9.9 ps at FF, 31.8 mW at TT, static IR drop 0.27%.
+top, and 100 ps is kept between them. In the thirteenth pass every one of
+the 1,332 paths holds all three: the largest are 200.5 ps in the lane,
+584.2 ps in the top and 92.1 ps of the kept 100 ps in the base outline, and
+195.6, 590.9 and 95.4 ps in the south (``flat-timing``, func at SS, the
+reports under ``build/levels-base`` and ``build/levels-south``). With its
+signals on M2 to M5 the lane is signed off (thirteenth pass,
+``runs/dve_lane-signoff-thirteenth-pass.txt``): setup +6.9 ps at SS, hold
++11.2 ps at FF, 24.98 mW at TT, static IR drop 0.248% (VDD).
 
 Typical-only SRAM views
 -----------------------
@@ -396,7 +419,11 @@ outlines to GDS, the sign-off command at each level and outline with
 ``--record``, the hand-off views, the routed pictures and the project's own
 checks on the final databases; ``build/release/summary.txt`` lists each step
 with its result and the wall time. Detailed routes run one at a time, since
-a top's route holds up to about 28 GB.
+a top's route holds up to about 30 GB. From an empty build folder the whole
+run takes longer than eight hours on 15 cores (thirteenth pass). After a
+new checkout beside a kept build folder, ``flow/restore_dates.sh`` dates
+each tracked file at its last commit, so that make rebuilds only the
+stages whose inputs changed.
 
 Sign-off is run from the repository's root:
 
