@@ -107,3 +107,19 @@ scheme = "qualified"
 from = ["u_cdc_snap.hold[*]_reg"]
 to = ["snapshot[*]_reg"]
 reason = "counter snapshot held stable by the main domain while the synchronized acknowledge enables its copy"
+
+# FAULTS
+# Each of the three mends of the table's acknowledge order, undone in a copy
+# of the project, must fail the bench's stale_ack run, which plays the cases
+# that found them (specification, section Table pipeline).
+[[fault]]
+patch = "tests/cases/faults/ack_tag_unseen.patch"
+fails = "bench:run/test=stale_ack"
+
+[[fault]]
+patch = "tests/cases/faults/ack_overtaken.patch"
+fails = "bench:run/test=stale_ack"
+
+[[fault]]
+patch = "tests/cases/faults/ack_burst_order.patch"
+fails = "bench:run/test=stale_ack"

@@ -63,5 +63,10 @@ record function-lane $?
 wait $top_function
 record function-top $?
 
+# PLANTED FAULTS
+# Each fault is planted in a copy of the project, build folder included, so
+# this runs once nothing else writes into it.
+step faults signoff run signoff/dve.toml --only faults --out "$out/faults"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -88,6 +88,7 @@ the south outline.
 | Testbench, 12 runs | all pass | 12 of 12 | `tb/run.sh`, 1222b4a; the sign-off bench check of each run above |
 | Protocol model check (ownership, data, order, deadlock) | no error | both models pass (168 s, 174 s); both fail on 3fb275d | `make model`, c31ab64 |
 | Coverage (lines, branches) | 90% | top 99.7%, 99.5% (161eb22); lane 99.5%, 99.3% (3fb275d) | sign-off function runs |
+| Planted faults: each of the three mends of the table's acknowledge order undone (`tests/cases/faults/`) | each fails the bench's `stale_ack` run | 3 of 3 caught | sign-off `faults` check, `--only faults` on the base at 1a60d0a with the entries then uncommitted (`runs/dve-faults-thirteenth-pass.txt`); a step of CI of its own since |
 | Mutants (all, control) | 26 of 30, 14 of 20 | top 28 and 19 (3fb275d); lane 26 and 20 (fifth pass); the mutants check passes in each sign-off run above | sign-off function runs and lane sign-off runs |
 
 The cell count is about twice the plan's estimate at any lane count; the
@@ -196,7 +197,8 @@ the project's checks on their own bad inputs (the level checks' too), the testbe
 check in Icarus, the flow through placement with the sign-off command's early
 runs and the floorplan and scan target check, the scan flush test with its
 broken netlists on the placed netlists, and the sign-off function checks
-(lock, design, bench, mutants) at both levels. It ends with a line
+(lock, design, bench, coverage, mutants) at both levels, and then the
+sign-off's planted faults at the top. It ends with a line
 `N passed, M failed`.
 
 `make` builds the placed top (and the lane first). Stage targets are
