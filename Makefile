@@ -90,7 +90,9 @@ ci:
 # checks on the final databases (flow/release.sh). From an empty build on 15
 # cores and 47 GB it took 5 h 26 min in the ninth pass (commit adf4768); in
 # the thirteenth pass (commit 7b3a632) its build step alone had not ended
-# after 5 h 32 min, with the base in its second patch round.
+# after 5 h 32 min, with the base in its second patch round; that round run
+# alone and the rest, resumed from the kept build, took 56 min and 2 h 42 min.
+# After a new checkout beside a kept build, run flow/restore_dates.sh first.
 .PHONY: signoff
 signoff:
 	flow/release.sh

@@ -84,12 +84,12 @@ the south outline.
 | Scan flush of the final netlists | every chain delivers its pattern, none ends on a crossing's first stage | base and south: 24 chains pass, longest 947 flops; the broken-netlist cases fail as they should | `tests/scan/run.sh` on the final netlists (the recipes of `scan-flush`, `scan-flush-south`, `scan-flush-cases`), thirteenth pass |
 | Final netlist against the frozen netlist (buffering, sizing, Vt, scan only) | no other change | lane (26,314 cells) and both outlines (30,265 cells each) pass | `checks/frozen_netlist.py` (`make -f checks/checks.mk check-frozen`), thirteenth pass |
 | Size | about 50,000 placed instances | base 134,778 (top 41,370 and 3 lanes of 31,136); south 133,247 | `check-slvt`'s cell count, thirteenth pass |
-| Cell count (buffers and ties aside) | lane at most 56,000, top at most 64,000 (twice the full-size synthesis) | lane 27,832, top 32,866 (synthesis) | sign-off runs |
+| Cell count (buffers and ties aside) | planned lane 56,000, top 64,000; the size check allows at most 84,000 and 96,000 | lane 27,697, top 32,697 (with buffers and ties 27,832 and 32,933 synthesized cells) | sign-off `size` check, thirteenth pass |
 | Testbench, 12 runs | all pass | 12 of 12 | `tb/run.sh`, 1222b4a; the sign-off bench check of each run above |
 | Protocol model check (ownership, data, order, deadlock) | no error | both models pass (168 s, 174 s); both fail on 3fb275d | `make model`, c31ab64 |
-| Coverage (lines, branches) | 90% | top 99.7%, 99.5% (161eb22); lane 99.5%, 99.3% (3fb275d) | sign-off function runs |
+| Coverage (lines, branches) | 90% | top 99.7%, 99.5%; lane 99.5%, 99.3% | sign-off `coverage` check, thirteenth pass (uncovered: two case arms of `dve_lane_rd` and one branch of `dve_lz4_copy` in both, and a branch of `dve_rst_sync` at the top) |
 | Planted faults: each of the three mends of the table's acknowledge order undone (`tests/cases/faults/`) | each fails the bench's `stale_ack` run | 3 of 3 caught | sign-off `faults` check, `--only faults` on the base at 1a60d0a with the entries then uncommitted (`runs/dve-faults-thirteenth-pass.txt`); a step of CI of its own since |
-| Mutants (all, control) | 26 of 30, 14 of 20 | top 28 and 19 (3fb275d); lane 26 and 20 (fifth pass); the mutants check passes in each sign-off run above | sign-off function runs and lane sign-off runs |
+| Mutants (all, control) | 26 of 30, 14 of 20 | top 28 and 19; lane 26 and 20 | sign-off `mutants` check, thirteenth pass; the survivors and their reasons are the rows `lane_start_path` and `lane_mutant_survivors` of `signoff/pending` |
 
 The cell count is about twice the plan's estimate at any lane count; the
 record `runs/2026-12-22-lane-count.rst` gives the counts and why `LANES` is 3.
