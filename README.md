@@ -43,7 +43,8 @@ alone.
   `signoff/pending` with its cause.
 
 Release 1.0 (commit adf4768, RTL 79fb8d0) signed off the lane and the base
-outline with the RTL before the mend; it is not the current design. The
+outline with the RTL before the two mends of the table's acknowledge order
+(a76ed0d, cd2dd80); it is not the current design. The
 tenth pass (record `runs/2026-12-25-tenth-pass.rst`) designed the lane's
 clock tree, balanced both levels at SS and rewrote the hold views; those
 flow changes are in this build.
@@ -102,7 +103,10 @@ the testbench with every review finding and the three issue-order cases
 covered by named runs, constraints for both modes, synthesis, scan,
 floorplan, power grid, placement, clock tree, routing, post-route repair as
 scripted ECO stages, GDS and hand-off views at both levels and in both
-outlines; sign-off of the lane; `doc/integration.rst` for the chip team.
+outlines; sign-off of the lane; in both outlines every sign-off check but
+the throughput goal passes (in the south the frozen check stands open as a
+'tool:' row, with the project's own check passing in its place);
+`doc/integration.rst` for the chip team.
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
 
